@@ -1,0 +1,205 @@
+Bojnice-EQ specification
+========================
+
+Bojnice-EQ is one slice of a lookup-table equalizer for a dual-polarization 16QAM receiver. In
+every cycle of the 1.0554 GHz main clock it takes eight symbols as 3-bit I and Q codes, looks up
+each code pair's contribution in 64x64 SRAM tables, sums the contributions, slices the sums and
+sends out 8-bit soft values. A training partition adapts master copies of the tables by leaky
+decision-directed LMS and broadcasts every new entry to the replicas that the data path reads.
+The block is built in ASAP7, with ``fakeregfile_64x64`` as its 1R1W SRAM.
+
+The ports, registers, arithmetic and cycle timing are in the interface page (Bojnice-EQ
+interface). This page gives the structure, the clocking, the floorplan and the budgets that the
+constraints and the flow are built from.
+
+Structure
+---------
+
+========================  =========  ======  ============  ===========  ===============
+Level (module)            Instances  SRAMs   Cells planned  Utilization  Routing layers
+========================  =========  ======  ============  ===========  ===============
+``eq_lane``               4          16      21,000         46%          M1 to M6
+``eq_train``              1          8       20,000         50%          M1 to M6
+``bojnice_eq`` (top)      1          0 own   11,000 own     not set      M1 to M7
+========================  =========  ======  ============  ===========  ===============
+
+Lane ``u_laneL`` serves positions ``2L`` and ``2L + 1``. Each position reads eight replica banks,
+one for each tap and input polarization, so a lane holds 16 SRAMs and the slice 64 replicas.
+``u_train`` holds the eight master banks. The top holds the code input and alignment registers,
+the soft output register, the error statistics, the AXI4-Lite slave and the reset synchronizers.
+
+Only ``TAPS`` = 4 gives the required 36-bit overlap link and 72 SRAMs. The widths that follow
+from ``TAPS`` are stated in the interface page. Trial synthesis keeps ``TAPS`` = 4 (see the run
+records), so the design has no departure from the required pins and macro count.
+
+Clocks and modes
+----------------
+
+=========  ========  =========  =============================================================
+Clock      Port      Period     Notes
+=========  ========  =========  =============================================================
+``clk``    ``clk``   0.9475 ns  main clock, every level
+``aclk``   ``aclk``  1.895 ns   AXI clock at the top only, divided by two from ``clk`` outside
+                                the block, its rising edges on every second rising edge of
+                                ``clk``
+=========  ========  =========  =============================================================
+
+Both clocks are created on their ports with the same origin and are timed together. A path from
+``aclk`` to ``clk`` or back has one ``clk`` period, because the AXI slave and the register side
+exchange a request toggle and an acknowledge toggle whose receivers do not depend on the phase.
+No synchronizer sits between the two, and the clock-domain crossing check sees related clocks.
+
+The constraints carry 28 ps of setup and 8 ps of hold uncertainty and 5% early and late derates
+on cells and nets, and 10% on the SRAM, whose timing view is typical only.
+
+============  ==========  ===============================================================
+Mode          ``scan_en``  Clocks
+============  ==========  ===============================================================
+``func``      0           ``clk`` 0.9475 ns, ``aclk`` 1.895 ns
+``shift``     1           ``clk`` and ``aclk`` at 10 ns
+============  ==========  ===============================================================
+
+While ``scan_en`` is 1 the SRAM read and write enables are held low, so a shift cannot write the
+tables, and every clock gate is open through its test enable.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asserted
+asynchronously into a reset synchronizer of its own domain. The synchronizer's output passes
+through two more registers without an asynchronous clear before it reaches any control register
+or clock-gate enable, so that assertion as well as release happens on a clock edge. A reset that
+falls just before an edge therefore cannot leave some control registers reset and others not, and
+cannot shorten a gated clock pulse. Partitions take this synchronous reset on ``rst_n`` and
+register it once. The clock-gate wrapper ORs its domain's reset into the enable, so that a
+synchronous reset reaches registers behind a closed gate.
+
+The minimum reset length covers the synchronizer (2 edges), the two registers behind it, the
+partition's own reset register and one more edge for the registers that it drives, which makes
+5 edges of ``clk``. The toggle handshake needs the other domain to see the reset for one of its
+own edges. The specification therefore requires ``rst_n`` low for at least 8 ``clk`` cycles and
+``aresetn`` low for at least 8 ``aclk`` cycles, and the testbench applies exactly these lengths.
+
+What a reset of one domain alone does, and that no port accepts a transfer while the logic
+behind it is in reset, is stated in the interface page.
+
+Timing budgets
+--------------
+
+Cycle
+~~~~~
+
+Of the 947.5 ps period, 28 ps go to setup uncertainty, about 110 ps to clock-to-output and setup
+of an LVT scan flop at SS, about 37 ps to the 5% derate and about 15 ps to clock variation. That
+leaves about 750 ps of logic and wire for each stage, or about 720 ps with RVT flops.
+
+An SRAM read returns data 0.218 ns after the clock edge, 0.240 ns with the 10% derate, so the
+read-data stage has about 510 ps for the wire from the macro pin and the first adder level.
+
+Top-level ports
+~~~~~~~~~~~~~~~
+
+==============  ===============  ================  =======================================
+Interface       Outside budget   Left inside       Where the register stands
+==============  ===============  ================  =======================================
+code input      input 426 ps     521 ps            north strip, above its lane
+overlap in      input 616 ps     331 ps            north-west corner, within a few 10 um
+overlap out     output 616 ps    331 ps            north-east corner, within a few 10 um
+soft output     output 379 ps    568 ps            south strip, below its lane
+AXI4-Lite       853 ps of        1042 ps           south strip, west end
+                1895 ps
+scan            40% of period    60% of period     east edge, south end
+==============  ===============  ================  =======================================
+
+The 331 ps left to the overlap link must also cover clock-to-output or setup and the
+uncertainty, so the ``ovl_in`` and ``ovl_out`` registers are placed next to their pins.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside its partition. A path between partitions, or between
+the top's registers and a partition, therefore has one register at each end, and the period is
+shared in three parts:
+
+====================================  ========
+Part                                  Budget
+====================================  ========
+inside the launching partition        347.5 ps
+wire in the top, between pins         252.5 ps
+inside the capturing partition        347.5 ps
+====================================  ========
+
+Each partition's constraints give its ports an input and output delay of 600 ps (252.5 +
+347.5), leaving 347.5 ps inside. The longest wire between partitions is the code fanout from the
+north strip to the south lanes and the soft values from the north lanes to the south strip, each
+about 140 um on M7, which a buffered wire crosses in well under 252 ps. The flat timing of the
+whole hierarchy is checked by a script of the project, since the partitions' own timing does not
+see the top's wires.
+
+Training loop
+~~~~~~~~~~~~~
+
+The accept register, the in-flight compare and the master read enable form one stage ahead of the
+master read: 24 six-bit compares (three stages in flight, eight banks) and an OR tree drive the
+read enables and the accept register's load. The plan keeps at least 100 ps of setup slack on
+this path, because the later revision adds a term to it.
+
+Floorplan
+---------
+
+Utilization is counted as the flow and sign-off count it: standard cells (taps included, fill and
+decap excluded) and macros, over the core area, on the final layout. The outlines follow from it.
+
+================  =====================  ===========  ====================  ===================
+Level             Macros                 Target       Core area             Planned outline
+================  =====================  ===========  ====================  ===================
+``eq_lane``       16 x 234.1 um2         46%          (cells + 3,745) / 0.46  about 120 x 125 um
+``eq_train``      8 x 234.1 um2          50%          (cells + 1,873) / 0.50  about 37 x 262 um
+================  =====================  ===========  ====================  ===================
+
+The measured cell areas and the outlines that the flow uses are in the flow guide (Bojnice-EQ
+flow, section Floorplan), with the run that measured them.
+
+The die has three columns. ``u_lane0`` (positions 0, 1) and ``u_lane1`` (2, 3) stand on the west,
+``u_train`` in the middle and ``u_lane2`` (4, 5) and ``u_lane3`` (6, 7) on the east. Each lane
+faces ``u_train`` across one vertical channel of at most 12 um. The east lanes are mirrored about
+the vertical axis, so that their train-facing edge carries the same pins. A north strip holds the
+code input and alignment registers and the ``ovl_out`` registers at its east end, and a south
+strip holds the soft output registers, the statistics and the AXI slave at its west end.
+
+Each lane's broadcast word comes from its own register copy in ``u_train``, straight across the
+channel at the height of that lane's ``upd_`` pins. One copy for a north and a south lane would
+need about 570 vertical tracks in a 12 um channel, which has about 580 after the router's
+derating, before straps and pin access.
+
+Inside a lane each position's eight SRAMs stand in two columns of four, with their pin edges (M4)
+facing a central channel that holds that position's read registers and adder tree. The two
+positions' groups stand side by side. The window register lies along the north edge, the update
+register along the train-facing edge, and the soft, error and sample registers along the south
+edge. Global-route usage in the lane's macro channels must stay under 90% on every layer.
+
+Power grid
+----------
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds
+M7 straps over the partitions and a mesh on M8 and M9, fed at bumps. The static IR-drop limit of
+3% per rail is shared, because the drops of the levels add: 1.0% inside each partition from its
+own pins and 2.0% at the top, down to the partition pins.
+
+The SRAM's Liberty charges 1.345 pJ on every edge of each of its two clocks, about 3 mW for a read
+in every cycle and 5.8 mW with a write in every cycle. The analysis uses the Liberty's power at the
+workload's activity, which is never below the required 3 mW an SRAM, and the write clock is gated
+by the write enable. At about 0.5 W over 0.096 mm2 the power density is about 5 W/mm2. A mesh
+fed at bumps 50 um apart showed 1.3% of drop at 1.6 W/mm2 with 16 um pads. The drop grows with the
+current density and with the square of the pitch, so 2.0% at 5 W/mm2 needs a pitch of about
+50 x sqrt(2.0 / 1.3 / 3.1) = 35 um for each rail. The integration notes give the bump positions.
+
+Scan and clock gating
+---------------------
+
+Every register but the reset synchronizers is a scan flop. Chains stay inside their level and
+their clock domain, are at most 1,000 flops long and never end on a synchronizer's first stage.
+There are 4 chains in each lane, 6 in ``u_train``, 2 in the top's ``clk`` domain and 1 in its
+``aclk`` domain, 25 in all, carried by the top's ``scan_in`` and ``scan_out``. Clock gates, each
+with ``scan_en`` as its test enable, gate the update register in each lane, the training
+pipeline, the statistics and the AXI holding registers.
