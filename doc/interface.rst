@@ -333,7 +333,12 @@ table operation refused (``TBL_OP`` not 1 or 2)    SLVERR
 ``clk`` domain reset during the access             SLVERR, read data 0
 =================================================  ======================================
 
-Address bits 1 and 0 are ignored. Registers not listed below read 0 with DECERR.
+Address bits 1 and 0 are ignored. Registers not listed below read 0 with DECERR. A write with any
+strobe low is refused at every address and never reaches a register. Writes to read-only
+registers are ignored and answer OKAY. eq_train answers its reserved words with ``cfg_err``,
+which the top turns into DECERR, and a refused ``TBL_OP`` with ``cfg_err``, which the top turns
+into SLVERR. An access whose address or data was taken before or during a ``clk`` reset ends with
+SLVERR, also when its write data arrives after the reset has ended.
 
 Top registers (0x000 to 0x0FF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +358,9 @@ Offset      Name               Acc   Reset        Meaning
 0x020       ``STAT_Y_HI``      RO    0            bits 47:32
 ==========  =================  ====  ===========  =============================================
 
-A statistics window is ``STAT_WINDOW`` cycles long. During it, every valid symbol adds
+A statistics window is ``STAT_WINDOW`` cycles long. It starts with the errors that the stage 8
+register takes at the edge at which the ``STAT_WINDOW`` write lands, and its results appear 5
+edges after its last cycle. During it, every valid symbol adds
 ``err[0]^2 + err[1]^2`` to the X sum and ``err[2]^2 + err[3]^2`` to the Y sum, and counts once.
 At its end the sums and the count move to the result registers together, ``STAT_SEQ``
 increments and a new window starts with the sums at 0. A write to ``STAT_WINDOW`` restarts the
@@ -409,7 +416,8 @@ Event                      Outcome
 ``aresetn`` asserted       the AXI slave drops all channels and answers nothing; the ``clk``
                            side drops a register access that it has not started, finishes one
                            that has started, and discards its response
-``aresetn`` released       the slave takes accesses once both domains are out of reset
+``aresetn`` released       the slave takes accesses once both domains are out of reset and the
+                           ``clk`` side has finished an access that it had started
 minimum length             ``rst_n`` 8 ``clk`` cycles; ``aresetn`` 8 ``aclk`` cycles
 =========================  =====================================================================
 

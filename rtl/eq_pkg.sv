@@ -50,4 +50,10 @@ package eq_pkg;
   localparam int TOP_ACLK_CHAINS = 1;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TRAIN_CHAINS + TOP_CLK_CHAINS + TOP_ACLK_CHAINS;
 
+  // error statistics registers
+  localparam int STAT_WINDOW_W = 24;
+  localparam int STAT_SEQ_W = 16;
+  localparam int STAT_COUNT_W = 32;
+  localparam int STAT_SUM_W = 48;
+
 endpackage
