@@ -235,9 +235,11 @@ sweep word      nothing        all 8 banks, identity entry  all 8
 When the accept register is free, or issues in the same cycle, it takes the first of:
 
 #. the next sweep word, while a sweep runs,
-#. the pending host table operation, once no sweep runs,
+#. the pending host table operation, while ``tables_ready`` is 1,
 #. the sample of lane ``rr``, if it is valid, training is enabled (``TRAIN_CTRL.enable``) and
-   no sweep is pending.
+   ``tables_ready`` is 1.
+
+Nothing but sweep words is therefore accepted until the last sweep word is in every replica.
 
 ``rr = (c + g) mod 4``, where ``c`` is a 2-bit counter that advances in every cycle and ``g`` a
 2-bit counter that advances whenever ``c`` wraps to 0. Both are reset to 0. Every lane therefore
@@ -389,8 +391,10 @@ Offset      Name                  Acc   Reset    Meaning
                                                  on an entry in flight, wraps
 ==========  ====================  ====  =======  =============================================
 
-A write to ``TBL_OP`` completes, and its AXI response comes, only once the operation has run: a
-read when its entry is in ``TBL_RDATA``, a write when it has reached its master write edge. A
+A write to ``TBL_OP`` completes, and its AXI response comes, only once the operation has run. A
+read and a write both complete at ``I + 2``: a read with its entry in ``TBL_RDATA``, a write with
+its entry in the last pipeline register, from which nothing can overtake it, because the in-flight
+compare holds every later access to that entry until the write edge. A
 table operation issued during a sweep waits for the sweep to end. Register writes do not wait
 for the sweep, and the tap takes effect only at the next sweep.
 
