@@ -144,6 +144,35 @@ master read: 24 six-bit compares (three stages in flight, eight banks) and an OR
 read enables and the accept register's load. The plan keeps at least 100 ps of setup slack on
 this path, because the later revision adds a term to it.
 
+Table update protocol
+---------------------
+
+The master and replica update protocol was model-checked in Murphi before eq_train's RTL was
+written (Protocol models, in the model folder, run by ``make model`` outside CI). One model
+covers the messages between the lanes, the masters and the replicas, the other the training
+pipeline cycle by cycle with its in-flight compare and a free discard input for the later
+revision. Both check that no update is lost or applied out of order, that every replica equals
+its master once nothing is in flight, and that a waiting request always proceeds.
+
+The models fixed these rules, which the interface page states in full:
+
+* Host reads and writes complete at ``I + 2``. A later access to the same entry waits in the
+  accept register until the write edge, so completion before the write is safe.
+* The resweep command stops the accept register until it and the pipeline are empty; the sweep
+  and the fall of tables-ready start on that edge.
+* tables-ready must reach a lane's window at least one edge after the last sweep word is in the
+  replicas, or a read on that edge returns the old entry. The top's alignment register and the
+  lane's window register give two edges.
+* A lane's delay from replica read to the accept register must stay shorter than the 64-cycle
+  sweep, so that no sample of a symbol read before a resweep can arrive after it.
+* A discarded sample frees the accept register whether it waited or not; the discard never
+  applies to host operations or sweep words.
+
+Each counterexample that a seeded fault produced is a directed case of the testbench. The message
+model keeps two operations in flight instead of three, because three took 97 s to check, and
+entries are one bit wide; the pipeline model bounds waits by counters instead of a liveness
+property.
+
 Floorplan
 ---------
 

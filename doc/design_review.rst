@@ -1,0 +1,170 @@
+Bojnice-EQ design review
+========================
+
+The plan was reviewed before any design work by readers who had only the requirements and the
+plan, and again later from the plan and the requirements alone. Each row below is a fault that a
+reader showed with a concrete case, the fix that the specification now carries, and the test or
+run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless a row
+says otherwise.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - ``rst_n`` released during traffic: lanes offer samples from unswept entries, and their
+       updates reach swept entries and every replica.
+     - high
+     - Tables-ready travels in each lane's window; soft, error and sample valids come only from
+       symbols read after it.
+     - ``reset_clk``, ``reset_min``; four-state run
+   * - O2
+     - A host write is accepted without a read; a sample to the same entry accepted next reads
+       the entry from before the write and overwrites it.
+     - high
+     - An entry is in flight from issue to its write edge for every operation that writes.
+     - ``host``; protocol models
+   * - O3
+     - A host write to one bank rewrote all eight banks in every replica.
+     - medium
+     - The broadcast word has a write enable for each bank.
+     - ``host``
+   * - O4
+     - The first slice's wrap-around symbols arrive one cycle late.
+     - medium
+     - The integration notes require one more ``clk`` register on the wrap path.
+     - integration notes; no test inside the block
+   * - O5
+     - ``TAPS`` = 5 does not fit the fixed pins.
+     - medium
+     - Widths are functions of ``TAPS``; a value other than 4 is a stated departure.
+     - trial synthesis at ``TAPS`` = 4
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A host write shortly after reset is overwritten by the sweep; samples during the sweep
+       corrupt swept entries.
+     - high
+     - The sweep is part of the reset; nothing is accepted until the last sweep word is in every
+       replica.
+     - ``reset_clk``, ``axi``
+   * - L2
+     - A synchronous reset does not reach registers behind a closed clock gate.
+     - high
+     - The clock-gate wrapper ORs the domain's reset into the enable.
+     - four-state run; ``stats``
+   * - L3
+     - A reset of one slice fed zero codes to its east neighbour.
+     - medium
+     - The code input register is not reset; only valids are.
+     - ``reset_clk``
+   * - L4
+     - ``TAPS`` = 5 overflows fixed widths.
+     - medium
+     - As O5, with the tree width ``16 + ceil(log2(2 TAPS))``.
+     - trial synthesis
+   * - L5
+     - With the later discard term, a host read after a discarded sample inherits its error.
+     - medium
+     - The accept register holds a request kind and a zero error for anything but a sample.
+     - protocol models; the later revision's bench
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Utilization was defined differently from the flow and sign-off.
+     - high
+     - Utilization counts cells and macros over the core; outlines re-derived.
+     - floorplan check script
+   * - B2
+     - The IR budget added 3 mW per SRAM on top of the Liberty's own power.
+     - high
+     - The Liberty's power is used; the 3% is shared 1.0% per partition and 2.0% at the top.
+     - sign-off ``ir`` at each level
+   * - B3
+     - The stage budget assumed 60 ps of flop overhead.
+     - medium
+     - 750 ps of logic a stage.
+     - placed timing at SS
+   * - B4
+     - ``TAPS`` = 5 does not fit the floorplan.
+     - medium
+     - As O5.
+     - trial synthesis
+   * - B5
+     - One broadcast register per vertical channel filled the channel.
+     - medium
+     - One register copy per lane, at that lane's height.
+     - global route of the top
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The leak ``old >>> leak`` rounds toward minus infinity: at leak 8 and zero error an
+       entry of +100 stays, one of -100 reaches 0 after 100 updates, so the tables settle with
+       an offset.
+     - high
+     - The leak and the step shift the magnitude and restore the sign; saturation is symmetric
+       at -32767 .. 32767.
+     - ``leak``: +v and -v with opposite errors give mirrored entries
+   * - R2
+     - Asynchronously asserted resets reach synchronous reset inputs and clock-gate enables
+       inside their setup window, so some registers reset and others do not.
+     - high
+     - Each synchronizer's output passes two registers without a clear, and only the second
+       drives resets and gate enables; the minimum length covers them.
+     - ``reset_min`` in every phase of a ``clk`` to ``aclk`` transfer
+   * - R3
+     - The identity tap is reset with the ``clk`` domain and read during the sweep, so a write
+       of the tap register during the sweep builds a table of two taps.
+     - medium
+     - The tap is latched when a sweep starts; a resweep command drains the pipeline, lowers
+       tables-ready and sweeps with the programmed tap.
+     - ``resweep``
+   * - R4
+     - A round-robin pointer that advances every cycle over four lanes always meets a lane in the
+       same cycle parity, so with positions alternating every cycle each lane only ever trains
+       one of its positions.
+     - high
+     - The pointer is ``(c + g) mod 4``, with ``g`` advancing every four cycles, so each lane
+       gets one slot in four cycles and alternates positions.
+     - ``training``: entries of both positions of every lane change
