@@ -1,0 +1,4 @@
+# Training partition, functional mode
+
+set sdc_mode func
+source [file join [file dirname [info script]] eq_train.sdc]

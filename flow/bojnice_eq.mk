@@ -1,0 +1,14 @@
+# Top level build settings
+
+DESIGN = bojnice_eq
+RTL_FILES = rtl/eq_pkg.sv rtl/eq_clock_gate.sv rtl/eq_sram.sv rtl/eq_lane_position.sv rtl/eq_slicer.sv \
+	rtl/eq_lane.sv rtl/eq_train_regs.sv rtl/eq_lms_leak.sv rtl/eq_lms_round.sv rtl/eq_lms_field.sv rtl/eq_train.sv rtl/eq_reset_sync.sv rtl/eq_align.sv rtl/eq_regs.sv rtl/eq_stats.sv \
+	rtl/eq_axi_slave.sv rtl/eq_soft_out.sv rtl/bojnice_eq.sv
+RESET_INPUTS = rst_n aresetn
+CLOCK_PORTS = clk aclk
+BLACKBOXES = eq_lane eq_train
+
+# The reset synchronizers need a flop with an asynchronous clear, which has
+# no scan twin and stays out of the chains.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
