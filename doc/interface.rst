@@ -391,6 +391,13 @@ Offset      Name                  Acc   Reset    Meaning
                                                  on an entry in flight, wraps
 ==========  ====================  ====  =======  =============================================
 
+Bits that a register does not define read 0. ``TBL_OP`` and ``TRAIN_CMD`` read 0 with OKAY.
+``TBL_OP`` takes only the values 1 and 2 over all 32 bits. ``TRAIN_STATUS`` bit 1 is 1 from the
+edge at which sweep word 0 enters the accept register until ``tables_ready`` rises. A change of
+``mu`` or ``leak`` applies to samples that issue after the write has landed; a sample already in
+the pipeline may use either value, so change them while training is disabled when the result
+must be exact.
+
 A write to ``TBL_OP`` completes, and its AXI response comes, only once the operation has run. A
 read and a write both complete at ``I + 2``: a read with its entry in ``TBL_RDATA``, a write with
 its entry in the last pipeline register, from which nothing can overtake it, because the in-flight
@@ -450,8 +457,9 @@ sweep word ``k``                    enters the accept register at ``F + k`` and 
 ==================================  ============================================================
 
 On the resweep command, no sample or host operation is taken from the cycle after the write of
-``TRAIN_CMD``. At the first edge at which the accept register and the pipeline are empty,
-``tables_ready`` falls and sweep word 0 enters the accept register. The sweep then runs as after
+``TRAIN_CMD`` lands; a sample may still be taken at the edge at which it lands. At the first later
+edge at which the accept register and the pipeline are empty, ``tables_ready`` falls and sweep word
+0 enters the accept register. The sweep then runs as after
 reset, and ``tables_ready`` rises 70 edges after word 0 entered.
 
 The latency of a register access from AXI to eq_train is not fixed by this page. A test that

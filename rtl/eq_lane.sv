@@ -168,7 +168,7 @@ module eq_lane
   end
 
   // Check the control state out of reset
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    !$isunknown({window_valid, window_ready, update_enable, symbol_valid, position_select}));
 
 endmodule

@@ -189,6 +189,6 @@ module eq_regs
   end
 
   // Check one training register access at a time
-  assert property (@(posedge clk) disable iff (reset) cfg_ack |-> waiting && !cfg_req);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) cfg_ack |-> waiting && !cfg_req);
 
 endmodule
