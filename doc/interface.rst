@@ -87,12 +87,12 @@ Port                  Dir  Width  Clock   Meaning
 ``axi_rvalid``        out  1      aclk
 ``axi_rready``        in   1      aclk
 ``scan_en``           in   1              scan shift enable, 0 in mode func
-``scan_in``           in   25             chain inputs, 40% of the period
-``scan_out``          out  25             chain outputs, 40% of the period
+``scan_in``           in   26             chain inputs, 40% of the period
+``scan_out``          out  26             chain outputs, 40% of the period
 ====================  ===  =====  ======  ==============================================
 
 Scan chains: bits 0 to 15 are the lanes' (lane ``L`` takes bits ``4L`` to ``4L + 3``), 16 to 21
-eq_train's, 22 and 23 the top's ``clk`` chains and 24 the top's ``aclk`` chain.
+eq_train's, 22 to 24 the top's ``clk`` chains and 25 the top's ``aclk`` chain.
 
 Lane partition ports (``eq_lane``)
 ----------------------------------
@@ -394,14 +394,15 @@ Offset      Name                  Acc   Reset    Meaning
 Bits that a register does not define read 0. ``TBL_OP`` and ``TRAIN_CMD`` read 0 with OKAY.
 ``TBL_OP`` takes only the values 1 and 2 over all 32 bits. ``TRAIN_STATUS`` bit 1 is 1 from the
 edge at which sweep word 0 enters the accept register until ``tables_ready`` rises. A change of
-``mu`` or ``leak`` applies to samples that issue after the write has landed; a sample already in
-the pipeline may use either value, so change them while training is disabled when the result
-must be exact.
+``mu`` or ``leak`` applies to samples that issue after the write has landed.
 
-A write to ``TBL_OP`` completes, and its AXI response comes, only once the operation has run. A
-read and a write both complete at ``I + 2``: a read with its entry in ``TBL_RDATA``, a write with
-its entry in the last pipeline register, from which nothing can overtake it, because the in-flight
-compare holds every later access to that entry until the write edge. A
+A write to ``TBL_OP`` completes, and its AXI response comes, only once the operation has run: a
+read at ``I + 2`` with its entry in ``TBL_RDATA``, a write at its master write edge ``W``. The
+protocol model shows that a write could complete at ``I + 2`` as well, because the in-flight
+compare holds every later access to that entry until the write edge; completing at ``W`` is the
+simpler rule. A register access that is not a table operation is answered two edges after
+``cfg_req``, and a write takes effect on that edge. ``mu`` and ``leak`` are taken when a sample
+issues. A
 table operation issued during a sweep waits for the sweep to end. Register writes do not wait
 for the sweep, and the tap takes effect only at the next sweep.
 

@@ -156,8 +156,9 @@ its master once nothing is in flight, and that a waiting request always proceeds
 
 The models fixed these rules, which the interface page states in full:
 
-* Host reads and writes complete at ``I + 2``. A later access to the same entry waits in the
-  accept register until the write edge, so completion before the write is safe.
+* A host read completes at ``I + 2`` and a host write at its write edge. The model shows that a
+  write could also complete at ``I + 2``, because a later access to the same entry waits in the
+  accept register until the write edge.
 * The resweep command stops the accept register until it and the pipeline are empty; the sweep
   and the fall of tables-ready start on that edge.
 * tables-ready must reach a lane's window at least one edge after the last sweep word is in the
@@ -228,7 +229,9 @@ Scan and clock gating
 
 Every register but the reset synchronizers is a scan flop. Chains stay inside their level and
 their clock domain, are at most 1,000 flops long and never end on a synchronizer's first stage.
-There are 4 chains in each lane, 6 in ``u_train``, 2 in the top's ``clk`` domain and 1 in its
-``aclk`` domain, 25 in all, carried by the top's ``scan_in`` and ``scan_out``. Clock gates, each
+There are 4 chains in each lane, 6 in ``u_train``, 3 in the top's ``clk`` domain and 1 in its
+``aclk`` domain, 26 in all, carried by the top's ``scan_in`` and ``scan_out``. The top's ``clk``
+domain has about 2,060 scan flops, most of them in the error statistics, which two chains could
+not hold under 1,000 flops each. Clock gates, each
 with ``scan_en`` as its test enable, gate the update register in each lane, the training
 pipeline, the statistics and the AXI holding registers.

@@ -46,7 +46,7 @@ package eq_pkg;
   // scan chains per level
   localparam int LANE_CHAINS = 4;
   localparam int TRAIN_CHAINS = 6;
-  localparam int TOP_CLK_CHAINS = 2;
+  localparam int TOP_CLK_CHAINS = 3;
   localparam int TOP_ACLK_CHAINS = 1;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TRAIN_CHAINS + TOP_CLK_CHAINS + TOP_ACLK_CHAINS;
 
@@ -55,5 +55,9 @@ package eq_pkg;
   localparam int STAT_SEQ_W = 16;
   localparam int STAT_COUNT_W = 32;
   localparam int STAT_SUM_W = 48;
+
+  // training arithmetic
+  localparam int STEP_W = ERR_W + 3;
+  localparam int STEP_SUM_W = STEP_W + 3;
 
 endpackage

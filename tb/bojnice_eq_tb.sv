@@ -49,8 +49,8 @@ module bojnice_eq_tb;
   logic axi_rvalid;
   logic axi_rready;
   logic scan_en;
-  logic [24:0] scan_in;
-  logic [24:0] scan_out;
+  logic [25:0] scan_in;
+  logic [25:0] scan_out;
 
   bojnice_eq dut (
     .clk(clk),
@@ -297,7 +297,7 @@ module bojnice_eq_tb;
   end
 
   // judge a response against the resets that met its access
-  // A clk reset after the handshake ends the access with SLVERR, unless its response was already out.
+  // A clk reset after the first handshake ends the access with SLVERR, unless its response was already out.
   function automatic bit response_allowed(bit [1:0] resp, bit [1:0] expected, bit either_error, int handshake_edge,
                                           int first_seen_edge);
     bit reset_met = rst_last_low_edge >= handshake_edge;
@@ -310,10 +310,11 @@ module bojnice_eq_tb;
 
   // write one register
   task automatic serve_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe,
-                                    input int order, input int ready_delay, output bit [1:0] resp,
-                                    output bit aborted);
+                                    input int order, input int ready_delay, input int beat_gap,
+                                    output bit [1:0] resp, output bit aborted);
     int aw_edge = -1;
     int w_edge = -1;
+    int first_edge;
     int first_seen = -1;
     int waited = 0;
     int gap = $urandom_range(2);
@@ -321,6 +322,8 @@ module bojnice_eq_tb;
     bit either_error = !is_mapped(addr) && strobe != 4'hF;
     aborted = 0;
     resp = 0;
+    if (beat_gap >= 0)
+      gap = beat_gap;
 
     @(negedge clk);
     while (aclk)
@@ -348,11 +351,17 @@ module bojnice_eq_tb;
         end
         break;
       end
+      // drive inverted beats once they are taken, so that a late capture shows
       @(negedge clk);
-      if (aw_edge >= 0)
+      if (aw_edge >= 0) begin
         axi_awvalid = 0;
-      if (w_edge >= 0)
+        axi_awaddr = ~addr;
+      end
+      if (w_edge >= 0) begin
         axi_wvalid = 0;
+        axi_wdata = ~data;
+        axi_wstrb = ~strobe;
+      end
       if (order == ORDER_AW_FIRST && aw_edge >= 0 && w_edge < 0 && !axi_wvalid) begin
         if (gap == 0)
           axi_wvalid = 1;
@@ -373,6 +382,7 @@ module bojnice_eq_tb;
     end
 
     // take the response
+    first_edge = aw_edge < w_edge ? aw_edge : w_edge;
     while (!aborted) begin
       @(posedge aclk);
       if (!aresetn && !(axi_bvalid === 1'b1 && axi_bready)) begin
@@ -387,7 +397,7 @@ module bojnice_eq_tb;
       end
       if (axi_bvalid === 1'b1 && axi_bready) begin
         resp = axi_bresp;
-        sb.post_end(first_seen, resp, 0, rst_last_low_edge >= (aw_edge > w_edge ? aw_edge : w_edge), 0);
+        sb.post_end(first_seen, resp, 0, rst_last_low_edge >= first_edge, 0);
         @(negedge clk);
         axi_bready = 0;
         break;
@@ -411,7 +421,7 @@ module bojnice_eq_tb;
       axi_awvalid = 0;
       axi_wvalid = 0;
       axi_bready = 0;
-    end else if (!response_allowed(resp, expected, either_error, aw_edge > w_edge ? aw_edge : w_edge, first_seen)) begin
+    end else if (!response_allowed(resp, expected, either_error, first_edge, first_seen)) begin
       fail($sformatf("AXI write 0x%08h to 0x%03h strobe %b: response %b, expected %b", data, addr, strobe, resp,
                      expected));
     end
@@ -449,8 +459,10 @@ module bojnice_eq_tb;
         break;
       end
       @(negedge clk);
-      if (ar_edge >= 0)
+      if (ar_edge >= 0) begin
         axi_arvalid = 0;
+        axi_araddr = ~addr;
+      end
       if (++waited > AXI_TIMEOUT_CYCLES) begin
         fail($sformatf("AXI read of 0x%03h: address never taken", addr));
         aborted = 1;
@@ -508,6 +520,7 @@ module bojnice_eq_tb;
   task automatic serve_write_and_read(input bit [11:0] addr, input bit [31:0] data);
     bit [31:0] old = sb.model().cfg_read(addr);
     bit [31:0] read_data;
+    bit [1:0] read_resp;
     int write_edge = -1;
     int aw_edge = -1;
     int w_edge = -1;
@@ -548,14 +561,22 @@ module bojnice_eq_tb;
       if (axi_rvalid === 1'b1 && !r_done) begin
         r_done = 1;
         read_data = axi_rdata;
+        read_resp = axi_rresp;
       end
       @(negedge clk);
-      if (aw_edge >= 0)
+      if (aw_edge >= 0) begin
         axi_awvalid = 0;
-      if (w_edge >= 0)
+        axi_awaddr = ~addr;
+      end
+      if (w_edge >= 0) begin
         axi_wvalid = 0;
-      if (ar_edge >= 0)
+        axi_wdata = ~data;
+        axi_wstrb = 4'h0;
+      end
+      if (ar_edge >= 0) begin
         axi_arvalid = 0;
+        axi_araddr = ~addr;
+      end
       if (b_done)
         axi_bready = 0;
       if (r_done)
@@ -570,6 +591,8 @@ module bojnice_eq_tb;
     axi_arvalid = 0;
     axi_bready = 0;
     axi_rready = 0;
+    if (read_resp != RESP_OKAY)
+      fail($sformatf("read beside a write to 0x%03h: response %b", addr, read_resp));
     if (ar_edge >= write_edge && read_data != data)
       fail($sformatf("read waiting with a write to 0x%03h returned 0x%08h, expected the new 0x%08h", addr,
                      read_data, data));
@@ -578,10 +601,116 @@ module bojnice_eq_tb;
                      old, data));
   endtask
 
+  // hold a read response while a write runs
+  task automatic serve_held_read(input bit [11:0] read_addr, input bit [11:0] write_addr, input bit [31:0] write_data);
+    bit [1:0] expected = read_response(read_addr);
+    bit [1:0] held_resp;
+    bit [31:0] held_data;
+    int ar_edge = -1;
+    int r_seen = -1;
+    int aw_edge = -1;
+    int w_edge = -1;
+    int write_edge = -1;
+    int b_seen = -1;
+    bit r_done = 0;
+    int waited = 0;
+
+    @(negedge clk);
+    while (aclk)
+      @(negedge clk);
+    axi_araddr = read_addr;
+    axi_arvalid = 1;
+    axi_rready = 0;
+
+    // take the read address and leave its response waiting
+    while (r_seen < 0) begin
+      @(posedge aclk);
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        ar_edge = cycle + 1;
+        sb.post_begin(ar_edge, 0, read_addr, 0, 0);
+      end
+      if (axi_rvalid === 1'b1) begin
+        r_seen = cycle + 1;
+        held_resp = axi_rresp;
+        held_data = axi_rdata;
+        sb.post_end(r_seen, held_resp, held_data, 0, 1);
+      end
+      @(negedge clk);
+      if (ar_edge >= 0) begin
+        axi_arvalid = 0;
+        axi_araddr = ~read_addr;
+      end
+      if (++waited > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("held read of 0x%03h: no response", read_addr));
+        axi_arvalid = 0;
+        return;
+      end
+    end
+    if (held_resp != expected || (held_resp != RESP_OKAY && held_data != 0))
+      fail($sformatf("held read of 0x%03h: response %b with data 0x%08h, expected %b", read_addr, held_resp,
+                     held_data, expected));
+
+    // write another register, then take the read response
+    // The read response is released after a while even without the write's, because the slave may keep
+    // the write back until the read is taken.
+    axi_awaddr = write_addr;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    waited = 0;
+    while (!r_done || b_seen < 0) begin
+      @(posedge aclk);
+      if (axi_awvalid && axi_awready === 1'b1)
+        aw_edge = cycle + 1;
+      if (axi_wvalid && axi_wready === 1'b1)
+        w_edge = cycle + 1;
+      if (write_edge < 0 && aw_edge >= 0 && w_edge >= 0) begin
+        write_edge = aw_edge > w_edge ? aw_edge : w_edge;
+        sb.post_begin(write_edge, 1, write_addr, write_data, 4'hF);
+      end
+      if (axi_bvalid === 1'b1 && b_seen < 0) begin
+        b_seen = cycle + 1;
+        sb.post_end(b_seen, axi_bresp, 0, 0, 0);
+        if (axi_bresp != write_response(write_addr, write_data, 4'hF))
+          fail($sformatf("write to 0x%03h beside a held read: response %b", write_addr, axi_bresp));
+      end
+      if (axi_rvalid === 1'b1 && axi_rready && !r_done) begin
+        r_done = 1;
+        if (axi_rresp !== held_resp || axi_rdata !== held_data)
+          fail($sformatf("held read of 0x%03h: response %b data 0x%08h when taken, %b 0x%08h when offered", read_addr,
+                         axi_rresp, axi_rdata, held_resp, held_data));
+      end
+      @(negedge clk);
+      if (aw_edge >= 0) begin
+        axi_awvalid = 0;
+        axi_awaddr = ~write_addr;
+      end
+      if (w_edge >= 0) begin
+        axi_wvalid = 0;
+        axi_wdata = ~write_data;
+        axi_wstrb = 4'h0;
+      end
+      if (b_seen >= 0)
+        axi_bready = 0;
+      axi_rready = !r_done && (b_seen >= 0 || waited > 200);
+      if (++waited > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("write to 0x%03h beside a held read: no response", write_addr));
+        break;
+      end
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    axi_rready = 0;
+  endtask
+
   // queue accesses for the one process that drives the AXI channels
   localparam int REQUEST_WRITE = 0;
   localparam int REQUEST_READ = 1;
   localparam int REQUEST_WRITE_AND_READ = 2;
+  localparam int REQUEST_HELD_READ = 3;
 
   typedef struct {
     int kind;
@@ -591,6 +720,8 @@ module bojnice_eq_tb;
     int order;
     int ready_delay;
     bit check_data;
+    int beat_gap;
+    bit [11:0] write_addr;
   } axi_request_t;
 
   axi_request_t axi_requests [$];
@@ -604,7 +735,8 @@ module bojnice_eq_tb;
 
   task automatic axi_request(input int kind, input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe,
                              input int order, input int ready_delay, input bit check_data, output bit [1:0] resp,
-                             output bit [31:0] rdata, output bit aborted);
+                             output bit [31:0] rdata, output bit aborted, input int beat_gap = -1,
+                             input bit [11:0] write_addr = 0);
     axi_request_t request;
     int ticket;
     request.kind = kind;
@@ -614,6 +746,8 @@ module bojnice_eq_tb;
     request.order = order;
     request.ready_delay = ready_delay;
     request.check_data = check_data;
+    request.beat_gap = beat_gap;
+    request.write_addr = write_addr;
     axi_requests.push_back(request);
     ticket = ++axi_issued;
     ->axi_queued;
@@ -651,6 +785,21 @@ module bojnice_eq_tb;
     axi_request(REQUEST_WRITE_AND_READ, addr, data, 4'hF, 0, 0, 0, resp, unused, aborted);
   endtask
 
+  // write with the second beat a given number of aclk cycles after the first
+  task automatic split_write(input bit [11:0] addr, input bit [31:0] data, input int order, input int beat_gap,
+                             output bit [1:0] resp);
+    bit [31:0] unused;
+    bit aborted;
+    axi_request(REQUEST_WRITE, addr, data, 4'hF, order, 0, 0, resp, unused, aborted, beat_gap);
+  endtask
+
+  task automatic held_read_and_write(input bit [11:0] read_addr, input bit [11:0] write_addr, input bit [31:0] data);
+    bit [1:0] resp;
+    bit [31:0] unused;
+    bit aborted;
+    axi_request(REQUEST_HELD_READ, read_addr, data, 4'hF, 0, 0, 1, resp, unused, aborted, -1, write_addr);
+  endtask
+
   initial begin
     axi_request_t request;
     forever begin
@@ -659,11 +808,13 @@ module bojnice_eq_tb;
       request = axi_requests.pop_front();
       case (request.kind)
         REQUEST_WRITE:
-          serve_write(request.addr, request.data, request.strobe, request.order, request.ready_delay, axi_last_resp,
-                      axi_last_aborted);
+          serve_write(request.addr, request.data, request.strobe, request.order, request.ready_delay,
+                      request.beat_gap, axi_last_resp, axi_last_aborted);
         REQUEST_READ:
           serve_read(request.addr, request.ready_delay, request.check_data, axi_last_data, axi_last_resp,
                      axi_last_aborted);
+        REQUEST_HELD_READ:
+          serve_held_read(request.addr, request.write_addr, request.data);
         default:
           serve_write_and_read(request.addr, request.data);
       endcase
@@ -1208,6 +1359,13 @@ module bojnice_eq_tb;
       table_read(bank, addr, entry);
     end
     axi_check_read(REG_TBL_OP);
+
+    // write while a read response waits
+    $display("[%0d] writes while a read response waits", cycle);
+    held_read_and_write(REG_ID, REG_TBL_WDATA_LO, $urandom);
+    held_read_and_write(reserved[$urandom_range(reserved.size() - 1)], REG_TBL_WDATA_HI, $urandom);
+    axi_check_read(REG_TBL_WDATA_LO);
+    axi_check_read(REG_TBL_WDATA_HI);
   endtask
 
 
@@ -1216,6 +1374,8 @@ module bojnice_eq_tb;
     bit [31:0] data;
     bit [1:0] resp;
     bit aborted;
+    int split_orders [] = '{ORDER_AW_FIRST, ORDER_W_FIRST};
+    string answers;
     for (int round = 0; round < 3; round++) begin
       set_train_ctrl(1, 4, 2, 0);
       traffic_mode = TRAFFIC_RANDOM;
@@ -1251,6 +1411,37 @@ module bojnice_eq_tb;
       set_train_ctrl(1, 4, 2, 0);
       wait_cycles(300);
     end
+
+    // split a write's beats across rst_n
+    foreach (split_orders[i]) begin
+      $display("[%0d] write beats split by rst_n, order %0d", cycle, split_orders[i]);
+      fork
+        split_write(REG_TBL_WDATA_LO, $urandom, split_orders[i], 24, resp);
+        begin
+          wait_cycles(6);
+          pulse_rst_n(8);
+        end
+      join
+      if (resp != RESP_SLVERR)
+        fail($sformatf("write split by rst_n answered %b, expected SLVERR", resp));
+      axi_check_read(REG_TBL_WDATA_LO);
+    end
+
+    // present a read in each cycle around the start of rst_n
+    $display("[%0d] reads presented around the start of rst_n", cycle);
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        pulse_rst_n(8);
+        begin
+          wait_cycles(offset);
+          axi_read_response(REG_TRAIN_CTRL, 0, 1, data, resp, aborted);
+        end
+      join
+      answers = {answers, $sformatf(" %b", resp)};
+      wait_cycles(12);
+    end
+    $display("[%0d] reads around rst_n answered%s", cycle, answers);
+    wait_tables_ready();
     read_back_tables();
   endtask
 

@@ -38,8 +38,8 @@ module xcheck_tb;
   wire          axi_rvalid;
   logic         axi_rready;
   logic         scan_en;
-  logic [24:0]  scan_in;
-  wire  [24:0]  scan_out;
+  logic [25:0]  scan_in;
+  wire  [25:0]  scan_out;
 
   bojnice_eq dut (.*);
 
