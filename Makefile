@@ -37,7 +37,7 @@ export PROJECT_DIR = $(CURDIR)
 export BUILD_DIR = $(BUILD)
 
 STAMP = python3 scripts/stamp.py
-STAGES = floorplan pins pdn scan place
+STAGES = floorplan pins pdn scan place cts route eco
 
 .PHONY: all synth $(STAGES) ci-flow lec early check-floorplan picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -144,3 +144,121 @@ scan-sim: $(CELL_FLAVOURS)
 VT_LAYOUT ?= $(BUILD)/place.def
 check-vt:
 	@python3 scripts/check_vt.py $(VT_LAYOUT)
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Clock tree to hand-off views
+# Stages from the clock tree on time the fast corner for hold as well. The
+# views take each corner in a session of its own.
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(call lib_set,FF)
+export TYPICAL_LIB_FILES = $(call lib_set,TT)
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast typical
+
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.sum flow/cts.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl $(CONFIG)
+
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.sum flow/eco.tcl $(SDC_FILE) $(CONFIG)
+
+$(BUILD)/finish.sum: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.sum flow/finish.tcl $(CONFIG)
+
+.PHONY: finish gds views layout signoff
+
+# Fill and the final database, DEF and netlist
+finish: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	@echo "finish: $(DESIGN)"
+	$(run_pnr) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -30 $(BUILD)/finish.log; exit 1; }
+	@grep "^flow:" $(BUILD)/finish.log || true
+
+# GDS of the final layout, merged with the cells' own
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
+		-rd platform=$(PLATFORM_DIR) > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/gds.log
+
+# Pictures of the final layout
+$(BUILD)/final.png: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/layout_picture.tcl
+doc/img/$(LEVEL).png: $(BUILD)/final.odb
+	@mkdir -p doc/img
+	DEF=$(BUILD)/final.def PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
+		scripts/layout_picture.tcl
+
+# Abstract, timing models, parasitics and constraints of the partition
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILE)
+	@echo "views: $(DESIGN) $*"
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(run_pnr) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -30 $(VIEWS)/$*.log; exit 1; }
+	@grep "^flow:" $(VIEWS)/$*.log || true
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -f $@
+
+# The whole layout of a level, and its sign-off
+layout: views gds $(BUILD)/final.png
+signoff: layout
+	signoff run signoff/$(LEVEL).toml
+
+# Top level
+# The floorplan, pins and grid of the top have scripts of their own, and
+# every layout stage reads the partitions' views with the cells of each
+# corner. Each stamp also holds the top's scripts and the views.
+ifeq ($(LEVEL),bojnice_eq)
+ABSTRACTS = $(BUILD)/abstracts
+ABSTRACT_CORNERS = slow fast typical
+corner_libs = $(call lib_set,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
+PARTITION_VIEW_FILES = $(call partition_lefs) \
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call partition_libs,$(corner)))
+
+LAYOUT_DBS = $(STAGES:%=$(BUILD)/%.odb) $(BUILD)/final.odb
+
+MACRO_LEFS += $(call partition_lefs)
+$(LAYOUT_DBS): private LIB_FILES += $(call partition_libs,slow)
+$(LAYOUT_DBS): private FAST_LIB_FILES += $(call partition_libs,fast)
+$(LAYOUT_DBS): private TYPICAL_LIB_FILES += $(call partition_libs,typical)
+
+$(BUILD)/floorplan.sum $(BUILD)/place.sum: $(PARTITION_VIEW_FILES)
+$(BUILD)/floorplan.sum: private CONFIG += flow/top_floorplan.tcl $(call partition_lefs)
+$(BUILD)/pins.sum: private CONFIG += flow/top_pins.tcl
+$(BUILD)/pdn.sum: private CONFIG += flow/top_pdn.tcl
+$(BUILD)/place.sum: private CONFIG += $(PARTITION_VIEW_FILES)
+
+$(BUILD)/floorplan.odb $(BUILD)/pins.odb $(BUILD)/pdn.odb: $(BUILD)/%.odb: $(BUILD)/%.sum
+	@echo "$*: $(DESIGN)"
+	$(run_pnr) flow/top_$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
+	@grep "^flow:" $(BUILD)/$*.log || true
+
+# Abstracts of the placed partitions, one session a corner
+# The models are written from constraints without the driving cells, which
+# would otherwise count into every arc.
+$(ABSTRACTS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(ABSTRACTS)
+	sed '/set_driving_cell/d' $< > $@
+
+define partition_abstract
+$(ABSTRACTS)/$(1)_%.lib: build/flow/$(1)/place.odb $(ABSTRACTS)/$(1).sdc flow/top_abstract.tcl
+	@echo "abstract: $(1) $$*"
+	@DESIGN=$(1) CONFIG=flow/$(1).cfg.tcl BUILD_DIR=build/flow/$(1) SDC_FILE=$(ABSTRACTS)/$(1).sdc \
+		LIB_FILES="$$(call corner_libs,$$*)" VIEW_CORNER=$$* ABSTRACT_DIR=$(ABSTRACTS) \
+		$$(run_pnr) flow/top_abstract.tcl > $(ABSTRACTS)/$(1)_$$*.log 2>&1 \
+		|| { tail -30 $(ABSTRACTS)/$(1)_$$*.log; exit 1; }
+$(ABSTRACTS)/$(1).lef: $(ABSTRACTS)/$(1)_slow.lib
+	@test -f $$@
+build/flow/$(1)/place.odb:
+	$$(MAKE) LEVEL=$(1) place
+build/flow/$(1)/views/%:
+	$$(MAKE) LEVEL=$(1) views
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+endif

@@ -12,3 +12,16 @@ BLACKBOXES = eq_lane eq_train
 # no scan twin and stays out of the chains.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# The partitions stand in the top as blocks. Their views are the abstracts
+# that the top writes of their placed databases, or, with
+# PARTITION_VIEWS=routed, those that each partition's own flow writes.
+PARTITIONS = eq_lane eq_train
+PARTITION_VIEWS ?= placed
+ifeq ($(PARTITION_VIEWS),routed)
+partition_views = build/flow/$(1)/views
+else
+partition_views = build/flow/bojnice_eq/abstracts
+endif
+partition_lefs = $(foreach name,$(PARTITIONS),$(call partition_views,$(name))/$(name).lef)
+partition_libs = $(foreach name,$(PARTITIONS),$(call partition_views,$(name))/$(name)_$(1).lib)
