@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+[[coverage.exclude]]
+module = "eq_stats"
+text = ["end else if (publish) begin"]
+reason = "the accumulators' gated clock ticks only on publish or reset, so the branch with neither is never taken"
