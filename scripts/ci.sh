@@ -34,7 +34,7 @@ mkdir -p build/ci
 step lock signoff lock
 for level in bojnice_eq eq_lane eq_train; do
   step "function-${level}" signoff_partial "build/ci/function-${level}" \
-    "signoff/${level}.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+    "signoff/${level}.toml" -j 4 --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 done
 step flow-lane make ci-flow
 for level in eq_train bojnice_eq; do
