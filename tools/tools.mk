@@ -16,6 +16,9 @@ run_synth = $(SYNTH) tools/synth.tcl
 # One layout stage, given its script
 run_pnr = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# Layout steps that use laypnr's own commands or options
+export PNR_HOOKS = tools/hooks
+
 # Equivalence of the placed netlist with the RTL
 run_lec = tclsh tools/lec.tcl
 
