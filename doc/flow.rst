@@ -2,8 +2,9 @@ Implementation flow
 ===================
 
 Each hardened level (eq_lane, eq_train and the top bojnice_eq) is built by
-the same sequence of Tcl scripts, one for each stage, from its RTL to a
-placed database. Make drives the stages and redoes a stage only when the
+the same sequence of Tcl scripts, one for each stage. The partitions go on
+from placement through the clock tree, routing and a timing ECO to a
+filled layout, its GDS and the views that the top reads. Make drives the stages and redoes a stage only when the
 content of one of its inputs has changed. The tools that run each stage,
 and their versions, are listed in ``tools/README.rst``.
 
@@ -20,6 +21,8 @@ log goes to ``build/flow/LEVEL/``.
    make LEVEL=eq_lane lec              # placed netlist against the RTL
    make LEVEL=eq_lane early            # sign-off's early constraint check
    make ci-flow                        # all four on the lane, as CI runs them
+   make LEVEL=eq_lane layout           # on to the final layout, GDS, views and picture
+   make LEVEL=eq_lane signoff          # the same, then the whole sign-off
 
 =============  ==============================  ==================================================
 Target         Script                          Saves in ``build/flow/LEVEL/``
@@ -31,6 +34,12 @@ Target         Script                          Saves in ``build/flow/LEVEL/``
 ``scan``       ``flow/scan.tcl``               ``scan.odb``, ``scan.def``, ``scan_chains.txt``
 ``place``      ``flow/place.tcl``              ``place.odb``, ``place.def``, ``place.v``, reports
 ``picture``    ``scripts/layout_picture.tcl``  ``place.png``
+``cts``        ``flow/cts.tcl``                ``cts.odb``, ``cts.def``, tree and path reports
+``route``      ``flow/route.tcl``              ``route.odb``, ``route.def``, ``route.spef``, congestion
+``eco``        ``flow/eco.tcl``                ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef``
+``finish``     ``flow/finish.tcl``             ``final.odb``, ``final.def``, ``final.v``
+``gds``        ``scripts/def_to_gds.py``       ``final.gds``
+``views``      ``flow/views.tcl``              ``views/LEVEL.lef``, ``views/LEVEL_CORNER.lib``, SPEF
 =============  ==============================  ==================================================
 
 Each stage keeps a stamp (``STAGE.sum``) with the SHA-256 of its scripts,
@@ -145,7 +154,10 @@ Utilization after placement        45.4%                 49.8%
 
 The SRAMs keep 1.08 um of rows clear on their sides and 0.54 um above and
 below, and their y positions are on the M4 track grid, so that their pins
-line up with the tracks.
+line up with the tracks. The SRAMs of a lane column stand at least
+0.072 um apart, because their M4 obstructions are wide metal and need that
+spacing. Abutted, they left 12 spacing violations in the router, one
+between each pair. The rounding of the core height absorbs the gaps.
 
 Note that the lane was planned at about 21,000 cells and synthesizes to
 about 5,900, so at 46% utilization it comes out narrower than planned
@@ -207,8 +219,11 @@ Placement
 ---------
 
 Placement is timing driven at the slow corner. Every port gets a buffer
-(``BUFx3_ASAP7_75t_L``), repair fixes slew, load and fanout, setup is
-repaired, and detailed placement legalizes. Hold waits for the clock tree.
+(``BUFx3_ASAP7_75t_L``), which joins the strip of its port's registers,
+repair fixes slew, load and fanout, setup is repaired, and detailed
+placement legalizes. Without the strip the lane's update buffers landed
+west of the east SRAM column, so that each update bit crossed the column
+three times and global routing overflowed there. Hold waits for the clock tree.
 The stage fails on a constraint warning from ``check_setup`` (an
 unconstrained endpoint, a missing delay, an unclocked register), on an SRAM
 that is not fixed inside the core, on a cell without a supply connection,
@@ -219,13 +234,13 @@ sees it, with ``scan_en`` free, and in the functional mode, with
 ==========================  ==========  ==========
 Placed, ideal clocks        eq_lane     eq_train
 ==========================  ==========  ==========
-Setup WNS, func (ps)        +54.6       +22.8
+Setup WNS, func (ps)        +84.2       +7.8
 Setup TNS, func (ps)        0           0
-Setup WNS, flow (ps)        +54.6       -0.8
-Hold WNS (ps)               +25.2       +14.8
-Cells with taps             10,779      26,306
-SLVT share of cells         14.1%       8.5%
-Utilization                 45.4%       49.8%
+Setup WNS, flow (ps)        +56.5       -1.9
+Hold WNS (ps)               +18.6       +18.6
+Cells with taps             10,768      26,365
+SLVT share of cells         15.2%       8.1%
+Utilization                 45.4%       50.0%
 ==========================  ==========  ==========
 
 In the lane the worst functional paths run from the tap sum (``sum`` in
@@ -266,10 +281,155 @@ SRAM of that column ("faces its channel (R0)"), and exits 1.
 held at 0, the scan outputs taken off both sides and the SRAMs compared at
 their pins. Both partitions pass.
 
+Clock tree
+----------
+
+From the clock tree on, every stage times two corners in one session: the
+slow Liberty for setup and the fast one for hold, each with the SRAM's
+typical view. The register tree is built from a ``BUFx16f_ASAP7_75t_L``
+root and ``BUFx12f_ASAP7_75t_L`` buffers at most 40 um apart, with its skew
+bounded to 15 ps and its leaves aiming at 45 ps of slew. Then you see the
+registers within a few ps of their mean arrival, which is what the port
+budgets count from. The settings are in the ``Clock tree`` group of
+``flow/LEVEL.cfg.tcl``.
+
+The SRAM clock pins and the SRAM write gates are taken off the clock net
+before the tree is built, since the tree builder would put the SRAMs on a
+macro tree of their own. Once the register tree stands they get a branch
+of two levels: a buffer for each SRAM column, which also clocks the
+column's write gates, and a buffer beside each SRAM's read clock pin. The
+column buffer is fed from the tree net that is nearest to it and arrives
+about 160 ps before the registers' mean at the slow corner
+(``sram_clock_lead`` plus ``sram_branch_delay``). The SRAMs are then clocked
+ahead of the registers, which meets their 50 ps hold on every input
+without padding and gives the read data more of its stage. Each write gate
+is sized to ``ICGx4_ASAP7_75t_L`` and moved beside its SRAM's write clock
+pin, which it drives alone.
+
+The constraints are then read again with ``clock_tree_built`` set, so that
+the port budgets count from the mean arrival of the tree. Repair fixes
+slew and load, repairs setup in the functional mode (``scan_en`` held at
+0) and hold with ``scan_en`` free, which covers the shift paths too. Hold
+repair may use the kit's delay cells (``HB1xp67``, ``HB2xp67``), which the
+platform keeps from every other use. In a trial on the lane they cut the
+hold cells at the tree from 1,658 to 944.
+
+================================  ==============  ==============
+After the tree, estimated wires   eq_lane         eq_train
+================================  ==============  ==============
+Mean register arrival, SS (ps)    207.1           308.7
+Registers about the mean (ps)     -3.4 to +6.1    -13.0 to +10.5
+SRAM read clocks, SS (ps)         -66 to -51      -70 to -43
+SRAM write clocks, SS (ps)        -42 to -27      -46 to -19
+Clock pin slew, SS (ps)           52.9            63.7
+Setup WNS, SS, func (ps)          +41.7           +30.1
+Hold WNS, FF (ps)                 +10.0           +9.5
+================================  ==============  ==============
+
+The first lane tree hung each SRAM's read clock on the leaf net of its
+write gate. That net then carried 25 fF more for each pin, the window
+registers behind it arrived 50 ps late, and hold repair stopped at its
+buffer limit with 66 ps still missing on the window inputs.
+
+Routing
+-------
+
+Global routing uses M2 to M6, and M4 to M6 for the clock. The wires that
+it finds around the strips and SRAMs can leave a small driver over its
+slew limit, so slew, setup and hold are repaired once more on the global
+routes, and the touched nets are routed again incrementally. The stage
+then reports the overflow and the usage of every layer in each macro
+channel (``route.congestion.rpt``), and stops if a layer of a channel
+reaches ``channel_usage_limit`` (90%). A channel is the space that a
+column of SRAM pins faces, up to the next column or the core edge, over
+the height of the column.
+
+Detailed routing uses M2 to M6. The kit's technology LEF has no antenna
+rules, so the antenna check finds nothing; a violation would be repaired
+with metal bridges, as the kit has no diode cell. The stage saves its
+database before it extracts, because extraction drops the router's patches
+from the database. The extracted parasitics go to the timer through
+``route.spef``, which is read once for each corner.
+
+Timing ECO
+----------
+
+``flow/eco.tcl`` times the routed layout on ``route.spef``. If setup in
+the functional mode or hold misses ``eco_setup_margin`` or
+``eco_hold_margin`` (5 ps), it repairs both on the extracted wires with
+every placed cell locked, so that only new and resized cells move. It then
+destroys the wires of every net whose pins changed or moved, routes them
+again globally and in detail, and extracts the result. Otherwise it saves
+the layout unchanged. On the lane it took setup at SS from -6.3 ps to
++24.5 ps with 9 buffers and 19 hold cells, and routed 56 nets again.
+
+Final layout and views
+----------------------
+
+``flow/finish.tcl`` fills every gap in the rows with ``FILLER`` and
+``FILLERxp5`` cells of all three threshold flavours, since each flavour
+has its own implant, keeps the taps, checks the placement and writes
+``final.odb``, ``final.def`` and ``final.v``. ``scripts/def_to_gds.py``
+streams ``final.def`` in KLayout with the kit's layer map and replaces each
+cell's abstract with its layout from the kit's GDS. The fakeregfile has no
+layout, so it stays an empty cell, which sign-off takes as a black box at
+its LEF pins.
+
+``flow/views.tcl`` writes the partition's views for the top, one corner in
+each session, because with several corners loaded every timing model
+would get the slow clock-to-output. It reads a copy of the level's
+constraints without ``set_driving_cell``, which the model would otherwise
+count into every arc, extracts the final layout and writes
+``views/LEVEL_CORNER.lib`` and ``views/LEVEL_CORNER.spef`` for the slow,
+fast and typical corners. The slow session also writes ``views/LEVEL.lef``,
+whose pins are those placed on the edges and whose supply pins are the M6
+straps. Every layer from M1 to M6 is blocked over the block, so the top
+crosses it on M7.
+
+Results
+-------
+
+The lane signs off in every item of the layout and timing groups. The
+figures are sign-off's, on the extracted final layout.
+
+==============================  ============================
+eq_lane, sign-off               Value
+==============================  ============================
+Setup WNS, func, SS (ps)        +29.3
+Setup WNS, func, TT / FF (ps)   +109.8 / +152.4
+Hold WNS, FF / TT / SS (ps)     +10.2 / +18.5 / +30.8
+Setup WNS, shift, SS (ns)       +5.68
+Clock pin slew, TT (ps)         42.4
+Port register skew (ps)         5.4
+Router and DRC violations       0
+Static IR drop                  0.62%
+Utilization                     46.5%
+Cells (no taps or fill)         9,802
+SLVT share                      12.8%
+Global-route usage in channels  32.1% or less on every layer
+==============================  ============================
+
 Not yet done
 ------------
 
-The flow ends at placement. Clock tree, routing, extraction and the views
-of the partitions are not written yet, so the figures above rest on ideal
-clocks and estimated wires, and the SRAM timing on its typical view. The
-top level has constraints and synthesis settings but no floorplan yet.
+eq_train does not route. Global routing of the placed partition ends with
+18,804 gcell edges short of tracks, and reports 57% of the die above what
+detailed routing can fill. The vertical layers carry most of it (M3 59%
+and M5 65% of their capacity over the whole die), and about 1,500 nets
+cross each SRAM row, where the two SRAM columns block M1 to M4 over 16.7 um
+of the 40.6 um core. About 510 of them are the new entries
+(``s3_data``), each of which reaches the four update copies at the
+corners, 150 to 190 are old entries (``s2_old``) on their way to the host
+read multiplexer at the south edge, and about 200 run from update copy
+registers to pins far from them. A trial with the two SRAM columns
+staggered in height, a fence for each lane's copy and samples in its own
+half of the edge, and pins three tracks apart left 192 gcell edges short
+and 69% of the die above what detailed routing can fill, and detailed
+routing still stood at about 24,000 violations after 25 minutes. The
+partition needs fewer wires across its height or more area before its
+back end can go on.
+
+The lane's gate-level runs in sign-off stop at time 0 when every register
+starts at 1, on the assertion that the register window of the top checks
+training register accesses with (``eq_regs.sv``, line 192), with the
+synthesized and the final netlist alike. The RTL runs pass.

@@ -51,3 +51,48 @@ set scan_exclude {}
 # Placement
 set place_density 0.65
 set routing_layers {M2 M6}
+
+# Clock tree
+# The tree is routed on M4 to M6 and built of strong buffers, its skew
+# bounded so that every port register stays near the mean arrival that the
+# port budgets count from.
+set clock_layers {M4 M6}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 15
+set clock_max_slew 45
+set clock_buffer_distance 40
+
+# SRAM clock branch
+# A buffer for each SRAM column feeds a buffer beside each SRAM's read
+# clock pin. The SRAMs are clocked about sram_clock_lead ps ahead of the
+# registers at the slow corner, taking about sram_branch_delay ps from the
+# tree net that feeds the column, which is chosen within sram_tap_window ps
+# of that time and as near as it can be.
+set sram_clock_lead 60
+set sram_branch_delay 100
+set sram_tap_window 20
+set sram_column_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_gate_cell ICGx4_ASAP7_75t_L
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# Routing
+# Global-route usage in the macro channels stays under this share on every
+# layer, in percent.
+set channel_usage_limit 90
+
+# Timing ECO
+# The routed layout is repaired when its extracted slack falls below these
+# margins, in ps.
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Finish
+# Each threshold flavour has its own implant, so fill comes in all three.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

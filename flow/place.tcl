@@ -13,6 +13,30 @@ estimate_parasitics -placement
 # Every port that switches gets its own buffer, as sign-off asks.
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 
+# Keep port buffers in their strips
+# A buffer left outside its strip sends its bit across the SRAM column to
+# the register and back, which the lane's update bus can't afford.
+foreach {side patterns} $register_strips {
+    set group [$block findGroup strip_$side]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        foreach pattern $patterns {
+            if {$net eq "NULL" || ![string match $pattern [$bterm getName]]} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+                    $group addInst $inst
+                    incr count
+                }
+            }
+        }
+    }
+    puts "flow: $count port buffers in the $side strip"
+}
+
 # Repair slew, load and fanout
 # scan_en reaches every scan flop, so its tree comes from this step.
 repair_design

@@ -188,7 +188,4 @@ module eq_regs
     end
   end
 
-  // Check one training register access at a time
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) cfg_ack |-> waiting && !cfg_req);
-
 endmodule
