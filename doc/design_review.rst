@@ -25,18 +25,18 @@ Ordinary operation
      - high
      - Tables-ready travels in each lane's window; soft, error and sample valids come only from
        symbols read after it.
-     - ``reset_clk``, ``reset_min``; four-state run
+     - ``reset_clk``, ``reset_min``; four-state reset run (``make xcheck``)
    * - O2
      - A host write is accepted without a read; a sample to the same entry accepted next reads
        the entry from before the write and overwrites it.
      - high
      - An entry is in flight from issue to its write edge for every operation that writes.
-     - ``host``; protocol models
+     - ``host_collide``, ``train_waits``; protocol models (counterexamples 1 and 2)
    * - O3
      - A host write to one bank rewrote all eight banks in every replica.
      - medium
      - The broadcast word has a write enable for each bank.
-     - ``host``
+     - ``host_collide``: a host write to each bank, read through every replica
    * - O4
      - The first slice's wrap-around symbols arrive one cycle late.
      - medium
@@ -66,12 +66,13 @@ Limits, errors and mode changes
      - high
      - The sweep is part of the reset; nothing is accepted until the last sweep word is in every
        replica.
-     - ``reset_clk``, ``axi``
+     - ``reset_clk``: host access and traffic from the first cycle after release; protocol
+       model (counterexample 5)
    * - L2
      - A synchronous reset does not reach registers behind a closed clock gate.
      - high
      - The clock-gate wrapper ORs the domain's reset into the enable.
-     - four-state run; ``stats``
+     - ``statistics``: reset in mid-window; four-state reset run (``make xcheck``)
    * - L3
      - A reset of one slice fed zero codes to its east neighbour.
      - medium
@@ -86,7 +87,7 @@ Limits, errors and mode changes
      - With the later discard term, a host read after a discarded sample inherits its error.
      - medium
      - The accept register holds a request kind and a zero error for anything but a sample.
-     - protocol models; the later revision's bench
+     - protocol models (counterexample 4); the later revision's bench
 
 Budgets
 -------
@@ -104,7 +105,7 @@ Budgets
      - Utilization was defined differently from the flow and sign-off.
      - high
      - Utilization counts cells and macros over the core; outlines re-derived.
-     - floorplan check script
+     - ``make check-floorplan`` at every level
    * - B2
      - The IR budget added 3 mW per SRAM on top of the Liberty's own power.
      - high
@@ -125,6 +126,16 @@ Budgets
      - medium
      - One register copy per lane, at that lane's height.
      - global route of the top
+   * - B6
+     - With the broadcast copies at the four corners of the training partition and its SRAMs
+       in two columns over its whole height, about 1,500 nets cross each SRAM row, where the
+       columns block M1 to M4 over 16.7 of 40.6 um; global routing left 18,804 gcell edges
+       short of tracks.
+     - high
+     - The south lanes are flipped about the horizontal axis, so that every lane's update and
+       sample pins meet the training partition near the middle of its height; its SRAMs stand
+       in a group at each end, with the copies and the accept logic between them.
+     - run record of the training partition's routing
 
 Second reading
 --------------
@@ -145,7 +156,7 @@ Second reading
      - high
      - The leak and the step shift the magnitude and restore the sign; saturation is symmetric
        at -32767 .. 32767.
-     - ``leak``: +v and -v with opposite errors give mirrored entries
+     - ``leak_mirror``: +v and -v with opposite errors give mirrored entries
    * - R2
      - Asynchronously asserted resets reach synchronous reset inputs and clock-gate enables
        inside their setup window, so some registers reset and others do not.
@@ -167,4 +178,5 @@ Second reading
      - high
      - The pointer is ``(c + g) mod 4``, with ``g`` advancing every four cycles, so each lane
        gets one slot in four cycles and alternates positions.
-     - ``training``: entries of both positions of every lane change
+     - ``workload``, ``train_waits``: every master entry against the model, which follows
+       the slot order cycle by cycle
