@@ -15,13 +15,13 @@ constraints and the flow are built from.
 Structure
 ---------
 
-========================  =========  ======  ============  ===========  ===============
+========================  =========  ======  =============  ===========  ===============
 Level (module)            Instances  SRAMs   Cells planned  Utilization  Routing layers
-========================  =========  ======  ============  ===========  ===============
+========================  =========  ======  =============  ===========  ===============
 ``eq_lane``               4          16      21,000         46%          M1 to M6
 ``eq_train``              1          8       20,000         50%          M1 to M6
 ``bojnice_eq`` (top)      1          0 own   11,000 own     not set      M1 to M7
-========================  =========  ======  ============  ===========  ===============
+========================  =========  ======  =============  ===========  ===============
 
 Lane ``u_laneL`` serves positions ``2L`` and ``2L + 1``. Each position reads eight replica banks,
 one for each tap and input polarization, so a lane holds 16 SRAMs and the slice 64 replicas.
@@ -52,12 +52,12 @@ No synchronizer sits between the two, and the clock-domain crossing check sees r
 The constraints carry 28 ps of setup and 8 ps of hold uncertainty and 5% early and late derates
 on cells and nets, and 10% on the SRAM, whose timing view is typical only.
 
-============  ==========  ===============================================================
+============  ===========  ======================================
 Mode          ``scan_en``  Clocks
-============  ==========  ===============================================================
-``func``      0           ``clk`` 0.9475 ns, ``aclk`` 1.895 ns
-``shift``     1           ``clk`` and ``aclk`` at 10 ns
-============  ==========  ===============================================================
+============  ===========  ======================================
+``func``      0            ``clk`` 0.9475 ns, ``aclk`` 1.895 ns
+``shift``     1            ``clk`` and ``aclk`` at 10 ns
+============  ===========  ======================================
 
 While ``scan_en`` is 1 the SRAM read and write enables are held low, so a shift cannot write the
 tables, and every clock gate is open through its test enable.
@@ -180,12 +180,17 @@ Floorplan
 Utilization is counted as the flow and sign-off count it: standard cells (taps included, fill and
 decap excluded) and macros, over the core area, on the final layout. The outlines follow from it.
 
-================  =====================  ===========  ====================  ===================
-Level             Macros                 Target       Core area             Planned outline
-================  =====================  ===========  ====================  ===================
-``eq_lane``       16 x 234.1 um2         46%          (cells + 3,745) / 0.46  about 120 x 125 um
-``eq_train``      8 x 234.1 um2          50%          (cells + 1,873) / 0.50  about 37 x 262 um
-================  =====================  ===========  ====================  ===================
+================  ==============  ======  ================================  ======================
+Level             Macros          Target  Core area                         Core (trial synthesis)
+================  ==============  ======  ================================  ======================
+``eq_lane``       16 x 234.1 um2  46%     (cell area + 3,745 um2) / 0.46    86.4 x 127.4 um
+``eq_train``      8 x 234.1 um2   50%     (cell area + 1,873 um2) / 0.50    40.6 x 265.7 um
+================  ==============  ======  ================================  ======================
+
+The cell area is the synthesized area times a growth factor for scan flops, port buffers, taps
+and repair, which the flow guide derives. The plan's first estimate was about 120 x 125 um for a
+lane and 37 x 262 um for eq_train; the lane synthesizes to about a quarter of its planned cells
+(see the trial synthesis record in runs), so it is narrower.
 
 The measured cell areas and the outlines that the flow uses are in the flow guide (Bojnice-EQ
 flow, section Floorplan), with the run that measured them.
