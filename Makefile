@@ -52,7 +52,7 @@ $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth.sum flow/setup.tcl flow/floorplan.tcl $(CONFIG)
 
 $(BUILD)/pins.sum: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.sum flow/pins.tcl $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/floorplan.sum flow/pins.tcl flow/partition_pins.tcl $(CONFIG)
 
 $(BUILD)/pdn.sum: $(BUILD)/pins.odb FORCE
 	@$(STAMP) $@ $(BUILD)/pins.sum flow/pdn.tcl $(CONFIG)
@@ -182,18 +182,22 @@ $(BUILD)/final.odb: $(BUILD)/finish.sum
 
 # GDS of the final layout, merged with the cells' own
 gds: $(BUILD)/final.gds
+ifneq ($(LEVEL),bojnice_eq)
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
 		-rd platform=$(PLATFORM_DIR) > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep "^gds:" $(BUILD)/gds.log
+endif
 
 # Pictures of the final layout
 $(BUILD)/final.png: $(BUILD)/final.odb
 	DEF=$(BUILD)/final.def PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit scripts/layout_picture.tcl
+ifneq ($(LEVEL),bojnice_eq)
 doc/img/$(LEVEL).png: $(BUILD)/final.odb
 	@mkdir -p doc/img
 	DEF=$(BUILD)/final.def PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
 		scripts/layout_picture.tcl
+endif
 
 # Abstract, timing models, parasitics and constraints of the partition
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
@@ -234,7 +238,11 @@ $(BUILD)/pins.sum: private CONFIG += flow/top_pins.tcl
 $(BUILD)/pdn.sum: private CONFIG += flow/top_pdn.tcl
 $(BUILD)/place.sum: private CONFIG += $(PARTITION_VIEW_FILES)
 
-$(BUILD)/floorplan.odb $(BUILD)/pins.odb $(BUILD)/pdn.odb: $(BUILD)/%.odb: $(BUILD)/%.sum
+$(BUILD)/cts.sum: private CONFIG += flow/top_cts.tcl flow/top_clock.tcl
+$(BUILD)/route.sum: private CONFIG += flow/top_route.tcl flow/top_clock.tcl
+
+$(BUILD)/floorplan.odb $(BUILD)/pins.odb $(BUILD)/pdn.odb $(BUILD)/cts.odb $(BUILD)/route.odb: \
+		$(BUILD)/%.odb: $(BUILD)/%.sum
 	@echo "$*: $(DESIGN)"
 	$(run_pnr) flow/top_$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
 	@grep "^flow:" $(BUILD)/$*.log || true
@@ -259,6 +267,77 @@ build/flow/$(1)/place.odb:
 	$$(MAKE) LEVEL=$(1) place
 build/flow/$(1)/views/%:
 	$$(MAKE) LEVEL=$(1) views
+build/flow/$(1)/final.gds:
+	$$(MAKE) LEVEL=$(1) gds
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+
+# GDS of the top, with the partitions' and the cells' own layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/top_gds.py $(PARTITIONS:%=build/flow/%/final.gds)
+	klayout -zz -r scripts/top_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
+		-rd platform=$(PLATFORM_DIR) -rd lefs="$(abspath $(call partition_lefs))" \
+		-rd layouts="$(abspath $(PARTITIONS:%=build/flow/%/final.gds))" \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/gds.log
+
+# Picture of the routed top, with the partitions' final layouts in place
+doc/img/bojnice_eq.png: $(BUILD)/final.odb scripts/top_picture.py $(PARTITIONS:%=build/flow/%/final.gds)
+	@mkdir -p doc/img
+	klayout -zz -r scripts/top_picture.py -rd platform=$(PLATFORM_DIR) -rd def=$(CURDIR)/$(BUILD)/final.def \
+		-rd top=$(DESIGN) -rd lefs="$(abspath $(call partition_lefs))" \
+		-rd layouts="$(abspath $(PARTITIONS:%=build/flow/%/final.gds))" -rd png=$@ -rd width=400
 endif
+
+# Checks of the targets that sign-off does not measure
+# Each script prints its progress and ends with its own PASS or FAIL line.
+.PHONY: check-channels check-top-floorplan check-sram-power port-skew flat-timing
+CHECK_DIR = build/checks
+TOP_FLOW = build/flow/bojnice_eq
+TOP_PARTITIONS = eq_lane eq_train
+
+# Global-route usage in the lane's macro channels
+check-channels:
+	@python3 scripts/check_channels.py build/flow/eq_lane flow/eq_lane.cfg.tcl
+
+# Partition placement of the top, and each partition's final utilization
+TOP_PARTITION_VIEWS ?= $(TOP_PARTITIONS:%=$(TOP_FLOW)/abstracts/%.lef)
+check-top-floorplan:
+	@python3 scripts/check_top_floorplan.py $(TOP_FLOW)/place.def --settings flow/bojnice_eq.cfg.tcl \
+		--views $(TOP_PARTITION_VIEWS) --layouts $(TOP_PARTITIONS:%=build/flow/%/final.def)
+
+# SRAM power in the sign-off power analysis of each level
+SRAM_POWER_LEVELS ?= eq_lane eq_train bojnice_eq
+check-sram-power:
+	@python3 scripts/check_sram_power.py $(SRAM_POWER_LEVELS:%=build/signoff/%)
+
+# $(call run_timing,NAME,SCRIPT,LOG)
+# Shows the session's own lines. A session that stops before its PASS or
+# FAIL line gets a FAIL line here.
+run_timing = mkdir -p $(CHECK_DIR); \
+	$(run_pnr) $(2) 2>&1 | tee $(3) | grep -E '^($(1):|PASS $(1):|FAIL $(1):|Error|\[ERROR)'; \
+	tail -n 1 $(3) | grep -q '^PASS $(1):' \
+	|| { tail -n 1 $(3) | grep -q '^FAIL $(1):' || echo "FAIL $(1): the session stopped early, see $(3)"; exit 1; }
+
+# Final netlists and parasitics, from sign-off's full run of each level or
+# from the flow (TIMING_SOURCE=flow)
+TIMING_SOURCE ?= signoff
+export TIMING_SOURCE
+
+# Clock arrival at the port registers of a level, at the slow and fast corners
+port-skew: export TIMING_DESIGN = $(DESIGN)
+port-skew: export TIMING_PARTITIONS = $(PARTITIONS)
+port-skew: export TIMING_MODE = func
+port-skew:
+	@$(call run_timing,port-skew,scripts/port_skew.tcl,$(CHECK_DIR)/port_skew.$(LEVEL).log)
+
+# Flat timing of the top with the partitions' netlists and parasitics
+FLAT_DESIGN ?= bojnice_eq
+FLAT_PARTITIONS ?= $(TOP_PARTITIONS)
+FLAT_MODES ?= func shift
+flat-timing: export TIMING_DESIGN = $(FLAT_DESIGN)
+flat-timing: export TIMING_PARTITIONS = $(FLAT_PARTITIONS)
+flat-timing:
+	@for mode in $(FLAT_MODES); do \
+		export TIMING_MODE=$$mode TIMING_REPORT=$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.rpt; \
+		$(call run_timing,flat-timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.log); \
+	done

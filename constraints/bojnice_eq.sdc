@@ -95,10 +95,10 @@ set_input_delay {*}$aclk_outside -max $axi_share [get_ports aresetn]
 set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
 
 # Scan
-# Bit 24 carries the top's aclk chain, every other bit a clk chain.
+# Bit 25 carries the top's aclk chain, every other bit a clk chain.
 set clk_scan_in [get_ports scan_en]
 set clk_scan_out {}
-for {set bit 0} {$bit < 24} {incr bit} {
+for {set bit 0} {$bit < 25} {incr bit} {
     lappend clk_scan_in [get_ports "scan_in\[$bit\]"]
     lappend clk_scan_out [get_ports "scan_out\[$bit\]"]
 }
@@ -106,7 +106,7 @@ set_input_delay {*}$clk_outside -max $share $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max $share $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
-set_input_delay {*}$aclk_outside -max $axi_share [get_ports {scan_in[24]}]
-set_input_delay {*}$aclk_outside -min 0 [get_ports {scan_in[24]}]
-set_output_delay {*}$aclk_outside -max $axi_share [get_ports {scan_out[24]}]
-set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[24]}]
+set_input_delay {*}$aclk_outside -max $axi_share [get_ports {scan_in[25]}]
+set_input_delay {*}$aclk_outside -min 0 [get_ports {scan_in[25]}]
+set_output_delay {*}$aclk_outside -max $axi_share [get_ports {scan_out[25]}]
+set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[25]}]

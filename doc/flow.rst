@@ -23,6 +23,7 @@ log goes to ``build/flow/LEVEL/``.
    make ci-flow                        # all four on the lane, as CI runs them
    make LEVEL=eq_lane layout           # on to the final layout, GDS, views and picture
    make LEVEL=eq_lane signoff          # the same, then the whole sign-off
+   make LEVEL=bojnice_eq doc/img/bojnice_eq.png  # picture of the placed top
 
 =============  ==============================  ==================================================
 Target         Script                          Saves in ``build/flow/LEVEL/``
@@ -82,7 +83,7 @@ bojnice_eq       ``ovl_in``, ``ovl_out``                 616         4000
 bojnice_eq       ``soft_*`` out                          379         4000
 bojnice_eq       ``axi_*`` (on ``aclk``)                 853         4000
 bojnice_eq       ``rst_n``, ``scan_*`` (on ``clk``)      379         4000
-bojnice_eq       ``aresetn``, bit 24 of ``scan_*``       758         4000
+bojnice_eq       ``aresetn``, bit 25 of ``scan_*``       758         4000
 ===============  ======================================  ==========  =========
 
 The partitions register every port, so 600 ps of the 947.5 ps cycle go to
@@ -103,7 +104,7 @@ positions' groups stand side by side, so the four columns run pins east,
 pins west, pins east, pins west, and the middle two columns stand back to
 back.
 
-Three strips between the SRAMs and the core edge hold the port registers,
+Two strips between the SRAMs and the core edge hold the port registers,
 fenced so that the placer keeps them beside their pins. A register belongs
 to a strip when it reads or drives one of the strip's ports, directly or
 through buffers and inverters:
@@ -111,21 +112,27 @@ through buffers and inverters:
 =========  ==============================  ==============================  ===========
 Strip      Registers                       Pins                            Size (um)
 =========  ==============================  ==============================  ===========
-North      window codes (60)               ``win_*``                       86.4 x 4.9
-East       update address and data (560)   ``upd_*``                       4.2 x 127.4
-South      soft values, errors, samples    ``soft_*``, ``err_*``,          86.4 x 9.4
-           (235)                           ``samp_*``
+East       update words and samples (649)  ``upd_*``, ``samp_*``           5.0 x 127.4
+South      window codes, soft values,      ``win_*``, ``soft_*``,          86.4 x 12.5
+           errors (206)                    ``err_*``
 =========  ==============================  ==============================  ===========
 
-The east edge faces eq_train for lanes 0 and 1. Lanes 2 and 3 are the same
-block placed mirrored at the top, so their update pins face eq_train too.
-Clock, reset and scan pins are on the south edge. Each bus is placed as one
-group in bit order (``set_io_pin_constraint -group -order``), on M4 on the
-east edge and on M5 on the north and south edges, two tracks apart.
+Every signal pin stands at the lane's south end. The top turns the south
+lanes over, so each lane's south end faces the channel between the two
+lanes of its column, in the middle of the die's height (see the top's
+floorplan below). The 657 update and sample pins stand in one row on the
+east edge, from 2.172 to 65.148 um above the south edge, two M4 tracks
+apart. ``flow/partition_pins.tcl`` gives their order, which eq_train's rows
+repeat: the sample valid, address and error bits first, then the banks row
+by row from the south (banks 3 and 7, 2 and 6, 1 and 5, 0 and 4), each as
+its enable, address and data bits. A bank's word thus enters the lane near
+the row of its replicas. The window, soft value, error, clock, reset and
+scan pins are on the south edge, each bus as one group in bit order
+(``set_io_pin_constraint -group -order``) on M5, two tracks apart.
 
 The outline follows from the synthesized netlist. The core height is the
-stack of four SRAMs (4 x 28 = 112 um) with the north strip (5.4 um) and the
-south strip (8.1 um), rounded up to 2.16 um, which is a whole number of
+stack of four SRAMs (4 x 28 = 112 um) with the north strip (2.16 um) and the
+south strip (11.34 um), rounded up to 2.16 um, which is a whole number of
 rows (0.27 um) and of M4 tracks (0.048 um): 127.44 um. The core area is the
 synthesized cell area times a growth factor, plus the SRAMs, divided by the
 target utilization (46% for the lane, 50% for eq_train). The growth factor
@@ -134,8 +141,9 @@ buffers, taps and repair. It is 1.45 for the lane and 1.35 for eq_train,
 which has fewer ports for its size, and both were set so that the placed
 utilization lands within half a point of the target. The width follows from
 area and height, rounded up to 0.432 um (whole sites and M5 tracks). What
-the SRAM columns and the 6 um east strip leave of the width is shared
-equally by the two channels.
+the SRAM columns and fixed gaps of a row leave of the width is shared
+equally by its channels (``column_gaps``, or ``column_rows`` for rows that
+stand at both ends of the core).
 
 =================================  ====================  ====================
 Quantity                           eq_lane               eq_train
@@ -148,8 +156,8 @@ SRAMs (234.1 um2 each)             16                    8
 Core area needed (um2)             10,996                10,706
 Core (um)                          86.400 x 127.440      40.608 x 265.680
 Die, 1.08 um margin (um)           88.560 x 129.600      42.768 x 267.840
-Channel width (um)                 23.48                 11.94
-Utilization after placement        45.4%                 49.8%
+Channel width (um)                 23.48                 23.89
+Utilization after placement        45.4%                 49.5%
 =================================  ====================  ====================
 
 The SRAMs keep 1.08 um of rows clear on their sides and 0.54 um above and
@@ -170,16 +178,54 @@ Floorplan of eq_train
 eq_train stands between the lane columns and spans the height of two lane
 dies (129.6 um each) and the 8.64 um channel between them, so its die is
 267.84 um tall (core 265.68 um) rather than derived from its SRAMs. Its
-eight SRAMs form two columns of four that stand back to back in the middle,
-banks 0 to 3 with their pins west towards lanes 0 and 1 and banks 4 to 7
-with their pins east towards lanes 2 and 3. The SRAMs of a column are
-spread 44 um apart, so that each bank's read-modify-write logic lies beside
-its own pins. The samples of lane N and the update copy for lane N
-(``sampN_*`` and ``updN_*``) are placed on the edge that faces that lane,
-in the half of the height where that lane stands. The sample registers and
-update copies of lanes 0 and 1 are fenced into the west channel and those
-of lanes 2 and 3 into the east channel. The register bus, tables-ready,
-clock, reset and scan pins are on the south edge.
+eight SRAMs stand in two groups, banks 0 to 3 at the north end and banks 4
+to 7 at the south end. Each group is two columns of two on the west and
+east core edges, the west one mirrored (``MY``), so that both face a
+23.89 um channel with their pins. The band of about 140 um between the
+groups holds the accept register, the pipeline stages, the register window
+and the four update copies.
+
+Each lane's sample and update pins stand on the edge that faces it, in a
+row with the same order and pitch as the lane's own. The rows of lanes 0
+and 2 run north from 140.412 um, those of lanes 1 and 3 south from
+127.452 um, mirrored about the middle of the die (133.92 um), because the
+south lanes are turned over at the top. The rows end at 203.388 and
+64.476 um, inside the band. The register bus, tables-ready, clock, reset
+and scan pins are on the south edge.
+
+Each lane's sample registers and update copy are fenced into a strip 8 um
+deep along the edge beside its row, 72 um long from the middle of the die.
+The strips take about half of their area. Note that cells that belong to
+no fence are kept out of a fence, so a fence that covers the whole band
+keeps the clock tree's buffers and the rest of the logic out of it (see the
+run record of eq_train's routing).
+
+Floorplan of the top
+--------------------
+
+The partitions stand in three columns with 10.08 um channels between them:
+
+============  ===========  ============================================
+Instance      Orientation  Place
+============  ===========  ============================================
+``u_lane0``   ``R0``       west column, north
+``u_lane1``   ``MX``       west column, south
+``u_train``   ``R0``       middle column, on the south strip
+``u_lane2``   ``MY``       east column, north
+``u_lane3``   ``R180``     east column, south
+============  ===========  ============================================
+
+The east lanes are mirrored about the vertical axis, so that their east
+edge faces ``u_train``, and the south lanes are turned over, so that their
+south end faces the middle of the die. ``flow/top_floorplan.tcl`` stands
+each lane at the height where its ``samp_valid`` pin meets the partner pin
+of ``u_train`` (``partition_alignment``), which also puts its M4 pins on
+the top's tracks. It then compares every update and sample pin of the lane
+with its partner and stops if one is off its height. Each lane meets
+``u_train`` on all 657 pins, so the top's wires cross the channel on one
+M4 track each. The channel between the two lanes of a column comes out
+8.616 um high. A partition mirrored about the vertical axis also gets an x
+position that puts its M5 pins on the top's tracks.
 
 Power grid
 ----------
@@ -223,7 +269,10 @@ Placement is timing driven at the slow corner. Every port gets a buffer
 repair fixes slew, load and fanout, setup is repaired, and detailed
 placement legalizes. Without the strip the lane's update buffers landed
 west of the east SRAM column, so that each update bit crossed the column
-three times and global routing overflowed there. Hold waits for the clock tree.
+three times and global routing overflowed there. Every later repair also
+puts the buffers, inverters and delay cells that it adds on a port's path
+into that port's strip, because the legalizer keeps cells that belong to no
+fence out of it. Hold waits for the clock tree.
 The stage fails on a constraint warning from ``check_setup`` (an
 unconstrained endpoint, a missing delay, an unclocked register), on an SRAM
 that is not fixed inside the core, on a cell without a supply connection,
@@ -234,20 +283,21 @@ sees it, with ``scan_en`` free, and in the functional mode, with
 ==========================  ==========  ==========
 Placed, ideal clocks        eq_lane     eq_train
 ==========================  ==========  ==========
-Setup WNS, func (ps)        +84.2       +7.8
+Setup WNS, func (ps)        +70.5       +28.7
 Setup TNS, func (ps)        0           0
-Setup WNS, flow (ps)        +56.5       -1.9
-Hold WNS (ps)               +18.6       +18.6
-Cells with taps             10,768      26,365
-SLVT share of cells         15.2%       8.1%
-Utilization                 45.4%       50.0%
+Setup WNS, flow (ps)        +55.5       -1.1
+Hold WNS (ps)               +18.7       +18.9
+Cells with taps             10,729      24,783
+SLVT share of cells         13.8%       8.2%
+Utilization                 45.4%       49.5%
 ==========================  ==========  ==========
 
-In the lane the worst functional paths run from the tap sum (``sum`` in
-``eq_lane_position``) through the slicer to the sample error register
-(``samp_err``). In eq_train they run from the last flop of a chain to its
-``scan_out`` pin on the south edge, and from the step register of stage 2
-(``s2_step``) to the new entry of stage 3 (``s3_data``). The first eq_train
+In the lane the worst functional paths run from the tap pairs to the tap
+sum (``pair`` and ``sum`` in ``eq_lane_position``). In eq_train they run
+from the last flop of a chain to its ``scan_out`` pin on the south edge,
+and from the step register of stage 2 (``s2_step``) to the new entry of
+stage 3 (``s3_data``). The flow's figure of eq_train is ``scan_en`` into
+the SRAM enables. The first eq_train
 RTL missed by 119 ps at this stage, and by 15 ps once setup repair was
 added, on the path from the leak register of stage 2 (``s2_leak``, which
 reaches every field of every bank) through the leaky update and its
@@ -293,18 +343,26 @@ registers within a few ps of their mean arrival, which is what the port
 budgets count from. The settings are in the ``Clock tree`` group of
 ``flow/LEVEL.cfg.tcl``.
 
+Each clock gate is first moved to the centre of the registers that it
+drives. Placement gives a gated clock net no pull, so it leaves a gate
+where its enable draws it, and the tree below the gate starts there. In
+eq_train the four update copies' gates stood at the north end, up to
+150 um from their registers, until they were moved.
+
 The SRAM clock pins and the SRAM write gates are taken off the clock net
 before the tree is built, since the tree builder would put the SRAMs on a
 macro tree of their own. Once the register tree stands they get a branch
-of two levels: a buffer for each SRAM column, which also clocks the
-column's write gates, and a buffer beside each SRAM's read clock pin. The
-column buffer is fed from the tree net that is nearest to it and arrives
-about 160 ps before the registers' mean at the slow corner
-(``sram_clock_lead`` plus ``sram_branch_delay``). The SRAMs are then clocked
-ahead of the registers, which meets their 50 ps hold on every input
-without padding and gives the read data more of its stage. Each write gate
-is sized to ``ICGx4_ASAP7_75t_L`` and moved beside its SRAM's write clock
-pin, which it drives alone.
+of two levels: a buffer for each SRAM column (SRAMs stacked at one x
+position), which also clocks the column's write gates, and a buffer beside
+each SRAM's read clock pin. The column buffer is fed from the tree net that
+is nearest to it and arrives about 160 ps before the registers' mean at the
+slow corner (``sram_clock_lead`` plus ``sram_branch_delay``). Where no net
+of the tree arrives that early, the earliest one feeds the column and the
+lead is smaller, as in the lane, whose registers are clocked 180 ps after
+the edge. The SRAMs are then clocked ahead of the registers, which meets
+their 50 ps hold on every input without padding and gives the read data
+more of its stage. Each write gate is sized to ``ICGx4_ASAP7_75t_L`` and
+moved beside its SRAM's write clock pin, which it drives alone.
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean arrival of the tree. Repair fixes
@@ -317,13 +375,13 @@ hold cells at the tree from 1,658 to 944.
 ================================  ==============  ==============
 After the tree, estimated wires   eq_lane         eq_train
 ================================  ==============  ==============
-Mean register arrival, SS (ps)    207.1           308.7
-Registers about the mean (ps)     -3.4 to +6.1    -13.0 to +10.5
-SRAM read clocks, SS (ps)         -66 to -51      -70 to -43
-SRAM write clocks, SS (ps)        -42 to -27      -46 to -19
-Clock pin slew, SS (ps)           52.9            63.7
-Setup WNS, SS, func (ps)          +41.7           +30.1
-Hold WNS, FF (ps)                 +10.0           +9.5
+Mean register arrival, SS (ps)    180.4           309.7
+Registers about the mean (ps)     -6.4 to +4.9    -5.8 to +8.3
+SRAM read clocks, SS (ps)         -42 to -27      -79 to -72
+SRAM write clocks, SS (ps)        -18 to -3       -55 to -48
+Clock pin slew, SS (ps)           64.7            45.4
+Setup WNS, SS, func (ps)          +31.1           +54.5
+Hold WNS, FF (ps)                 +3.3            +10.0
 ================================  ==============  ==============
 
 The first lane tree hung each SRAM's read clock on the leaf net of its
@@ -341,8 +399,14 @@ routes, and the touched nets are routed again incrementally. The stage
 then reports the overflow and the usage of every layer in each macro
 channel (``route.congestion.rpt``), and stops if a layer of a channel
 reaches ``channel_usage_limit`` (90%). A channel is the space that a
-column of SRAM pins faces, up to the next column or the core edge, over
-the height of the column.
+column of SRAM pins faces, up to the next column beside it or the core
+edge, over the height of the column.
+
+The repairs after the tree and on the global routes keep ``setup_margin``
+in hand, 10 ps in the lane and 25 ps in eq_train. The step register of
+eq_train's stage 2 (``s2_step``) feeds the field updates of all eight
+banks, at both ends of the partition, and its paths lost about 15 ps
+between global routing and extraction.
 
 Detailed routing uses M2 to M6. The kit's technology LEF has no antenna
 rules, so the antenna check finds nothing; a violation would be repaired
@@ -360,8 +424,12 @@ the functional mode or hold misses ``eco_setup_margin`` or
 every placed cell locked, so that only new and resized cells move. It then
 destroys the wires of every net whose pins changed or moved, routes them
 again globally and in detail, and extracts the result. Otherwise it saves
-the layout unchanged. On the lane it took setup at SS from -6.3 ps to
-+24.5 ps with 9 buffers and 19 hold cells, and routed 56 nets again.
+the layout unchanged. On the lane's first routed layout it took setup at
+SS from -6.3 ps to +24.5 ps with 9 buffers and 19 hold cells, and routed
+56 nets again. Note that the ECO can also lose slack, because the wires of
+the cells that it adds are only estimated until they are routed. On
+eq_train it once took setup from +4.1 ps to -4.0 ps with 120 buffers and
+228 hold cells, which is why the stages before it keep a wider margin.
 
 Final layout and views
 ----------------------
@@ -389,47 +457,53 @@ crosses it on M7.
 Results
 -------
 
-The lane signs off in every item of the layout and timing groups. The
-figures are sign-off's, on the extracted final layout.
+The lane passes every sign-off check. The figures are sign-off's, on the
+extracted final layout.
 
 ==============================  ============================
 eq_lane, sign-off               Value
 ==============================  ============================
-Setup WNS, func, SS (ps)        +29.3
-Setup WNS, func, TT / FF (ps)   +109.8 / +152.4
-Hold WNS, FF / TT / SS (ps)     +10.2 / +18.5 / +30.8
-Setup WNS, shift, SS (ns)       +5.68
-Clock pin slew, TT (ps)         42.4
-Port register skew (ps)         5.4
+Setup WNS, func, SS (ps)        +25.6
+Setup WNS, func, TT / FF (ps)   +125.6 / +162.7
+Hold WNS, FF / TT / SS (ps)     +5.1 / +16.1 / +29.1
+Setup WNS, shift, SS (ns)       +5.70
+Clock pin slew (ps)             45.8
+Port register skew (ps)         5.3
 Router and DRC violations       0
-Static IR drop                  0.62%
-Utilization                     46.5%
-Cells (no taps or fill)         9,802
-SLVT share                      12.8%
-Global-route usage in channels  32.1% or less on every layer
+Static IR drop                  0.64%
+Utilization                     46.7%
+Cells (no taps or fill)         10,159
+Global-route usage in channels  34.2% or less on every layer
 ==============================  ============================
+
+eq_train routes without a violation. These figures are the flow's own, on
+the extracted layout, since sign-off has not run on it yet.
+
+==============================  ============================
+eq_train, final layout          Value
+==============================  ============================
+Setup WNS, func, SS (ps)        +20.5
+Hold WNS, FF (ps)               +7.3
+Global-route overflow           0
+Router violations               0
+Utilization                     49.5%
+Cells (no taps or fill)         24,906
+Global-route usage in channels  43.9% or less on every layer
+==============================  ============================
+
+The top places at +57.3 ps of setup at SS in the functional mode, with the
+partitions as placed abstracts and ideal clocks. Two single-bit nets that
+all four lanes share, the window valid bit and the soft valid bits, pass
+the 600 ps that the partitions allow outside them by up to 27 ps. They meet
+the lanes' own timing models by 173 ps and 194 ps.
 
 Not yet done
 ------------
 
-eq_train does not route. Global routing of the placed partition ends with
-18,804 gcell edges short of tracks, and reports 57% of the die above what
-detailed routing can fill. The vertical layers carry most of it (M3 59%
-and M5 65% of their capacity over the whole die), and about 1,500 nets
-cross each SRAM row, where the two SRAM columns block M1 to M4 over 16.7 um
-of the 40.6 um core. About 510 of them are the new entries
-(``s3_data``), each of which reaches the four update copies at the
-corners, 150 to 190 are old entries (``s2_old``) on their way to the host
-read multiplexer at the south edge, and about 200 run from update copy
-registers to pins far from them. A trial with the two SRAM columns
-staggered in height, a fence for each lane's copy and samples in its own
-half of the edge, and pins three tracks apart left 192 gcell edges short
-and 69% of the die above what detailed routing can fill, and detailed
-routing still stood at about 24,000 violations after 25 minutes. The
-partition needs fewer wires across its height or more area before its
-back end can go on.
-
-The lane's gate-level runs in sign-off stop at time 0 when every register
-starts at 1, on the assertion that the register window of the top checks
-training register accesses with (``eq_regs.sv``, line 192), with the
-synthesized and the final netlist alike. The RTL runs pass.
+Sign-off has not run on eq_train, and the top has no clock tree or
+routing yet. On the views that the partitions write from their routed
+layouts (``PARTITION_VIEWS=routed``), the flow's timing of the top, with
+``scan_en`` free, asks ``u_train`` for ``scan_en`` 195 ps after an ideal
+clock edge, and setup repair at placement then leaves the statistics
+adders at -118.6 ps. Until the top has its clock tree, its layout stages
+use the placed abstracts.

@@ -197,21 +197,66 @@ flow, section Floorplan), with the run that measured them.
 
 The die has three columns. ``u_lane0`` (positions 0, 1) and ``u_lane1`` (2, 3) stand on the west,
 ``u_train`` in the middle and ``u_lane2`` (4, 5) and ``u_lane3`` (6, 7) on the east. Each lane
-faces ``u_train`` across one vertical channel of at most 12 um. The east lanes are mirrored about
-the vertical axis, so that their train-facing edge carries the same pins. A north strip holds the
-code input and alignment registers and the ``ovl_out`` registers at its east end, and a south
-strip holds the soft output registers, the statistics and the AXI slave at its west end.
+faces ``u_train`` across one vertical channel of at most 12 um. A north strip holds the code input
+and alignment registers and the ``ovl_out`` registers at its east end, and a south strip holds the
+soft output registers, the statistics and the AXI slave at its west end.
+
+.. code-block:: text
+
+              north strip: code input and alignment, ovl_out (east end)
+    +-------------+ ch +-----------+ ch +-------------+
+    | u_lane0  R0 |    |  u_train  |    | u_lane2  MY |
+    |             |    |  banks 0-3|    |             |
+    |  (pins S)  U|    |U         U|    |U  (pins S)  |
+    +-------------+    |  band     |    +-------------+   row channel, 8.6 um
+    |  (pins N)  U|    |U         U|    |U  (pins N)  |
+    | u_lane1  MX |    |  banks 4-7|    | u_lane3 R180|
+    +-------------+    +-----------+    +-------------+
+              south strip: soft output, statistics, AXI (west end)
+
+    U: rows of update and sample pins, which meet across the channel
+
+.. image:: img/bojnice_eq.png
+   :alt: Placed top with the partitions' layouts, SRAMs in blue
+
+All of a lane's signal pins stand at its south end, since one layout serves all four lanes:
+
+==================  ==========================  ===============================================
+Edge of the lane    Pins                        Faces in the top
+==================  ==========================  ===============================================
+East, south end     ``upd_*``, ``samp_*``        ``u_train``, next to the row channel
+South               ``win_*``, ``soft_*``,       the row channel between the two lanes
+                    ``err_*``, clock, reset,
+                    scan
+==================  ==========================  ===============================================
+
+The east lanes are mirrored about the vertical axis (``MY``, ``R180``), so that their east edge
+faces ``u_train``, and the south lanes are turned over (``MX``, ``R180``), so that their south end
+faces the middle of the die. The update and sample pins of all four lanes then meet ``u_train``
+within 70 um of the middle of its height, and the window, soft and error pins face the row
+channel. The codes cross a north lane on M7 to reach the row channel, and the soft values and
+errors cross a south lane on M7 to reach the south strip, each about 140 um.
 
 Each lane's broadcast word comes from its own register copy in ``u_train``, straight across the
-channel at the height of that lane's ``upd_`` pins. One copy for a north and a south lane would
-need about 570 vertical tracks in a 12 um channel, which has about 580 after the router's
-derating, before straps and pin access.
+channel. One copy for a north and a south lane would need about 570 vertical tracks in a 12 um
+channel, which has about 580 after the router's derating, before straps and pin access.
+``u_train`` repeats each lane's row of 657 update and sample pins in the same order and pitch,
+rows 0 and 2 upward and rows 1 and 3 downward from 4.32 um beside the middle of its die, so that
+the top's wires cross the channel on one M4 track each.
+
+Inside ``u_train`` the eight SRAMs stand at the ends, banks 0 to 3 at the north and banks 4 to 7
+at the south, each group two columns of two on the west and east core edges with their pins
+facing a channel between them. The band between the groups holds the accept register, the
+pipeline, the register window and the four update copies, each copy with its lane's sample
+registers in a strip beside its pins. The wires that must cross an SRAM row are then only those
+of the banks beyond it, 33 to 690 nets, where the first floorplan, with the copies at the
+corners and the SRAMs in two columns over the whole height, had about 1,500.
 
 Inside a lane each position's eight SRAMs stand in two columns of four, with their pin edges (M4)
 facing a central channel that holds that position's read registers and adder tree. The two
-positions' groups stand side by side. The window register lies along the north edge, the update
-register along the train-facing edge, and the soft, error and sample registers along the south
-edge. Global-route usage in the lane's macro channels must stay under 90% on every layer.
+positions' groups stand side by side. The update and sample registers lie along the east edge,
+and the window, soft and error registers along the south edge. Global-route usage in the lane's
+macro channels must stay under 90% on every layer.
 
 Power grid
 ----------

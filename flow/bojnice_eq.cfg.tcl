@@ -2,17 +2,27 @@
 
 # Floorplan
 # The partitions stand in three columns, each listed from south to north
-# with its orientation. The east lanes are mirrored, so that their update
-# pins face u_train as those of the west lanes do.
+# with its orientation. A lane's update and sample pins stand at the south
+# end of its east edge. The east lanes are mirrored about the vertical axis
+# (MY, R180), so that those pins face u_train, and the south lanes are
+# turned over (MX, R180), so that they meet u_train near the middle of its
+# height.
 set partition_columns {
-    {R0 {u_lane1 u_lane0}}
-    {R0 {u_train}}
-    {MY {u_lane3 u_lane2}}
+    {u_lane1 MX u_lane0 R0}
+    {u_train R0}
+    {u_lane3 R180 u_lane2 MY}
+}
+
+# Each lane stands at the height where its pins meet u_train's row for it.
+set partition_alignment {
+    u_lane0 {u_train 0}
+    u_lane1 {u_train 1}
+    u_lane2 {u_train 2}
+    u_lane3 {u_train 3}
 }
 
 # Gaps in um: the west margin, the two channels beside u_train and the east
-# margin, then the channel between the two lanes of a column, which makes
-# the lane stack as tall as u_train.
+# margin, then the gap between partitions stacked in a column.
 set column_gaps {2.16 10.08 10.08 2.16}
 set row_gap 8.64
 set core_margin 1.08
@@ -79,3 +89,37 @@ set scan_exclude {u_clk_reset. u_aclk_reset.}
 # Placement
 set place_density 0.60
 set routing_layers {M2 M7}
+
+# Clock tree
+# clk and aclk are built in one run, so that the two trees end together.
+# The tree builder counts each partition's inner latency from its view, so
+# a partition's clock pin is driven early by that much and its registers
+# meet the top's own.
+set clock_layers {M4 M7}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 45
+set clock_buffer_distance 40
+
+# aclk is delayed at its root to end with clk, by at most this many cells.
+set aclk_delay_cell BUFx12f_ASAP7_75t_L
+set aclk_delay_limit 40
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# Routing
+# Global-route usage in the channels between partitions is reported
+# against this share, in percent.
+set channel_usage_limit 90
+
+# Timing ECO
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -35,6 +35,37 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $srams] SRAMs and their write gates set aside"
 
+# Move each clock gate to its registers
+# Placement gives the gated clock net, with hundreds of registers, no pull,
+# so a gate stays where its enable and clock draw it, which in eq_train
+# was up to 150 um from its registers. The tree below a gate starts at the
+# gate, so the gate goes to the centre of its registers first.
+set moved 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set sinks [lmap iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm getInst
+    }]
+    if {![llength $sinks]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    $inst setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+    incr moved
+}
+detailed_placement
+puts "flow: $moved clock gates moved to the centre of their registers"
+
 # Build the register tree
 # The layout tool may bring a hook that builds it with bounds of its own on
 # skew and slew.
@@ -77,12 +108,14 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round([lindex $macro_halo 0] * $dbu)}]
-set columns {}
+set gates [dict create]
 foreach sram $srams {
-    dict lappend columns [[[lindex $sram 0] getBBox] xMin] $sram
+    dict set gates {*}$sram
 }
+set stacks [macro_stacks [dict keys $gates]]
 set index 0
-dict for {column members} $columns {
+foreach stack $stacks {
+    set members [lmap inst $stack {list $inst [dict get $gates $inst]}]
     # Place the column's buffer halfway up the pin side of the column
     set pin [[[lindex $members 0 0] findITerm rclk] getBBox]
     set box [[lindex $members 0 0] getBBox]
@@ -135,7 +168,7 @@ dict for {column members} $columns {
 }
 global_connect
 detailed_placement
-puts "flow: SRAM clock branch with [dict size $columns] column buffers"
+puts "flow: SRAM clock branch with [llength $stacks] column buffers"
 
 # Time with the tree
 # The port budgets count from the mean clock arrival at the registers, so

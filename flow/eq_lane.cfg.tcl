@@ -4,8 +4,8 @@
 set utilization 0.46
 set cell_growth 1.45
 set core_margin 1.08
-set strip_north 5.40
-set strip_south 8.10
+set strip_north 2.16
+set strip_south 11.34
 # Stacked SRAMs keep the wide-metal spacing (0.072 um) between their M4
 # obstructions.
 set sram_gap 0.072
@@ -46,20 +46,25 @@ set macro_columns {
 # of what is left. The east strip holds the update register.
 set column_gaps {0 flex 0 flex 6.0}
 
-# Port registers stand in the strip beside their pins: the window register
-# north, the update register on the east edge that faces eq_train, and the
-# output registers south.
+# Port registers stand in the strip beside their pins: the update and
+# sample registers on the east edge that faces eq_train, and the window
+# and output registers south.
 set register_strips {
-    top {win_*}
-    right {upd_*}
-    bottom {soft_* err_* samp_*}
+    right {upd_* samp_*}
+    bottom {win_* soft_* err_*}
 }
 
 # Pins
+# Every signal pin stands at the lane's south end. The top turns the south
+# lanes over (MX, R180), so each lane's south edge faces the channel
+# between the two lanes of its column, and the update and sample pins, in
+# one row on the east edge from its south end, meet eq_train near the
+# middle of its height, where eq_train's rows repeat the same order.
+source flow/partition_pins.tcl
+set pin_rows [list right $update_pin_first $update_pin_pitch {}]
 set pin_regions {
-    top:* {win_*}
-    right:* {upd_*}
-    bottom:* {soft_* err_* samp_* clk rst_n scan_*}
+    right:* {upd_* samp_*}
+    bottom:* {win_* soft_* err_* clk rst_n scan_*}
 }
 set pin_layers {M4 M5}
 

@@ -1,44 +1,72 @@
 # Training partition layout settings
 
 # Floorplan
-# eq_train spans the height of two lanes and the channel between them.
+# eq_train spans the height of two lane dies and the 8.64 um channel
+# between them.
 set utilization 0.50
-set cell_growth 1.35
+set cell_growth 1.38
 set core_margin 1.08
 set core_height 265.68
-set strip_north 8.64
-set strip_south 8.64
-set sram_gap 44.0
+set strip_north 2.16
+set strip_south 2.16
+set sram_gap 0.072
 set macro_halo {1.08 0.54}
 
 # SRAM columns from west to east, each with its orientation and the start
-# of its SRAMs' instance names from north to south. The two columns stand
-# back to back, so each bank's read-modify-write logic lies beside its
-# pins, banks 0 to 3 towards lanes 0 and 1 and banks 4 to 7 towards lanes
-# 2 and 3.
+# of its SRAMs' instance names from north to south. Banks 0 to 3 stand at
+# the north end and banks 4 to 7 at the south end, two columns of two on
+# the core's west and east edges with their pins facing a channel between
+# them, which holds the banks' read-modify-write logic. The band between
+# the two ends holds the accept register, the pipeline's last stage, the
+# update copies and samples beside their pins, and the register window.
 set macro_columns {
-    {R0 {g_master[0] g_master[1] g_master[2] g_master[3]}}
-    {MY {g_master[4] g_master[5] g_master[6] g_master[7]}}
+    {MY {g_master[0] g_master[1]}}
+    {R0 {g_master[2] g_master[3]}}
+    {MY {g_master[4] g_master[5]}}
+    {R0 {g_master[6] g_master[7]}}
 }
-set column_gaps {flex 0 flex}
-
-# The sample registers and update copies of lanes 0 and 1 stand on the west
-# edge, those of lanes 2 and 3 on the east edge.
-set register_strips {
-    left {samp0_* samp1_* upd0_* upd1_*}
-    right {samp2_* samp3_* upd2_* upd3_*}
+set column_rows {
+    north {0 flex 0}
+    south {0 flex 0}
 }
 
 # Pins
-# Each lane's samples and update copy face that lane, at its height.
+# Each lane's sample and update pins face that lane's row of pins across
+# the channel: lanes 0 and 2 upward from 4.32 um above the middle of the
+# die, lanes 1 and 3 downward from 4.32 um below it, because the top turns
+# the south lanes over.
+source flow/partition_pins.tcl
+set die_middle [expr {$core_margin + $core_height / 2}]
+set lane_offset [expr {4.32 + $update_pin_first}]
+set pin_rows [list \
+    left [expr {$die_middle + $lane_offset}] $update_pin_pitch 0 \
+    left [expr {$die_middle - $lane_offset}] -$update_pin_pitch 1 \
+    right [expr {$die_middle + $lane_offset}] $update_pin_pitch 2 \
+    right [expr {$die_middle - $lane_offset}] -$update_pin_pitch 3]
 set pin_regions {
-    left:140-264 {samp0_* upd0_*}
-    left:2-126 {samp1_* upd1_*}
-    right:140-264 {samp2_* upd2_*}
-    right:2-126 {samp3_* upd3_*}
+    left:* {samp0_* upd0_* samp1_* upd1_*}
+    right:* {samp2_* upd2_* samp3_* upd3_*}
     bottom:* {cfg_* tables_ready clk rst_n scan_*}
 }
 set pin_layers {M4 M5}
+
+# Each lane's sample registers and update copy stand in a strip along the
+# edge beside its pins, whose rows reach about 70 um from the middle. The
+# strips take about half of their area and leave the middle of the band to
+# the rest of the logic.
+set band_reach 72.0
+set strip_depth 8.0
+set strip_boxes [list \
+    lane0 [list west $die_middle [expr {$die_middle + $band_reach}] $strip_depth] \
+    lane1 [list west [expr {$die_middle - $band_reach}] $die_middle $strip_depth] \
+    lane2 [list east $die_middle [expr {$die_middle + $band_reach}] $strip_depth] \
+    lane3 [list east [expr {$die_middle - $band_reach}] $die_middle $strip_depth]]
+set register_strips {
+    lane0 {samp0_* upd0_*}
+    lane1 {samp1_* upd1_*}
+    lane2 {samp2_* upd2_*}
+    lane3 {samp3_* upd3_*}
+}
 
 # Power grid
 set strap_pitch 5.4
@@ -77,7 +105,10 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_gate_cell ICGx4_ASAP7_75t_L
 
 # Repair after the tree
-set setup_margin 10
+# The stage 2 step register feeds the field updates of all eight banks, at
+# both ends of the partition, and its paths lost about 15 ps from global
+# routing to extraction. Repair keeps 25 ps in hand for them.
+set setup_margin 25
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 

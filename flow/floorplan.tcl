@@ -89,42 +89,80 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Share the free width among flexible gaps
-set fixed 0.0
-set flex_count 0
-foreach gap $column_gaps {
-    if {$gap eq "flex"} {
-        incr flex_count
-    } else {
-        set fixed [expr {$fixed + $gap}]
-    }
+# Group the columns into rows
+# A row of columns hangs from the north strip or stands on the south strip,
+# and takes as many columns, in order, as its gaps leave room for. Without
+# rows every column hangs from the north strip.
+if {![info exists column_rows]} {
+    set column_rows [list north $column_gaps]
 }
-set free [expr {$width - [llength $columns] * $sram_width - $fixed}]
-set flex [expr {$free / max(1, $flex_count)}]
-if {$flex < 0} {
-    error "floorplan: columns and fixed gaps exceed the core width by [expr {-$free}] um"
+set row_columns 0
+foreach {anchor gaps} $column_rows {
+    incr row_columns [expr {[llength $gaps] - 1}]
 }
-puts [format "flow: channel width %.2f um" $flex]
+if {$row_columns != [llength $columns]} {
+    error "floorplan: the rows hold $row_columns columns, the settings list [llength $columns]"
+}
 
 # Place SRAM columns
-# Each column hangs from the north strip, so that the south strip takes
-# whatever the rounding of the height leaves.
-set x $core_margin
-set top [expr {$core_margin + $height - $strip_north}]
-foreach column $columns gap [lrange $column_gaps 0 end-1] {
-    lassign $column orient members
-    set x [expr {$x + ($gap eq "flex" ? $flex : $gap)}]
-    set column_x [snap_up $x $x_grid]
-    set y $top
-    foreach inst $members {
-        set y [expr {$y - $sram_height}]
-        set macro_y [expr {floor($y / 0.048 + 1e-9) * 0.048}]
-        place_macro -macro_name [$inst getName] -location [list $column_x $macro_y] -orientation $orient -exact
-        $inst setPlacementStatus LOCKED
-        puts [format "flow: %s %s at %.3f %.3f" [$inst getName] $orient $column_x $macro_y]
-        set y [expr {$macro_y - $sram_gap}]
+# The free width of a row is shared equally by its flexible gaps. A column
+# moves west where rounding would push it past the core or its east gap.
+set core_east [expr {$core_margin + $width}]
+set next_column 0
+set placements {}
+foreach {anchor gaps} $column_rows {
+    set count [expr {[llength $gaps] - 1}]
+    set fixed 0.0
+    set flex_count 0
+    foreach gap $gaps {
+        if {$gap eq "flex"} {
+            incr flex_count
+        } else {
+            set fixed [expr {$fixed + $gap}]
+        }
     }
-    set x [expr {$column_x + $sram_width}]
+    set free [expr {$width - $count * $sram_width - $fixed}]
+    set flex [expr {$free / max(1, $flex_count)}]
+    if {$flex < 0} {
+        error "floorplan: columns and fixed gaps exceed the core width by [expr {-$free}] um"
+    }
+    puts [format "flow: %s row, channel width %.2f um" $anchor $flex]
+
+    set x $core_margin
+    set east_room [expr {$fixed + $count * $sram_width}]
+    foreach column [lrange $columns $next_column [expr {$next_column + $count - 1}]] \
+            gap [lrange $gaps 0 end-1] {
+        lassign $column orient members
+        set x [expr {$x + ($gap eq "flex" ? $flex : $gap)}]
+        set east_room [expr {$east_room - ($gap eq "flex" ? 0 : $gap) - $sram_width}]
+        set limit [expr {floor(($core_east - $east_room - $sram_width) / $x_grid + 1e-9) * $x_grid}]
+        set column_x [expr {min([snap_up $x $x_grid], $limit)}]
+
+        # Stack from the anchored end, each SRAM on the M4 track grid
+        if {$anchor eq "north"} {
+            set y [expr {$core_margin + $height - $strip_north}]
+            foreach inst $members {
+                set macro_y [expr {floor(($y - $sram_height) / 0.048 + 1e-9) * 0.048}]
+                lappend placements [list $inst $orient $column_x $macro_y]
+                set y [expr {$macro_y - $sram_gap}]
+            }
+        } else {
+            set y [expr {$core_margin + $strip_south}]
+            foreach inst [lreverse $members] {
+                set macro_y [expr {ceil($y / 0.048 - 1e-9) * 0.048}]
+                lappend placements [list $inst $orient $column_x $macro_y]
+                set y [expr {$macro_y + $sram_height + $sram_gap}]
+            }
+        }
+        set x [expr {$column_x + $sram_width}]
+    }
+    incr next_column $count
+}
+foreach placement $placements {
+    lassign $placement inst orient column_x macro_y
+    place_macro -macro_name [$inst getName] -location [list $column_x $macro_y] -orientation $orient -exact
+    $inst setPlacementStatus LOCKED
+    puts [format "flow: %s %s at %.3f %.3f" [$inst getName] $orient $column_x $macro_y]
 }
 
 # Find the registers behind a port, through buffers and inverters
@@ -155,9 +193,12 @@ proc port_registers {bterm} {
 }
 
 # Fence port registers into their strips
-# Each strip lies between the SRAMs' keep-out and one core edge, and takes
-# the registers that the ports of its patterns read or drive. Other cells
-# may use it too.
+# Each strip lies between the SRAMs' keep-out and one core edge, or is a
+# box that strip_boxes gives by its core edge (west or east), two heights
+# and its depth from the edge, in um. It takes the registers that the ports
+# of its patterns read or drive. Other cells may use it too, but the
+# legalizer keeps the tree's and repair's buffers out of it, so a strip
+# must leave room beside it.
 lassign $macro_halo halo_x halo_y
 set left [expr {$core_margin + $width}]
 set right $core_margin
@@ -171,13 +212,25 @@ foreach inst $macros {
     set top [expr {max($top, [$box yMax] / double($dbu) + $halo_y)}]
 }
 set core_box [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+if {![info exists strip_boxes]} {
+    set strip_boxes {}
+}
 foreach {side patterns} $register_strips {
     lassign $core_box x0 y0 x1 y1
-    switch $side {
-        top {set y0 $top}
-        bottom {set y1 $bottom}
-        left {set x1 $left}
-        right {set x0 $right}
+    if {[dict exists $strip_boxes $side]} {
+        lassign [dict get $strip_boxes $side] edge y0 y1 depth
+        if {$edge eq "west"} {
+            set x1 [expr {$x0 + $depth}]
+        } else {
+            set x0 [expr {$x1 - $depth}]
+        }
+    } else {
+        switch $side {
+            top {set y0 $top}
+            bottom {set y1 $bottom}
+            left {set x1 $left}
+            right {set x0 $right}
+        }
     }
     set region [odb::dbRegion_create $block strip_$side]
     odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]

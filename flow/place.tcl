@@ -16,24 +16,7 @@ buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 # Keep port buffers in their strips
 # A buffer left outside its strip sends its bit across the SRAM column to
 # the register and back, which the lane's update bus can't afford.
-foreach {side patterns} $register_strips {
-    set group [$block findGroup strip_$side]
-    set count 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        foreach pattern $patterns {
-            if {$net eq "NULL" || ![string match $pattern [$bterm getName]]} {
-                continue
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
-                    $group addInst $inst
-                    incr count
-                }
-            }
-        }
-    }
+dict for {side count} [join_strips] {
     puts "flow: $count port buffers in the $side strip"
 }
 
@@ -46,6 +29,7 @@ puts "flow: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITer
 # Clocks are still ideal, so only setup is repaired here and hold waits for
 # the clock tree.
 repair_timing -setup
+join_strips
 
 # Legalize
 detailed_placement

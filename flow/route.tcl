@@ -27,25 +27,32 @@ estimate_parasitics -global_routing
 report_stage route.repaired
 
 # Find the macro channels
-# Each SRAM column faces a channel with its pin edge, which reaches to the
-# next column or to the core edge and spans the column's height.
+# Each stack of SRAMs faces a channel with its pin edge, which reaches to
+# the next stack beside it or to the core edge and spans the stack's
+# height.
 set core [$block getCoreArea]
-set columns {}
+set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        dict lappend columns [[$inst getBBox] xMin] $inst
+        lappend macros $inst
     }
 }
+set stacks [macro_stacks $macros]
 set channels {}
-dict for {x members} $columns {
+foreach members $stacks {
     set box [[lindex $members 0] getBBox]
     set pin [[[lindex $members 0] findITerm rclk] getBBox]
-    set low [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
-    set high [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
+    set low [[[lindex $members 0] getBBox] yMin]
+    set high [[[lindex $members end] getBBox] yMax]
     set west [$core xMin]
     set east [$core xMax]
-    dict for {other others} $columns {
+    foreach others $stacks {
         set other_box [[lindex $others 0] getBBox]
+        set other_low [[[lindex $others 0] getBBox] yMin]
+        set other_high [[[lindex $others end] getBBox] yMax]
+        if {$other_high <= $low || $other_low >= $high} {
+            continue
+        }
         if {[$other_box xMax] <= [$box xMin]} {
             set west [expr {max($west, [$other_box xMax])}]
         }

@@ -35,6 +35,32 @@ proc save_stage {stage} {
     puts "flow: saved $stage"
 }
 
+# Group macros into stacks
+# A stack is a column of macros at one x position with less than a macro's
+# height between neighbours. Each stack is listed from south to north.
+proc macro_stacks {insts} {
+    set columns [dict create]
+    foreach inst $insts {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+    }
+    set stacks {}
+    dict for {x members} $columns {
+        set members [lsort -command {apply {{a b} {
+            expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $members]
+        set stack {}
+        foreach inst $members {
+            set box [$inst getBBox]
+            if {[llength $stack] && [$box yMin] - [[[lindex $stack end] getBBox] yMax] > [$box dy]} {
+                lappend stacks $stack
+                set stack {}
+            }
+            lappend stack $inst
+        }
+        lappend stacks $stack
+    }
+    return $stacks
+}
+
 # Report timing and limits at each corner of the session
 # Setup is reported in the functional mode, with scan_en held low, and hold
 # with scan_en free, which covers both modes.
@@ -141,6 +167,54 @@ proc router_violations {report} {
     return $count
 }
 
+# Put the cells on each strip's port paths into its fence
+# Placement buffers every port, and repair adds buffers and hold cells
+# between a port and its register. The legalizer keeps cells that belong to
+# no fence out of the strip, and one that lands beyond an SRAM column sends
+# its bit across the column and back. Each chain of buffers, inverters and
+# delay cells from a strip's port joins the strip, except cells that an ECO
+# has locked. The count of cells that joined each strip is returned.
+proc join_strips {} {
+    set block [ord::get_db_block]
+    set counts {}
+    foreach {side patterns} $::register_strips {
+        set group [$block findGroup strip_$side]
+        dict set counts $side 0
+        foreach bterm [$block getBTerms] {
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    set matched 1
+                }
+            }
+            set net [$bterm getNet]
+            if {!$matched || $net eq "NULL"} {
+                continue
+            }
+            set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+            while {1} {
+                set cells [lmap iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] != $output} continue
+                    $iterm getInst
+                }]
+                if {[llength $cells] != 1} {
+                    break
+                }
+                set cell [lindex $cells 0]
+                if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+                    break
+                }
+                if {[$cell getGroup] eq "NULL" && [$cell getPlacementStatus] ne "LOCKED"} {
+                    $group addInst $cell
+                    dict incr counts $side
+                }
+                set net [[$cell findITerm [expr {$output ? "A" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $counts
+}
+
 # Repair setup in the functional mode and hold in both
 # Setup is repaired with scan_en held low, as in sign-off's functional
 # mode, since the shift mode runs at 10 ns. Hold is repaired with scan_en
@@ -153,4 +227,7 @@ proc repair_setup_hold {setup_margin hold_margin} {
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     set_dont_use $::hold_cells
+    dict for {side count} [join_strips] {
+        puts "flow: $count repair cells joined the $side strip"
+    }
 }

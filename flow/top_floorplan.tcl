@@ -25,56 +25,97 @@ proc snap_up {value grid} {
 # Measure the columns
 set columns {}
 foreach column $partition_columns {
-    lassign $column orient names
     set width 0.0
-    set height [expr {-$row_gap}]
     set members {}
-    foreach name $names {
+    foreach {name orient} $column {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
             error "floorplan: $name is no partition block"
         }
-        set master [$inst getMaster]
-        set width [expr {max($width, [microns [$master getWidth]])}]
-        set height [expr {$height + [microns [$master getHeight]] + $row_gap}]
-        lappend members $inst
+        set width [expr {max($width, [microns [[$inst getMaster] getWidth]])}]
+        lappend members [list $inst $orient]
     }
-    lappend columns [list $orient $members $width $height]
+    lappend columns [list $members $width]
 }
 
 # Place the columns on the M5 tracks
 # A partition's M5 pins stand on its own track grid (offset 0.012 um, pitch
-# 0.048 um). A mirrored one needs an x position that puts them back on the
-# top's grid, which is half a pitch off that of an unmirrored one.
+# 0.048 um). One mirrored about the vertical axis (MY, R180) needs an x
+# position that puts them back on the top's grid, which is half a pitch off
+# that of an unmirrored one. Partitions that are aligned by their pins wait
+# for the next step, the others stack from the south strip.
 set track_offset 0.012
 set track_pitch 0.048
 set row_grid 2.16
 set bottom [expr {$core_margin + $strip_south}]
 set x [expr {$core_margin + [lindex $column_gaps 0]}]
-set column_height 0.0
 set placements {}
+set aligned {}
 foreach column $columns gap [lrange $column_gaps 1 end] {
-    lassign $column orient members width height
+    lassign $column members width
+    set mirrored [lsort -unique [lmap member $members {expr {[lindex $member 1] in {MY R180}}}]]
+    if {[llength $mirrored] > 1} {
+        error "floorplan: a column mixes partitions mirrored about the vertical axis with others"
+    }
     set residue 0.0
-    if {$orient eq "MY"} {
+    if {$mirrored} {
         set residue [expr {fmod(2 * $track_offset - $width + 100 * $track_pitch, $track_pitch)}]
     }
     set column_x [expr {[snap_up [expr {$x - $residue}] $track_pitch] + $residue}]
     set y $bottom
-    foreach inst $members {
+    foreach member $members {
+        lassign $member inst orient
+        if {[dict exists $partition_alignment [$inst getName]]} {
+            lappend aligned [list $inst $orient $column_x]
+            continue
+        }
         set column_y [snap_up $y $row_grid]
         lappend placements [list $inst $orient $column_x $column_y]
         set y [expr {$column_y + [microns [[$inst getMaster] getHeight]] + $row_gap}]
     }
-    set column_height [expr {max($column_height, $height)}]
     set x [expr {$column_x + $width + $gap}]
+}
+
+# Give the height of a pin's centre over the partition's south edge
+proc pin_height {master name orient} {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} {
+        error "floorplan: [$master getName] has no pin $name"
+    }
+    set box [$mterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orient in {MX R180}} {
+        set y [expr {[$master getHeight] - $y}]
+    }
+    return $y
+}
+
+# Stand each lane where its pins meet u_train's
+# A lane's first sample pin goes to the height of its partner in the
+# partner partition's row for that lane, which puts it on the top's M4
+# track grid as well. The rows share their order and pitch, so the other
+# pins meet theirs too, which the check below the placement confirms.
+foreach entry $aligned {
+    lassign $entry inst orient column_x
+    lassign [dict get $partition_alignment [$inst getName]] partner_name lane
+    set partner [lsearch -inline -index 0 $placements [$block findInst $partner_name]]
+    if {![llength $partner]} {
+        error "floorplan: [$inst getName] aligns to $partner_name, which is not placed before it"
+    }
+    lassign $partner partner_inst partner_orient partner_x partner_y
+    set partner_pin [expr {round($partner_y * $dbu)
+        + [pin_height [$partner_inst getMaster] samp${lane}_valid $partner_orient]}]
+    set y [expr {($partner_pin - [pin_height [$inst getMaster] samp_valid $orient]) / double($dbu)}]
+    lappend placements [list $inst $orient $column_x $y]
 }
 
 # Size the die
 # The core width is rounded up to whole sites and M5 tracks, the height to
 # whole rows and M4 tracks.
+set column_top [tcl::mathfunc::max {*}[lmap placement $placements {
+    expr {[lindex $placement 3] + [microns [[[lindex $placement 0] getMaster] getHeight]]}}]]
 set core_width [snap_up [expr {$x - $core_margin}] 0.432]
-set core_height [snap_up [expr {$strip_south + $column_height + $strip_north}] $row_grid]
+set core_height [snap_up [expr {$column_top - $core_margin + $strip_north}] $row_grid]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -91,6 +132,32 @@ foreach placement $placements {
     set box [$inst getBBox]
     puts [format "flow: %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] $orient \
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Check that the lanes' pins meet their partners
+# The top's wires then cross the channel on one M4 track each.
+foreach {name alignment} $partition_alignment {
+    lassign $alignment partner_name lane
+    set inst [$block findInst $name]
+    set partner [$block findInst $partner_name]
+    set pairs 0
+    set missed 0
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regsub {^(upd|samp)_} $pin "\\1${lane}_" partner_pin]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set partner_box [[$partner findITerm $partner_pin] getBBox]
+        if {[$box yMin] + [$box yMax] != [$partner_box yMin] + [$partner_box yMax]} {
+            incr missed
+        }
+        incr pairs
+    }
+    puts "flow: $name meets $partner_name on $pairs pins, $missed of them off their partner's height"
+    if {$missed} {
+        error "floorplan: $missed pins of $name miss their partners on $partner_name"
+    }
 }
 
 # Report the channel to the next partition east and north of each

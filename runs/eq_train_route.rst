@@ -1,7 +1,7 @@
 eq_train routing
 ================
 
-Runs ``eq_train_route_1`` and ``eq_train_route_2``. The clock tree of
+Runs ``eq_train_route_1`` to ``eq_train_route_6``. The clock tree of
 eq_train closes: after it, setup at SS is +30.1 ps in the functional mode
 and hold at FF +9.5 ps, with the registers from -13.0 to +10.5 ps of
 their mean. Global routing does not::
@@ -46,8 +46,75 @@ Router violations after 25 min      127,470 (1)   24,370
 
 (1) Detailed routing stopped after its first pass.
 
-Unfinished
-----------
+Floorplan from the data flow
+----------------------------
 
-The partition needs fewer wires across its height or more area. The
-route, ECO, finish and views stages and sign-off have not run on it.
+The next floorplan follows the data. The top turns the south lanes over (``u_lane1`` MX,
+``u_lane3`` R180), and each lane's update and sample pins stand in one row at the south end of
+its east edge, so all four rows meet ``u_train`` within 70 um of the middle of its height.
+``u_train`` repeats each row on its own edge in the same order, mirrored about its middle, and
+its eight SRAMs stand in a group of four at each end, two columns of two on the west and east
+core edges with their pins facing a 23.9 um channel. The band between the groups holds the
+accept register, the pipeline and the four update copies.
+
+Run ``eq_train_route_3`` fenced each lane's copy and sample registers into the quarter of the
+band beside its pins. The quarters covered the whole band, and cells that belong to no fence
+stayed out of them. The rest of the logic went to the SRAM rows at the ends, and the clock
+tree's leaf buffers stood up to 72 um from their registers::
+
+    [INFO CTS-0901]  Latency 272.0 - 467.8 ps, skew 195.8 ps, largest slew at a register 165.6 ps, wire 8986 um
+    flow: cts slow setup wns -193.1 ps, tns -16330.7 ps, hold wns -150.9 ps
+
+The run stopped at the tree. The fences are now strips 8 um deep along the edge beside each
+row of pins, which leaves the middle of the band to the other logic. The clock gates are also
+moved to the centre of their registers before the tree is built, because placement had left
+the four copies' gates at the north end, up to 150 um from their registers. The tree then
+kept the registers within -5.6 to +3.6 ps of their mean at SS.
+
+Run ``eq_train_route_4`` then routed. Global routing ended without overflow and detailed
+routing without a violation, in 90 seconds::
+
+    M3              445649        189894           42.61%             0 /  0 /  0
+    M5              373660        144391           38.64%             0 /  0 /  0
+    Total          1710012        531698           31.09%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (18.2, 94.6) (20.5, 96.9) um: 119% of what detailed routing can fill; 25.4% of the die is above 100%.
+
+Counted from the placed cells, 318 and 33 nets cross the two north SRAM rows and 689 and 350
+the two south rows, against about 1,500 in every SRAM row before. The south group carries
+more, because placement put the register window, the host data and the sweep logic at the
+south end, next to the ``cfg_`` pins. About 700 to 820 nets cross each edge of the band.
+The channels between the SRAM columns stay almost empty, since placement put the banks'
+read-modify-write logic in the band next to each group.
+
+In run ``eq_train_route_5`` the cells on each port's path joined its strip as well (see the
+lane's record of its pins). Routing ended at +4.1 ps, under the ECO's 5 ps margin, and the ECO
+repair took setup to -4.0 ps on the path from the step register of stage 2 (``s2_step``) to
+the new entries (``s3_data``). That register feeds the field updates of all eight banks, at
+both ends of the partition, and its paths lost about 15 ps between global routing and
+extraction. Repair after the tree and on the global routes now keeps 25 ps in hand
+(``setup_margin``), and run ``eq_train_route_6`` needed no ECO.
+
+==================================  ==============  ==============  ==============  ==============
+Run                                 route_1         route_3         route_4         route_6
+==================================  ==============  ==============  ==============  ==============
+Gcell edges short of tracks         18,804          not run         0               0
+Die above detailed routing's fill   56.6%           not run         25.4%           22.7%
+M3 / M5 usage, global route         58.6 / 64.9%    not run         42.6 / 38.6%    42.4 / 38.2%
+Router violations                   127,470 (1)     not run         0               0
+Register arrivals about the mean    -13 / +10 ps    -58 / +131 ps   -6 / +4 ps      -6 / +8 ps
+Setup WNS, SS, extracted (ps)                                       +25.3           +20.5
+Hold WNS, FF, extracted (ps)                                        +9.4            +7.3
+Macro channel usage, worst layer                                    44.8%           43.9%
+==================================  ==============  ==============  ==============  ==============
+
+(1) Detailed routing stopped after its first pass.
+
+The final layout has 24,906 cells besides 2,251 taps, 49.5% utilization and 8.2% SLVT cells.
+The accept path keeps 111 ps of setup slack at SS (``sweep_pending`` to ``accept_address``).
+Layout, views and GDS took 2 minutes 10 seconds on 8 threads.
+
+Unchecked
+---------
+
+Sign-off has not run on the partition. Its placed netlist passes the equivalence check and
+the floorplan and scan check, and its placed DEF passes the early sign-off run.

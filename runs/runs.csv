@@ -16,3 +16,15 @@ eq_lane_eco_1,2026-12-23,eq_lane,eco,+24.5,0,+6.3,0,0,5117,9802,ECO on extracted
 eq_lane_signoff_1,2026-12-23,eq_lane,signoff,+29.3,0,+10.2,0,0,5117,9802,every layout and timing check passes; gatesim fails in the top's RTL assertion
 eq_train_route_1,2026-12-23,eq_train,route,,,,18804,,5389,,global route fails: about 1500 nets cross each SRAM row
 eq_train_route_2,2026-12-23,eq_train,route,,,,192,24370,,,trial: staggered SRAM columns and a fence for each lane's copy; not adopted
+eq_train_route_3,2026-12-23,eq_train,cts,-193.1,-16330.7,-131.6,,,,,SRAMs in a group at each end and south lanes turned; lane quarters fenced kept the tree's buffers out; 196 ps of skew
+eq_train_route_4,2026-12-23,eq_train,route,+25.3,0,+9.4,0,0,,,copies in 8 um strips beside their pins; clock gates at their registers
+eq_train_route_5,2026-12-23,eq_train,eco,-4.0,-8.1,+9.0,0,0,,,port chains join their strips; ECO repair lost 8 ps on s2_step to s3_data
+eq_train_route_6,2026-12-23,eq_train,eco,+20.5,0,+7.3,0,0,5533,24906,repair keeps 25 ps of setup in hand; no ECO needed
+eq_lane_pins_1,2026-12-23,eq_lane,eco,-86.1,-224.0,+11.1,0,0,,9883,update and sample pins at the south end of the east edge; an ECO hold cell left the east strip
+eq_lane_pins_2,2026-12-23,eq_lane,eco,+38.1,0,+7.1,0,0,,10249,cells on port paths join their strip
+eq_lane_pins_3,2026-12-23,eq_lane,eco,+20.2,0,+5.1,0,0,5141,10159,window pins on the south edge
+eq_lane_signoff_2,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,5141,10159,every check passes but record; wire length moved 6%
+eq_lane_signoff_3,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,5141,10159,SIGNOFF PASS; figures recorded
+place_top_2,2026-12-23,bojnice_eq,place,+51.1,0,+7.0,,,,,south lanes turned; their window codes arrive 679 ps into the 600 ps budget
+place_top_3,2026-12-23,bojnice_eq,place,+57.3,0,+8.9,,,,,all lane pins at the lane's south end; scan bit 25 on aclk
+place_top_4,2026-12-23,bojnice_eq,place,-118.6,-1689.0,+3.8,,,,,routed partition views; repair chases scan_en into u_train

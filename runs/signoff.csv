@@ -1,15 +1,15 @@
 name,figure,value
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
-eq_lane,cell_area_um2,1292.63
+eq_lane,cell_area_um2,1316.46
 eq_lane,core_area_um2,11010.8
 eq_lane,die_area_um2,11477.4
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,2
-eq_lane,hold_slack_ns,0.010197
+eq_lane,hold_slack_ns,0.005141
 eq_lane,period_ns,0.9475
-eq_lane,power_mw,58.4979
-eq_lane,setup_slack_ns,0.029257
+eq_lane,power_mw,58.5238
+eq_lane,setup_slack_ns,0.025631
 eq_lane,synth_cells,5876
 eq_lane,timed_endpoints,9736
-eq_lane,wire_length_um,134526
+eq_lane,wire_length_um,126025
