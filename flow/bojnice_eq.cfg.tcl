@@ -22,8 +22,10 @@ set partition_alignment {
 }
 
 # Gaps in um: the west margin, the two channels beside u_train and the east
-# margin, then the gap between partitions stacked in a column.
-set column_gaps {2.16 10.08 10.08 2.16}
+# margin, then the gap between partitions stacked in a column. The outer
+# lanes send their soft outputs south along the margins, which filled a
+# 2.16 um margin to its last track in global routing.
+set column_gaps {4.32 10.08 10.08 4.32}
 set row_gap 8.64
 set core_margin 1.08
 set partition_halo 1.08
@@ -98,13 +100,16 @@ set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-set clock_max_skew 20
+set clock_max_skew 10
 set clock_max_slew 45
 set clock_buffer_distance 40
 
 # aclk is delayed at its root to end with clk, by at most this many cells.
 set aclk_delay_cell BUFx12f_ASAP7_75t_L
 set aclk_delay_limit 40
+
+# Branches off the way to the partitions are delayed with this cell.
+set clock_delay_cell BUFx12f_ASAP7_75t_L
 
 # Repair after the tree
 set setup_margin 10
@@ -113,8 +118,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2x
 
 # Routing
 # Global-route usage in the channels between partitions is reported
-# against this share, in percent.
+# against this share, in percent. Setup that misses by less than
+# route_repair_slack ps on the global routes is left to the ECO stage.
 set channel_usage_limit 90
+set route_repair_slack -20
 
 # Timing ECO
 set eco_setup_margin 5

@@ -4,7 +4,7 @@
 # eq_train spans the height of two lane dies and the 8.64 um channel
 # between them.
 set utilization 0.50
-set cell_growth 1.38
+set cell_growth 1.40
 set core_margin 1.08
 set core_height 265.68
 set strip_north 2.16

@@ -1,7 +1,7 @@
 eq_train routing
 ================
 
-Runs ``eq_train_route_1`` to ``eq_train_route_6``. The clock tree of
+Runs ``eq_train_route_1`` to ``eq_train_route_7``. The clock tree of
 eq_train closes: after it, setup at SS is +30.1 ps in the functional mode
 and hold at FF +9.5 ps, with the registers from -13.0 to +10.5 ps of
 their mean. Global routing does not::
@@ -54,7 +54,7 @@ The next floorplan follows the data. The top turns the south lanes over (``u_lan
 its east edge, so all four rows meet ``u_train`` within 70 um of the middle of its height.
 ``u_train`` repeats each row on its own edge in the same order, mirrored about its middle, and
 its eight SRAMs stand in a group of four at each end, two columns of two on the west and east
-core edges with their pins facing a 23.9 um channel. The band between the groups holds the
+core edges with their pins facing a channel of about 24 um. The band between the groups holds the
 accept register, the pipeline and the four update copies.
 
 Run ``eq_train_route_3`` fenced each lane's copy and sample registers into the quarter of the
@@ -79,10 +79,11 @@ routing without a violation, in 90 seconds::
     Total          1710012        531698           31.09%             0 /  0 /  0
     [INFO GRT-9011] Tightest area (18.2, 94.6) (20.5, 96.9) um: 119% of what detailed routing can fill; 25.4% of the die is above 100%.
 
-Counted from the placed cells, 318 and 33 nets cross the two north SRAM rows and 689 and 350
-the two south rows, against about 1,500 in every SRAM row before. The south group carries
-more, because placement put the register window, the host data and the sweep logic at the
-south end, next to the ``cfg_`` pins. About 700 to 820 nets cross each edge of the band.
+Counted from the placed cells of run ``eq_train_route_7``, 336 and 33 nets cross the two north
+SRAM rows and 758 and 350 the two south rows, against about 1,500 in every SRAM row before. The
+south group carries more, because placement put the register window, the host data and the
+sweep logic at the south end, next to the ``cfg_`` pins. About 720 to 830 nets cross each edge
+of the band.
 The channels between the SRAM columns stay almost empty, since placement put the banks'
 read-modify-write logic in the band next to each group.
 
@@ -94,24 +95,31 @@ both ends of the partition, and its paths lost about 15 ps between global routin
 extraction. Repair after the tree and on the global routes now keeps 25 ps in hand
 (``setup_margin``), and run ``eq_train_route_6`` needed no ECO.
 
+That layout came to 51.3% utilization against the 50% target. The tree, hold cells and repair
+add about 2.5 points after placement, and the growth factor had been set for the placed
+layout. Run ``eq_train_route_7`` has a core of 41.472 um instead of 40.608 um (``cell_growth``
+1.40), which places at 48.6% and ends at 50.6%. Its ECO repaired a hold margin of 0.3 ps at FF
+and routed 626 nets again without a violation.
+
 ==================================  ==============  ==============  ==============  ==============
-Run                                 route_1         route_3         route_4         route_6
+Run                                 route_1         route_3         route_4         route_7
 ==================================  ==============  ==============  ==============  ==============
 Gcell edges short of tracks         18,804          not run         0               0
-Die above detailed routing's fill   56.6%           not run         25.4%           22.7%
-M3 / M5 usage, global route         58.6 / 64.9%    not run         42.6 / 38.6%    42.4 / 38.2%
+Die above detailed routing's fill   56.6%           not run         25.4%           18.7%
+M3 / M5 usage, global route         58.6 / 64.9%    not run         42.6 / 38.6%    42.7 / 37.7%
 Router violations                   127,470 (1)     not run         0               0
-Register arrivals about the mean    -13 / +10 ps    -58 / +131 ps   -6 / +4 ps      -6 / +8 ps
-Setup WNS, SS, extracted (ps)                                       +25.3           +20.5
-Hold WNS, FF, extracted (ps)                                        +9.4            +7.3
-Macro channel usage, worst layer                                    44.8%           43.9%
+Register arrivals about the mean    -13 / +10 ps    -58 / +131 ps   -6 / +4 ps      -7 / +8 ps
+Setup WNS, SS, extracted (ps)                                       +25.3           +10.1
+Hold WNS, FF, extracted (ps)                                        +9.4            +9.6
+Macro channel usage, worst layer                                    44.8%           45.0%
 ==================================  ==============  ==============  ==============  ==============
 
 (1) Detailed routing stopped after its first pass.
 
-The final layout has 24,906 cells besides 2,251 taps, 49.5% utilization and 8.2% SLVT cells.
-The accept path keeps 111 ps of setup slack at SS (``sweep_pending`` to ``accept_address``).
-Layout, views and GDS took 2 minutes 10 seconds on 8 threads.
+The final layout has 25,445 cells besides 2,251 taps, 50.6% utilization and 8.8% SLVT cells.
+Its worst path runs from a register of the register window to its ``cfg_rdata`` pin. The
+accept path keeps 143 ps of setup slack at SS. Floorplan to GDS and views took 2 minutes 40
+seconds on 8 threads.
 
 Unchecked
 ---------

@@ -20,6 +20,7 @@ eq_train_route_3,2026-12-23,eq_train,cts,-193.1,-16330.7,-131.6,,,,,SRAMs in a g
 eq_train_route_4,2026-12-23,eq_train,route,+25.3,0,+9.4,0,0,,,copies in 8 um strips beside their pins; clock gates at their registers
 eq_train_route_5,2026-12-23,eq_train,eco,-4.0,-8.1,+9.0,0,0,,,port chains join their strips; ECO repair lost 8 ps on s2_step to s3_data
 eq_train_route_6,2026-12-23,eq_train,eco,+20.5,0,+7.3,0,0,5533,24906,repair keeps 25 ps of setup in hand; no ECO needed
+eq_train_route_7,2026-12-23,eq_train,eco,+10.1,0,+9.6,0,0,5573,25445,core 41.472 um wide; 50.6% utilization on the final layout
 eq_lane_pins_1,2026-12-23,eq_lane,eco,-86.1,-224.0,+11.1,0,0,,9883,update and sample pins at the south end of the east edge; an ECO hold cell left the east strip
 eq_lane_pins_2,2026-12-23,eq_lane,eco,+38.1,0,+7.1,0,0,,10249,cells on port paths join their strip
 eq_lane_pins_3,2026-12-23,eq_lane,eco,+20.2,0,+5.1,0,0,5141,10159,window pins on the south edge
@@ -28,3 +29,10 @@ eq_lane_signoff_3,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,5141,10159,SIGNOFF
 place_top_2,2026-12-23,bojnice_eq,place,+51.1,0,+7.0,,,,,south lanes turned; their window codes arrive 679 ps into the 600 ps budget
 place_top_3,2026-12-23,bojnice_eq,place,+57.3,0,+8.9,,,,,all lane pins at the lane's south end; scan bit 25 on aclk
 place_top_4,2026-12-23,bojnice_eq,place,-118.6,-1689.0,+3.8,,,,,routed partition views; repair chases scan_en into u_train
+place_top_5,2026-12-23,bojnice_eq,place,+41.8,0,+4.7,,,,,final partitions; soft valid bits take 641 ps against the 600 ps budget
+top_cts_1,2026-12-23,bojnice_eq,cts,+14.4,0,+10.0,,,,,routed views; aclk tree 320 ps ahead of clk; 1092 hold cells
+top_route_1,2026-12-23,bojnice_eq,route,,,,6867,,,,repair cells in the channels on the global routes; incremental route failed
+top_cts_2,2026-12-23,bojnice_eq,cts,+12.1,0,+10.0,,,,,21 buffers at the root of aclk; 738 hold cells
+top_eco_1,2026-12-23,bojnice_eq,eco,+5.7,0,+8.2,0,0,,14452,no repair on global routes; 203 hold cells on extracted wires; flat setup -3.6 ps
+top_route_3,2026-12-23,bojnice_eq,route,,,,42,,,,u_train 43.632 um wide; east margin of 2.16 um full
+top_route_4,2026-12-23,bojnice_eq,route,+5.4,0,+6.1,0,0,2429,16139,branch buffers balance partitions to the top; margins 4.32 um; flat setup +13.9 ps

@@ -1,0 +1,120 @@
+bojnice_eq clock tree and routing
+=================================
+
+Runs ``top_cts_1`` to ``top_cts_3``, ``top_route_1`` to ``top_route_4`` and
+``top_eco_1``, all from the partitions' routed views
+(``PARTITION_VIEWS=routed``) on 8 to 10 threads. A stage takes one to two
+minutes, so each run went from the floorplan to GDS.
+
+With the routed views the placed top reads -118.6 ps of setup at SS in
+the functional mode, because each view's clock-to-output holds the
+partition's inner latency (about 178 ps for eq_lane and 312 ps for
+eq_train at SS) and the clocks are still ideal. The tree takes that back.
+
+aclk against clk
+----------------
+
+The first tree ended aclk about 320 ps ahead of clk. clk waits for the
+inner latency of ``u_train``, while the 115 aclk registers got a short
+tree of their own::
+
+    [INFO CTS-0901]  Latency 95.4 - 97.4 ps, skew 1.9 ps, largest slew at a register 26.4 ps
+    flow: cts.built slow clock arrival mean 417.8 ps, registers from -15.5 to +6.2 ps of it
+
+The handshake between the AXI side and the registers is timed as
+synchronous, so hold failed by 256.8 ps (``u_regs.cfg_wdata[28]``) and
+repair added 1,092 hold cells. The clock stage now adds buffers at the
+root of aclk one at a time until its registers meet those of clk. It took
+21 buffers, and aclk ended 2.3 ps before clk. Hold before repair went to
+-59.2 ps and the hold cells to 738.
+
+Repair on the global routes
+---------------------------
+
+The first global route of the top ended with no overflow and 12.5% of
+the tracks in use. Repair on those routes then put cells into the
+channels, where the lanes meet ``u_train`` straight across on one M4
+track for each pin, and the incremental route failed::
+
+    [INFO GRT-0752] Incremental routing of 2 nets left an overflow of 12318.
+    [WARNING GRT-1285] 1798 nets must cross the edge of the area from (91.2, 86.1) to (102.0, 220.6) um, but at these settings the router counts 1696 tracks across it
+    [ERROR GRT-0232] Routing congestion too high.
+
+The routing stage now repairs on global routes only when setup misses by
+more than ``route_repair_slack`` (20 ps), hold misses or a limit is
+broken, and then routes every net afresh. A few ps of setup are left to
+the ECO stage, which times the extracted wires.
+
+Partition registers against the top's own
+-----------------------------------------
+
+The tree builder drives each partition's clock pin early by its inner
+latency, but after repair the partitions' registers still ended 16 to
+32 ps after the top's registers at SS. The hierarchical timing counts port
+budgets from the mean of the top's registers alone, while flat timing
+counts them from the mean of every register, most of them inside the
+partitions. Flat timing then failed at SS::
+
+    flat-timing: slow setup WNS -3.6 ps, TNS -6.1 ps, 2 failing endpoints
+    Startpoint: ovl_in[32] (input port clocked by clk)
+    Endpoint: u_align.overlap_codes[32]$_DFF_P_
+
+The clock stage now puts a buffer on each branch that leaves the way from
+the root to a partition's clock pin, one stage at a time, until the
+partitions' registers meet the top's. Two stages of 2 buffers were needed.
+
+East margin
+-----------
+
+``u_train`` was rebuilt twice during these runs, 42.768 um, then 43.200 um
+and 43.632 um wide, which moved the east lanes. With the last one the
+2.16 um margin east of ``u_lane3`` filled up, since the outer lanes send
+their soft outputs south along the margins::
+
+    [INFO GRT-1286] Routing has little room in the area from (243.4, 19.9) to (247.5, 148.2) um: 360 nets must cross its edge, and at these settings the router counts 362 tracks across it.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Both margins are now 4.32 um, and the die is 251.856 um wide.
+
+Results
+-------
+
+The figures are the flow's on extracted wires, the flat ones with each
+partition's view parasitics (``TIMING_SOURCE=flow``).
+
+======================================  ==========  ==========  ==========
+Run                                     cts_1       cts_2       cts_3
+                                        route_1     route_2     route_4
+                                                    eco_1
+======================================  ==========  ==========  ==========
+eq_train width (um)                     42.768      42.768      43.632
+aclk registers against clk, SS (ps)     -320        -2.3        -2.1
+Partitions against the top, SS (ps)     +15 to +24  +16 to +32  -12 to +6
+Hold cells after the tree               1,092       738         782
+Global-route overflow (edges)           6,867       0           0
+Router violations                       failed      0           0
+Setup WNS, func, SS (ps)                            +5.7        +5.4
+Hold WNS, FF (ps)                                   +8.2        +6.1
+Flat setup WNS, func, SS (ps)                       -3.6        +13.9
+Flat hold WNS, FF (ps)                                          +2.9
+Port register skew, flat (ps)                       20.7        17.9
+Cells (no taps or fill)                             14,452      16,139
+SLVT share                                          17.0%       5.8%
+======================================  ==========  ==========  ==========
+
+``route_4`` left setup at -0.8 ps on the global routes to the ECO stage,
+and extraction gave +5.4 ps, so the ECO stage had nothing to repair. The
+channels used at most 42.8% of a layer (vertical) and 48.5% (horizontal).
+``check-top-floorplan`` passes, with every channel at most 12 um.
+
+Not checked
+-----------
+
+The whole sign-off of the last layout has not run. A run on the
+``route_2`` layout was stopped during DRC, because ``u_train`` had been
+rebuilt under it (``macros`` failed on 1,418 differences from the LEF that
+the top was made with). Until then it had failed ``structure``, on the
+unread low bits of ``axi_araddr`` and ``axi_awaddr``, and ``routing``, only
+on a pending row that no longer fails. Its IR drop was 1.63% and every
+timing check passed. Flat timing and port skew have not run on sign-off's
+own extraction.
