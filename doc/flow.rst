@@ -23,7 +23,7 @@ log goes to ``build/flow/LEVEL/``.
    make ci-flow                        # all four on the lane, as CI runs them
    make LEVEL=eq_lane layout           # on to the final layout, GDS, views and picture
    make LEVEL=eq_lane signoff          # the same, then the whole sign-off
-   make LEVEL=bojnice_eq doc/img/bojnice_eq.png  # picture of the placed top
+   make LEVEL=bojnice_eq doc/img/bojnice_eq.png  # picture of the top and its partitions
 
 =============  ==============================  ==================================================
 Target         Script                          Saves in ``build/flow/LEVEL/``
@@ -131,19 +131,20 @@ scan pins are on the south edge, each bus as one group in bit order
 (``set_io_pin_constraint -group -order``) on M5, two tracks apart.
 
 The outline follows from the synthesized netlist. The core height is the
-stack of four SRAMs (4 x 28 = 112 um) with the north strip (2.16 um) and the
-south strip (11.34 um), rounded up to 2.16 um, which is a whole number of
-rows (0.27 um) and of M4 tracks (0.048 um): 127.44 um. The core area is the
-synthesized cell area times a growth factor, plus the SRAMs, divided by the
-target utilization (46% for the lane, 50% for eq_train). The growth factor
-covers scan flops (0.3645 um2 against 0.2916 for the plain flop), port
-buffers, taps and repair. It is 1.45 for the lane and 1.35 for eq_train,
-which has fewer ports for its size, and both were set so that the placed
-utilization lands within half a point of the target. The width follows from
-area and height, rounded up to 0.432 um (whole sites and M5 tracks). What
-the SRAM columns and fixed gaps of a row leave of the width is shared
-equally by its channels (``column_gaps``, or ``column_rows`` for rows that
-stand at both ends of the core).
+stack of four SRAMs (4 x 28 = 112 um) with the north strip (2.16 um) and
+the south strip (11.34 um), rounded up to 2.16 um, which is a whole number
+of rows (0.27 um) and of M4 tracks (0.048 um): 127.44 um. The core area is
+the synthesized cell area times a growth factor, plus the SRAMs, divided by
+the target utilization (46% for the lane, 50% for eq_train). The growth
+factor covers scan flops (0.3645 um2 against 0.2916 for the plain flop),
+port buffers, taps and repair. It is 1.45 for the lane, set so that the
+placed utilization lands within half a point of the target. eq_train gains
+about 2.5 points after placement, from the tree, hold cells and repair, so
+its factor of 1.40 places it at 48.6% and ends its final layout at 50.6%.
+The width follows from area and height, rounded up to 0.432 um (whole sites
+and M5 tracks). What the SRAM columns and fixed gaps of a row leave of the
+width is shared equally by its channels (``column_gaps``, or
+``column_rows`` for rows that stand at both ends of the core).
 
 =================================  ====================  ====================
 Quantity                           eq_lane               eq_train
@@ -153,11 +154,11 @@ Registers                          1,694                 5,154
 Clock gates                        17                    15
 Synthesized cell area (um2)        905.4                 2,578.0
 SRAMs (234.1 um2 each)             16                    8
-Core area needed (um2)             10,996                10,706
-Core (um)                          86.400 x 127.440      40.608 x 265.680
-Die, 1.08 um margin (um)           88.560 x 129.600      42.768 x 267.840
-Channel width (um)                 23.48                 23.89
-Utilization after placement        45.4%                 49.5%
+Core area needed (um2)             10,996                10,971
+Core (um)                          86.400 x 127.440      41.472 x 265.680
+Die, 1.08 um margin (um)           88.560 x 129.600      43.632 x 267.840
+Channel width (um)                 23.48                 24.75
+Utilization after placement        45.4%                 48.6%
 =================================  ====================  ====================
 
 The SRAMs keep 1.08 um of rows clear on their sides and 0.54 um above and
@@ -170,7 +171,7 @@ between each pair. The rounding of the core height absorbs the gaps.
 Note that the lane was planned at about 21,000 cells and synthesizes to
 about 5,900, so at 46% utilization it comes out narrower than planned
 (86 um against about 120 um). eq_train, planned at about 20,000 cells,
-synthesizes to about 16,700 and comes out at 41 um against about 37 um.
+synthesizes to about 16,700 and comes out at 41.5 um against about 37 um.
 
 Floorplan of eq_train
 ---------------------
@@ -181,7 +182,7 @@ dies (129.6 um each) and the 8.64 um channel between them, so its die is
 eight SRAMs stand in two groups, banks 0 to 3 at the north end and banks 4
 to 7 at the south end. Each group is two columns of two on the west and
 east core edges, the west one mirrored (``MY``), so that both face a
-23.89 um channel with their pins. The band of about 140 um between the
+24.75 um channel with their pins. The band of about 140 um between the
 groups holds the accept register, the pipeline stages, the register window
 and the four update copies.
 
@@ -283,26 +284,41 @@ sees it, with ``scan_en`` free, and in the functional mode, with
 ==========================  ==========  ==========
 Placed, ideal clocks        eq_lane     eq_train
 ==========================  ==========  ==========
-Setup WNS, func (ps)        +70.5       +28.7
+Setup WNS, func (ps)        +70.5       +25.3
 Setup TNS, func (ps)        0           0
-Setup WNS, flow (ps)        +55.5       -1.1
-Hold WNS (ps)               +18.7       +18.9
-Cells with taps             10,729      24,783
-SLVT share of cells         13.8%       8.2%
-Utilization                 45.4%       49.5%
+Setup WNS, flow (ps)        +55.5       +25.3
+Hold WNS (ps)               +18.7       +18.6
+Cells with taps             10,729      24,838
+SLVT share of cells         13.8%       8.8%
+Utilization                 45.4%       48.6%
 ==========================  ==========  ==========
 
 In the lane the worst functional paths run from the tap pairs to the tap
 sum (``pair`` and ``sum`` in ``eq_lane_position``). In eq_train they run
-from the last flop of a chain to its ``scan_out`` pin on the south edge,
-and from the step register of stage 2 (``s2_step``) to the new entry of
-stage 3 (``s3_data``). The flow's figure of eq_train is ``scan_en`` into
-the SRAM enables. The first eq_train
+from the mu register of the register window (``train_mu``) through the
+rounding of the error to the stage 1 sum (``s1_sum``), and from the step
+register of stage 2 (``s2_step``) to the new entry of stage 3
+(``s3_data``). The first eq_train
 RTL missed by 119 ps at this stage, and by 15 ps once setup repair was
 added, on the path from the leak register of stage 2 (``s2_leak``, which
 reaches every field of every bank) through the leaky update and its
 saturation to ``s3_data``. The present RTL, with that update split into
 ``eq_lms_leak`` and ``eq_lms_round``, meets the clock.
+
+Clock tree and routing of the top
+---------------------------------
+
+The top's clock and routing stages have scripts of their own (``flow/top_cts.tcl``,
+``flow/top_route.tcl``, with ``flow/top_clock.tcl``), run from the partitions' routed views
+(``PARTITION_VIEWS=routed``). The tree builder drives each partition's clock pin early by the
+inner latency in its view. A buffer is then added on each branch off the way to a partition
+until the partitions' registers meet the top's own, because flat timing counts port budgets from
+the mean of all registers. ``aclk`` gets buffers at its root until its registers end with those
+of ``clk`` (21 buffers), so the paths between the two clocks need no hold cells. Routing uses M2
+to M7 and repairs on global routes only when setup misses by more than ``route_repair_slack``
+(20 ps), because a repair cell in a channel breaks the lanes' straight M4 crossings to
+``u_train``. ``scripts/top_gds.py`` streams the top and puts the partitions' own GDS into their
+cells. The run record of the top's routing gives the figures.
 
 Checks
 ------
@@ -375,12 +391,12 @@ hold cells at the tree from 1,658 to 944.
 ================================  ==============  ==============
 After the tree, estimated wires   eq_lane         eq_train
 ================================  ==============  ==============
-Mean register arrival, SS (ps)    180.4           309.7
-Registers about the mean (ps)     -6.4 to +4.9    -5.8 to +8.3
-SRAM read clocks, SS (ps)         -42 to -27      -79 to -72
-SRAM write clocks, SS (ps)        -18 to -3       -55 to -48
-Clock pin slew, SS (ps)           64.7            45.4
-Setup WNS, SS, func (ps)          +31.1           +54.5
+Mean register arrival, SS (ps)    180.4           286.4
+Registers about the mean (ps)     -6.4 to +4.9    -7.0 to +8.3
+SRAM read clocks, SS (ps)         -42 to -27      -86 to -58
+SRAM write clocks, SS (ps)        -18 to -3       -62 to -34
+Clock pin slew, SS (ps)           64.7            46.0
+Setup WNS, SS, func (ps)          +31.1           +51.9
 Hold WNS, FF (ps)                 +3.3            +10.0
 ================================  ==============  ==============
 
@@ -476,34 +492,40 @@ Cells (no taps or fill)         10,159
 Global-route usage in channels  34.2% or less on every layer
 ==============================  ============================
 
-eq_train routes without a violation. These figures are the flow's own, on
-the extracted layout, since sign-off has not run on it yet.
+eq_train passes every sign-off check of timing, layout and power. It fails
+on two register bus address bits that it never reads, on rows of the
+pending list that no longer fail, and on its missing record (see the run
+record of its routing).
 
 ==============================  ============================
-eq_train, final layout          Value
+eq_train, sign-off              Value
 ==============================  ============================
-Setup WNS, func, SS (ps)        +20.5
-Hold WNS, FF (ps)               +7.3
-Global-route overflow           0
-Router violations               0
-Utilization                     49.5%
-Cells (no taps or fill)         24,906
-Global-route usage in channels  43.9% or less on every layer
+Setup WNS, func, SS (ps)        +38.8
+Setup WNS, func, TT / FF (ps)   +127.0 / +172.3
+Hold WNS, FF / TT / SS (ps)     +9.3 / +15.5 / +17.9
+Setup WNS, shift, SS (ns)       +5.69
+Port register skew (ps)         8.5
+Router and DRC violations       0
+Static IR drop                  0.43%
+Utilization                     50.6%
+Cells (no taps or fill)         25,445
+Global-route usage in channels  45.0% or less on every layer
 ==============================  ============================
 
-The top places at +57.3 ps of setup at SS in the functional mode, with the
-partitions as placed abstracts and ideal clocks. Two single-bit nets that
-all four lanes share, the window valid bit and the soft valid bits, pass
-the 600 ps that the partitions allow outside them by up to 27 ps. They meet
-the lanes' own timing models by 173 ps and 194 ps.
+The top places at +41.8 ps of setup at SS in the functional mode, with the
+partitions as placed abstracts and ideal clocks. The soft valid bits of the
+lanes, which meet in one gate on their way to the soft output register,
+use up to 641 ps of the 600 ps that the lanes allow outside them, and still
+meet the lanes' own timing models by 173 ps or more. Every other signal
+between partitions stays within its 600 ps.
 
 Not yet done
 ------------
 
-Sign-off has not run on eq_train, and the top has no clock tree or
-routing yet. On the views that the partitions write from their routed
-layouts (``PARTITION_VIEWS=routed``), the flow's timing of the top, with
-``scan_en`` free, asks ``u_train`` for ``scan_en`` 195 ps after an ideal
-clock edge, and setup repair at placement then leaves the statistics
-adders at -118.6 ps. Until the top has its clock tree, its layout stages
-use the placed abstracts.
+On the views that the partitions write from their routed layouts
+(``PARTITION_VIEWS=routed``), the top's placement times ``scan_en`` at the
+functional clock, as the flow does everywhere, and the view of ``u_train``
+then asks for it 195 ps after the ideal clock edge. No placement meets that
+(-160 to -274 ps in the flow's figure). In one run setup repair spent
+itself on the path and left the statistics adders at -118.6 ps in the
+functional mode. The placed abstracts do not show it.

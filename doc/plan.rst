@@ -217,7 +217,7 @@ soft output registers, the statistics and the AXI slave at its west end.
     U: rows of update and sample pins, which meet across the channel
 
 .. image:: img/bojnice_eq.png
-   :alt: Placed top with the partitions' layouts, SRAMs in blue
+   :alt: The top with the partitions' layouts, SRAMs in blue
 
 All of a lane's signal pins stand at its south end, since one layout serves all four lanes:
 
@@ -248,9 +248,10 @@ Inside ``u_train`` the eight SRAMs stand at the ends, banks 0 to 3 at the north 
 at the south, each group two columns of two on the west and east core edges with their pins
 facing a channel between them. The band between the groups holds the accept register, the
 pipeline, the register window and the four update copies, each copy with its lane's sample
-registers in a strip beside its pins. The wires that must cross an SRAM row are then only those
-of the banks beyond it, 33 to 690 nets, where the first floorplan, with the copies at the
-corners and the SRAMs in two columns over the whole height, had about 1,500.
+registers in a strip beside its pins. The wires that cross an SRAM row then serve only the
+banks beyond it and the logic that placement puts at that end, 33 to 760 nets, where the first
+floorplan, with the copies at the corners and the SRAMs in two columns over the whole height,
+had about 1,500.
 
 Inside a lane each position's eight SRAMs stand in two columns of four, with their pin edges (M4)
 facing a central channel that holds that position's read registers and adder tree. The two

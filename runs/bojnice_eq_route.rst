@@ -107,12 +107,35 @@ and extraction gave +5.4 ps, so the ECO stage had nothing to repair. The
 channels used at most 42.8% of a layer (vertical) and 48.5% (horizontal).
 ``check-top-floorplan`` passes, with every channel at most 12 um.
 
+Sign-off, part
+--------------
+
+``signoff run signoff/bojnice_eq.toml -j 4 --only`` with the layout,
+timing, power and IR groups ran on the ``route_4`` layout in 9 minutes,
+while the training partition had a sign-off of its own running::
+
+    FAIL  structure    fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+    PASS  slack        48 of 48 items passed
+    FAIL  routing      fail pending/*: nothing fails under the pending row bojnice_eq:routing: remove the row
+    PASS  macros       11 of 11 items passed
+    FAIL  ir           fail drop/VDD: 2.0726 % (at most 2), 14.5 mV at u_lane2 (202.34, 228.79)
+    FAIL  levels       fail eq_train: no run of its own has judged this GDS
+    figures: die_area_um2=74529 cell_area_um2=2176.6 power_mw=247.56 setup_slack_ns=0.005693 hold_slack_ns=0.006878
+
+The register window decodes word addresses only, so bits 1 and 0 of
+both AXI addresses are never read. The run on the ``route_2`` layout,
+2.16 um narrower and with the 42.768 um ``u_train``, had read 1.63% of
+drop. The M8 and M9 mesh keeps its 10.8 um pitch, so the wider die moves
+``u_lane2`` against the M9 supply pins that feed it, and the new
+``u_train`` view changes the load. Which of the two raised the drop was
+not checked. A mesh pitch of 5.4 um would double the M9 supply pins.
+
 Not checked
 -----------
 
-The whole sign-off of the last layout has not run. A run on the
-``route_2`` layout was stopped during DRC, because ``u_train`` had been
-rebuilt under it (``macros`` failed on 1,418 differences from the LEF that
+The DRC, LVS, logic and bench groups have not run on the last layout. A
+whole run on the ``route_2`` layout was stopped during DRC, because
+``u_train`` had been rebuilt under it (``macros`` failed on 1,418 differences from the LEF that
 the top was made with). Until then it had failed ``structure``, on the
 unread low bits of ``axi_araddr`` and ``axi_awaddr``, and ``routing``, only
 on a pending row that no longer fails. Its IR drop was 1.63% and every

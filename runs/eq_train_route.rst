@@ -1,7 +1,7 @@
 eq_train routing
 ================
 
-Runs ``eq_train_route_1`` to ``eq_train_route_7``. The clock tree of
+Runs ``eq_train_route_1`` to ``eq_train_route_7`` and ``eq_train_signoff_1``. The clock tree of
 eq_train closes: after it, setup at SS is +30.1 ps in the functional mode
 and hold at FF +9.5 ps, with the registers from -13.0 to +10.5 ps of
 their mean. Global routing does not::
@@ -121,8 +121,32 @@ Its worst path runs from a register of the register window to its ``cfg_rdata`` 
 accept path keeps 143 ps of setup slack at SS. Floorplan to GDS and views took 2 minutes 40
 seconds on 8 threads.
 
-Unchecked
----------
+Sign-off
+--------
 
-Sign-off has not run on the partition. Its placed netlist passes the equivalence check and
-the floorplan and scan check, and its placed DEF passes the early sign-off run.
+Run ``eq_train_signoff_1`` is ``signoff run signoff/eq_train.toml`` on the ``route_7`` layout,
+23 minutes. Every check of timing, layout, power and the benches passes, the gate-level runs
+included. It fails in six checks, none of them on the layout::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": cfg_addr[0], cfg_addr[1]
+    fail pending/*: nothing fails under the pending row eq_train:placement: remove the row
+    error run: runs/signoff.csv has no row for eq_train: run once with --record, and commit it
+
+The pending rows of ``placement``, ``routing``, ``drc`` and ``lvs`` now pass and are to be
+removed, the two low address bits of the register bus are never read, since its accesses are
+word aligned, and the partition has no recorded figures yet.
+
+==================================  =======================
+Figure                              Value
+==================================  =======================
+Setup WNS, func, SS / TT / FF (ps)  +38.8 / +127.0 / +172.3
+Hold WNS, FF / TT / SS (ps)         +9.3 / +15.5 / +17.9
+Setup WNS, shift, SS (ns)           +5.69
+Clock pin slew (ps)                 34.5
+Clock skew (ps)                     17.0
+Port register skew (ps)             8.5
+Static IR drop                      0.43%
+Router violations, DRC markers      0, 0
+Utilization                         50.6%
+Power (mW)                          31.4
+==================================  =======================

@@ -21,6 +21,7 @@ eq_train_route_4,2026-12-23,eq_train,route,+25.3,0,+9.4,0,0,,,copies in 8 um str
 eq_train_route_5,2026-12-23,eq_train,eco,-4.0,-8.1,+9.0,0,0,,,port chains join their strips; ECO repair lost 8 ps on s2_step to s3_data
 eq_train_route_6,2026-12-23,eq_train,eco,+20.5,0,+7.3,0,0,5533,24906,repair keeps 25 ps of setup in hand; no ECO needed
 eq_train_route_7,2026-12-23,eq_train,eco,+10.1,0,+9.6,0,0,5573,25445,core 41.472 um wide; 50.6% utilization on the final layout
+eq_train_signoff_1,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,5573,25445,layout and timing pass; unread cfg_addr[1:0] and stale pending rows fail; no record row
 eq_lane_pins_1,2026-12-23,eq_lane,eco,-86.1,-224.0,+11.1,0,0,,9883,update and sample pins at the south end of the east edge; an ECO hold cell left the east strip
 eq_lane_pins_2,2026-12-23,eq_lane,eco,+38.1,0,+7.1,0,0,,10249,cells on port paths join their strip
 eq_lane_pins_3,2026-12-23,eq_lane,eco,+20.2,0,+5.1,0,0,5141,10159,window pins on the south edge
@@ -36,3 +37,4 @@ top_cts_2,2026-12-23,bojnice_eq,cts,+12.1,0,+10.0,,,,,21 buffers at the root of 
 top_eco_1,2026-12-23,bojnice_eq,eco,+5.7,0,+8.2,0,0,,14452,no repair on global routes; 203 hold cells on extracted wires; flat setup -3.6 ps
 top_route_3,2026-12-23,bojnice_eq,route,,,,42,,,,u_train 43.632 um wide; east margin of 2.16 um full
 top_route_4,2026-12-23,bojnice_eq,route,+5.4,0,+6.1,0,0,2429,16139,branch buffers balance partitions to the top; margins 4.32 um; flat setup +13.9 ps
+top_signoff_1,2026-12-23,bojnice_eq,signoff,+5.7,0,+6.9,0,,2177,16139,layout timing power and IR groups only; IR drop 2.07% on VDD; unread AXI address bits

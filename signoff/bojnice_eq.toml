@@ -57,3 +57,8 @@ reason = "scan flops are swapped in and stitched after placement"
 module = "eq_stats"
 text = ["end else if (publish) begin"]
 reason = "the accumulators' gated clock ticks only on publish or reset, so the branch with neither is never taken"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the register map decodes word addresses, so the byte-offset bits are not read"
