@@ -38,4 +38,3 @@ top_eco_1,2026-12-23,bojnice_eq,eco,+5.7,0,+8.2,0,0,,14452,no repair on global r
 top_route_3,2026-12-23,bojnice_eq,route,,,,42,,,,u_train 43.632 um wide; east margin of 2.16 um full
 top_route_4,2026-12-23,bojnice_eq,route,+5.4,0,+6.1,0,0,2429,16139,branch buffers balance partitions to the top; margins 4.32 um; flat setup +13.9 ps
 top_signoff_1,2026-12-23,bojnice_eq,signoff,+5.7,0,+6.9,0,,2177,16139,layout timing power and IR groups only; IR drop 2.07% on VDD; unread AXI address bits
-eq_train_signoff_1,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,,25445,every layout timing deck and function check passes; unread cfg_addr[1:0] and no record row
