@@ -76,10 +76,15 @@ set pin_layers {M4 M5}
 # Power grid
 # The strips carry rails and M5 and M6 straps as the partitions do. M7
 # straps cross the whole core and join the partitions' M6 supply pins, and
-# the M8 and M9 mesh takes the supply down from the bumps.
+# the M8 and M9 mesh takes the supply down from the bumps. Most of the
+# top's drop lay in the M7 straps and their vias onto the partitions' M6
+# pins: at a 10.8 um M7 pitch VDD dropped 2.07%. M7 at 5.4 um doubles those
+# vias, and M8 and M9 at 7.2 um (their least pitch with 1.6 um straps is
+# 6.4 um) shorten the M7 runs between feeds; the top's signals use 3.5% of
+# M7, so the straps cost no routing.
 set strap_pitch 5.4
-set m7_pitch 10.8
-set mesh_pitch 10.8
+set m7_pitch 5.4
+set mesh_pitch 7.2
 
 # Scan
 # Chains by clock port, each with the bits of scan_in and scan_out it uses.

@@ -141,3 +141,52 @@ unread low bits of ``axi_araddr`` and ``axi_awaddr``, and ``routing``, only
 on a pending row that no longer fails. Its IR drop was 1.63% and every
 timing check passed. Flat timing and port skew have not run on sign-off's
 own extraction.
+
+Supply grid and bump feeds (``route_5``)
+----------------------------------------
+
+The drop of ``route_4`` lay in the M7 straps and in their vias onto the
+partitions' M6 pins, not in the mesh. The routed database was given other
+grids in a scratch session and analysed with the sign-off run's instance
+powers, each grid fed over its whole M9 straps as sign-off fed it:
+
+==========================  ==========  ==========
+M7 pitch, M8 and M9 pitch   VDD drop    Change
+==========================  ==========  ==========
+10.8 um, 10.8 um            2.07%       ``route_4``
+10.8 um, 7.2 um             1.81%       mesh only
+10.8 um, 5.4 um (1.2 wide)  1.85%       mesh only
+5.4 um, 10.8 um             1.22%       M7 only
+5.4 um, 7.2 um              1.02%       both
+==========================  ==========  ==========
+
+The top's signals use 3.5% of M7, so ``route_5`` takes both: M7 straps
+at 5.4 um and the M8 and M9 mesh at 7.2 um, the least pitch that 1.6 um
+straps allow (6.4 um). Nothing else changed, and the top was rebuilt from
+its floorplan in 10 minutes:
+
+==================  ===========  ===========
+Figure              ``route_4``  ``route_5``
+==================  ===========  ===========
+Setup at SS         +5.4 ps      +9.9 ps
+Hold at FF          +6.1 ps      +6.6 ps
+Router violations   0            0
+Global overflow     0            0
+Own cells           16,139       16,214
+==================  ===========  ===========
+
+Feeding whole M9 straps stands for a bump on every strap along its full
+length. The top is now fed at its bumps instead: each rail has 56 bumps
+on a 35 um grid, the two rails offset by 17.5 um, each on a 16 um pad
+over the M9 straps of its net (Bojnice-EQ integration notes, section
+Bump positions). ``make bump-sources`` writes 408 feed points for each
+rail into the top's sign-off configuration, three along each strap under
+each pad. ``signoff run --only power,ir`` on ``route_5`` (run
+``top_ir_1``), with the training partition now counted at the 31.4 mW of
+its own run::
+
+    PASS  power        4 of 4 items passed, 155 s
+    note: static, with ideal supplies: VDD at the 408 points of power.sources; VSS at the 408 points of power.sources
+    figures: power_mw=279.19 ... ir_drop_pct=1.462
+
+VDD dropped 1.34% (9.4 mV) and VSS 1.46% (10.2 mV), against 2.0%.
