@@ -305,6 +305,16 @@ check-top-floorplan:
 	@python3 scripts/check_top_floorplan.py $(TOP_FLOW)/place.def --settings flow/bojnice_eq.cfg.tcl \
 		--views $(TOP_PARTITION_VIEWS) --layouts $(TOP_PARTITIONS:%=build/flow/%/final.def)
 
+# Supply feed points of the top at its bump pads
+# Each net's bumps stand on a 35 um grid, the two nets offset by half a
+# pitch in x and y, with 16 um pads on the M9 straps (Bojnice-EQ
+# integration notes, section Bump positions). The points go into the top's
+# sign-off configuration.
+.PHONY: bump-sources
+bump-sources: $(TOP_FLOW)/final.odb
+	python3 scripts/bump_sources.py $(TOP_FLOW)/final.def signoff/bojnice_eq.toml --layer M9 \
+		--pitch 35 --pad 16 --origin VDD=12.2,16.7 --origin VSS=29.7,34.2
+
 # SRAM power in the sign-off power analysis of each level
 SRAM_POWER_LEVELS ?= eq_lane eq_train bojnice_eq
 check-sram-power:
