@@ -40,3 +40,5 @@ top_route_4,2026-12-23,bojnice_eq,route,+5.4,0,+6.1,0,0,2429,16139,branch buffer
 top_signoff_1,2026-12-23,bojnice_eq,signoff,+5.7,0,+6.9,0,,2177,16139,layout timing power and IR groups only; IR drop 2.07% on VDD; unread AXI address bits
 top_route_5,2026-12-23,bojnice_eq,route,+9.9,0,+6.6,0,0,,16214,M7 straps at 5.4 um and M8/M9 mesh at 7.2 um; eco has nothing to repair
 top_ir_1,2026-12-23,bojnice_eq,signoff,,,,,,,,power and IR only; fed at 56 bumps a rail; VDD 1.34% VSS 1.46%; 279.2 mW
+eq_train_signoff_2,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,record written; fails only on the pending row for the record
+eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNOFF PASS; figures recorded

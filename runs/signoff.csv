@@ -13,3 +13,17 @@ eq_lane,setup_slack_ns,0.025631
 eq_lane,synth_cells,5876
 eq_lane,timed_endpoints,9736
 eq_lane,wire_length_um,126025
+eq_train,bench_latency_cycles,8
+eq_train,bench_symbols_per_cycle,8
+eq_train,cell_area_um2,3634.69
+eq_train,core_area_um2,11018.3
+eq_train,die_area_um2,11686.4
+eq_train,excepted_endpoints,0
+eq_train,exceptions,2
+eq_train,hold_slack_ns,0.009272
+eq_train,period_ns,0.9475
+eq_train,power_mw,31.4369
+eq_train,setup_slack_ns,0.038757
+eq_train,synth_cells,16421
+eq_train,timed_endpoints,26504
+eq_train,wire_length_um,289479
