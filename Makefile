@@ -133,10 +133,19 @@ xcheck: $(filter $(CELL_FLAVOURS),$(XCHECK_FILES))
 
 # Shift through every chain of the stitched netlist
 SCAN_SIM_DIR = build/scan_sim/$(LEVEL)
-SCAN_NETLISTS ?= $(BUILD)/place.v
 SCAN_CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+ifeq ($(LEVEL),bojnice_eq)
+# The top shifts through the partitions' final netlists, whose chains take
+# scan bits 0 to 15 (four in each lane) and 16 to 21.
+SCAN_NETLISTS ?= $(BUILD)/final.v $(PARTITIONS:%=build/flow/%/final.v)
+SCAN_PARTITIONS = --partition eq_lane:build/flow/eq_lane/scan_chains.txt:0,4,8,12 \
+	--partition eq_train:build/flow/eq_train/scan_chains.txt:16
+else
+SCAN_NETLISTS ?= $(BUILD)/place.v
+endif
 scan-sim: $(CELL_FLAVOURS)
-	@python3 scripts/scan_bench.py --design $(DESIGN) --chains $(SCAN_CHAIN_LIST) --out $(SCAN_SIM_DIR) $(SCAN_NETLISTS)
+	@python3 scripts/scan_bench.py --design $(DESIGN) --chains $(SCAN_CHAIN_LIST) --out $(SCAN_SIM_DIR) \
+		$(SCAN_PARTITIONS) $(SCAN_NETLISTS)
 	@printf '%s\n' $(SCAN_NETLISTS) $(NETLIST_MODELS) $(SCAN_SIM_DIR)/scan_tb.sv > $(SCAN_SIM_DIR)/files.f
 	@$(call run_sim,scan-sim,scan_tb,$(SCAN_SIM_DIR)/files.f,$(SCAN_SIM_DIR)/sim.log)
 
@@ -210,9 +219,11 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	@test -f $@
 
 # The whole layout of a level, and its sign-off
+SIGNOFF_JOBS ?= 8
 layout: views gds $(BUILD)/final.png
-signoff: layout
-	signoff run signoff/$(LEVEL).toml
+.PHONY: signoff-level
+signoff-level: layout
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
 
 # Top level
 # The floorplan, pins and grid of the top have scripts of their own, and
@@ -231,6 +242,11 @@ MACRO_LEFS += $(call partition_lefs)
 $(LAYOUT_DBS): private LIB_FILES += $(call partition_libs,slow)
 $(LAYOUT_DBS): private FAST_LIB_FILES += $(call partition_libs,fast)
 $(LAYOUT_DBS): private TYPICAL_LIB_FILES += $(call partition_libs,typical)
+TOP_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+$(TOP_VIEW_LIBS): private SLOW_LIB_FILES += $(call partition_libs,slow)
+$(TOP_VIEW_LIBS): private FAST_LIB_FILES += $(call partition_libs,fast)
+$(TOP_VIEW_LIBS): private TYPICAL_LIB_FILES += $(call partition_libs,typical)
+$(TOP_VIEW_LIBS): private LIB_FILES += $(call partition_libs,slow)
 
 $(BUILD)/floorplan.sum $(BUILD)/place.sum: $(PARTITION_VIEW_FILES)
 $(BUILD)/floorplan.sum: private CONFIG += flow/top_floorplan.tcl $(call partition_lefs)
@@ -287,6 +303,34 @@ doc/img/bojnice_eq.png: $(BUILD)/final.odb scripts/top_picture.py $(PARTITIONS:%
 		-rd top=$(DESIGN) -rd lefs="$(abspath $(call partition_lefs))" \
 		-rd layouts="$(abspath $(PARTITIONS:%=build/flow/%/final.gds))" -rd png=$@ -rd width=400
 endif
+
+# Whole sign-off
+# Every level is rebuilt to GDS and signed off, the top from the partitions'
+# routed views and fed at its bumps, and then the project's own checks run
+# on the final layouts. Every step runs, and the target fails at the end
+# with the list of the steps that failed.
+SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
+	"LEVEL=eq_train signoff-level" \
+	"LEVEL=bojnice_eq PARTITION_VIEWS=routed layout bump-sources signoff-level" \
+	"LEVEL=eq_lane port-skew" "LEVEL=eq_train port-skew" "LEVEL=bojnice_eq port-skew" \
+	"flat-timing" \
+	"check-channels" \
+	"check-top-floorplan TOP_PARTITION_VIEWS='$(foreach name,$(TOP_PARTITIONS),build/flow/$(name)/views/$(name).lef)'" \
+	"check-sram-power" \
+	"LEVEL=eq_lane check-vt VT_LAYOUT=build/flow/eq_lane/final.def" \
+	"LEVEL=eq_train check-vt VT_LAYOUT=build/flow/eq_train/final.def" \
+	"LEVEL=bojnice_eq check-vt VT_LAYOUT=build/flow/bojnice_eq/final.def" \
+	"xcheck" \
+	"LEVEL=bojnice_eq scan-sim"
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: make $$step"; \
+		eval $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
+	echo "PASS signoff: every level signed off and every check passed"
 
 # Checks of the targets that sign-off does not measure
 # Each script prints its progress and ends with its own PASS or FAIL line.

@@ -60,6 +60,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--partition", action="append", default=[], metavar="DESIGN:CHAINS:OFFSETS",
+                    help="chains of a partition, on the top's scan bits from each offset (commas between them)")
 parser.add_argument("netlists", nargs="+")
 arguments = parser.parse_args()
 
@@ -76,6 +78,23 @@ for bit, clock, flops in chains:
     missing = [flop for flop in flops if not instances.get(flop, "").startswith("SDF")]
     if clock not in inputs or missing:
         fail(f"chain {bit}: clock {clock} or {len(missing)} scan flops (first {missing[:1]}) not in the netlist")
+
+# Add the chains of each partition on the bits that the top gives it
+for item in arguments.partition:
+    design, path, offsets = item.split(":")
+    _, partition_instances = read_netlist(arguments.netlists, design)
+    for offset in offsets.split(","):
+        for bit, clock, flops in read_chains(path):
+            missing = [flop for flop in flops if not partition_instances.get(flop, "").startswith("SDF")]
+            if clock not in inputs or missing:
+                fail(f"{design} chain {bit}: clock {clock} or {len(missing)} scan flops "
+                     f"(first {missing[:1]}) not in the netlist")
+            chains.append((bit + int(offset), clock, flops))
+    print(f"scan-sim: {design} chains from {path} at offsets {offsets}")
+used = [bit for bit, _, _ in chains]
+if len(set(used)) != len(used):
+    fail(f"scan bits used twice: {sorted(bit for bit in set(used) if used.count(bit) > 1)}")
+for bit, clock, flops in sorted(chains):
     polarity = "inverting" if len(flops) % 2 else "true"
     print(f"scan-sim: chain {bit} on {clock}, {len(flops)} flops, {polarity}")
 
