@@ -22,7 +22,8 @@ log goes to ``build/flow/LEVEL/``.
    make LEVEL=eq_lane early            # sign-off's early constraint check
    make ci-flow                        # all four on the lane, as CI runs them
    make LEVEL=eq_lane layout           # on to the final layout, GDS, views and picture
-   make LEVEL=eq_lane signoff          # the same, then the whole sign-off
+   make LEVEL=eq_lane signoff-level    # the same, then the level's whole sign-off
+   make signoff                        # every level, then the project's own checks
    make LEVEL=bojnice_eq doc/img/bojnice_eq.png  # picture of the top and its partitions
 
 =============  ==============================  ==================================================
@@ -239,6 +240,18 @@ A grid of its own over each SRAM adds M5 straps every 2.4 um, which land on
 the bars and meet the core's M6 straps. Without them the core's M5 straps
 stop at the SRAM and only the bars at its pin edge are fed.
 
+The top carries the same rails and M5 and M6 straps in its strips. M7
+straps 0.544 um wide run north to south across the whole core at a 5.4 um
+pitch and land on the partitions' M6 pins, and a mesh of M8 and M9 straps
+1.6 um wide at a 7.2 um pitch (the least that such straps allow is 6.4 um)
+takes the supply down from the bumps. The M9 straps are the top's supply
+pins. The bumps and their pads are placed as the integration notes give
+them (Bojnice-EQ integration notes, section Bump positions), and
+``make bump-sources`` turns them into feed points on the M9 straps under
+each pad for the top's IR analysis in sign-off. Most of the top's drop
+lies in the M7 straps and their vias onto the partitions, so the M7 pitch
+matters more than the mesh (see the run record of the top's routing).
+
 Scan
 ----
 
@@ -252,12 +265,23 @@ chain starts at its ``scan_in`` bit and ends at its ``scan_out`` bit, whose
 constant driver from the RTL is removed. The scan flops have only an
 inverted output, so the shifted data inverts at every stage.
 
-========  =======  =====  ===================
-Level     Clock    Bits   Flops in each chain
-========  =======  =====  ===================
-eq_lane   clk      0-3    424, 424, 424, 422
-eq_train  clk      0-5    859 in each
-========  =======  =====  ===================
+==========  =======  =====  ===================
+Level       Clock    Bits   Flops in each chain
+==========  =======  =====  ===================
+eq_lane     clk      0-3    424, 424, 424, 422
+eq_train    clk      0-5    859 in each
+bojnice_eq  clk      22-24  686 in each
+bojnice_eq  aclk     25     111
+==========  =======  =====  ===================
+
+The bits are the level's own. The top gives each lane bits ``4L`` to
+``4L + 3`` and eq_train bits 16 to 21 of its ``scan_in`` and ``scan_out``.
+``make scan-sim LEVEL=eq_lane`` shifts a random pattern through every chain
+of the lane's placed netlist and compares each output bit with the one
+that entered a chain length earlier. ``make scan-sim LEVEL=bojnice_eq``
+does the same through the top's final netlist with the partitions' final
+netlists inside it, all 26 chains at once. With two of a lane's chains
+swapped in the chain list it fails on 8 chains.
 
 ``scan_en`` reaches every scan flop and every SRAM port gate. Repair builds
 its buffer tree at placement, so that the port drives a single buffer.

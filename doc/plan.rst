@@ -192,8 +192,26 @@ and repair, which the flow guide derives. The plan's first estimate was about 12
 lane and 37 x 262 um for eq_train; the lane synthesizes to about a quarter of its planned cells
 (see the trial synthesis record in runs), so it is narrower.
 
-The measured cell areas and the outlines that the flow uses are in the flow guide (Bojnice-EQ
-flow, section Floorplan), with the run that measured them.
+The measured cell areas and the outlines that the flow uses are in the flow guide (Implementation
+flow, sections Floorplan of the lane and Floorplan of eq_train), with the run that measured them.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+From RTL freeze on, these die areas stand with the locked limits: a level may not grow past its
+outline without a reason from a report, a review or a failing test. Each is the DIEAREA of the
+level's final layout in the runs named.
+
+================  =====================  ============  =============  ===================
+Level             Die (width x height)   Die area      Utilization    Run
+================  =====================  ============  =============  ===================
+``eq_lane``       88.560 x 129.600 um    11,477 um2    46.7%          ``eq_lane_signoff_3``
+``eq_train``      43.632 x 267.840 um    11,686 um2    50.6%          ``eq_train_signoff_3``
+``bojnice_eq``    251.856 x 295.920 um   74,529 um2    not set        ``top_signoff_2``
+================  =====================  ============  =============  ===================
+
+The partitions' cores are their dies less 1.08 um on each side; the top's core is
+249.696 x 293.760 um.
 
 The die has three columns. ``u_lane0`` (positions 0, 1) and ``u_lane1`` (2, 3) stand on the west,
 ``u_train`` in the middle and ``u_lane2`` (4, 5) and ``u_lane3`` (6, 7) on the east. Each lane
@@ -286,3 +304,11 @@ domain has about 2,060 scan flops, most of them in the error statistics, which t
 not hold under 1,000 flops each. Clock gates, each
 with ``scan_en`` as its test enable, gate the update register in each lane, the training
 pipeline, the statistics and the AXI holding registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``36f5659``. From then on a change to the RTL or to the SRAM model
+needs a reason from a report, a review or a failing test, and is listed with it in the record of
+RTL changes (Bojnice-EQ RTL changes after the first full-size synthesis, and RTL freeze, section
+Changes). The outlines in section Floorplan, Outlines at RTL freeze, stand from the same commit.

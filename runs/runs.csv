@@ -42,3 +42,4 @@ top_route_5,2026-12-23,bojnice_eq,route,+9.9,0,+6.6,0,0,,16214,M7 straps at 5.4 
 top_ir_1,2026-12-23,bojnice_eq,signoff,,,,,,,,power and IR only; fed at 56 bumps a rail; VDD 1.34% VSS 1.46%; 279.2 mW
 eq_train_signoff_2,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,record written; fails only on the pending row for the record
 eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNOFF PASS; figures recorded
+top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF PASS; fed at the bumps; IR 1.46%; flat +24.5 ps setup and +6.1 ps hold

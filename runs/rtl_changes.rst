@@ -1,0 +1,40 @@
+RTL changes after the first full-size synthesis, and RTL freeze
+================================================================
+
+The first full-size synthesis of every level is recorded in the trial synthesis record. This
+record lists each change to ``rtl/`` and ``sim/`` after it, with the report, review or test that
+called for it, and the freeze.
+
+Changes
+-------
+
+==========  ===================  ==========================================  =====================================
+Commit      File                 Change                                      Reason
+==========  ===================  ==========================================  =====================================
+``f5fe373`` ``rtl/eq_pkg.sv``    ``TOP_CLK_CHAINS`` 2 to 3, so the top has   scan stage of the top: its 2,058 clk
+                                 26 scan chains; training step widths        flops do not fit two chains of at
+                                 ``STEP_W`` and ``STEP_SUM_W`` named in the  most 1,000 flops
+                                 package (no change of logic)
+``36f5659`` ``rtl/eq_regs.sv``   removed the assertion that a training       gate-level run of the bench from all
+                                 register acknowledge comes only while the   ones: the assertion fired before
+                                 top waits and has no request out           reset had acted; the training side's
+                                                                             assertion that a request arrives only
+                                                                             with no access pending stays in
+                                                                             ``rtl/eq_train_regs.sv``
+==========  ===================  ==========================================  =====================================
+
+The changes that the design reviews called for (symmetric leak and step rounding, resets asserted
+on an edge, the latched identity tap, the round-robin pointer) were made before the first
+full-size synthesis and are in the review table (Bojnice-EQ design review, rows R1 to R4).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``36f5659``: ``rtl/`` and ``sim/`` have not changed since, and every
+sign-off run in the table of runs was made from it (the assertion that it removed is not
+synthesized, so the layouts before it have the same logic). A later
+change to ``rtl/`` or ``sim/`` needs a reason from a report, a review or a failing test, and a row
+in the table above.
+
+The sign-off runs on the frozen RTL found nothing that calls for an RTL change: the open items
+(the top's static IR drop, and the records) are layout and configuration items.
