@@ -516,10 +516,7 @@ Cells (no taps or fill)         10,159
 Global-route usage in channels  34.2% or less on every layer
 ==============================  ============================
 
-eq_train passes every sign-off check of timing, layout and power. It fails
-on two register bus address bits that it never reads, on rows of the
-pending list that no longer fail, and on its missing record (see the run
-record of its routing).
+eq_train passes every sign-off check as well.
 
 ==============================  ============================
 eq_train, sign-off              Value
@@ -536,20 +533,40 @@ Cells (no taps or fill)         25,445
 Global-route usage in channels  45.0% or less on every layer
 ==============================  ============================
 
-The top places at +41.8 ps of setup at SS in the functional mode, with the
-partitions as placed abstracts and ideal clocks. The soft valid bits of the
-lanes, which meet in one gate on their way to the soft output register,
-use up to 641 ps of the 600 ps that the lanes allow outside them, and still
-meet the lanes' own timing models by 173 ps or more. Every other signal
-between partitions stays within its 600 ps.
+The top passes every sign-off check with the partitions' routed views,
+fed at its bumps. Flat timing reads all three final netlists with the
+parasitics that sign-off extracted, so it also times the paths inside the
+partitions and across their edges.
 
-Not yet done
-------------
+==============================  ============================
+bojnice_eq, sign-off            Value
+==============================  ============================
+Setup WNS, func, SS (ps)        +11.1 (flat +24.5)
+Setup WNS, func, TT / FF (ps)   +114.3 / +169.1
+Hold WNS, FF / TT / SS (ps)     +7.2 / +13.6 / +22.2 (flat +6.1 at FF)
+Setup WNS, shift, SS (ns)       +5.46 (flat +5.45)
+Port register skew, flat (ps)   27.7
+Router and DRC violations       0
+Static IR drop, VDD / VSS       1.34% / 1.46%
+Own cells (no taps or fill)     16,214
+Power (mW)                      279.2
+==============================  ============================
 
-On the views that the partitions write from their routed layouts
-(``PARTITION_VIEWS=routed``), the top's placement times ``scan_en`` at the
-functional clock, as the flow does everywhere, and the view of ``u_train``
-then asks for it 195 ps after the ideal clock edge. No placement meets that
-(-160 to -274 ps in the flow's figure). In one run setup repair spent
-itself on the path and left the statistics adders at -118.6 ps in the
-functional mode. The placed abstracts do not show it.
+The soft valid bits of the lanes, which meet in one gate on their way to
+the soft output register, use up to 641 ps of the 600 ps that the lanes
+allow outside them, and still meet the lanes' own timing models. Flat
+timing, which counts the whole path, passes. The run records of the
+sign-off of each level give the reports.
+
+Whole sign-off
+--------------
+
+``make signoff`` builds every level from the RTL to its GDS and views,
+the partitions first and the top from their routed views, writes the
+top's bump feeds, and runs the whole sign-off of each level. It then runs
+the project's own checks on the final layouts: port skew at each level,
+flat timing in both modes, the lane's channel usage, the top's floorplan,
+the SRAM power, the SLVT share of each level, the four-state reset run and
+the scan shift test of the whole design. Every step runs, and the target
+ends with ``PASS signoff`` or with ``FAIL signoff`` and the steps that
+failed. From a clean checkout it takes about two hours on eight cores.
