@@ -65,6 +65,7 @@
    "+test=reset_clk +seed=1",
    "+test=reset_axi +seed=1",
    "+test=reset_min +seed=1",
+   "+test=reset_broadcast +seed=1",
    "+test=statistics +seed=1"
   ]
  },

@@ -75,3 +75,16 @@ The insertion delay at the top is 426.8 ps at SS and 266.1 ps at FF for
 the three final netlists::
 
     PASS scan-sim: 26 chains of bojnice_eq, 9925 bits shifted through in order and polarity
+
+Bench after this run
+--------------------
+
+After ``top_signoff_2`` the bench gained the run ``reset_broadcast``,
+which pulses ``rst_n`` at its minimum length while broadcast words are in
+flight and compares the eight positions' soft values in every cycle. It
+catches mutant 7, which the earlier runs left. ``signoff run --only
+bench,mutants,coverage`` with it (runs ``top_mutants_2`` and
+``lane_mutants_2``): the top catches 96.7% of all mutants and 90% of the
+control ones, with 100% of lines and branches, and the lane 96.7% and
+90%. The whole sign-off runs were not repeated on the new bench; the
+layouts and RTL are unchanged by it.

@@ -43,3 +43,5 @@ top_ir_1,2026-12-23,bojnice_eq,signoff,,,,,,,,power and IR only; fed at 56 bumps
 eq_train_signoff_2,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,record written; fails only on the pending row for the record
 eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNOFF PASS; figures recorded
 top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF PASS; fed at the bumps; IR 1.46%; flat +24.5 ps setup and +6.1 ps hold
+top_mutants_2,2026-12-23,bojnice_eq,signoff,,,,,,,,bench mutants coverage only; reset_broadcast catches mutant 7; 96.7% all 90% control
+lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with reset_broadcast; 96.7% all 90% control

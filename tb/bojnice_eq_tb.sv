@@ -258,6 +258,24 @@ module bojnice_eq_tb;
     drive_traffic();
   end
 
+  // compare the positions while every window symbol is the same
+  bit same_symbols = 0;
+  bit broadcast_after [int];
+
+  always @(negedge clk) if (same_symbols) begin
+    for (int p = 1; p < POSITIONS; p++)
+      if (soft_data[32 * p +: 32] !== soft_data[31:0]) begin
+        fail($sformatf("soft values of position %0d (0x%08h) differ from position 0 (0x%08h) with one symbol",
+                       p, soft_data[32 * p +: 32], soft_data[31:0]));
+        break;
+      end
+  end
+
+  // note the model's broadcast register after each edge
+  // The model steps at the falling edge, so at the rising edge it holds the state after edge cycle.
+  always @(posedge clk) if (same_symbols)
+    broadcast_after[cycle] = sb.model().train_update.valid && sb.model().train_update.we != 0;
+
   // check the AXI rules at every aclk edge
   logic held_bvalid = 0;
   logic [1:0] held_bresp = 0;
@@ -1572,6 +1590,38 @@ module bojnice_eq_tb;
     read_back_tables();
   endtask
 
+  // reset the clk domain while a broadcast word is in flight
+  // Every window symbol is the same, so every position reads the same entries. The replicas take each
+  // broadcast word on the same edge, so the eight positions must agree in every cycle, valid or not.
+  task automatic run_reset_broadcast();
+    bit [11:0] symbol = 12'($urandom);
+    int cut_off = 0;
+    traffic_mode = TRAFFIC_MANUAL;
+    manual_codes = {8{symbol}};
+    manual_valid = 0;
+    wait_cycles(12);
+    same_symbols = 1;
+    $display("[%0d] every window symbol 0x%03h, positions compared in every cycle", cycle, symbol);
+    for (int round = 0; round < 8; round++) begin
+      set_train_ctrl(1, 2, 0, 0);
+      manual_valid = 1;
+      wait_cycles(24 + round);
+      pulse_rst_n(8);
+
+      // The partitions' reset registers rise at rst_assert_edge + 2, so a word still in the
+      // broadcast register after that edge is cut off.
+      if (broadcast_after[rst_assert_edge + 2])
+        cut_off++;
+      $display("[%0d] rst_n round %0d, broadcast word in flight at the partitions' reset: %0d", cycle, round,
+               broadcast_after[rst_assert_edge + 2]);
+      wait_tables_ready();
+    end
+    same_symbols = 0;
+    if (cut_off == 0)
+      fail("no rst_n met a broadcast word in flight");
+    read_back_tables();
+  endtask
+
   // check statistics windows, restarts and a reset
   task automatic run_statistics();
     bit [31:0] data;
@@ -1649,6 +1699,7 @@ module bojnice_eq_tb;
       "reset_clk": run_reset_clk();
       "reset_axi": run_reset_axi();
       "reset_min": run_reset_min();
+      "reset_broadcast": run_reset_broadcast();
       "statistics": run_statistics();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
