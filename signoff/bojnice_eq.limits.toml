@@ -84,3 +84,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline at RTL freeze, 251.856 x 295.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 74530

@@ -32,3 +32,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 
+
+# outline at RTL freeze, 43.632 x 267.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 11687
