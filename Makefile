@@ -219,11 +219,13 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 	@test -f $@
 
 # The whole layout of a level, and its sign-off
+# A release run applies the release bars as well, where nothing may be open.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 layout: views gds $(BUILD)/final.png
 .PHONY: signoff-level
 signoff-level: layout
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Top level
 # The floorplan, pins and grid of the top have scripts of their own, and
@@ -322,12 +324,14 @@ SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=bojnice_eq check-vt VT_LAYOUT=build/flow/bojnice_eq/final.def" \
 	"xcheck" \
 	"LEVEL=bojnice_eq scan-sim"
+# Each level's run there is a release run.
+WHOLE_SIGNOFF_FLAGS ?= --release
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: make $$step"; \
-		eval $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; \
+		eval $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=$(WHOLE_SIGNOFF_FLAGS) || failed="$$failed, $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
 	echo "PASS signoff: every level signed off and every check passed"
