@@ -86,7 +86,7 @@ def main():
     lines += [rule, ""]
     Path(options.out).write_text("\n".join(lines))
     print(f"scan-table: wrote {options.out}")
-    print(f"PASS scan-table: {len(rows) - 1} chains in {len(labels)} revisions")
+    print(f"PASS scan-table: {len(rows) - 1} chains in {len(labels)} revision{'s' if len(labels) > 1 else ''}")
     return 0
 
 
