@@ -1,0 +1,137 @@
+# Hand-off views of both revisions
+
+HANDOFF_DIR = build/handoff
+HANDOFF_REVISIONS ?= rev1 rev2
+HANDOFF_LEVELS = eq_lane eq_train bojnice_eq
+HANDOFF_PARTITIONS = eq_lane eq_train
+
+# Layout of each level in each revision
+# Revision 2 changes the training partition only. Its lanes and the top's
+# own layout are those of revision 1, and the top's GDS merges the new
+# training partition.
+layout.rev1.eq_lane = build/flow/eq_lane
+layout.rev1.eq_train = build/flow/eq_train
+layout.rev1.bojnice_eq = build/flow/bojnice_eq
+layout.rev2.eq_lane = build/flow/eq_lane
+layout.rev2.eq_train = build/flow/eq_train_eco
+layout.rev2.bojnice_eq = build/flow/bojnice_eq
+
+gds.rev1.eq_lane = build/flow/eq_lane/final.gds
+gds.rev1.eq_train = build/flow/eq_train/final.gds
+gds.rev1.bojnice_eq = build/flow/bojnice_eq/final.gds
+gds.rev2.eq_lane = build/flow/eq_lane/final.gds
+gds.rev2.eq_train = build/flow/eq_train_eco/final.gds
+gds.rev2.bojnice_eq = build/flow/bojnice_eq_eco/final.gds
+
+# Parasitics come from the whole sign-off run of each level and revision.
+signoff.rev1 = build/signoff/$(1)
+signoff.rev2 = build/signoff/$(1)_eco
+spef_corner.slow = SS
+spef_corner.typical = TT
+spef_corner.fast = FF
+
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+# Timing models of the partitions in a revision, at one corner
+handoff_partition_libs = $(foreach name,$(HANDOFF_PARTITIONS),\
+	$(layout.$(1).$(name))/views/$(name)_$(2).lib)
+
+# Liberty of the top is written in the hand-off, not copied, so that it holds
+# the partitions' models of its own revision.
+handoff_lib = $(if $(filter bojnice_eq,$(2)),$(HANDOFF_WORK)/$(1)/views/bojnice_eq_$(3).lib,\
+	$(layout.$(1).$(2))/views/$(2)_$(3).lib)
+
+# Files taken from the flow and from sign-off, for one revision and level
+handoff_inputs = $(addprefix $(layout.$(1).$(2))/,final.odb final.def final.v scan_chains.txt views/$(2).lef) \
+	$(gds.$(1).$(2)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef) \
+	$(addprefix constraints/$(2),.sdc .func.sdc .shift.sdc)
+
+# $(call handoff_check,WHAT,FILES)
+handoff_check = missing=0; \
+	for file in $(2); do \
+		test -f $$file || { echo "handoff: $(1) needs $$file, which is missing"; missing=1; }; \
+	done; \
+	test $$missing = 0 || { echo "FAIL handoff: inputs of $(1) are missing"; exit 1; }
+
+.PHONY: handoff handoff-docs
+handoff: $(HANDOFF_REVISIONS:%=handoff-%) handoff-docs
+	@echo "PASS handoff: $(HANDOFF_REVISIONS) in $(HANDOFF_DIR)"
+
+define handoff_revision
+.PHONY: handoff-$(1) handoff-check-$(1)
+
+# Check every input of the revision before anything is copied
+handoff-check-$(1):
+	@echo "handoff: checking the inputs of $(1)"
+	@$$(call handoff_check,$(1),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(1),$(level))) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_partition_libs,$(1),$(corner))))
+
+# Write the top's timing model of each corner with the revision's partitions
+# A stamp of the inputs' content decides the rerun, because the flow's own
+# rules would otherwise rebuild a partition's views on their date.
+$(HANDOFF_WORK)/$(1)/views.sum: FORCE | handoff-check-$(1)
+	@$$(STAMP) $$@ build/flow/bojnice_eq/final.odb flow/views.tcl constraints/bojnice_eq.sdc \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_partition_libs,$(1),$(corner)))
+
+$(HANDOFF_WORK)/$(1)/views/bojnice_eq_%.lib: $(HANDOFF_WORK)/$(1)/views.sum
+	@echo "handoff: $(1) bojnice_eq $$* timing model"
+	@mkdir -p $$(@D)
+	@ln -sf $(abspath build/flow/bojnice_eq/final.odb) $(HANDOFF_WORK)/$(1)/final.odb
+	@DESIGN=bojnice_eq CONFIG=flow/bojnice_eq.cfg.tcl BUILD_DIR=$(HANDOFF_WORK)/$(1) \
+		SDC_FILE=constraints/bojnice_eq.sdc VIEW_CORNER=$$* \
+		SLOW_LIB_FILES="$(call lib_set,SS) $(call handoff_partition_libs,$(1),slow)" \
+		TYPICAL_LIB_FILES="$(call lib_set,TT) $(call handoff_partition_libs,$(1),typical)" \
+		FAST_LIB_FILES="$(call lib_set,FF) $(call handoff_partition_libs,$(1),fast)" \
+		$$(run_pnr) flow/views.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
+	@grep "^flow:" $(HANDOFF_WORK)/$(1)/$$*.log || true
+
+handoff-$(1): handoff-check-$(1) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/views/bojnice_eq_$(corner).lib)
+	@$$(foreach level,$(HANDOFF_LEVELS),$$(call handoff_copy,$(1),$$(level)))
+	@echo "handoff: $(1) pin order"
+	@python3 scripts/pin_order.py $(foreach level,$(HANDOFF_LEVELS),$(layout.$(1).$(level))/final.def) \
+		--list $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(1)/$(level)/$(level).pins.tsv) \
+		$(if $(filter-out rev1,$(1)),--compare $(foreach level,$(HANDOFF_LEVELS),$(layout.rev1.$(level))/final.def))
+	@echo "handoff: $(1) manifest"
+	@cd $(HANDOFF_DIR)/$(1) && { \
+		echo "# Written by make handoff: size in bytes, SHA-256 and file of every view of $(1)"; \
+		find . -type f ! -name MANIFEST.txt | sort | while read file; do \
+			printf '%12d  %s  %s\n' $$$$(stat -c %s $$$$file) $$$$(sha256sum < $$$$file | cut -d' ' -f1) $$$${file#./}; \
+		done; } > MANIFEST.txt
+	@echo "handoff: wrote $(HANDOFF_DIR)/$(1)/MANIFEST.txt, $$$$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/MANIFEST.txt) files"
+endef
+
+# $(call handoff_copy,REVISION,LEVEL)
+# The parasitics must be newer than the layout, or the sign-off run that
+# wrote them saw an older one.
+handoff_copy = echo "handoff: $(1) $(2)"; \
+	for corner in $(foreach corner,$(HANDOFF_CORNERS),$(spef_corner.$(corner))); do \
+		test $(call signoff.$(1),$(2))/parasitics/$$corner.spef -nt $(layout.$(1).$(2))/final.def \
+		|| { echo "FAIL handoff: the sign-off run in $(call signoff.$(1),$(2)) is older than $(layout.$(1).$(2))/final.def"; \
+			exit 1; }; \
+	done; \
+	out=$(HANDOFF_DIR)/$(1)/$(2); rm -rf $$out; mkdir -p $$out; \
+	cp $(layout.$(1).$(2))/final.odb $$out/$(2).odb; \
+	cp $(layout.$(1).$(2))/final.def $$out/$(2).def; \
+	cp $(gds.$(1).$(2)) $$out/$(2).gds; \
+	cp $(layout.$(1).$(2))/final.v $$out/$(2).v; \
+	cp $(layout.$(1).$(2))/views/$(2).lef $$out/$(2).lef; \
+	cp $(layout.$(1).$(2))/scan_chains.txt $$out/$(2).scan_chains.txt; \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+		cp $(call handoff_lib,$(1),$(2),$(corner)) $$out/$(2)_$(corner).lib; \
+		cp $(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef $$out/$(2)_$(corner).spef;) \
+	cp constraints/$(2).sdc constraints/$(2).func.sdc constraints/$(2).shift.sdc $$out/;
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# Tables of the integration notes
+# The pin order is measured on revision 1, and every other revision is held
+# to it above. The scan table has a column for each revision built.
+handoff-docs: $(HANDOFF_REVISIONS:%=handoff-%)
+	@python3 scripts/pin_order.py $(foreach level,$(HANDOFF_LEVELS),$(layout.rev1.$(level))/final.def) \
+		--rst doc/pin_order.rst
+	@python3 scripts/scan_table.py --out doc/scan_chains.rst --level eq_lane:0,4,8,12 --level eq_train:16 \
+		--level bojnice_eq: $(foreach revision,$(HANDOFF_REVISIONS),--revision "revision $(revision:rev%=%)" \
+		$(foreach level,$(HANDOFF_LEVELS),$(layout.$(revision).$(level))/scan_chains.txt))
