@@ -6,35 +6,70 @@ takes eight dual-polarization 16QAM symbols as 3-bit codes and sends out their 8
 eight cycles later. The chip places 14 slices and connects them by the overlap link, which gives
 each slice the last three symbols of the slice before it.
 
+Revisions
+---------
+
+Two revisions of the slice are delivered, and you can place either one. Revision 1 is the frozen
+design. Revision 2 adds the error limit of the training partition as a functional ECO on its
+routed layout (see Register map change in revision 2). The lanes, the top's own layout, the
+block's pins, the SRAMs and the clock tree are the same in both revisions, so revision 2 differs
+only in the training partition and in the top's GDS and timing models, which contain it.
+
 Hand-off views
 --------------
 
-Every level (``eq_lane``, ``eq_train`` and the top ``bojnice_eq``) is delivered as the files
-below, which ``make LEVEL=LEVEL layout`` writes under ``build/flow/LEVEL/``. When the top is
-built, make first builds any partition layout or view that is missing. With
-``PARTITION_VIEWS=routed`` the top reads the partitions' routed views instead of their placed
-abstracts.
+You build the views of both revisions from the routed layouts and the sign-off runs with::
 
-=======  ===============================  ====================================================
-View     File                             Contents
-=======  ===============================  ====================================================
-GDS      ``final.gds``                    final layout with the cells' layouts, and in the top
-                                          also the partitions'
-LEF      ``views/LEVEL.lef``              abstract with the edge pins and the supply straps as
-                                          pins, every layer that the level uses blocked
-Liberty  ``views/LEVEL_CORNER.lib``       timing model for each ``CORNER``: ``slow`` (SS),
-                                          ``fast`` (FF) and ``typical`` (TT)
-Netlist  ``final.v``                      final netlist, taps and fill included
-SPEF     ``views/LEVEL_CORNER.spef``      parasitics of the final layout for each corner
-SDC      ``constraints/LEVEL.func.sdc``,  constraints of the functional and the shift mode,
-         ``constraints/LEVEL.shift.sdc``  in the repository
-=======  ===============================  ====================================================
+   make handoff
+
+Each revision is written to ``build/handoff/REVISION/LEVEL/`` for every level (``eq_lane``,
+``eq_train`` and the top ``bojnice_eq``), and ``build/handoff/REVISION/MANIFEST.txt`` lists every
+file with its size in bytes and its SHA-256. The target fails with the name of each missing input
+before it copies anything, and it fails when the sign-off run of a level is older than that
+level's final layout. With ``HANDOFF_REVISIONS=rev1`` only revision 1 is built.
+
+=======  ================================  =================================================
+View     File in ``LEVEL/``                Contents
+=======  ================================  =================================================
+Layout   ``LEVEL.odb``, ``LEVEL.def``      routed database and its DEF, fill included
+GDS      ``LEVEL.gds``                     final layout with the cells' layouts, and in the
+                                           top also the partitions' of the same revision
+LEF      ``LEVEL.lef``                     abstract with the edge pins and the supply straps
+                                           as pins, every layer that the level uses blocked
+Liberty  ``LEVEL_CORNER.lib``              timing model for each ``CORNER``: ``slow`` (SS),
+                                           ``typical`` (TT) and ``fast`` (FF)
+Netlist  ``LEVEL.v``                       final netlist, taps and fill included
+SPEF     ``LEVEL_CORNER.spef``             parasitics of the final layout for each corner
+SDC      ``LEVEL.func.sdc``,               constraints of the functional and the shift mode,
+         ``LEVEL.shift.sdc``,              which both read ``LEVEL.sdc``
+         ``LEVEL.sdc``
+Pins     ``LEVEL.pins.tsv``                edge, layer and offset of every signal pin
+Scan     ``LEVEL.scan_chains.txt``         order of the flops in each scan chain
+=======  ================================  =================================================
+
+The files come from these sources. The SPEF files are those that sign-off extracted in its
+whole run of the level and revision (``build/signoff/LEVEL/parasitics/`` for revision 1 and
+``build/signoff/LEVEL_eco/parasitics/`` for revision 2), so they match the timing that was signed
+off.
+
+==============  =================================  ==================================================
+Level           Revision 1                         Revision 2
+==============  =================================  ==================================================
+``eq_lane``     ``build/flow/eq_lane/``            as revision 1
+``eq_train``    ``build/flow/eq_train/``           ``build/flow/eq_train_eco/``
+``bojnice_eq``  ``build/flow/bojnice_eq/``         layout as revision 1, GDS from
+                                                   ``build/flow/bojnice_eq_eco/final.gds``
+==============  =================================  ==================================================
+
+The top's Liberty is not copied. ``make handoff`` writes it for each revision from the top's
+final layout with the routed timing models of that revision's partitions, so the models of
+revision 2 contain the new training partition. For revision 1 they are identical to the views
+that the top's own flow writes.
 
 The SRAM (``fakeregfile_64x64``) has no layout in the PDK, so it stays an empty cell in every GDS
-and is checked as a black box at its LEF pins. The views also contain ``views/LEVEL.CORNER.sdc``, the copy of
-the constraints that the timing models were written from, without ``set_driving_cell``. The
-constraint files load the sign-off command's SDC helper to count port delays from the mean clock
-arrival at the port registers, so your timing setup must provide it or an equivalent.
+and is checked as a black box at its LEF pins. The constraint files load the sign-off command's
+SDC helper to count port delays from the mean clock arrival at the port registers, so your timing
+setup must provide it or an equivalent.
 
 Clocks and resets
 -----------------
@@ -73,16 +108,57 @@ in the functional mode. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 Ports                               Edge           Clock   Outside budget
 ==================================  =============  ======  ============================
 ``code_data``, ``code_valid``       north          clk     input 0.426 ns
-``ovl_in``                          west, north    clk     input 0.616 ns
-``ovl_out``                         east, north    clk     output 0.616 ns
+``ovl_in``                          west           clk     input 0.616 ns
+``ovl_out``                         east           clk     output 0.616 ns
 ``soft_data``, ``soft_valid``       south          clk     output 0.379 ns
-``axi_*``                           south, west    aclk    input and output 0.853 ns
+``axi_*``                           south          aclk    input and output 0.853 ns
 ``rst_n``, ``scan_*`` but bit 25    south, east    clk     40% of the period (0.379 ns)
 ``aresetn``, ``scan_*`` bit 25      south, east    aclk    40% of the period (0.758 ns)
 ==================================  =============  ======  ============================
 
 The clock and reset pins are on the south edge and the scan pins at the south end of the east
 edge. In the shift mode every port gets 40% of the 10 ns period.
+
+Pin order
+---------
+
+Every signal pin of a level lies on one edge of its die. The tables below give each bus with its
+edge, layer, the offsets of its first and last pin along the edge and the pitch between
+neighbouring pins. Offsets are measured from the lower-left corner of the level's die, along x
+on the north and south edges and along y on the east and west edges. The bit order lists the bit
+indices in the order of rising offset. Where the pins of several buses alternate, as the update
+buses do bank by bank, the bus is split into words of equal size, and the order lists the word
+indices (bank 3 first on the east edge of a lane, for example). The pitch is then taken inside
+the words.
+
+The tables were measured by ``make handoff`` on the final layouts of the sign-off runs
+``eq_lane_signoff_3``, ``eq_train_signoff_3`` and ``top_signoff_2``. Revision 2 must keep this
+pin order, so ``make handoff`` fails when a pin of a revision 2 layout differs from revision 1 in
+edge, layer or offset. The position of every pin is listed in ``LEVEL.pins.tsv`` of the
+hand-off.
+
+.. include:: pin_order.rst
+
+Partition budgets
+-----------------
+
+Each partition's constraints leave 600 ps of the 947.5 ps cycle outside every port, for the
+top's logic and wires between the partitions and the register on the other side (Bojnice-EQ
+implementation flow, section Constraints). At placement with ideal clocks, the latest arrival at
+a partition input was 581.3 ps and the longest time after a partition output was 641.2 ps
+(run ``place_top_5``). The soft valid bits, which exceed 600 ps, meet the lanes' timing models
+with 173 ps or more to spare.
+
+The figures of the routed top, with propagated clocks, come from the budget check of the top
+(``make budgets``), which has not landed yet. They are to be entered in the table below from its
+run on the final layout of each revision.
+
+==============  ==========================  ==============================  ==========
+Partition       Latest input arrival (ps)   Longest time after output (ps)  Run
+==============  ==========================  ==============================  ==========
+``eq_lane``     not measured yet            not measured yet
+``eq_train``    not measured yet            not measured yet
+==============  ==========================  ==============================  ==========
 
 Slice chaining
 --------------
@@ -108,24 +184,36 @@ Scan
 ----
 
 The top's ``scan_in[25:0]`` and ``scan_out[25:0]`` carry 26 chains. Every register but the reset
-synchronizers is on a chain, and each chain stays inside one level and one clock domain.
+synchronizers is on a chain, and each chain stays inside one level and one clock domain. The
+table gives each level's own chain numbers, the top's scan bits that they take, and the flops in
+each chain, from the chain lists of the scan stage, with a column for each revision that
+``make handoff`` built. In revision 2 the new flops of the training partition join its existing
+chains. The total counts every lane.
 
-=========  ============  =====================  ======  ====================
-Bits       Level         Chains                 Clock   Flops in each chain
-=========  ============  =====================  ======  ====================
-0 to 15    ``eq_lane``   4 in each lane, lane   clk     424, 424, 424, 422
-                         ``L`` on ``4L`` to
-                         ``4L + 3``
-16 to 21   ``eq_train``  6                      clk     859
-22 to 24   top           3                      clk     686
-25         top           1                      aclk    111
-=========  ============  =====================  ======  ====================
+.. include:: scan_chains.rst
 
 ``scan_en`` must be held low in the functional mode. Shift at 100 MHz with ``scan_en`` high.
 While it is high the SRAM read and write enables are held low, so a shift cannot write the
 tables, and every clock gate is open. The scan flops have only an inverted output, so a chain of
-odd length (``eq_train`` and the top's ``aclk`` chain) returns its data inverted. The order of
-each chain is listed in ``build/flow/LEVEL/scan_chains.txt``.
+odd length in the table returns its data inverted. The order of
+the flops in each chain is listed in ``LEVEL.scan_chains.txt`` of the hand-off.
+
+Register map change in revision 2
+---------------------------------
+
+Revision 2 adds one register to the training registers. A sample is discarded when the magnitude
+of either component of its error exceeds ``ERR_LIMIT`` on the error's high bits. The reset value
+disables the check, so revision 2 behaves as revision 1 until you write the register. The full
+definition is given in Bojnice-EQ interface, section Training registers.
+
+======  ==============  ====  ======  =====  ==========================================
+Offset  Name            Acc   Width   Reset  Meaning
+======  ==============  ====  ======  =====  ==========================================
+0x12C   ``ERR_LIMIT``   RW    6       0x3F   limit on the error's high bits, 0x3F disables
+======  ==============  ====  ======  =====  ==========================================
+
+In revision 1 there is no register at 0x12C, so an access to it ends with DECERR and reads 0,
+as at every address outside the register map.
 
 Power
 -----

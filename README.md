@@ -88,6 +88,7 @@ Other targets:
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
 | `make scan-sim LEVEL=...` | shift through every scan chain of a stitched netlist |
 | `make check-vt` | SLVT share of a placed level |
+| `make handoff` | hand-off views of both revisions at every level, with pin order and manifest (see the integration notes) |
 
 ## Layout of the repository
 
@@ -100,6 +101,7 @@ Other targets:
 | `model/` | Murphi models of the table update protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by stage and settings by level |
+| `mk/` | make targets beyond the flow, such as the hand-off |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration by level, locked limits and open items |
 | `doc/` | specification, interface, flow guide and review table |
