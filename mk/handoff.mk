@@ -89,6 +89,7 @@ $(HANDOFF_WORK)/$(1)/views/bojnice_eq_%.lib: $(HANDOFF_WORK)/$(1)/views.sum
 	@grep "^flow:" $(HANDOFF_WORK)/$(1)/$$*.log || true
 
 handoff-$(1): handoff-check-$(1) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/views/bojnice_eq_$(corner).lib)
+	@rm -f $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 	@$$(foreach level,$(HANDOFF_LEVELS),$$(call handoff_copy,$(1),$$(level)))
 	@echo "handoff: $(1) pin order"
 	@python3 scripts/pin_order.py $(foreach level,$(HANDOFF_LEVELS),$(layout.$(1).$(level))/final.def) \

@@ -219,7 +219,7 @@ def write_rst(orders, path, sources):
     Path(path).write_text("\n".join(lines))
 
 
-def compare(first, second):
+def compare(first, second, names):
     """Print the pins whose place differs between two layouts, and count them."""
     before = {row["pin"]: row for row in first}
     after = {row["pin"]: row for row in second}
@@ -227,11 +227,11 @@ def compare(first, second):
     for name in sorted(before.keys() | after.keys()):
         old, new = before.get(name), after.get(name)
         if old is None or new is None:
-            print(f"pin-order: {name} only in {'the second' if old is None else 'the first'} layout")
+            print(f"pin-order: {name} only in {names[0] if new is None else names[1]}")
             differences += 1
         elif (old["edge"], old["layer"], round(old["offset"], 3)) != (new["edge"], new["layer"], round(new["offset"], 3)):
-            print(f"pin-order: {name} moved from {old['edge']} {old['layer']} {old['offset']:.3f} "
-                  f"to {new['edge']} {new['layer']} {new['offset']:.3f}")
+            print(f"pin-order: {name} at {old['edge']} {old['layer']} {old['offset']:.3f} in {names[0]}, "
+                  f"at {new['edge']} {new['layer']} {new['offset']:.3f} in {names[1]}")
             differences += 1
     return differences
 
@@ -265,7 +265,7 @@ def main():
                 other_design, other_rows = pin_order(options.compare[index])
                 if other_design != design:
                     raise PinError(f"{options.compare[index]} holds {other_design}, not {design}")
-                moved = compare(rows, other_rows)
+                moved = compare(rows, other_rows, (path, options.compare[index]))
                 if moved:
                     print(f"FAIL pin-order: {moved} pins of {design} differ between {path} "
                           f"and {options.compare[index]}")
