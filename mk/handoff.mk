@@ -46,7 +46,7 @@ handoff_lib = $(if $(filter bojnice_eq,$(2)),$(HANDOFF_WORK)/$(1)/views/bojnice_
 handoff_inputs = $(addprefix $(layout.$(1).$(2))/,final.odb final.def final.v scan_chains.txt views/$(2).lef) \
 	$(gds.$(1).$(2)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef) \
-	$(addprefix constraints/$(2),.sdc .func.sdc .shift.sdc)
+	$(call signoff.$(1),$(2))/report.json $(addprefix constraints/$(2),.sdc .func.sdc .shift.sdc)
 
 # $(call handoff_check,WHAT,FILES)
 handoff_check = missing=0; \
@@ -98,6 +98,9 @@ handoff-$(1): handoff-check-$(1) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_W
 	@echo "handoff: $(1) manifest"
 	@cd $(HANDOFF_DIR)/$(1) && { \
 		echo "# Written by make handoff: size in bytes, SHA-256 and file of every view of $(1)"; \
+		$(foreach level,$(HANDOFF_LEVELS),echo "# $(level): sign-off verdict \
+			$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(CURDIR)/$(call signoff.$(1),$(level))/report.json) in $(call signoff.$(1),$(level))";) \
 		find . -type f ! -name MANIFEST.txt | sort | while read file; do \
 			printf '%12d  %s  %s\n' $$$$(stat -c %s $$$$file) $$$$(sha256sum < $$$$file | cut -d' ' -f1) $$$${file#./}; \
 		done; } > MANIFEST.txt
