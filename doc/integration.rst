@@ -25,9 +25,8 @@ You build the views of both revisions from the routed layouts and the sign-off r
 Each revision is written to ``build/handoff/REVISION/LEVEL/`` for every level (``eq_lane``,
 ``eq_train`` and the top ``bojnice_eq``), and ``build/handoff/REVISION/MANIFEST.txt`` lists every
 file with its size in bytes and its SHA-256, after the verdict of each level's sign-off run. The
-target fails with the name of each missing input
-before it copies anything, and it fails when the sign-off run of a level is older than that
-level's final layout. With ``HANDOFF_REVISIONS=rev1`` only revision 1 is built.
+target fails with the name of each missing input before it copies anything, and it fails when
+the sign-off run of a level is older than that level's final layout. With ``HANDOFF_REVISIONS=rev1`` only revision 1 is built.
 
 =======  ================================  =================================================
 View     File in ``LEVEL/``                Contents
