@@ -389,6 +389,8 @@ Offset      Name                  Acc   Reset    Meaning
 0x124       ``SAMPLE_COUNT``      RO    0        samples issued, wraps
 0x128       ``WAIT_COUNT``        RO    0        cycles in which the accept register waited
                                                  on an entry in flight, wraps
+0x12C       ``ERR_LIMIT``         RW    0x3F     revision 2 only: [5:0] error limit of the
+                                                 training samples; reserved in revision 1
 ==========  ====================  ====  =======  =============================================
 
 Bits that a register does not define read 0. ``TBL_OP`` and ``TRAIN_CMD`` read 0 with OKAY.
@@ -405,6 +407,44 @@ simpler rule. A register access that is not a table operation is answered two ed
 issues. A
 table operation issued during a sweep waits for the sweep to end. Register writes do not wait
 for the sweep, and the tap takes effect only at the next sweep.
+
+Revision 2
+----------
+
+Revision 1 is the frozen design, and revision 2 is its functional ECO. Both are delivered. In
+revision 2, eq_train discards a training sample whose error is too large, and everything else
+behaves as in revision 1. You can tell the two apart by reading 0x12C: revision 2 answers OKAY
+with the limit (0x3F after reset), revision 1 refuses the word (``cfg_err`` at eq_train, DECERR
+with read data 0 at the AXI port).
+
+Error limit
+~~~~~~~~~~~
+
+``ERR_LIMIT`` takes its 6-bit limit from bits 5:0 of the write data and ignores bits 31:6.
+
+For each of the sample's four error components ``err[c]`` (``c`` = 0 to 3, the layout of
+``samp*_err``), the check uses the magnitude ``m[c] = |err[c]|`` (0 to 512) without its four low
+bits. The sample is discarded when ``(m[c] >> 4) > ERR_LIMIT`` for any ``c``. A component whose
+high bits equal the limit passes. With the limit ``L``, a component passes when
+``|err[c]| < 16 * (L + 1)``, so a limit of 0 passes only errors from -15 to 15. ``m[c] >> 4`` is
+at most 32, so any limit from 32 to 63 turns the check off, and the reset value 0x3F does.
+
+Discarded samples
+~~~~~~~~~~~~~~~~~
+
+The check is made in the cycle in which the sample of lane ``rr`` would otherwise enter the
+accept register: the accept register is free or issues, no sweep word or host operation is
+chosen, training is enabled, ``tables_ready`` is 1 and the sample is valid. It uses the limit
+held in that cycle. A write of ``ERR_LIMIT`` that takes effect at edge ``E`` therefore applies to
+a sample that would enter at ``E + 1`` or later, and not to one that enters at ``E``.
+
+A discarded sample is dropped like a sample that is not taken in its cycle. It does not enter
+the accept register, takes no in-flight slot, reads no master bank, never waits on an entry in
+flight, writes nothing and sends no broadcast word. It is counted in neither ``SAMPLE_COUNT`` nor
+``WAIT_COUNT``. The round-robin pointer ``rr`` advances as in revision 1, so the next lane's slot
+comes in the next cycle as before. The accept register stays empty in the cycle after a discard,
+because nothing else was chosen in its place. Host reads, host writes and sweep words are never
+discarded.
 
 Resets
 ------
