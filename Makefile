@@ -399,4 +399,7 @@ flat-timing:
 		export TIMING_MODE=$$mode TIMING_REPORT=$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.rpt; \
 		$(call run_timing,flat-timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.log); \
 	done
+
+# Included parts
 include mk/handoff.mk
+include mk/eco_sources.mk
