@@ -36,6 +36,11 @@ for level in bojnice_eq eq_lane eq_train; do
   step "function-${level}" signoff_partial "build/ci/function-${level}" \
     "signoff/${level}.toml" -j 4 --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 done
+step eco-sources make eco-rtl eco-tb
+for level in eq_lane eq_train bojnice_eq; do
+  step "function-${level}-eco" signoff_partial "build/ci/function-${level}-eco" \
+    "signoff/${level}_eco.toml" -j 4 --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+done
 step flow-lane make ci-flow
 for level in eq_train bojnice_eq; do
   step "synth-${level}" make LEVEL="${level}" synth
