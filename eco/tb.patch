@@ -26,7 +26,7 @@
    task automatic wait_cycles(input int count);
      repeat (count)
        @(posedge clk);
-@@ -1110,9 +1129,75 @@
+@@ -1110,9 +1129,102 @@
      axi_check_read(REG_WAIT_COUNT);
      if (sb.model().wait_count < 2 * sb.model().sample_count / 3)
        fail("too few waits: the test missed entries in flight");
@@ -77,15 +77,42 @@
 +      fail("too few discarded samples met an entry in flight");
 +  endtask
 +
++  // find how many edges after its handshake a write landed
++  // Only a write whose every landing edge changes the outputs differently leaves one edge.
++  task automatic write_landing(input bit [11:0] addr, input bit [31:0] data, output int delay);
++    int handshake;
++    int landed;
++    axi_write(addr, data);
++    handshake = sb.access_start;
++    wait_cycles(150);
++    landed = sb.landing_edge();
++    delay = landed < 0 ? -1 : landed - handshake;
++    $display("[%0d] write of 0x%02h to 0x%03h landed %0d edges after its handshake", cycle, data, addr, delay);
++    if (delay < 0)
++      fail($sformatf("the outputs left the landing edge of the write to 0x%03h open", addr));
++  endtask
++
 +  // change ERR_LIMIT while random samples arrive in every cycle
++  // The enable and the limit are registers of one window, so a write of either lands on the same edge
++  // after its handshake, and the first sample decided with the new value shows that edge. The limit is
++  // raised from 0, so that few samples are taken and none waits while the write can land.
 +  task automatic change_limit_in_traffic();
 +    int limits [] = '{4, 6, 2, 8, 0, 63};
 +    int discards;
-+    set_train_ctrl(1, 3, 0, 0);
++    int enable_delay;
++    int limit_delay;
++    set_train_ctrl(0, 3, 0, 0);
 +    set_err_limit(63);
 +    traffic_mode = TRAFFIC_RANDOM;
 +    valid_percent = 100;
-+    wait_cycles(300);
++    wait_cycles(50);
++    write_landing(REG_TRAIN_CTRL, {18'd0, 2'd0, 4'd0, 4'd3, 3'd0, 1'b1}, enable_delay);
++    set_err_limit(0);
++    wait_cycles(50);
++    write_landing(REG_ERR_LIMIT, 63, limit_delay);
++    if (limit_delay != enable_delay)
++      fail($sformatf("ERR_LIMIT acted %0d edges after its handshake, TRAIN_CTRL.enable %0d", limit_delay,
++                     enable_delay));
 +    foreach (limits[i]) begin
 +      discards = sb.model().discard_count;
 +      set_err_limit(limits[i]);
@@ -102,7 +129,7 @@
    // access host tables during traffic
    task automatic run_host_collide();
      bit [11:0] symbol;
-@@ -1220,9 +1305,65 @@
+@@ -1220,9 +1332,65 @@
        wait_cycles(20);
        set_train_ctrl(0, mu, leak, 0);
      end
@@ -168,7 +195,7 @@
    // update +v and -v once each with opposite errors
    task automatic run_leak_mirror();
      bit [63:0] plus [BANKS];
-@@ -1300,12 +1441,14 @@
+@@ -1300,12 +1468,14 @@
      bit [31:0] data;
      bit [1:0] resp;
      bit aborted;
@@ -186,7 +213,7 @@
  
      traffic_mode = TRAFFIC_RANDOM;
      valid_percent = 70;
-@@ -1316,6 +1459,8 @@
+@@ -1316,6 +1486,8 @@
        axi_read(registers[i], data);
        if (is_stat_result(registers[i]) && data != 0)
          fail($sformatf("register 0x%03h reads 0x%08h after reset, expected 0", registers[i], data));
@@ -195,7 +222,7 @@
      end
  
      // vary write order and response delay
-@@ -1429,6 +1574,7 @@
+@@ -1429,6 +1601,7 @@
        set_train_ctrl(1, 4, 2, 0);
        wait_cycles(300);
      end
@@ -203,7 +230,7 @@
  
      // split a write's beats across rst_n
      foreach (split_orders[i]) begin
-@@ -1463,6 +1609,34 @@
+@@ -1463,6 +1636,34 @@
      read_back_tables();
    endtask
  
@@ -238,7 +265,7 @@
    // reset the aclk domain alone during an access
    task automatic run_reset_axi();
      bit [31:0] data;
-@@ -1500,9 +1674,41 @@
+@@ -1500,9 +1701,41 @@
        axi_check_read(REG_TBL_WDATA_HI);
        axi_check_read(REG_TBL_RDATA_LO);
      end
@@ -338,7 +365,7 @@
  
      // top registers
      bit [23:0] stat_window;
-@@ -277,6 +291,10 @@
+@@ -277,8 +291,15 @@
      bit [11:0] cfg_addr;
      bit [31:0] cfg_data;
  
@@ -347,9 +374,14 @@
 +    int discard_in_flight;
 +
      // hypothesis bookkeeping
++    // landed_at is the edge at which this copy took the current write, -2 once copies that took it at
++    // different edges have merged.
      int applied_access;
++    int landed_at;
      bit [31:0] read_values [$];
-@@ -346,6 +364,7 @@
+ 
+     function new();
+@@ -346,6 +367,7 @@
        train_mu = TRAIN_CTRL_RESET[7:4];
        train_leak = TRAIN_CTRL_RESET[11:8];
        train_tap = TRAIN_CTRL_RESET[13:12];
@@ -357,7 +389,7 @@
        table_addr = 0;
        table_bank = 0;
        wdata_lo = 0;
-@@ -509,6 +528,8 @@
+@@ -509,6 +531,8 @@
            wdata_lo = cfg_data;
          REG_TBL_WDATA_HI:
            wdata_hi = cfg_data;
@@ -366,7 +398,7 @@
          REG_TBL_OP:
            if (cfg_data == 32'd1 || cfg_data == 32'd2) begin
              host_pending = 1;
-@@ -560,6 +581,7 @@
+@@ -560,6 +584,7 @@
          REG_TBL_RDATA_HI: return rdata_hi;
          REG_SAMPLE_COUNT: return sample_count;
          REG_WAIT_COUNT: return wait_count;
@@ -374,7 +406,7 @@
          default: return 32'd0;
        endcase
      endfunction
-@@ -679,7 +701,13 @@
+@@ -679,7 +704,13 @@
            accept = host_request;
            host_pending = 0;
          end else if (train_enable && train_sample[rr].valid) begin
@@ -389,7 +421,7 @@
          end
        end
  
-@@ -741,10 +769,10 @@
+@@ -741,10 +772,10 @@
                other.host_done, other.host_request})
          return 0;
        if ({train_enable, train_mu, train_leak, train_tap, table_addr, table_bank, wdata_lo, wdata_hi, rdata_lo, rdata_hi,
@@ -402,7 +434,15 @@
          return 0;
        if ({cfg_pending, cfg_addr, cfg_data} != {other.cfg_pending, other.cfg_addr, other.cfg_data})
          return 0;
-@@ -908,6 +936,12 @@
+@@ -890,6 +921,7 @@
+         access_forks = 0;
+       foreach (hyps[i]) begin
+         hyps[i].read_values.delete();
++        hyps[i].landed_at = -1;
+         if (!event_record.write)
+           hyps[i].note_read(access_addr);
+       end
+@@ -908,6 +940,12 @@
                return 0;
            return 1;
          end
@@ -415,3 +455,38 @@
          REG_TBL_OP: begin
            if (access_data != 32'd1)
              return 0;
+@@ -974,14 +1012,25 @@
+       merge();
+     endfunction
+ 
++    // find the one edge at which every copy took the last write, or -1
++    function int landing_edge();
++      foreach (hyps[i])
++        if (hyps[i].landed_at < 0 || hyps[i].landed_at != hyps[0].landed_at)
++          return -1;
++      return hyps[0].landed_at;
++    endfunction
++
+     // drop copies that equal an earlier one
+     function void merge();
+       eq_slice_model kept [$];
+       foreach (hyps[i]) begin
+         bit duplicate = 0;
+         foreach (kept[k])
+-          if (!duplicate && kept[k].same(hyps[i]))
++          if (!duplicate && kept[k].same(hyps[i])) begin
+             duplicate = 1;
++            if (kept[k].landed_at != hyps[i].landed_at)
++              kept[k].landed_at = -2;
++          end
+         if (!duplicate)
+           kept.push_back(hyps[i]);
+       end
+@@ -1004,6 +1053,7 @@
+             eq_slice_model copy = hyps[i].clone();
+             copy.cfg_write(access_addr, access_data);
+             copy.applied_access = access_id;
++            copy.landed_at = n;
+             hyps.push_back(copy);
+           end
+       end

@@ -8,7 +8,7 @@ import sys
 import time
 from pathlib import Path
 
-# Each mutant replaces one piece of text in one file of the patched RTL. The text must occur
+# Each mutant replaces pieces of text in one file of the patched RTL. Each piece must occur
 # exactly once, so that a change to the patch shows here as a failure rather than as a pass.
 MUTANTS = [
     ("wrong_comparison", "eq_train.sv",
@@ -27,6 +27,11 @@ MUTANTS = [
      "(take_sample && !discard)", "take_sample"),
     ("discard_on_host_operations", "eq_train.sv",
      "take_host || (take_sample && !discard)", "(take_host && !discard) || (take_sample && !discard)"),
+    ("limit_one_edge_late", "eq_train.sv",
+     "magnitude[ERR_W:4] > {1'b0, err_limit}", "magnitude[ERR_W:4] > {1'b0, err_limit_late}",
+     "  assign discard = |err_over;\n",
+     "  assign discard = |err_over;\n  logic [5:0] err_limit_late;\n"
+     "  always_ff @(posedge clk) err_limit_late <= err_limit;\n"),
 ]
 
 RUNS = ["saturation", "train_waits", "axi_corners", "reset_clk", "reset_axi"]
@@ -89,15 +94,17 @@ def main():
 
     # apply each mutant to a copy and look for a failing run
     survivors = []
-    for name, source, old, new in MUTANTS:
+    for name, source, *pieces in MUTANTS:
         folder = args.out / name
         shutil.copytree(args.rtl, folder / "rtl")
         target = folder / "rtl" / source
         text = target.read_text()
-        if text.count(old) != 1:
-            print(f"FAIL eco-mutants: mutant {name} found '{old}' {text.count(old)} times in {source}")
-            return 1
-        target.write_text(text.replace(old, new))
+        for old, new in zip(pieces[0::2], pieces[1::2]):
+            if text.count(old) != 1:
+                print(f"FAIL eco-mutants: mutant {name} found '{old}' {text.count(old)} times in {source}")
+                return 1
+            text = text.replace(old, new)
+        target.write_text(text)
         files = file_list(folder, (folder / "rtl").resolve(), args.tb.resolve(), args.model)
         caught = None
         for run in RUNS:
