@@ -12,26 +12,29 @@ from pathlib import Path
 # exactly once, so that a change to the patch shows here as a failure rather than as a pass.
 MUTANTS = [
     ("wrong_comparison", "eq_train.sv",
-     "magnitude[ERR_W:4] > {1'b0, err_limit}", "magnitude[ERR_W:4] < {1'b0, err_limit}"),
+     "{high, carry} > {error_limit, 1'b0}", "{high, carry} < {error_limit, 1'b0}"),
     ("equal_discarded", "eq_train.sv",
-     "magnitude[ERR_W:4] > {1'b0, err_limit}", "magnitude[ERR_W:4] >= {1'b0, err_limit}"),
+     "{high, carry} > {error_limit, 1'b0}", "{high, carry} >= {error_limit, 1'b0}"),
     ("limit_bits_swapped", "eq_train.sv",
-     "{1'b0, err_limit}", "{1'b0, err_limit[5:2], err_limit[0], err_limit[1]}"),
+     "{error_limit, 1'b0}", "{error_limit[5:2], error_limit[0], error_limit[1], 1'b0}"),
     ("component_3_ignored", "eq_train.sv",
-     "assign discard = |err_over;", "assign discard = |err_over[2:0];"),
-    ("negative_magnitude_ones_complement", "eq_train.sv",
-     "-{component[ERR_W-1], component}", "~{component[ERR_W-1], component}"),
+     "assign sample_discard = |error_over;", "assign sample_discard = |error_over[2:0];"),
+    ("negative_not_inverted", "eq_train.sv",
+     "? ~component[ERR_W-1:LIMIT_LSB]", "? component[ERR_W-1:LIMIT_LSB]"),
+    ("negative_carry_lost", "eq_train.sv",
+     "assign carry = component[ERR_W-1] && component[LIMIT_LSB-1:0] == '0;", "assign carry = 1'b0;"),
     ("reset_value_changed", "eq_train_regs.sv",
-     "err_limit <= 6'h3F;", "err_limit <= 6'h1F;"),
+     "error_limit <= 6'h3F;", "error_limit <= 6'h1F;"),
     ("discard_not_applied", "eq_train.sv",
-     "(take_sample && !discard)", "take_sample"),
+     "(take_sample && !sample_discard)", "take_sample"),
     ("discard_on_host_operations", "eq_train.sv",
-     "take_host || (take_sample && !discard)", "(take_host && !discard) || (take_sample && !discard)"),
+     "take_host || (take_sample && !sample_discard)",
+     "(take_host && !sample_discard) || (take_sample && !sample_discard)"),
     ("limit_one_edge_late", "eq_train.sv",
-     "magnitude[ERR_W:4] > {1'b0, err_limit}", "magnitude[ERR_W:4] > {1'b0, err_limit_late}",
-     "  assign discard = |err_over;\n",
-     "  assign discard = |err_over;\n  logic [5:0] err_limit_late;\n"
-     "  always_ff @(posedge clk) err_limit_late <= err_limit;\n"),
+     "{error_limit, 1'b0}", "{error_limit_late, 1'b0}",
+     "  assign sample_discard = |error_over;\n",
+     "  assign sample_discard = |error_over;\n  logic [5:0] error_limit_late;\n"
+     "  always_ff @(posedge clk) error_limit_late <= error_limit;\n"),
 ]
 
 RUNS = ["saturation", "train_waits", "axi_corners", "reset_clk", "reset_axi"]
