@@ -32,3 +32,7 @@ SIM_SEED ?= 1
 run_sim = set -o pipefail; \
 	$(SIM) sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --top $(2) -f $(3) 2>&1 | tee $(4) && tail -n 1 $(4) | grep -q '^PASS $(1):' \
 	|| { tail -n 1 $(4) | grep -q '^FAIL $(1):' || echo "FAIL $(1): no PASS from the simulation, see $(4)"; exit 1; }
+
+# One testbench run
+# $(call run_bench,FILE_LIST,PLUSARGS,LOG)
+run_bench = $(SIM) sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --top bojnice_eq_tb -f $(1) $(2) > $(3) 2>&1
