@@ -258,6 +258,9 @@ module bojnice_eq_tb;
     drive_traffic();
   end
 
+  // SRAM macro clock edges seen by the shift checker
+  int macro_shift_edges = 0;
+
   // compare the positions while every window symbol is the same
   bit same_symbols = 0;
   bit broadcast_after [int];
@@ -916,6 +919,25 @@ module bojnice_eq_tb;
     repeat (length)
       @(negedge clk);
     rst_n = 1;
+  endtask
+
+  // raise scan_en during traffic in bursts of a few cycles
+  // Outputs are not compared from the first burst until rst_n is released, because on a netlist every
+  // flop holds chain data after a shift. Only the SRAM macro checker judges these cycles.
+  task automatic shift_bursts(input int bursts);
+    int length;
+    @(negedge clk);
+    sb.checking = 0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      length = 4 + $urandom_range(12);
+      $display("[%0d] scan_en high for %0d cycles during traffic, burst %0d", cycle, length, burst);
+      scan_en = 1;
+      repeat (length)
+        @(negedge clk);
+      scan_en = 0;
+      repeat (1 + $urandom_range(5))
+        @(negedge clk);
+    end
   endtask
 
   // pulse aresetn for the given number of aclk cycles
@@ -1584,6 +1606,23 @@ module bojnice_eq_tb;
       wait_cycles(24);
       axi_check_read(REG_TBL_WDATA_HI);
     end
+    wait_tables_ready();
+    set_train_ctrl(1, 4, 4, 0);
+    wait_cycles(100);
+
+    // shift during traffic, then both resets
+    shift_bursts(3);
+    if ($test$plusargs("macro_check")) begin
+      $display("[%0d] macro clock edges checked with scan_en at 1: %0d", cycle, macro_shift_edges);
+      if (macro_shift_edges == 0)
+        fail("no SRAM macro saw a clock edge with scan_en at 1");
+    end
+    fork
+      pulse_rst_n(8);
+      pulse_aresetn(8);
+    join
+    $display("[%0d] both resets at their minimum after the shift, outputs compared again", cycle);
+    axi_check_read(REG_TRAIN_CTRL);
     wait_tables_ready();
     set_train_ctrl(1, 4, 4, 0);
     wait_cycles(300);
