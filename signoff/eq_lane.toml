@@ -40,3 +40,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# SRAM macro checker, which binds into the design and so cannot join the main bench
+[[extra_bench]]
+top = "bojnice_eq_tb"
+files = [
+  "rtl/eq_train_regs.sv",
+  "rtl/eq_lms_leak.sv",
+  "rtl/eq_lms_round.sv",
+  "rtl/eq_lms_field.sv",
+  "rtl/eq_train.sv",
+  "rtl/eq_reset_sync.sv",
+  "rtl/eq_align.sv",
+  "rtl/eq_soft_out.sv",
+  "rtl/eq_stats.sv",
+  "rtl/eq_axi_slave.sv",
+  "rtl/eq_regs.sv",
+  "rtl/bojnice_eq.sv",
+  "tb/eq_model_pkg.sv",
+  "tb/bojnice_eq_tb.sv",
+  "tb/eq_macro_scan_check.sv"
+]
+plusargs = ["+test=reset_min +seed=1 +macro_check"]

@@ -45,3 +45,23 @@ reason = "scan flops are swapped in and stitched after placement"
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "the register window decodes word addresses, so the byte-offset bits are not read"
+
+# SRAM macro checker, which binds into the design and so cannot join the main bench
+[[extra_bench]]
+top = "bojnice_eq_tb"
+files = [
+  "rtl/eq_lane_position.sv",
+  "rtl/eq_slicer.sv",
+  "rtl/eq_lane.sv",
+  "rtl/eq_reset_sync.sv",
+  "rtl/eq_align.sv",
+  "rtl/eq_soft_out.sv",
+  "rtl/eq_stats.sv",
+  "rtl/eq_axi_slave.sv",
+  "rtl/eq_regs.sv",
+  "rtl/bojnice_eq.sv",
+  "tb/eq_model_pkg.sv",
+  "tb/bojnice_eq_tb.sv",
+  "tb/eq_macro_scan_check.sv"
+]
+plusargs = ["+test=reset_min +seed=1 +macro_check"]
