@@ -64,10 +64,16 @@ were set aside in ``lane_mutants_2`` and are now drawn. Only the checker
 catches them, so the lane's control score by the main bench alone, which is
 the score at a release, falls from 90% to 80% against a bar of 70%.
 
-Not run
--------
+Gate level and what was not run
+-------------------------------
 
-Gate-level runs (``gatesim``) of the new ``reset_min`` phase, and the whole
-sign-off of any level, were not repeated. On a netlist the shift moves the
-bench's ``scan_in`` (all 0) into the chains, and the bench compares nothing
-until ``rst_n`` is released.
+``signoff run signoff/eq_lane.toml --only gatesim -j 4`` (run
+``lane_gatesim_1``), on the lane's synthesized and final netlists of the main
+build, passes all 24 items with the new ``reset_min`` phase::
+
+    PASS  gatesim      24 of 24 items passed, 152 s
+
+On a netlist the shift moves the bench's ``scan_in`` (all 0) into the chains,
+and the bench compares nothing until ``rst_n`` is released. The gate-level
+runs of the training partition and of the top, and the whole sign-off of any
+level, were not repeated.
