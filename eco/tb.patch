@@ -1,6 +1,6 @@
 --- a/tb/bojnice_eq_tb.sv
 +++ b/tb/bojnice_eq_tb.sv
-@@ -874,6 +874,25 @@
+@@ -877,6 +877,25 @@
      axi_write(REG_TRAIN_CTRL, {18'd0, 2'(tap), 4'(leak), 4'(mu), 3'd0, enable});
    endtask
  
@@ -26,7 +26,7 @@
    task automatic wait_cycles(input int count);
      repeat (count)
        @(posedge clk);
-@@ -1110,9 +1129,102 @@
+@@ -1132,9 +1151,102 @@
      axi_check_read(REG_WAIT_COUNT);
      if (sb.model().wait_count < 2 * sb.model().sample_count / 3)
        fail("too few waits: the test missed entries in flight");
@@ -129,7 +129,7 @@
    // access host tables during traffic
    task automatic run_host_collide();
      bit [11:0] symbol;
-@@ -1220,9 +1332,65 @@
+@@ -1242,9 +1354,65 @@
        wait_cycles(20);
        set_train_ctrl(0, mu, leak, 0);
      end
@@ -195,7 +195,7 @@
    // update +v and -v once each with opposite errors
    task automatic run_leak_mirror();
      bit [63:0] plus [BANKS];
-@@ -1300,12 +1468,14 @@
+@@ -1322,12 +1490,14 @@
      bit [31:0] data;
      bit [1:0] resp;
      bit aborted;
@@ -213,7 +213,7 @@
  
      traffic_mode = TRAFFIC_RANDOM;
      valid_percent = 70;
-@@ -1316,6 +1486,8 @@
+@@ -1338,6 +1508,8 @@
        axi_read(registers[i], data);
        if (is_stat_result(registers[i]) && data != 0)
          fail($sformatf("register 0x%03h reads 0x%08h after reset, expected 0", registers[i], data));
@@ -222,7 +222,7 @@
      end
  
      // vary write order and response delay
-@@ -1429,6 +1601,7 @@
+@@ -1451,6 +1623,7 @@
        set_train_ctrl(1, 4, 2, 0);
        wait_cycles(300);
      end
@@ -230,7 +230,7 @@
  
      // split a write's beats across rst_n
      foreach (split_orders[i]) begin
-@@ -1463,6 +1636,34 @@
+@@ -1485,6 +1658,34 @@
      read_back_tables();
    endtask
  
@@ -265,7 +265,7 @@
    // reset the aclk domain alone during an access
    task automatic run_reset_axi();
      bit [31:0] data;
-@@ -1500,9 +1701,41 @@
+@@ -1522,9 +1723,41 @@
        axi_check_read(REG_TBL_WDATA_HI);
        axi_check_read(REG_TBL_RDATA_LO);
      end
