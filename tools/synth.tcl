@@ -33,7 +33,13 @@ if {[info exists ::env(BLACKBOXES)]} {
         lappend boxes -blackbox $module
     }
 }
-read_rtl -top $top {*}$boxes $::env(RTL_FILES)
+# A level whose words were lowered ahead of synthesis gives that file as its
+# only source, with the partitions already boxes in it.
+if {[info exists ::env(SYNTH_SOURCE)]} {
+    read_rtl -top $top $::env(SYNTH_SOURCE)
+} else {
+    read_rtl -top $top {*}$boxes $::env(RTL_FILES)
+}
 link_design $top
 
 # Hold instantiated clock gates
