@@ -5,6 +5,7 @@ BUILD := build/flow/$(LEVEL)
 
 include flow/$(LEVEL).mk
 include tools/tools.mk
+include mk/proof.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -25,3 +25,13 @@ partition_views = build/flow/bojnice_eq/abstracts
 endif
 partition_lefs = $(foreach name,$(PARTITIONS),$(call partition_views,$(name))/$(name).lef)
 partition_libs = $(foreach name,$(PARTITIONS),$(call partition_views,$(name))/$(name)_$(1).lib)
+
+# Lower the statistics arithmetic ahead of synthesis
+# With STATS_LOWERED=1 the error statistics' squares and sums reach synthesis
+# as partial products and full adders, so that sign-off's proof against the
+# RTL pairs every one of them. It is off because the lowered form does not
+# fit the top's channels yet (placement misses the clock by about 2 ns).
+STATS_LOWERED ?= 0
+ifeq ($(STATS_LOWERED),1)
+export SYNTH_SOURCE = $(BUILD)/synth_input.il
+endif

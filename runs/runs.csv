@@ -45,3 +45,5 @@ eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNO
 top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF PASS; fed at the bumps; IR 1.46%; flat +24.5 ps setup and +6.1 ps hold
 top_mutants_2,2026-12-23,bojnice_eq,signoff,,,,,,,,bench mutants coverage only; reset_broadcast catches mutant 7; 96.7% all 90% control
 lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with reset_broadcast; 96.7% all 90% control
+place_top_6,2026-12-23,bojnice_eq,place,+38.4,0,+3.5,,,,14350,placed abstracts; statistics as synthesized; reference for proof_top_1
+proof_top_1,2026-12-23,bojnice_eq,place,-2077.9,-166182.6,+5.9,,,,24946,STATS_LOWERED=1; rtl and equiv pass with 0 undecided points; misses the clock in the statistics

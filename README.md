@@ -59,7 +59,9 @@ Known weaknesses:
 - The lane's macro-channel usage is judged per layer over each whole channel; single gcells
   above 90% (about 450) are not judged.
 - Sign-off's logic check of the top is not a full proof: 551 of 9,824 compare points, in the
-  statistics accumulators, rest on 20,000 random cycles.
+  statistics squares and sums, rest on 20,000 random cycles. Lowering that arithmetic ahead of
+  synthesis (`STATS_LOWERED=1`) proves all of them, but the placed top then misses the clock
+  by 2.1 ns (run `proof_top_1`), so the setting is off.
 - DRC ran on the windows that sign-off draws (156 of 780 at the top); other draws have not run.
 - Surviving mutants are listed in `tb/README.rst`.
 - The routing and clock tree scripts of the top repeat about 30 lines of the partitions' scripts.
