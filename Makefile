@@ -7,6 +7,7 @@ include flow/$(LEVEL).mk
 include tools/tools.mk
 include mk/eco_bench.mk
 include tb/bench.mk
+include mk/proof.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
