@@ -1,19 +1,19 @@
 #!/usr/bin/env python3
 """Global-route usage in the lane's macro channels."""
 
+import bisect
 import os
 import re
 import sys
 import tkinter
 from pathlib import Path
 
-LIMIT_PCT = 90.0
 SRAM = "fakeregfile_64x64"
-LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 MIRRORED_X = {"FN", "S"}
-LABEL_TOLERANCE = 0.06
-HEADER = re.compile(r"^channel\s+layer\s+capacity\s+usage\s+share\s+crowded gcells$")
-ROW = re.compile(r"^(\d+\.\d)-(\d+\.\d) x (\d+\.\d)-(\d+\.\d) um\s+(M\d)\s+(\d+)\s+(\d+)\s+(\d+\.\d)%\s+(\d+)$")
+WORST_SHOWN = 10
+GCELL_HEADER = "layer column row capacity usage"
+GCELL_ROW = re.compile(r"^(M\d+) (\d+) (\d+) (\d+) (\d+)$")
+SEGMENT_ROW = re.compile(r"^(-?\d+) (-?\d+) (M\d+) (-?\d+) (-?\d+) (M\d+)$")
 
 
 def fail(reason):
@@ -27,6 +27,15 @@ def read_text(path, what):
     return path.read_text()
 
 
+def grid_lines(text, axis, units):
+    lines = set()
+    for start, count, step in re.findall(rf"^GCELLGRID {axis} (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M):
+        lines.update(int(start) + k * int(step) for k in range(int(count)))
+    if len(lines) < 2:
+        fail(f"no GCELLGRID {axis} in route.def")
+    return [line / units for line in sorted(lines)]
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: check_channels.py BUILD_DIR SETTINGS.cfg.tcl")
@@ -35,10 +44,22 @@ def main():
         fail(f"no settings ({config})")
     settings = tkinter.Tcl()
     settings.eval(f"source {{{config}}}")
+    limit = float(settings.eval("set channel_usage_limit"))
     low, high = settings.splitlist(settings.eval("set routing_layers"))
-    layers = LAYERS[LAYERS.index(low):LAYERS.index(high) + 1]
+    low, high = int(low[1:]), int(high[1:])
+    layers = [f"M{level}" for level in range(low, high + 1)]
 
-    # Read the SRAM's size and pin edge
+    # Read layer directions and the SRAM's size and pin edge
+    if "TECH_LEF" not in os.environ:
+        fail("TECH_LEF is not set; run make check-channels")
+    tech = read_text(Path(os.environ["TECH_LEF"]), "technology LEF")
+    horizontal = set()
+    for layer in layers:
+        direction = re.search(rf"^LAYER {layer}\b.*?^\s*DIRECTION (\w+) ;", tech, re.M | re.S)
+        if not direction:
+            fail(f"no direction of {layer} in the technology LEF")
+        if direction.group(1) == "HORIZONTAL":
+            horizontal.add(layer)
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7"))
     lef = read_text(platform / f"lef/{SRAM}.lef", "SRAM LEF")
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", lef, re.M)
@@ -64,7 +85,10 @@ def main():
     declared = len(re.findall(rf"^\s*- \S+ {SRAM}\b", text, re.M))
     if not macros or len(macros) != declared:
         fail(f"read {len(macros)} placed SRAMs of the {declared} in route.def")
-    print(f"check-channels: {len(macros)} SRAMs, core from x {core_west:.2f} to {core_east:.2f} um")
+    grid_x = grid_lines(text, "X", units)
+    grid_y = grid_lines(text, "Y", units)
+    print(f"check-channels: {len(macros)} SRAMs, core from x {core_west:.2f} to {core_east:.2f} um, "
+          f"gcells of {grid_x[1] - grid_x[0]:.2f} um")
 
     # Group the SRAMs into stacks
     # A stack is a column of SRAMs at one x position with less than an
@@ -92,43 +116,129 @@ def main():
             channels.add((max([other + width for other in beside if other + width <= x] + [core_west]), x, low, high))
         else:
             channels.add((x + width, min([other for other in beside if other >= x + width] + [core_east]), low, high))
+    channels = sorted(channels)
     print(f"check-channels: {len(stacks)} SRAM stacks, {len(channels)} channels")
 
-    # Read the usage that global routing left in each channel
-    report = build / "route.congestion.rpt"
-    lines = read_text(report, "congestion report; run make LEVEL=eq_lane route").splitlines()
-    if not lines or not HEADER.match(lines[0].strip()):
+    # Read the gcell grid that global routing left
+    report = build / "route.gcells.rpt"
+    lines = read_text(report, "gcell report; run make LEVEL=eq_lane route").splitlines()
+    if not lines or lines[0].strip() != GCELL_HEADER:
         fail(f"{report} does not start with its header")
-    usage = {}
+    gcells = {}
     for number, line in enumerate(lines[1:], 2):
-        match = ROW.match(line.strip())
+        match = GCELL_ROW.match(line.strip())
         if not match:
             fail(f"{report} line {number} unparsed: {line.strip()}")
-        x0, x1, y0, y1 = (float(value) for value in match.group(1, 2, 3, 4))
-        layer, share, crowded = match.group(5), float(match.group(8)), int(match.group(9))
-        found = [box for box in channels
-                 if all(abs(a - b) <= LABEL_TOLERANCE for a, b in zip(box, (x0, x1, y0, y1)))]
-        if len(found) != 1:
-            fail(f"{report} line {number} names no channel of the layout: {line.strip()}")
-        usage[(found[0], layer)] = (share, crowded)
+        key = (match.group(1), int(match.group(2)), int(match.group(3)))
+        if key in gcells:
+            fail(f"{report} line {number} repeats gcell {key}")
+        gcells[key] = (int(match.group(4)), int(match.group(5)))
 
-    # Hold every layer of every channel to the limit
-    worst = (0.0, "", "")
-    over = []
-    for box in sorted(channels):
+    # Count the nets that the global routes take across each gcell edge
+    # A horizontal edge belongs to the gcell west of it, a vertical edge to
+    # the gcell south of it, as in the grid report.
+    segments = build / "route.segments"
+    lines = read_text(segments, "global routes; run make LEVEL=eq_lane route").splitlines()
+    demand = {}
+    net = None
+    edges = set()
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if line == "(" and net is not None and not edges:
+            continue
+        if line == ")" and net is not None:
+            for edge in edges:
+                demand[edge] = demand.get(edge, 0) + 1
+            net, edges = None, set()
+            continue
+        match = SEGMENT_ROW.match(line)
+        if match and net is not None:
+            x0, y0, layer0, x1, y1, layer1 = match.groups()
+            x0, y0, x1, y1 = (int(value) / units for value in (x0, y0, x1, y1))
+            if layer0 != layer1 or (x0 == x1 and y0 == y1):
+                continue
+            if layer0 in horizontal and y0 == y1:
+                row = bisect.bisect_right(grid_y, y0) - 1
+                first, last = sorted(bisect.bisect_right(grid_x, x) - 1 for x in (x0, x1))
+                edges.update((layer0, column, row) for column in range(first, last))
+            elif layer0 not in horizontal and x0 == x1:
+                column = bisect.bisect_right(grid_x, x0) - 1
+                first, last = sorted(bisect.bisect_right(grid_y, y) - 1 for y in (y0, y1))
+                edges.update((layer0, column, row) for row in range(first, last))
+            else:
+                fail(f"{segments} line {number} runs against the direction of {layer0}: {line}")
+            continue
+        if net is None and line and not line.startswith(("(", ")")) and len(line.split()) == 1:
+            net = line
+            continue
+        fail(f"{segments} line {number} unparsed: {line}")
+    if net is not None or not demand:
+        fail(f"{segments} ends inside a net or holds no routes")
+    print(f"check-channels: {len(gcells)} gcell records, routes over {len(demand)} gcell edges")
+
+    # Judge every gcell edge with both gcells inside a channel
+    # Tracks that the grid counts as used but that no route crosses are taken
+    # by straps, SRAM obstructions or the router's allowance for pin access,
+    # and leave the edge's free tracks. An edge into an SRAM carries only
+    # the wires to its pins and is not judged.
+    def centre(lines, index):
+        end = lines[index + 1] if index + 1 < len(lines) else lines[index] + (lines[1] - lines[0])
+        return (lines[index] + end) / 2
+
+    def inside(box, column, row):
+        if column >= len(grid_x) or row >= len(grid_y):
+            return False
+        return box[0] <= centre(grid_x, column) <= box[1] and box[2] <= centre(grid_y, row) <= box[3]
+
+    judged = []
+    for box in channels:
         label = f"{box[0]:.1f}-{box[1]:.1f} x {box[2]:.1f}-{box[3]:.1f} um"
         for layer in layers:
-            if (box, layer) not in usage:
-                fail(f"no usage of {layer} in channel {label}")
-            share, crowded = usage[(box, layer)]
-            print(f"check-channels: {label} {layer:3} {share:5.1f}% ({crowded} gcells over {LIMIT_PCT:.0f}%)")
-            worst = max(worst, (share, layer, label))
-            if share >= LIMIT_PCT:
-                over.append(f"{layer} in {label} at {share:.1f}%")
+            count = blocked = over = 0
+            worst = (0.0, "")
+            for column in range(len(grid_x)):
+                for row in range(len(grid_y)):
+                    after = (column + 1, row) if layer in horizontal else (column, row + 1)
+                    if not inside(box, column, row) or not inside(box, *after):
+                        continue
+                    key = (layer, column, row)
+                    if key not in gcells:
+                        fail(f"no gcell {column} {row} of {layer} in {report}")
+                    capacity, usage = gcells[key]
+                    routed = demand.get(key, 0)
+                    if usage < routed:
+                        fail(f"{layer} gcell {column} {row} counts {usage} used tracks under {routed} routes")
+                    free = capacity - (usage - routed)
+                    count += 1
+                    if free <= 0 and not routed:
+                        blocked += 1
+                        continue
+                    share = 100.0 * routed / free if free > 0 else float("inf")
+                    where = (f"x {grid_x[column]:.2f} y {grid_y[row]:.2f} um "
+                             f"{'east' if layer in horizontal else 'north'} edge")
+                    judged.append((share, layer, where, routed, free, capacity))
+                    worst = max(worst, (share, where))
+                    if share >= limit:
+                        over += 1
+            if not count:
+                fail(f"no gcell edge of {layer} inside channel {label}")
+            print(f"check-channels: {label} {layer}: {count} edges, {blocked} without a free track, "
+                  f"worst {worst[0]:.1f}% ({worst[1]}), {over} at {limit:.0f}% or more")
+
+    # List the worst edges and hold every edge to the limit
+    judged.sort(key=lambda item: -item[0])
+    for share, layer, where, routed, free, capacity in judged[:WORST_SHOWN]:
+        print(f"check-channels: {share:5.1f}% {layer} {where}, {routed} routes on {free} free of {capacity} tracks")
+    for layer in layers:
+        shares = [item[0] for item in judged if item[1] == layer]
+        over = sum(share >= limit for share in shares)
+        print(f"check-channels: {layer} worst {max(shares, default=0.0):.1f}%, {over} edges at {limit:.0f}% or more")
+    over = [item for item in judged if item[0] >= limit]
     if over:
-        fail(f"usage reaches {LIMIT_PCT:.0f}% on {', '.join(over)}")
-    print(f"PASS check-channels: {len(channels)} channels, {len(layers)} layers each, "
-          f"worst {worst[0]:.1f}% ({worst[1]} in {worst[2]}), limit {LIMIT_PCT:.0f}%")
+        fail(f"{len(over)} gcell edges in the macro channels reach {limit:.0f}%, worst {over[0][0]:.1f}% "
+             f"({over[0][1]} {over[0][2]})")
+    print(f"PASS check-channels: {len(judged)} gcell edges in {len(channels)} channels, {len(layers)} layers, "
+          f"worst {judged[0][0]:.1f}% ({judged[0][1]} {judged[0][2]}), limit {limit:.0f}%")
 
 
 if __name__ == "__main__":
