@@ -4,8 +4,10 @@
 import bisect
 import os
 import re
+import struct
 import sys
 import tkinter
+import zlib
 from pathlib import Path
 
 SRAM = "fakeregfile_64x64"
@@ -36,9 +38,44 @@ def grid_lines(text, axis, units):
     return [line / units for line in sorted(lines)]
 
 
+def write_picture(path, columns, rows, srams, shares, limit):
+    scale = 4
+    width, height = columns * scale, rows * scale
+    pixels = [[(0, 0, 0)] * width for _ in range(height)]
+    for column in range(columns):
+        for row in range(rows):
+            if (column, row) in shares:
+                share = min(shares[(column, row)], 100.0)
+                if share >= limit:
+                    colour = (255, 0, 0)
+                else:
+                    level = share / limit
+                    colour = (int(255 * level), int(255 * min(1.0, 2 * level)), int(255 * (1 - level)))
+            elif (column, row) in srams:
+                colour = (90, 90, 90)
+            else:
+                continue
+            for y in range((rows - 1 - row) * scale, (rows - row) * scale):
+                pixels[y][column * scale:(column + 1) * scale] = [colour] * scale
+    raw = b"".join(b"\0" + bytes(value for pixel in line for value in pixel) for line in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    png = (b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+           + chunk(b"tEXt", b"Software\0scripts/check_channels.py")
+           + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    Path(path).write_bytes(png)
+    print(f"check-channels: picture {path}")
+
+
 def main():
+    picture = None
+    if len(sys.argv) == 5 and sys.argv[3] == "--picture":
+        picture = sys.argv.pop()
+        sys.argv.pop()
     if len(sys.argv) != 3:
-        fail("usage: check_channels.py BUILD_DIR SETTINGS.cfg.tcl")
+        fail("usage: check_channels.py BUILD_DIR SETTINGS.cfg.tcl [--picture PNG]")
     build, config = Path(sys.argv[1]), Path(sys.argv[2])
     if not config.is_file():
         fail(f"no settings ({config})")
@@ -191,6 +228,7 @@ def main():
         return box[0] <= centre(grid_x, column) <= box[1] and box[2] <= centre(grid_y, row) <= box[3]
 
     judged = []
+    shares = {}
     for box in channels:
         label = f"{box[0]:.1f}-{box[1]:.1f} x {box[2]:.1f}-{box[3]:.1f} um"
         for layer in layers:
@@ -217,6 +255,7 @@ def main():
                     where = (f"x {grid_x[column]:.2f} y {grid_y[row]:.2f} um "
                              f"{'east' if layer in horizontal else 'north'} edge")
                     judged.append((share, layer, where, routed, free, capacity))
+                    shares[(column, row)] = max(shares.get((column, row), 0.0), share)
                     worst = max(worst, (share, where))
                     if share >= limit:
                         over += 1
@@ -224,6 +263,15 @@ def main():
                 fail(f"no gcell edge of {layer} inside channel {label}")
             print(f"check-channels: {label} {layer}: {count} edges, {blocked} without a free track, "
                   f"worst {worst[0]:.1f}% ({worst[1]}), {over} at {limit:.0f}% or more")
+
+    # Draw the worst share of each gcell over its layers, SRAMs in grey
+    if picture:
+        srams = set()
+        for x, y, _ in macros:
+            x, y = int(x) / units, int(y) / units
+            srams.update((column, row) for column in range(len(grid_x)) for row in range(len(grid_y))
+                         if x <= centre(grid_x, column) <= x + width and y <= centre(grid_y, row) <= y + height)
+        write_picture(picture, len(grid_x), len(grid_y), srams, shares, limit)
 
     # List the worst edges and hold every edge to the limit
     judged.sort(key=lambda item: -item[0])
