@@ -77,7 +77,11 @@ set scan_chains {clk {0 1 2 3}}
 set scan_exclude {}
 
 # Placement
-set place_density 0.65
+# The cells take about 1,250 um2 of the 6,250 um2 left between the SRAM
+# halos, 20% on average. A density target of 0.65 let the tree logic heap
+# near the ports, where its pin access left M2 two to four free tracks a
+# gcell, so the target is held closer to the average.
+set place_density 0.40
 set routing_layers {M2 M6}
 
 # Clock tree
