@@ -45,3 +45,8 @@ eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNO
 top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF PASS; fed at the bumps; IR 1.46%; flat +24.5 ps setup and +6.1 ps hold
 top_mutants_2,2026-12-23,bojnice_eq,signoff,,,,,,,,bench mutants coverage only; reset_broadcast catches mutant 7; 96.7% all 90% control
 lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with reset_broadcast; 96.7% all 90% control
+eq_lane_channels_0,2026-12-23,eq_lane,route,+20.2,0,+5.1,0,0,,,routing of eq_lane_signoff_3 again with gcell reports; 12 channel gcell edges at 90% or more
+eq_lane_channels_1,2026-12-23,eq_lane,route,+28.1,0,+2.3,0,0,,,place_density 0.40; 1 channel edge at 100% (M2 beside a strap via column at a pin edge)
+eq_lane_channels_2,2026-12-23,eq_lane,route,-3.2,-3.2,+7.9,0,0,,,as channels_1 with a 1.62 um SRAM keep-out; 1 channel edge at 100% (M2 at a scan flop cluster)
+eq_lane_channels_3,2026-12-23,eq_lane,route,+33.8,0,-0.9,0,0,,,as channels_2 with one site of padding; 2 channel edges at 90% or more
+eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout of channels_1; every check passes but record; wire length moved 5.0%

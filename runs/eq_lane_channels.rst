@@ -1,0 +1,129 @@
+eq_lane macro channels
+======================
+
+Runs ``eq_lane_channels_0`` to ``eq_lane_channels_3``, ``eq_lane_signoff_4`` and
+``eq_lane_signoff_5``. Each channel run took the lane from the floorplan through routing
+(``make LEVEL=eq_lane route PNR_THREADS=4``) and was judged with ``make check-channels``.
+``eq_lane_channels_0`` is the routing stage of ``eq_lane_signoff_3`` run again with the new
+reports, and it gave the same routed DEF byte for byte.
+
+Judging each gcell
+------------------
+
+The specification asks for global-route usage under 90% on every layer in the lane's macro
+channels. The earlier check averaged each layer over a whole channel and passed at 34.2%. The
+router's gcell grid, read gcell by gcell, gave 209 to 451 gcells of a layer at 90% or more
+(M2, M4, M5 and M6), but those gcells were not crowded. They lie in rows and columns:
+
+- every M6 gcell row under a strap pair (two 0.288 um straps 0.096 um apart every 5.4 um)
+  reads 9 of 9 tracks used with no wire in it, because the router counts blocked tracks as
+  used,
+- the M2 and M4 gcells at the pin edge of each east SRAM column read 15 of 15 and 12 of 12,
+  because the edge into the SRAM is blocked but for the pin tracks,
+- the M5 column at x = 12.0 um holds the core straps and their via stacks.
+
+``check-channels`` now counts the nets whose global routes cross each gcell edge
+(``route.segments``) and sets them against the edge's free tracks, which are its tracks
+(``route.gcells.rpt``) less those that the router counts as used but no route crosses. Edges
+into an SRAM carry only the wires to its pins and are not judged. On the layout of
+``eq_lane_signoff_3`` it fails with 12 edges at 90% or more, all in the east channel::
+
+    check-channels: 100.0% M2 x 54.72 y 53.58 um east edge, 4 routes on 4 free of 14 tracks
+    check-channels: 100.0% M2 x 69.54 y 21.66 um east edge, 3 routes on 3 free of 15 tracks
+    check-channels: 100.0% M3 x 71.25 y 79.23 um north edge, 12 routes on 12 free of 16 tracks
+    FAIL check-channels: 12 gcell edges in the macro channels reach 90%, worst 100.0% (M2 x 54.72 y 53.58 um east edge)
+
+The M2 edges have 2 to 4 free tracks of 15, where the tree's adders and registers are packed
+at up to 0.65 of the area. The placement picture shows the cause. The cells take about
+1,250 um2 of the 6,250 um2 between the SRAM keep-outs (20%), yet the density target of 0.65
+let the tree logic heap in the south half of each channel, near the ports.
+
+.. image:: img/eq_lane_channels_0.png
+   :width: 300
+
+Attempts
+--------
+
+The pictures show the worst share of each channel gcell over its layers, from blue (empty)
+through yellow to red (90% or more), with the SRAMs in grey (``scripts/check_channels.py
+BUILD SETTINGS --picture PNG``).
+
+1. ``eq_lane_channels_1``: ``place_density`` from 0.65 to 0.40. The logic spreads along
+   the SRAM pin columns over the whole height, and 11 of the 12 edges clear. The one left,
+   M2 at x = 71.25 um and y = 45.60 um (4 routes on 4 free tracks), lies in front of the east
+   SRAM column of position 1. The first core M5 strap pair stands at x = 71.58 um, 1.1 um from
+   that column's pin edge, and its via stacks take most of M2 there, right where the adders
+   that read the SRAMs stand against the keep-out.
+2. ``eq_lane_channels_2``: as 1, with the SRAM keep-out widened from 1.08 to 1.62 um so that
+   it covers the strap column. That edge clears, but a cluster of six scan flops of the tree
+   registers at x = 64.41 um and y = 54.15 um leaves M2 with 2 free tracks (2 routes). The
+   narrower east strip and longer paths cost setup: -3.2 ps at SS after routing.
+3. ``eq_lane_channels_3``: as 2, with every cell padded by one site on each side in placement
+   and legalization. Two edges reach 90% (M2 at 100% with 3 free tracks, M3 at 90.0%), and
+   hold at FF after routing falls to -0.9 ps.
+
+.. image:: img/eq_lane_channels_1.png
+   :width: 300
+
+Each fix moves the last hot edge to another heap of cells, and none gives a clean grid. The
+first gives the best timing and changes only one setting of the lane, so the lane keeps
+``place_density`` 0.40 with the keep-out and padding as before. The target stays missed by
+one edge (``signoff/pending``): M2 at x = 71.25 um, where the strap vias meet the adders at the
+pin edge.
+
+================================  ===========  ===========  ===========  ===========
+Channel run                       channels_0   channels_1   channels_2   channels_3
+================================  ===========  ===========  ===========  ===========
+Worst edge, M2                    100.0%       100.0%       100.0%       100.0%
+Worst edge, M3                    100.0%       83.3%        81.8%        90.0%
+Worst edge, M4                    90.0%        87.5%        85.7%        85.7%
+Worst edge, M5                    83.3%        75.0%        75.0%        66.7%
+Worst edge, M6                    66.7%        66.7%        77.8%        66.7%
+Edges at 90% or more              12           1            1            2
+Setup WNS, SS, routed (ps)        +20.2        +28.1        -3.2         +33.8
+Hold WNS, FF, routed (ps)         +5.1         +2.3         +7.9         -0.9
+Design area over the core         45%          45%          45%          45%
+================================  ===========  ===========  ===========  ===========
+
+The timing in this table is the routing stage's, on extracted wires before the timing ECO.
+
+Sign-off
+--------
+
+The final layout of the first attempt (``make LEVEL=eq_lane layout PNR_THREADS=4``) passed
+every check of ``eq_lane_signoff_4`` but the record, because the wires grew by 5.0%::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 1.3227e+05, recorded as 1.2602e+05 (within 2.52e+03)
+
+The spread logic is the reason, so the figures were recorded again in ``eq_lane_signoff_5``
+(``signoff run signoff/eq_lane.toml --record``).
+
+================================  ======================  ======================
+Sign-off run                      eq_lane_signoff_3       eq_lane_signoff_4
+================================  ======================  ======================
+Setup WNS, func, SS (ps)          +25.6                   +29.5
+Setup WNS, func, TT / FF (ps)     +125.6 / +162.7         +113.3 / +155.8
+Hold WNS, FF / TT / SS (ps)       +5.1 / +16.1 / +29.1    +10.0 / +18.4 / +32.5
+Setup WNS, shift, SS (ns)         +5.70                   +5.68
+Static IR drop                    0.64%                   0.61%
+Utilization                       46.7%                   46.6%
+Cells (no taps or fill)           10,159                  10,044
+Wire length (um)                  126,020                 132,269
+Power (mW)                        58.5                    58.5
+Port register skew (ps)           5.3                     3.7
+SLVT share of cells               8.5%                    10.0%
+================================  ======================  ======================
+
+``make check-floorplan`` passes (utilization 45.3% after placement against 46%), and
+``make LEVEL=eq_lane check-vt`` on the final DEF gives 10.0%.
+
+Not checked
+-----------
+
+The top level was not run again with the new lane views, so flat timing, the top's sign-off
+and the top's port skew still rest on the lane of ``eq_lane_signoff_3``. The training
+partition's routing stage was run again from the main build's clock tree database with the
+new reports, and its routed DEF came out byte for byte the same. The router's allowance for
+pin access is counted with the blocked tracks, so an edge's free tracks depend on the cells
+that stand in its gcells.
