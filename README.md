@@ -13,7 +13,7 @@ has 72 `fakeregfile_64x64` SRAMs.
 partition in run `eq_lane_signoff_5`, the training partition in `eq_train_signoff_3` and the top in
 `top_signoff_2`, and flat timing, port skew and the scan shift test of the whole design pass on
 those runs. The lane's macro channels miss the specification's usage target by one gcell edge
-(see `runs/eq_lane_channels.rst`), and the top has not yet been run with the lane of
+(see the run record "eq_lane macro channels"), and the top has not yet been run with the lane of
 `eq_lane_signoff_5`. RTL freeze is declared at commit `36f5659` (see the specification, section
 RTL freeze). The functional ECO has not started. The open items and known weaknesses are listed
 below and in `signoff/pending`. The tool-specific parts of the flow are in `tools/` (see
