@@ -344,6 +344,28 @@ to M7 and repairs on global routes only when setup misses by more than ``route_r
 ``u_train``. ``scripts/top_gds.py`` streams the top and puts the partitions' own GDS into their
 cells. The run record of the top's routing gives the figures.
 
+About 30 lines of these scripts repeat the partitions' ``flow/cts.tcl`` and ``flow/route.tcl``:
+the move of each clock gate to its registers, the call of the tree builder, the repair at both
+corners, the overflow count, detailed routing, the antenna check and the extraction. They are
+kept apart on purpose. eq_train's routed database is the start of its functional ECO, and make
+rebuilds it only while the partitions' scripts stay byte-identical, so a shared file sourced by
+both would change their stamps and rebuild both partitions. The steps around the repeated lines
+also differ. A partition sets its SRAM clocks aside and builds a branch of its own for them,
+repairs on every global route and reports its macro channels. The top has no SRAMs of its own,
+delays the branches off the way to the partitions and the root of ``aclk``, repairs on global
+routes only when far off, and reports the channels between partitions.
+
+Placement and the clock tree of the top read ``constraints/bojnice_eq.flow.sdc``, which adds the
+partitions' budgets to the top's constraints. Every partition output gets an input delay and
+every partition input an output delay of 947.5 - 28 - 600 = 319.5 ps from the top's mean
+register arrival, so placement and repair see the 600 ps that each partition allows outside it
+rather than the slack left in the partition's timing model. Routing, the ECO, the views and
+sign-off read only the top's own constraints. An earlier run that held the budgets through
+routing repaired the top on them after global routing, which moved the partitions' clock pins
+by up to 88 ps and left shorts that stopped the extraction of the ECO stage. The scan pins
+stay out, because they are wired straight to the top's scan ports and the top's 379 ps port
+budget governs them. ``make budgets`` measures the result (see Checks).
+
 Checks
 ------
 
@@ -366,6 +388,19 @@ any failure:
 To see it fail, give it settings that no longer match the layout. With the
 first lane column turned to ``R0`` it reports four failures, one for each
 SRAM of that column ("faces its channel (R0)"), and exits 1.
+
+``make budgets`` measures, on the top's final timing at SS in the functional mode, how long
+every path at a partition pin spends outside the partition, and fails when a path uses more than
+the partition's budget (the func entry of ``[[timing.port]]`` in its sign-off configuration).
+The time is counted from the partition's registers, as sign-off counts port budgets: the clock
+arrival at the partition's ``clk`` pin (midway between early and late) plus the inner latency
+in its view at the pin's slew. For an input it is the data arrival at the pin minus that
+reference. For an output it is the reference plus the period, less the setup uncertainty and
+the required time at the pin (its arrival plus the slack of the worst path through it). Paths
+between a partition pin and one of the top's ports are listed apart and not judged, because
+the top's own port budget holds them. ``BUDGET_STAGE=place`` or ``cts`` measures a flow
+database with estimated wires, where ideal clocks take the ideal edge as the reference. The
+check failed on the earlier final layout, at 645.6 ps on ``u_lane2/soft_data[58]``.
 
 ``make lec`` proves the placed netlist equal to the RTL with ``scan_en``
 held at 0, the scan outputs taken off both sides and the SRAMs compared at
@@ -552,11 +587,16 @@ Own cells (no taps or fill)     16,214
 Power (mW)                      279.2
 ==============================  ============================
 
-The soft valid bits of the lanes, which meet in one gate on their way to
-the soft output register, use up to 641 ps of the 600 ps that the lanes
-allow outside them, and still meet the lanes' own timing models. Flat
-timing, which counts the whole path, passes. The run records of the
-sign-off of each level give the reports.
+The placed abstracts showed the soft valid bits of the lanes, which meet in
+one gate on their way to the soft output register, at up to 641 ps of the
+600 ps that the lanes allow outside them. On this signed-off layout they
+take 476 to 499 ps, but ``make budgets`` finds ``u_lane2/soft_data[58]`` at
+645.6 ps, on a chain of small buffers that repair left because the lane's
+timing model showed slack. Flat timing, which counts the whole path,
+passes. Placement and the clock tree now hold the budgets (see Clock tree
+and routing of the top), and the top is to be signed off again with that
+change. The run records of the sign-off of each level and of the partition
+budgets give the reports.
 
 Whole sign-off
 --------------

@@ -84,6 +84,34 @@ Ports                               Edge           Clock   Outside budget
 The clock and reset pins are on the south edge and the scan pins at the south end of the east
 edge. In the shift mode every port gets 40% of the 10 ns period.
 
+Partition budgets
+-----------------
+
+Each partition was signed off with 600 ps of the cycle outside every pin in the functional mode,
+counted from the mean clock arrival at its registers, and 40% of the period in the shift mode.
+The top's clock tree puts the partitions' registers within 10 ps of its own mean. ``make
+budgets`` measures every path at a partition pin on the top's final timing at SS and fails when
+one uses more than 600 ps. If you replace a partition, you must hold the top's side of each
+boundary path to the same share. The worst path of each partition instance and direction on
+the signed-off top (run ``top_budgets_1``) is given below, in ps.
+
+===========  ========  =========  =========================================================
+Instance     Input     Output     Worst path
+===========  ========  =========  =========================================================
+u_lane0      516.2     496.6      ``win_ready`` in, ``soft_valid`` out
+u_lane1      517.2     499.1      ``win_ready`` in, ``soft_valid`` out
+u_lane2      528.9     645.6      ``soft_data[58]`` out to the soft output register
+u_lane3      543.3     476.4      ``win_codes[58]`` in, ``soft_valid`` out
+u_train      319.0     514.7      ``cfg_wdata[7]`` in, ``upd3_addr[13]`` out to ``u_lane3``
+===========  ========  =========  =========================================================
+
+``u_lane2`` misses its output budget by 45.6 ps on that layout. The top's layout now holds the
+budgets in placement and the clock tree, where every instance stayed within 562.8 ps (run
+``top_budgets_2``, estimated wires), but the routed top with that change has not yet been
+signed off. The scan pins of the partitions are wired straight to the top's scan ports and are
+held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
+func budget, which is of no consequence because scan data moves only in the shift mode.
+
 Slice chaining
 --------------
 

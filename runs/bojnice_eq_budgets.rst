@@ -1,0 +1,83 @@
+Partition budgets at the top
+============================
+
+Runs ``top_budgets_1`` to ``top_budgets_3``: ``make budgets`` on the top, with the
+partitions' routed views, before and after the top's layout stages were given the partitions'
+budgets.
+
+Cause
+-----
+
+Each partition was signed off with 600 ps of the 947.5 ps cycle outside its pins, counted from
+its registers. The top's placement and repair saw only the partitions' timing models, in which
+a path at a partition pin also has the slack that the partition left inside. Repair therefore
+stopped at the top's own setup figure and left single-bit wires between the partitions and the
+top's registers on chains of small buffers. On the signed-off top (``top_signoff_2``) the check
+fails::
+
+    budgets: u_lane2 output  645.6 ps of 600.0  u_lane2/soft_data[58] -> u_soft_out.soft_data[186]$_DFF_P_/D
+    budgets: u_lane2 output  615.4 ps of 600.0  u_lane2/soft_data[54] -> u_soft_out.soft_data[182]$_DFF_P_/D
+    FAIL budgets: final, u_lane2 output 645.6 ps over 600.0 at u_lane2/soft_data[58] (2 pins over)
+
+The path from ``u_lane2/soft_data[58]`` runs through seven ``BUFx2`` and ``load_slew`` buffers
+of 44 to 126 ps each. On the placed layout of that run, measured with estimated wires and ideal
+clocks, the window ready bit arrived at ``u_lane2/win_ready`` and ``u_lane3/win_ready`` 630.5
+and 630.9 ps after the edge. The soft valid bits that placement run ``place_top_5`` found at
+641 ps on the placed abstracts were at 476 to 499 ps on the signed-off layout.
+
+The scan pins of the partitions are wired straight to the top's scan ports, which have the
+top's own 379 ps budget. The west lanes sit about 230 um from those ports on the east edge, so
+their scan pins used up to 649.3 ps. These paths pass no register of the top, and the check
+lists them apart.
+
+Fix
+---
+
+Placement and the clock tree of the top read ``constraints/bojnice_eq.flow.sdc``. It sets an
+input delay on every partition output and an output delay on every partition input of 319.5 ps
+(947.5 - 28 - 600) from the top's mean register arrival, so repair sees the budget. Sign-off's
+constraints are unchanged, and so is the RTL.
+
+The first attempt (``top_budgets_2`` and ``top_budgets_3``) also read the file in routing and
+the ECO stage and held the scan pins. The
+scan pins could not meet it (the flow's setup figure was -108.9 ps after the clock tree), so the
+routing stage repaired on global routes, which moved the lanes' clock pins to 61 to 88 ps behind
+the top's mean and ended with 998 extraction faults in the ECO stage::
+
+    flow: route.repaired slow setup wns -351.8 ps, tns -30959.6 ps, hold wns -1.6 ps
+    [ERROR RCX-0577] 998 faults of the layout; no parasitics are kept.
+
+The file is now read by placement and the clock tree only, and leaves the scan pins out.
+
+Figures
+-------
+
+The worst functional path per partition and direction, in ps of 600. ``top_budgets_1`` is the
+signed-off top. ``top_budgets_2`` is the placement and clock tree of the first attempt, which
+also held the scan pins, measured with estimated wires (``BUDGET_STAGE=place`` and ``cts``).
+Both of its stages pass the check.
+
+===========  ==========  ==================  ==================  ==================
+Instance     Direction   top_budgets_1,      top_budgets_2,      top_budgets_2,
+                         final               place               clock tree
+===========  ==========  ==================  ==================  ==================
+u_lane0      input       516.2               486.4               549.0
+u_lane0      output      496.6               549.6               497.3
+u_lane1      input       517.2               486.7               549.3
+u_lane1      output      499.1               562.8               479.2
+u_lane2      input       528.9               535.5               547.1
+u_lane2      output      645.6               509.8               467.0
+u_lane3      input       543.3               536.0               547.6
+u_lane3      output      476.4               514.3               469.0
+u_train      input       319.0               309.6               346.7
+u_train      output      514.7               445.1               458.0
+===========  ==========  ==================  ==================  ==================
+
+Unchecked
+---------
+
+The layout with the final flow constraints, which leave the scan pins out and stop after the
+clock tree, was not run to its end, because the shared machine's sign-off runs held it back.
+The top's sign-off run, flat timing, port skew and the final budget figures after the fix are
+therefore still open, and the routed result of the fix is unchecked. ``make LEVEL=bojnice_eq PARTITION_VIEWS=routed layout``, ``make
+bump-sources``, the top's whole sign-off and then ``make budgets`` must be run again.
