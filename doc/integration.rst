@@ -108,7 +108,7 @@ u_train      319.0     514.7      ``cfg_wdata[7]`` in, ``upd3_addr[13]`` out to 
 ``u_lane2`` misses its output budget by 45.6 ps on that layout. The top's layout now holds the
 budgets in placement and the clock tree, where every instance stayed within 562.8 ps (run
 ``top_budgets_2``, estimated wires), but the routed top with that change has not yet been
-signed off. The scan pins of the partitions are wired straight to the top's scan ports and are
+signed off, and in that run the top's own statistics adders missed setup by 69.8 ps. The scan pins of the partitions are wired straight to the top's scan ports and are
 held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
 func budget, which is of no consequence because scan data moves only in the shift mode.
 

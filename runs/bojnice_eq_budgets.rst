@@ -73,6 +73,16 @@ u_train      input       319.0               309.6               346.7
 u_train      output      514.7               445.1               458.0
 ===========  ==========  ==================  ==================  ==================
 
+The budgets cost the top's own paths. With the first attempt's clock tree, timed with the
+functional constraints that sign-off reads and estimated wires, the statistics adders miss::
+
+    budgets: cts func setup wns -69.8 ps tns -1296.4 ps hold 31.0 ps
+    u_stats.lane_sum[3][0][18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1392.15 1461.92  -69.77 (VIOLATED)
+
+At placement the functional figure fell from -17.6 to -86.1 ps on the same adders. Repair
+stopped on the scan paths, which could not meet the budget, so the attempt without them may
+recover this. If it does not, the adders need a repair of their own before the budgets.
+
 Unchecked
 ---------
 

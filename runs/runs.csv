@@ -46,5 +46,5 @@ top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF 
 top_mutants_2,2026-12-23,bojnice_eq,signoff,,,,,,,,bench mutants coverage only; reset_broadcast catches mutant 7; 96.7% all 90% control
 lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with reset_broadcast; 96.7% all 90% control
 top_budgets_1,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,budgets check on top_signoff_2 fails: u_lane2/soft_data[58] 645.6 ps of 600; scan pins to the top's ports up to 649.3 ps listed apart
-top_budgets_2,2026-12-23,bojnice_eq,cts,-108.9,-2822.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); flow figures include the budgets
+top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires, on the statistics adders
 top_budgets_3,2026-12-23,bojnice_eq,eco,,,,,,,,budgets also held in routing: repair moved the lanes' clock pins 61 to 88 ps late and extraction stopped on 998 faults; budgets now read by placement and clock tree only
