@@ -52,3 +52,6 @@ eq_lane_channels_1,2026-12-23,eq_lane,route,+28.1,0,+2.3,0,0,,,place_density 0.4
 eq_lane_channels_2,2026-12-23,eq_lane,route,-3.2,-3.2,+7.9,0,0,,,as channels_1 with a 1.62 um SRAM keep-out; 1 channel edge at 100% (M2 at a scan flop cluster)
 eq_lane_channels_3,2026-12-23,eq_lane,route,+33.8,0,-0.9,0,0,,,as channels_2 with one site of padding; 2 channel edges at 90% or more
 eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout of channels_1; every check passes but record; wire length moved 5.0%
+top_budgets_1,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,budgets check on top_signoff_2 fails: u_lane2/soft_data[58] 645.6 ps of 600; scan pins to the top's ports up to 649.3 ps listed apart
+top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires, on the statistics adders
+top_budgets_3,2026-12-23,bojnice_eq,eco,,,,,,,,budgets also held in routing: repair moved the lanes' clock pins 61 to 88 ps late and extraction stopped on 998 faults; budgets now read by placement and clock tree only
