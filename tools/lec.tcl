@@ -25,7 +25,12 @@ exec gatesyn ref --top $top {*}$libs --remove-port scan_out --findings in/ref.fi
     -o in/ref.v {*}$sources 2>@stderr
 
 # Copy the netlist without scan outputs
-set source [open $build/place.v]
+# LEC_NETLIST names a netlist other than the placed one, such as an ECO's.
+set netlist $build/place.v
+if {[info exists ::env(LEC_NETLIST)]} {
+    set netlist [file normalize [file join $::env(PROJECT_DIR) $::env(LEC_NETLIST)]]
+}
+set source [open $netlist]
 set text [read $source]
 close $source
 regsub {\n\s*scan_out,} $text {} text
@@ -55,7 +60,7 @@ puts $job "budget_wall_s: 1800"
 close $job
 
 # Prove
-puts "lec: proving $build/place.v against the RTL"
+puts "lec: proving $netlist against the RTL"
 if {[catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]} {
     puts "lec: FAIL ($message)"
     exit 1
