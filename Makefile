@@ -395,3 +395,6 @@ flat-timing:
 		export TIMING_MODE=$$mode TIMING_REPORT=$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.rpt; \
 		$(call run_timing,flat-timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.log); \
 	done
+
+# Revision 2
+include mk/eco.mk
