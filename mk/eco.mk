@@ -47,8 +47,9 @@ $(ECO_TRAIN)/eco.odb: $(ECO_TRAIN)/eco.sum
 	@grep "^flow:" $(ECO_TRAIN)/eco.log || true
 
 # Equivalence of the ECO's netlist with the patched RTL
+ECO_LEC_RTL ?= $(ECO_TRAIN_RTL)
 eco-lec: $(ECO_TRAIN)/eco.odb
-	$(eco_train_env) RTL_FILES="$(ECO_TRAIN_RTL)" LEC_NETLIST=$(ECO_TRAIN)/eco.v $(run_lec)
+	$(eco_train_env) RTL_FILES="$(ECO_LEC_RTL)" LEC_NETLIST=$(ECO_TRAIN)/eco.v $(run_lec)
 
 # Fill and the final database, DEF and netlist
 eco-finish: $(ECO_TRAIN)/final.odb
