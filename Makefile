@@ -5,6 +5,7 @@ BUILD := build/flow/$(LEVEL)
 
 include flow/$(LEVEL).mk
 include tools/tools.mk
+include mk/eco_bench.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -395,6 +396,9 @@ flat-timing:
 		export TIMING_MODE=$$mode TIMING_REPORT=$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.rpt; \
 		$(call run_timing,flat-timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.log); \
 	done
+
+# Revision 2 sources
+include mk/eco_sources.mk
 
 # Revision 2
 include mk/eco.mk
