@@ -1,0 +1,60 @@
+# Training partition revision 2: the error limit ECO
+
+include = "signoff/eq_train.limits.toml"
+design = "designs/eq_train_eco.json"
+
+[files]
+synth = "build/flow/eq_train_eco/synth.v"
+def = "build/flow/eq_train_eco/final.def"
+gds = "build/flow/eq_train_eco/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_train.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_train.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register window decodes word addresses, so the byte-offset bits are not read"
+
+# the ECO edits revision 1's routed layout, whose pins, outline and clock tree stay
+[frozen]
+start = "build/flow/eq_train/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.error_limit*"]
+reason = "the six ERR_LIMIT flops are new sinks on existing clock leaf nets, with no new clock cell"
+
+# the requirements allow at most 300 cells added or moved
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
