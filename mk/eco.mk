@@ -98,6 +98,12 @@ $(ECO_TOP)/final.gds: build/flow/bojnice_eq/final.def scripts/top_gds.py $(ECO_T
 		> $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
 	@grep "^gds:" $(ECO_TOP)/gds.log
 
+# Supply feeds of the top's revision 2, at the same bumps as revision 1
+.PHONY: eco-bump-sources
+eco-bump-sources: build/flow/bojnice_eq/final.def
+	python3 scripts/bump_sources.py $< signoff/bojnice_eq_eco.toml --layer M9 \
+		--pitch 35 --pad 16 --origin VDD=12.2,16.7 --origin VSS=29.7,34.2
+
 eco-layout: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png $(ECO_TOP)/final.gds
 
 # Sign-off of revision 2 at every level
