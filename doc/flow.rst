@@ -494,6 +494,81 @@ whose pins are those placed on the edges and whose supply pins are the M6
 straps. Every layer from M1 to M6 is blocked over the block, so the top
 crosses it on M7.
 
+Revision 2 ECO of eq_train
+--------------------------
+
+Revision 2 adds the ERR_LIMIT register and the discard of training samples
+to eq_train without rebuilding it. ``rtl/`` and the revision 1 scripts stay
+as they are, so ``make LEVEL=eq_train`` still builds revision 1. Revision 2
+edits a copy of revision 1's routed database with ``flow/eco_err_limit.tcl``,
+whose settings are in ``flow/eq_train_eco.cfg.tcl``. Its targets are in
+``mk/eco.mk`` and write to ``build/flow/eq_train_eco/``:
+
+=====================  =============================================================
+Target                 Result
+=====================  =============================================================
+``eco-synth``          ``synth.v``, the patched RTL from ``build/eco/rtl`` synthesized
+                       with the same script and settings as revision 1
+``eco-train``          ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef``,
+                       ``scan_chains.txt``
+``eco-lec``            proof that ``eco.v`` equals the patched RTL
+``eco-finish``         ``final.odb``, ``final.def``, ``final.v``
+``eco-gds``            ``final.gds``
+``eco-views``          ``views/eq_train.lef`` and a timing model for each corner
+``eco-top-gds``        ``build/flow/bojnice_eq_eco/final.gds``, the top of revision 1
+                       with the lane's layout and eq_train's revision 2
+``eco-layout``         all of the above and ``final.png``
+``signoff-eco``        the whole sign-off of the lane, eq_train and the top in
+                       revision 2, in that order
+=====================  =============================================================
+
+The ECO removes the fill and adds the new logic as new cells. The limit
+register has six ``SDFHx1_ASAP7_75t_L`` flops, named as synthesis names
+them in the patched netlist, so the equivalence check pairs them by name.
+Each flop takes the clock leaf net and the scan enable net of the nearest
+register of the register window, so no clock cell is added. The six flops
+go into the scan chain of the nearest window register, ahead of it, and
+``scan_chains.txt`` lists them there for the scan test. The rest of the
+patch is built from the revision 1 registers by name:
+
+* the decode of offset 0x12C from ``u_regs.request_address``, which loads
+  the limit and clears ``cfg_err`` for that word, since revision 1 refuses
+  it,
+* the read-back of the limit into ``cfg_rdata[5:0]``, ORed after the
+  existing read data, which is 0 for a refused word,
+* the lane select from ``slot_count`` and ``slot_group`` with each lane's
+  ``sample_valid``, a four-way select of each error component and its
+  compare with the limit,
+* an AND gate in front of ``accept_valid``, which clears it when the
+  register is free (empty, or ``s1_valid``'s input high) and the taken
+  sample is over the limit.
+
+The compare works on the magnitude's high bits without forming the
+magnitude. For a component e, a = e[8:4] XOR e[9] and c = e[9] AND
+(e[3:0] = 0) give |e| >> 4 as a + c, which exceeds a limit L of 31 or less
+exactly when a + ~L + c carries out of five bits. A limit with bit 5 set
+disables the check.
+
+Every other cell is locked while the new ones are legalized, so no cell of
+revision 1 moves. The script then adds a delay cell to any new scan or data
+input that misses hold by ``eco_hold_margin``, sizes up new cells on paths
+short of ``eco_setup_margin``, destroys the wires of every net whose pins
+changed, and routes them globally and in detail. ``flow/finish.tcl`` and
+``flow/views.tcl`` then run unchanged on the ECO's folder. The new gates
+are SLVT, because the lane select and the compare come on top of the
+accept register's path, which with LVT gates missed setup at SS by
+21.4 ps after routing.
+
+You can run the whole revision from a checkout with ``make eco-layout``,
+after revision 1's eq_train has been built. The sign-off configurations
+``signoff/eq_train_eco.toml``, ``signoff/eq_lane_eco.toml`` and
+``signoff/bojnice_eq_eco.toml`` include the same limits as revision 1.
+Their ``[frozen]`` tables compare with revision 1's DEF. At eq_train the
+pins, pin order, outline and clock tree are kept, with the six new flops
+excepted as new clock sinks. At the lane and the top everything is kept.
+Each has a goal of at most 300 cells added or moved. The record of the
+run ``eq_train_eco_1`` gives the figures.
+
 Results
 -------
 

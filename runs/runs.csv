@@ -45,3 +45,6 @@ eq_train_signoff_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,SIGNO
 top_signoff_2,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,SIGNOFF PASS; fed at the bumps; IR 1.46%; flat +24.5 ps setup and +6.1 ps hold
 top_mutants_2,2026-12-23,bojnice_eq,signoff,,,,,,,,bench mutants coverage only; reset_broadcast catches mutant 7; 96.7% all 90% control
 lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with reset_broadcast; 96.7% all 90% control
+eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revision 2 ECO with LVT gates and one select per lane; 164 slew violations; flow extraction
+eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
+eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded

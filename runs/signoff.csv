@@ -41,3 +41,18 @@ eq_train,setup_slack_ns,0.038757
 eq_train,synth_cells,16421
 eq_train,timed_endpoints,26504
 eq_train,wire_length_um,289479
+eq_train_eco,bench_latency_cycles,8
+eq_train_eco,bench_symbols_per_cycle,8
+eq_train_eco,cell_area_um2,3664.04
+eq_train_eco,core_area_um2,11018.3
+eq_train_eco,die_area_um2,11686.4
+eq_train_eco,eco_cells,197
+eq_train_eco,excepted_endpoints,0
+eq_train_eco,exceptions,2
+eq_train_eco,hold_slack_ns,0.009272
+eq_train_eco,period_ns,0.9475
+eq_train_eco,power_mw,31.5666
+eq_train_eco,setup_slack_ns,0.039178
+eq_train_eco,synth_cells,16596
+eq_train_eco,timed_endpoints,26528
+eq_train_eco,wire_length_um,294204
