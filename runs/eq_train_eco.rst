@@ -26,7 +26,7 @@ registers and are stitched into scan chain 3 ahead of
 ``u_regs.table_read[15]``, which makes that chain 865 flops long. The other
 191 cells are SLVT gates: 9 for the write decode of 0x12C, 12 for loading
 the limit, 13 for the read-back and ``cfg_err``, 22 for the lane select,
-136 for the four-way select and compare of the four error components, and
+129 for the four-way select and compare of the four error components, and
 6 for the discard in front of ``accept_valid``. No hold cell and no sizing
 was needed. ``make eco-lec`` proved the ECO netlist equal to the patched
 RTL, and the same proof against revision 1's RTL ends NOT-EQUIVALENT.
@@ -45,25 +45,25 @@ Results
 Slack on ``accept_valid/D`` is from the layouts' sign-off parasitics, timed
 in laypnr with the functional constraints.
 
-===================================  ===================  ===================
-Figure                               Revision 1           Revision 2
-===================================  ===================  ===================
-accept_valid setup, SS / FF (ps)     +199.6 / +552.3      +175.9 / +512.3
-accept_valid hold, SS / FF (ps)      +119.0 / +53.7       +88.7 / +37.1
+===================================  =======================  =======================
+Figure                               Revision 1               Revision 2
+===================================  =======================  =======================
+accept_valid setup, SS / FF (ps)     +199.6 / +552.3          +175.9 / +512.3
+accept_valid hold, SS / FF (ps)      +119.0 / +53.7           +88.7 / +37.1
 Setup WNS, func, SS / TT / FF (ps)   +38.8 / +127.0 / +172.3  +39.2 / +127.8 / +171.8
-Hold WNS, FF / TT / SS (ps)          +9.3 / +15.5 / +17.9  +9.3 / +15.1 / +17.8
-Setup WNS, shift, SS (ns)            +5.69                +5.69
-Cells added, moved (frozen check)                         197, 0
-Cells removed, resized                                    0, 0
-Nets rerouted (frozen / ECO script)                       1,116 / 405
-Router violations, DRC markers       0, 0                 0, 0
-Static IR drop, VDD / VSS            0.43%                0.41% / 0.43%
-Placed cells                         25,445               25,642
-Utilization                          50.6%                50.8%
-Power (mW)                           31.4                 31.6
-SLVT share                           4.2%                 4.9%
-Mutants caught, all / control        90%, 95%             93%, 95%
-===================================  ===================  ===================
+Hold WNS, FF / TT / SS (ps)          +9.3 / +15.5 / +17.9     +9.3 / +15.1 / +17.8
+Setup WNS, shift, SS (ns)            +5.69                    +5.69
+Cells added, moved (frozen check)                             197, 0
+Cells removed, resized                                        0, 0
+Nets rerouted (frozen / ECO script)                           1,116 / 405
+Router violations, DRC markers       0, 0                     0, 0
+Static IR drop, VDD / VSS            0.43%                    0.41% / 0.43%
+Placed cells                         25,445                   25,642
+Utilization                          50.6%                    50.8%
+Power (mW)                           31.4                     31.6
+SLVT share                           4.2%                     4.9%
+Mutants caught, all / control        90%, 95%                 93%, 95%
+===================================  =======================  =======================
 
 The script's own count of rerouted nets (405) holds the nets whose pins
 changed. Sign-off counts 1,116 because the router also moved wires of
