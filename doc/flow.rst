@@ -545,7 +545,7 @@ patch is built from the revision 1 registers by name:
 
 The compare works on the magnitude's high bits without forming the
 magnitude. For a component e, a = e[8:4] XOR e[9] and c = e[9] AND
-(e[3:0] = 0) give |e| >> 4 as a + c, which exceeds a limit L of 31 or less
+(e[3:0] = 0) give ``|e| >> 4`` as a + c, which exceeds a limit L of 31 or less
 exactly when a + ~L + c carries out of five bits. A limit with bit 5 set
 disables the check.
 
