@@ -415,3 +415,4 @@ flat-timing:
 include mk/handoff.mk
 include mk/eco_sources.mk
 include mk/budgets.mk
+include mk/eco.mk

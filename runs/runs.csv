@@ -55,3 +55,6 @@ eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout
 top_budgets_1,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,budgets check on top_signoff_2 fails: u_lane2/soft_data[58] 645.6 ps of 600; scan pins to the top's ports up to 649.3 ps listed apart
 top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires, on the statistics adders
 top_budgets_3,2026-12-23,bojnice_eq,eco,,,,,,,,budgets also held in routing: repair moved the lanes' clock pins 61 to 88 ps late and extraction stopped on 998 faults; budgets now read by placement and clock tree only
+eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revision 2 ECO with LVT gates and one select per lane; 164 slew violations; flow extraction
+eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
+eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded
