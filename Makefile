@@ -325,6 +325,7 @@ endif
 SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=eq_train signoff-level" \
 	"LEVEL=bojnice_eq PARTITION_VIEWS=routed layout bump-sources signoff-level" \
+	"budgets" \
 	"LEVEL=eq_lane port-skew" "LEVEL=eq_train port-skew" "LEVEL=bojnice_eq port-skew" \
 	"flat-timing" \
 	"check-channels" \
@@ -335,16 +336,21 @@ SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=bojnice_eq check-vt VT_LAYOUT=build/flow/bojnice_eq/final.def" \
 	"xcheck" \
 	"LEVEL=bojnice_eq scan-sim"
-# Each level's run there is a release run.
+# Each level's run there is a release run. A failed step whose target is a
+# key of signoff/pending is open rather than failed, as in sign-off.
 WHOLE_SIGNOFF_FLAGS ?= --release
 .PHONY: signoff
 signoff:
-	@failed=""; \
+	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: make $$step"; \
-		eval $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=$(WHOLE_SIGNOFF_FLAGS) || failed="$$failed, $$step"; \
+		eval $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=$(WHOLE_SIGNOFF_FLAGS) && continue; \
+		target=$$(echo "$$step" | tr ' ' '\n' | grep -v '=' | tail -n 1); \
+		if grep -q "^$$target " signoff/pending; then open="$$open, $$step"; else failed="$$failed, $$step"; fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "signoff: open, listed in signoff/pending: $${open#, }"; fi; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "OPEN signoff: every level signed off, and the checks above are open"; exit 0; fi; \
 	echo "PASS signoff: every level signed off and every check passed"
 
 # Checks of the targets that sign-off does not measure

@@ -111,11 +111,11 @@ eco-layout: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png $(E
 # the training partition's own whole run to pass first.
 signoff-eco: signoff-eco-lane signoff-eco-train signoff-eco-top
 signoff-eco-lane:
-	signoff run signoff/eq_lane_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/eq_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-eco-train: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png
-	signoff run signoff/eq_train_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/eq_train_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-eco-top: $(ECO_TOP)/final.gds
-	signoff run signoff/bojnice_eq_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bojnice_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Own checks of revision 2
 # They read the training partition's revision 2 netlist, parasitics, chains
@@ -126,7 +126,7 @@ ECO_SCAN = SCAN_SIM_DIR=build/scan_sim/bojnice_eq_eco \
 	SCAN_NETLISTS='build/flow/bojnice_eq/final.v build/flow/eq_lane/final.v $(ECO_TRAIN)/final.v' \
 	SCAN_PARTITIONS='--partition eq_lane:build/flow/eq_lane/scan_chains.txt:0,4,8,12 \
 	--partition eq_train:$(ECO_TRAIN)/scan_chains.txt:16'
-SIGNOFF_STEPS += "signoff-eco-lane" "signoff-eco-train" "signoff-eco-top" \
+SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sources signoff-eco-top" \
 	"LEVEL=eq_train port-skew $(ECO_TIMING)" \
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \

@@ -139,3 +139,6 @@ handoff-docs: $(HANDOFF_REVISIONS:%=handoff-%)
 	@python3 scripts/scan_table.py --out doc/scan_chains.rst --level eq_lane:0,4,8,12 --level eq_train:16 \
 		--level bojnice_eq: $(foreach revision,$(HANDOFF_REVISIONS),--revision "revision $(revision:rev%=%)" \
 		$(foreach level,$(HANDOFF_LEVELS),$(layout.$(revision).$(level))/scan_chains.txt))
+
+# Hand-off views of both revisions, after every sign-off run
+SIGNOFF_STEPS += "handoff"
