@@ -97,7 +97,9 @@ every check of ``eq_lane_signoff_4`` but the record, because the wires grew by 5
             fail wire_length_um: 1.3227e+05, recorded as 1.2602e+05 (within 2.52e+03)
 
 The spread logic is the reason, so the figures were recorded again in ``eq_lane_signoff_5``
-(``signoff run signoff/eq_lane.toml --record``).
+(``signoff run signoff/eq_lane.toml --record``), which ended with the same figures::
+
+    SIGNOFF PASS eq_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ================================  ======================  ======================
 Sign-off run                      eq_lane_signoff_3       eq_lane_signoff_4

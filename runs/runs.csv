@@ -50,3 +50,4 @@ eq_lane_channels_1,2026-12-23,eq_lane,route,+28.1,0,+2.3,0,0,,,place_density 0.4
 eq_lane_channels_2,2026-12-23,eq_lane,route,-3.2,-3.2,+7.9,0,0,,,as channels_1 with a 1.62 um SRAM keep-out; 1 channel edge at 100% (M2 at a scan flop cluster)
 eq_lane_channels_3,2026-12-23,eq_lane,route,+33.8,0,-0.9,0,0,,,as channels_2 with one site of padding; 2 channel edges at 90% or more
 eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout of channels_1; every check passes but record; wire length moved 5.0%
+eq_lane_signoff_5,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,SIGNOFF PASS; figures recorded again because the spread lane has 5.0% more wire

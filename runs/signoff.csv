@@ -15,18 +15,18 @@ bojnice_eq,timed_endpoints,15256
 bojnice_eq,wire_length_um,335690
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
-eq_lane,cell_area_um2,1316.46
+eq_lane,cell_area_um2,1309.97
 eq_lane,core_area_um2,11010.8
 eq_lane,die_area_um2,11477.4
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,2
-eq_lane,hold_slack_ns,0.005141
+eq_lane,hold_slack_ns,0.009961
 eq_lane,period_ns,0.9475
-eq_lane,power_mw,58.5238
-eq_lane,setup_slack_ns,0.025631
+eq_lane,power_mw,58.5261
+eq_lane,setup_slack_ns,0.029525
 eq_lane,synth_cells,5876
 eq_lane,timed_endpoints,9736
-eq_lane,wire_length_um,126025
+eq_lane,wire_length_um,132269
 eq_train,bench_latency_cycles,8
 eq_train,bench_symbols_per_cycle,8
 eq_train,cell_area_um2,3634.69
