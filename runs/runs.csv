@@ -58,3 +58,4 @@ top_budgets_3,2026-12-23,bojnice_eq,eco,,,,,,,,budgets also held in routing: rep
 eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revision 2 ECO with LVT gates and one select per lane; 164 slew violations; flow extraction
 eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
 eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded
+eq_lane_signoff_5,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,SIGNOFF PASS; figures recorded again because the spread lane has 5.0% more wire
