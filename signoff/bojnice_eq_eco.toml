@@ -14,7 +14,7 @@ train_views = "build/flow/eq_train_eco/views"
 
 [files]
 synth = "build/flow/bojnice_eq/synth.v"
-def = "build/flow/bojnice_eq/final.def"
+def = "build/flow/bojnice_eq_eco/final.def"
 gds = "build/flow/bojnice_eq_eco/final.gds"
 
 [[macro]]
@@ -64,7 +64,7 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "the register map decodes word addresses, so the byte-offset bits are not read"
 
-# revision 2 keeps the top's own layout as revision 1 built it
+# revision 2's DEF is a copy of revision 1's, which the check compares with it
 [frozen]
 start = "build/flow/bojnice_eq/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]

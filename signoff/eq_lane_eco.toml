@@ -5,7 +5,7 @@ design = "designs/eq_lane_eco.json"
 
 [files]
 synth = "build/flow/eq_lane/synth.v"
-def = "build/flow/eq_lane/final.def"
+def = "build/flow/eq_lane_eco/final.def"
 gds = "build/flow/eq_lane/final.gds"
 
 [[macro]]
@@ -41,7 +41,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# revision 2 leaves the lane as revision 1 built it
+# revision 2's DEF is a copy of revision 1's, which the check compares with it
 [frozen]
 start = "build/flow/eq_lane/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
