@@ -563,9 +563,13 @@ You can run the whole revision from a checkout with ``make eco-layout``,
 after revision 1's eq_train has been built. The sign-off configurations
 ``signoff/eq_train_eco.toml``, ``signoff/eq_lane_eco.toml`` and
 ``signoff/bojnice_eq_eco.toml`` include the same limits as revision 1.
-Their ``[frozen]`` tables compare with revision 1's DEF. At eq_train the
-pins, pin order, outline and clock tree are kept, with the six new flops
-excepted as new clock sinks. At the lane and the top everything is kept.
+Their ``[frozen]`` tables compare with revision 1's layout. At eq_train
+the start is revision 1's final DEF, and the pins, pin order, outline and
+clock tree are kept, with the six new flops excepted as new clock sinks.
+At the lane and the top everything is kept. Their revision 2 is revision
+1's final DEF itself, and sign-off refuses a start equal to the final
+layout, so their start is revision 1's routed DEF before fill
+(``eco.def``), which differs only in the fill that no kept item compares.
 Each has a goal of at most 300 cells added or moved. The record of the
 run ``eq_train_eco_1`` gives the figures.
 

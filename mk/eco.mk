@@ -6,7 +6,6 @@
 ECO_DIR ?= build/eco
 ECO_TRAIN = build/flow/eq_train_eco
 ECO_TOP = build/flow/bojnice_eq_eco
-ECO_LANE = build/flow/eq_lane_eco
 REVISION1_TRAIN = build/flow/eq_train
 ECO_TRAIN_RTL = $(addprefix $(ECO_DIR)/rtl/,eq_pkg.sv eq_clock_gate.sv eq_sram.sv eq_train_regs.sv eq_lms_leak.sv \
 	eq_lms_round.sv eq_lms_field.sv eq_train.sv)
@@ -105,27 +104,17 @@ eco-bump-sources: build/flow/bojnice_eq/final.def
 	python3 scripts/bump_sources.py $< signoff/bojnice_eq_eco.toml --layer M9 \
 		--pitch 35 --pad 16 --origin VDD=12.2,16.7 --origin VSS=29.7,34.2
 
-# Layouts of the lane and the top in revision 2
-# They are revision 1's, copied so that the frozen check compares a
-# revision 2 file with revision 1's.
-$(ECO_LANE)/final.def: build/flow/eq_lane/final.def
-	@mkdir -p $(ECO_LANE)
-	cp $< $@
-$(ECO_TOP)/final.def: build/flow/bojnice_eq/final.def
-	@mkdir -p $(ECO_TOP)
-	cp $< $@
-
-eco-layout: $(ECO_LANE)/final.def $(ECO_TOP)/final.def $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png $(ECO_TOP)/final.gds
+eco-layout: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png $(ECO_TOP)/final.gds
 
 # Sign-off of revision 2 at every level
 # The lane's revision 2 is revision 1's layout. The top's levels check needs
 # the training partition's own whole run to pass first.
 signoff-eco: signoff-eco-lane signoff-eco-train signoff-eco-top
-signoff-eco-lane: $(ECO_LANE)/final.def
+signoff-eco-lane:
 	signoff run signoff/eq_lane_eco.toml -j $(SIGNOFF_JOBS)
 signoff-eco-train: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png
 	signoff run signoff/eq_train_eco.toml -j $(SIGNOFF_JOBS)
-signoff-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+signoff-eco-top: $(ECO_TOP)/final.gds
 	signoff run signoff/bojnice_eq_eco.toml -j $(SIGNOFF_JOBS)
 
 # Own checks of revision 2
