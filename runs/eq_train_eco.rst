@@ -79,6 +79,8 @@ test of the whole top with the new chain list (26 chains, 10,075 bits).
 Not run here
 ------------
 
-The ``--release`` runs of the three revision 2 configurations, and the
-whole runs of the lane and the top in revision 2, are recorded in the table
-of runs when they have run.
+The whole sign-off of the top's revision 2 (``signoff/bojnice_eq_eco.toml``)
+has not run. Its frozen (6 of 6 items, nothing changed against revision
+1's routed DEF), levels (eq_lane and eq_train_eco) and macros checks passed
+with ``--only``. The ``--release`` runs of the three revision 2
+configurations have not run either.
