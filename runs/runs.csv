@@ -48,3 +48,4 @@ lane_mutants_2,2026-12-23,eq_lane,signoff,,,,,,,,bench and mutants only with res
 eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revision 2 ECO with LVT gates and one select per lane; 164 slew violations; flow extraction
 eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
 eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded
+lane_eco_1,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,1317,,SIGNOFF PASS revision 2; revision 1's layout; 0 cells added or moved; figures recorded

@@ -27,6 +27,21 @@ eq_lane,setup_slack_ns,0.025631
 eq_lane,synth_cells,5876
 eq_lane,timed_endpoints,9736
 eq_lane,wire_length_um,126025
+eq_lane_eco,bench_latency_cycles,8
+eq_lane_eco,bench_symbols_per_cycle,8
+eq_lane_eco,cell_area_um2,1316.46
+eq_lane_eco,core_area_um2,11010.8
+eq_lane_eco,die_area_um2,11477.4
+eq_lane_eco,eco_cells,0
+eq_lane_eco,excepted_endpoints,0
+eq_lane_eco,exceptions,2
+eq_lane_eco,hold_slack_ns,0.005141
+eq_lane_eco,period_ns,0.9475
+eq_lane_eco,power_mw,58.5238
+eq_lane_eco,setup_slack_ns,0.025631
+eq_lane_eco,synth_cells,5876
+eq_lane_eco,timed_endpoints,9736
+eq_lane_eco,wire_length_um,126025
 eq_train,bench_latency_cycles,8
 eq_train,bench_symbols_per_cycle,8
 eq_train,cell_area_um2,3634.69
