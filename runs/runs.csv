@@ -59,3 +59,4 @@ eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revisio
 eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
 eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded
 eq_lane_signoff_5,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,SIGNOFF PASS; figures recorded again because the spread lane has 5.0% more wire
+lane_eco_1,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,1317,,SIGNOFF PASS revision 2; revision 1's layout; 0 cells added or moved; figures recorded
