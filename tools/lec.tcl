@@ -1,7 +1,13 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL
 
 set top $::env(DESIGN)
 set build [file normalize $::env(BUILD_DIR)]
+set netlist [file normalize $::env(LEC_NETLIST)]
+set budget $::env(LEC_BUDGET)
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+    set boxes $::env(BLACKBOXES)
+}
 
 # Work in the real folder
 # eqcheck refuses a path through a symbolic link and inputs in its own
@@ -14,22 +20,35 @@ cd $work
 
 # Write the reference without scan outputs
 # The RTL ties scan_out low and the layout stitches the chains to it, so
-# the port is compared on neither side.
+# the port is compared on neither side. Partitions stay boxes compared at
+# their pins, since each one is proved in its own run.
 set libs {}
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
     lappend libs --lib $lib
 }
 set sources [lmap file $::env(RTL_FILES) {file normalize [file join $::env(PROJECT_DIR) $file]}]
 puts "lec: writing reference"
-exec gatesyn ref --top $top {*}$libs --remove-port scan_out --findings in/ref.findings \
-    -o in/ref.v {*}$sources 2>@stderr
+set box_options {}
+foreach box $boxes {
+    lappend box_options --blackbox $box
+}
+if {[catch {exec gatesyn ref --top $top {*}$libs {*}$box_options --remove-port scan_out \
+        --findings in/ref.findings -o in/ref.v {*}$sources 2>@stderr} message]} {
+    puts "lec: FAIL (reference not written: $message)"
+    exit 1
+}
 
 # Copy the netlist without scan outputs
-set source [open $build/place.v]
+set source [open $netlist]
 set text [read $source]
 close $source
-regsub {\n\s*scan_out,} $text {} text
-regsub {output \[(\d+):0\] scan_out;} $text {wire [\1:0] scan_out;} text
+if {![regsub {output \[(\d+):0\] scan_out;} $text {wire [\1:0] scan_out;} text]} {
+    puts "lec: FAIL (no scan_out port in $netlist)"
+    exit 1
+}
+if {![regsub {\n\s*scan_out,} $text {} text]} {
+    regsub {,\s*scan_out\);} $text {);} text
+}
 set copy [open in/net.v w]
 puts -nonewline $copy $text
 close $copy
@@ -51,12 +70,21 @@ puts $job "constants: {scan_en: 0}"
 puts $job "ignored_cells: \[TAPCELL_ASAP7_75t_L\]"
 puts $job "hints: \['in/hints'\]"
 puts $job "report_json: report.json"
-puts $job "budget_wall_s: 1800"
+puts $job "budget_wall_s: $budget"
+
+# Turn off the pulse guard with several clocks
+# The guard does not take the top's two clocks. Glitches and crossings then
+# go unchecked here and are left to sign-off's crossing check.
+if {[llength $::env(CLOCK_PORTS)] > 1} {
+    puts $job "control_rule: off"
+}
 close $job
 
 # Prove
-puts "lec: proving $build/place.v against the RTL"
-if {[catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]} {
+# The outer limit stops a run that overruns its own budget.
+puts "lec: proving $netlist against the RTL"
+set limit [expr {$budget + 300}]
+if {[catch {exec timeout $limit eqcheck --config job.yaml >@stdout 2>@stderr} message options]} {
     puts "lec: FAIL ($message)"
     exit 1
 }
