@@ -8,6 +8,7 @@ include tools/tools.mk
 include mk/eco_bench.mk
 include tb/bench.mk
 include mk/proof.mk
+include mk/lec.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -82,8 +83,9 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(run_pnr) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -30 $(BUILD)/$*.log; exit 1; }
 	@grep "^flow:" $(BUILD)/$*.log || true
 
-# Equivalence of the placed netlist with the RTL
-lec: $(BUILD)/place.odb
+# Equivalence of a netlist with the RTL
+$(BUILD)/place.v: $(BUILD)/place.odb ;
+lec: $(LEC_NETLIST)
 	$(run_lec)
 
 # Constraints and taps on the placed layout
@@ -317,6 +319,7 @@ endif
 SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=eq_train signoff-level" \
 	"LEVEL=bojnice_eq PARTITION_VIEWS=routed layout bump-sources signoff-level" \
+	"LEVEL=bojnice_eq lec LEC_NETLIST=build/flow/bojnice_eq/final.v" \
 	"LEVEL=eq_lane port-skew" "LEVEL=eq_train port-skew" "LEVEL=bojnice_eq port-skew" \
 	"flat-timing" \
 	"check-channels" \
