@@ -372,6 +372,12 @@ SRAM of that column ("faces its channel (R0)"), and exits 1.
 held at 0, the scan outputs taken off both sides and the SRAMs compared at
 their pins. Both partitions pass.
 
+For the top, ``LEC_NETLIST`` chooses the netlist, the partitions stay boxes
+compared at their pins, both clocks are listed, and a run that ends without
+an answer or overruns ``LEC_BUDGET`` (1,800 s) fails. ``make signoff`` runs
+it on ``build/flow/bojnice_eq/final.v``, and in run ``lec_top_1`` the final
+netlist of ``top_signoff_2`` proved equivalent in 14 s.
+
 Clock tree
 ----------
 
