@@ -1,6 +1,7 @@
 # Bojnice-EQ build
 
 LEVEL ?= eq_lane
+.DEFAULT_GOAL := all
 BUILD := build/flow/$(LEVEL)
 
 include flow/$(LEVEL).mk
