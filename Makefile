@@ -262,14 +262,6 @@ $(BUILD)/pins.sum: private CONFIG += flow/top_pins.tcl
 $(BUILD)/pdn.sum: private CONFIG += flow/top_pdn.tcl
 $(BUILD)/place.sum: private CONFIG += $(PARTITION_VIEW_FILES)
 
-# Placement and the clock tree hold the partitions' budgets as well, which
-# sign-off and the views leave out. Routing and the ECO repair with the
-# top's own constraints, because a repair on the budgets after global
-# routing upset the clock tree and left shorts for extraction.
-FLOW_SDC_FILE = constraints/bojnice_eq.flow.sdc
-$(BUILD)/place.odb $(BUILD)/cts.odb: private SDC_FILE = $(FLOW_SDC_FILE)
-$(BUILD)/place.sum $(BUILD)/cts.sum: private CONFIG += $(FLOW_SDC_FILE)
-
 $(BUILD)/cts.sum: private CONFIG += flow/top_cts.tcl flow/top_clock.tcl
 $(BUILD)/route.sum: private CONFIG += flow/top_route.tcl flow/top_clock.tcl
 
@@ -422,7 +414,7 @@ flat-timing:
 	done
 
 # Included parts
-include mk/handoff.mk
 include mk/eco_sources.mk
 include mk/budgets.mk
 include mk/eco.mk
+include mk/handoff.mk

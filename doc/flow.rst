@@ -360,16 +360,15 @@ repairs on every global route and reports its macro channels. The top has no SRA
 delays the branches off the way to the partitions and the root of ``aclk``, repairs on global
 routes only when far off, and reports the channels between partitions.
 
-Placement and the clock tree of the top read ``constraints/bojnice_eq.flow.sdc``, which adds the
-partitions' budgets to the top's constraints. Every partition output gets an input delay and
-every partition input an output delay of 947.5 - 28 - 600 = 319.5 ps from the top's mean
-register arrival, so placement and repair see the 600 ps that each partition allows outside it
-rather than the slack left in the partition's timing model. Routing, the ECO, the views and
-sign-off read only the top's own constraints. An earlier run that held the budgets through
-routing repaired the top on them after global routing, which moved the partitions' clock pins
-by up to 88 ps and left shorts that stopped the extraction of the ECO stage. The scan pins
-stay out, because they are wired straight to the top's scan ports and the top's 379 ps port
-budget governs them. ``make budgets`` measures the result (see Checks).
+The top's layout stages read the top's own constraints, in which the partitions' timing models
+stand for the partitions, so repair sees the slack left in a partition's model rather than the
+600 ps that the partition allows outside it. Two attempts held the budgets in the flow. The
+first repaired on them after global routing, which moved the partitions' clock pins by up to
+88 ps and left shorts that stopped the extraction of the ECO stage. The second held them in
+placement and the clock tree only, and its repair buffers on the broadcast nets filled the
+channel between ``u_lane1`` and ``u_train`` until global routing overflowed. Both are in the
+run record of the top's partition budgets. ``make budgets`` measures every boundary path of the
+routed top (see Checks), and its miss is listed in ``signoff/pending``.
 
 Checks
 ------

@@ -110,11 +110,11 @@ eco-layout: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png $(E
 # The lane's revision 2 is revision 1's layout. The top's levels check needs
 # the training partition's own whole run to pass first.
 signoff-eco: signoff-eco-lane signoff-eco-train signoff-eco-top
-signoff-eco-lane:
+signoff-eco-lane: $(ECO_DIR)/rtl.done $(ECO_DIR)/tb.done
 	signoff run signoff/eq_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-eco-train: $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png
+signoff-eco-train: $(ECO_DIR)/tb.done $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds $(ECO_TRAIN)/final.png
 	signoff run signoff/eq_train_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-eco-top: $(ECO_TOP)/final.gds
+signoff-eco-top: $(ECO_DIR)/tb.done $(ECO_TOP)/final.gds
 	signoff run signoff/bojnice_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Own checks of revision 2

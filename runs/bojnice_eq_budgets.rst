@@ -83,11 +83,31 @@ At placement the functional figure fell from -17.6 to -86.1 ps on the same adder
 stopped on the scan paths, which could not meet the budget, so the attempt without them may
 recover this. If it does not, the adders need a repair of their own before the budgets.
 
+Routed attempt and withdrawal
+-----------------------------
+
+The whole sign-off ``release_2`` (clean checkout of commit ``f001eda``) ran the final flow
+constraint, which leaves the scan pins out, through the top's placement and clock tree. The
+clock tree met timing (+13.2 ps at SS, hold +9.9 ps at FF), but global routing stopped with
+congestion::
+
+    M7              1500607        242374           16.15%             0 /  2 / 1022
+    Total          4441662       1227805           27.64%             9 /  6 / 29862
+    [WARNING GRT-1285] 1730 nets must cross the edge of the area from (92.9, 19.9) to
+    (104.3, 86.1) um, but at these settings the router counts 1205 tracks across it
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The routed top of ``top_route_5`` asked for 594,979 units of the same 4.44 M with no
+overflow. The lanes meet ``u_train`` straight across the channels on one M4 track a pin, and
+repair on the budgets placed buffers on those nets inside the channel between ``u_lane1`` and
+``u_train``, so their wires left their tracks and detoured over every layer. The constraint is
+withdrawn: the top's layout stages read the top's own constraints again, and the budget miss
+stays in ``signoff/pending`` with the figure of the routed top. A fix would keep repair cells
+out of the channels (a placement blockage over them during repair) or register the soft valid
+bits per lane, and neither was tried.
+
 Unchecked
 ---------
 
-The layout with the final flow constraints, which leave the scan pins out and stop after the
-clock tree, was not run to its end, because the shared machine's sign-off runs held it back.
-The top's sign-off run, flat timing, port skew and the final budget figures after the fix are
-therefore still open, and the routed result of the fix is unchecked. ``make LEVEL=bojnice_eq PARTITION_VIEWS=routed layout``, ``make
-bump-sources``, the top's whole sign-off and then ``make budgets`` must be run again.
+No attempt that holds the budgets reached a routed top. The figures of the routed top
+without the constraint come from its sign-off run in the record of the whole sign-off.
