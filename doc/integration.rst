@@ -154,22 +154,23 @@ The top's clock tree puts the partitions' registers within 10 ps of its own mean
 budgets`` measures every path at a partition pin on the top's final timing at SS and fails when
 one uses more than 600 ps. If you replace a partition, you must hold the top's side of each
 boundary path to the same share. The worst path of each partition instance and direction on
-the signed-off top (run ``top_budgets_1``) is given below, in ps.
+revision 1's routed top (run ``top_release_3``) is given below, in ps.
 
 ===========  ========  =========  =========================================================
 Instance     Input     Output     Worst path
 ===========  ========  =========  =========================================================
-u_lane0      516.2     496.6      ``win_ready`` in, ``soft_valid`` out
-u_lane1      517.2     499.1      ``win_ready`` in, ``soft_valid`` out
-u_lane2      528.9     645.6      ``soft_data[58]`` out to the soft output register
-u_lane3      543.3     476.4      ``win_codes[58]`` in, ``soft_valid`` out
-u_train      319.0     514.7      ``cfg_wdata[7]`` in, ``upd3_addr[13]`` out to ``u_lane3``
+u_lane0      504.7     425.3      ``win_valid`` in, ``soft_data[43]`` out
+u_lane1      505.1     487.0      ``win_valid`` in, ``soft_data[48]`` out
+u_lane2      457.2     558.6      ``win_valid`` in, ``err_data[4]`` out to the statistics
+u_lane3      458.1     512.2      ``win_valid`` in, ``soft_data[61]`` out
+u_train      290.3     473.4      ``cfg_wdata[7]`` in, ``cfg_ack`` out
 ===========  ========  =========  =========================================================
 
-``u_lane2`` misses its output budget by 45.6 ps on that layout. The top's layout now holds the
-budgets in placement and the clock tree, where every instance stayed within 562.8 ps (run
-``top_budgets_2``, estimated wires), but the routed top with that change has not yet been
-signed off, and in that run the top's own statistics adders missed setup by 69.8 ps. The scan pins of the partitions are wired straight to the top's scan ports and are
+Every path stays within its budget on this layout. The earlier top of ``top_signoff_2`` had
+``u_lane2/soft_data[58]`` at 645.6 ps, and the top's flow does not hold the budgets itself (see
+the run record of the top's partition budgets), so ``make budgets`` must be run again on every
+new layout of the top. The figures were not measured on revision 2, whose top layout is
+revision 1's. The scan pins of the partitions are wired straight to the top's scan ports and are
 held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
 func budget, which is of no consequence because scan data moves only in the shift mode.
 

@@ -101,13 +101,20 @@ The routed top of ``top_route_5`` asked for 594,979 units of the same 4.44 M wit
 overflow. The lanes meet ``u_train`` straight across the channels on one M4 track a pin, and
 repair on the budgets placed buffers on those nets inside the channel between ``u_lane1`` and
 ``u_train``, so their wires left their tracks and detoured over every layer. The constraint is
-withdrawn: the top's layout stages read the top's own constraints again, and the budget miss
-stays in ``signoff/pending`` with the figure of the routed top. A fix would keep repair cells
+withdrawn: the top's layout stages read the top's own constraints again. A fix would keep repair cells
 out of the channels (a placement blockage over them during repair) or register the soft valid
 bits per lane, and neither was tried.
 
 Unchecked
 ---------
 
-No attempt that holds the budgets reached a routed top. The figures of the routed top
-without the constraint come from its sign-off run in the record of the whole sign-off.
+No attempt that holds the budgets reached a routed top. The top routed again without the
+constraint, on the lane of ``eq_lane_signoff_5`` (run ``top_release_3``), keeps every boundary
+path within its budget, so the check passes there::
+
+    PASS budgets: final, every boundary path within its partition's budget: u_lane0 in 504.7 out 425.3,
+    u_lane1 in 505.1 out 487.0, u_lane2 in 457.2 out 558.6, u_lane3 in 458.1 out 512.2,
+    u_train in 290.3 out 473.4 ps
+
+The flow still does not hold the budgets, so this rests on the layout and must be checked on
+every new one, which ``make signoff`` does.

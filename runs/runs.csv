@@ -60,3 +60,11 @@ eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select 
 eq_train_eco_1,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,SIGNOFF PASS revision 2; 197 cells added 0 moved; figures recorded
 eq_lane_signoff_5,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,SIGNOFF PASS; figures recorded again because the spread lane has 5.0% more wire
 lane_eco_1,2026-12-23,eq_lane,signoff,+25.6,0,+5.1,0,0,1317,,SIGNOFF PASS revision 2; revision 1's layout; 0 cells added or moved; figures recorded
+top_route_release_2,2026-12-23,bojnice_eq,route,,,,29862,,,,make signoff release_2 at f001eda; budgets held in placement and clock tree; global routing stopped with congestion between u_lane1 and u_train
+lane_release_3,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_3 at 55bcbae; release run SIGNOFF PASS
+train_release_3,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,make signoff release_3; release run SIGNOFF PASS
+top_release_3,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_3; release run SIGNOFF FAIL in gatesim (seed2 start state) and record; budgets 558.6 ps; flat +10.0 ps setup +6.4 ps hold
+lane_eco_release_3,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_3; revision 2; release run SIGNOFF PASS; 0 changes
+train_eco_release_3,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_3; revision 2; release run SIGNOFF PASS; 197 added 0 moved
+top_record_3,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,recording run on the layout of top_release_3; SIGNOFF FAIL in gatesim alone (seed2 start state); record written
+top_eco_record_1,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,revision 2 recording run; frozen 0 changes; SIGNOFF FAIL in gatesim alone (seed2 start state); record written

@@ -1,18 +1,33 @@
 name,figure,value
 bojnice_eq,bench_latency_cycles,8
 bojnice_eq,bench_symbols_per_cycle,8
-bojnice_eq,cell_area_um2,2170.85
+bojnice_eq,cell_area_um2,2032.98
 bojnice_eq,core_area_um2,73350.7
 bojnice_eq,die_area_um2,74529.2
 bojnice_eq,excepted_endpoints,0
 bojnice_eq,exceptions,2
-bojnice_eq,hold_slack_ns,0.00718
+bojnice_eq,hold_slack_ns,0.006191
 bojnice_eq,period_ns,0.9475
-bojnice_eq,power_mw,279.189
-bojnice_eq,setup_slack_ns,0.011057
+bojnice_eq,power_mw,277.978
+bojnice_eq,setup_slack_ns,0.002855
 bojnice_eq,synth_cells,9017
 bojnice_eq,timed_endpoints,15256
-bojnice_eq,wire_length_um,335690
+bojnice_eq,wire_length_um,300199
+bojnice_eq_eco,bench_latency_cycles,8
+bojnice_eq_eco,bench_symbols_per_cycle,8
+bojnice_eq_eco,cell_area_um2,2032.98
+bojnice_eq_eco,core_area_um2,73350.7
+bojnice_eq_eco,die_area_um2,74529.2
+bojnice_eq_eco,eco_cells,0
+bojnice_eq_eco,excepted_endpoints,0
+bojnice_eq_eco,exceptions,2
+bojnice_eq_eco,hold_slack_ns,0.006191
+bojnice_eq_eco,period_ns,0.9475
+bojnice_eq_eco,power_mw,278.108
+bojnice_eq_eco,setup_slack_ns,0.002855
+bojnice_eq_eco,synth_cells,9017
+bojnice_eq_eco,timed_endpoints,15256
+bojnice_eq_eco,wire_length_um,300199
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1309.97

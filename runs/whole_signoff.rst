@@ -1,0 +1,96 @@
+Whole sign-off of release 1.0
+=============================
+
+``make signoff`` builds both revisions of every level from a clean checkout, runs a release
+sign-off (``signoff run --release``) of each level and revision, the project's own checks and
+the hand-off views. It was run on a checkout cloned from the repository into an empty folder,
+with an empty ``HOME``, ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``.
+
+Run release_2
+-------------
+
+Commit ``f001eda``, ``SIGNOFF_JOBS=8``, 18:21 to 19:03 (42 minutes). It ended::
+
+    FAIL signoff: LEVEL=bojnice_eq PARTITION_VIEWS=routed layout bump-sources signoff-level, ...
+
+==============================  ==================================================================
+Step                            Result
+==============================  ==================================================================
+eq_lane, release sign-off       SIGNOFF PASS
+eq_train, release sign-off      SIGNOFF PASS
+bojnice_eq layout               global routing stopped with congestion (GRT-0116)
+every step on the top's layout  failed for want of the top's final layout
+eq_lane_eco, eq_train_eco       SIGNOFF FAIL in design: ``build/eco/tb`` was not made first
+eco-lec                         PASS, the ECO netlist equals the patched RTL
+own checks on the partitions    port skew, SLVT share, four-state reset run, top floorplan: PASS
+check-channels                  open (1 gcell edge at 100% on M2)
+==============================  ==================================================================
+
+The top's placement and clock tree held the partitions' budgets by a flow constraint, and its
+repair buffered the broadcast nets inside the channel between ``u_lane1`` and ``u_train``. Global
+routing then asked for 1.23 M units against 0.59 M in ``top_route_5`` and overflowed (the run
+record of the top's partition budgets gives the report). Commit ``55bcbae`` withdrew the
+constraint and made revision 2's sign-off runs build the patched sources first.
+
+Run release_3
+-------------
+
+Commit ``55bcbae``, in the build of ``release_2`` (so the lane's and eq_train's layouts were
+not built again, their stamps being unchanged), ``SIGNOFF_JOBS=12``, from 19:11. The loop ran
+every level's release sign-off and the own checks of revision 1. Revision 2's lane and eq_train
+runs and its own checks were started beside it with the same targets (``SIGNOFF_STEPS`` given
+on the command line, ``SIGNOFF_JOBS=6``) to save time, and the loop was stopped once it reached
+them. The top of revision 2 then ran by hand, as below.
+
+=================================  ========================================================
+Step                               Result
+=================================  ========================================================
+eq_lane, release                   SIGNOFF PASS
+eq_train, release                  SIGNOFF PASS
+bojnice_eq layout                  routed, 0 overflow; flow's own setup -0.8 ps at SS
+bojnice_eq, release                SIGNOFF FAIL in gatesim and record (27 passed)
+lec of the top's final netlist     PASS, every compare point proved
+budgets                            PASS, worst 558.6 ps (u_lane2 output) of 600 ps
+port skew, lane / eq_train / top   PASS, 3.7 / 8.4 / 18.7 ps (limit 47.4 ps)
+flat timing, func / shift          PASS, setup +10.0 ps, hold +6.4 ps / +5,413.9 ps
+check-channels                     open (1 gcell edge at 100% on M2)
+check-top-floorplan                PASS
+check-sram-power                   PASS, lowest 3.221 mW
+check-vt, lane / eq_train / top    PASS, 10.0% / 4.2% / 5.9% SLVT
+xcheck, scan-sim (26 chains)       PASS, PASS (9,925 bits)
+eq_lane_eco, release               SIGNOFF PASS, frozen with 0 changes
+eco-lec                            PASS, the ECO netlist equals the patched RTL
+eq_train_eco, release              SIGNOFF PASS, 197 cells added and 0 moved
+port skew, check-vt of eq_train 2  PASS, 8.7 ps, 4.9% SLVT
+flat timing with eq_train 2        PASS, setup +9.5 ps, hold +6.3 ps; shift +5,413.9 ps
+scan-sim with eq_train 2           PASS, 26 chains, 10,075 bits
+bojnice_eq_eco (recording run)     SIGNOFF FAIL in gatesim alone (seed2, as revision 1)
+hand-off                           see below
+=================================  ========================================================
+
+The top's gate-level failure comes from sign-off's random start state seed2: every run stops at
+1 ns on the assertion of eq_train's register window that one access runs at a time::
+
+    [1000] %Error: eq_train_regs.sv:199: Assertion failed in bojnice_eq_tb.dut.u_u_train.u_regs
+
+The assertion is disabled while eq_train's registered reset is 1, and that flop starts at 0 in
+this start state while ``request`` and ``host_pending`` start at 1. The runs from seed1, seed3
+and all ones pass. It is listed in ``signoff/pending``; the fix changes the RTL's assertion and
+so rebuilds every level.
+
+The record check of the top failed because the new lane and layout moved its figures (setup at
+SS from +11.1 to +2.9 ps, wire length). Run ``top_record_3``
+(``signoff run signoff/bojnice_eq.toml --record``, which a release run cannot be) wrote the
+top's rows of ``runs/signoff.csv`` from the same layout: SIGNOFF FAIL in gatesim alone, the record written, setup +2.9 ps at SS and hold +6.2 ps at FF. The top of revision 2 had no
+rows, so it too ran as a recording run (``top_eco_record_1``), and no release run of it was made.
+
+The hand-off (``make handoff``) then built both revisions at every level into ``build/handoff``,
+with identical pin orders in both revisions (``PASS pin-order: 3 layouts``) and 14,105 scan
+flops in revision 2 against 14,099 in revision 1.
+
+Not run
+-------
+
+A release run of the top of revision 2, which would fail in the same gate-level runs. The
+partition budgets on revision 2, whose top layout is revision 1's. One uninterrupted ``make
+signoff`` from a clean checkout that passes: the open items above must be closed first.

@@ -9,44 +9,63 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Status: not signed off.** Every level passes the whole sign-off (SIGNOFF PASS): the lane
-partition in run `eq_lane_signoff_5`, the training partition in `eq_train_signoff_3` and the top in
-`top_signoff_2`, and flat timing, port skew and the scan shift test of the whole design pass on
-those runs. The lane's macro channels miss the specification's usage target by one gcell edge
-(see the run record "eq_lane macro channels"), and the top has not yet been run with the lane of
-`eq_lane_signoff_5`. RTL freeze is declared at commit `36f5659` (see the specification, section
-RTL freeze). The functional ECO has not started. The open items and known weaknesses are listed
-below and in `signoff/pending`. The tool-specific parts of the flow are in `tools/` (see
-`tools/README.rst`).
+**Release 1.0 is commit `55bcbae`, and it is not signed off.** Every figure below comes from its layouts and configurations; later commits add only records, documents and `signoff/pending`. It holds two revisions.
+Revision 1 is the design frozen at RTL freeze (commit `36f5659`, see the specification, section
+RTL freeze). Revision 2 is its functional ECO: eq_train discards a sample whose error is over a
+programmable limit (register `ERR_LIMIT`, see the interface specification, section Revision 2),
+made by a script on revision 1's routed eq_train database (`flow/eco_err_limit.tcl`), with the RTL
+and bench changes as patches in `eco/`. `make signoff` builds both revisions at every level, runs a
+release sign-off of each (`signoff run --release`), the project's own checks and the hand-off
+views. No single run of it passed. The first, `release_2` on a clean checkout, stopped at the
+top's global routing, and `release_3` repeated it in the same build after the fix
+(`runs/whole_signoff.rst`). Its release runs gave SIGNOFF PASS for the lane and eq_train in both
+revisions. The top of revision 1 failed only its gate-level bench and its record (its figures had
+moved), and run `top_record_3` then wrote the record. The top of revision 2 ran as
+`top_eco_record_1`, a recording run, which a release run cannot be: SIGNOFF FAIL in its gate-level bench alone, for the same reason as revision 1. Two items stay
+open, both listed in `signoff/pending`:
+
+- The lane's macro channels: one gcell edge on M2 reaches 100% of its free tracks, where the
+  target is under 90%. Three attempts are in the run record "eq_lane macro channels".
+- The top's gate-level bench: from one of sign-off's random start states every run stops at the
+  first clock edge on an assertion in eq_train's register window, whose reset flop has not yet
+  been loaded. The netlist is not at fault, and the fix is an RTL change after RTL freeze, which
+  was not made in this release.
+
+The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ## Targets and results
 
-Figures name the run that made them (`runs/runs.csv`, with a record in `runs/` for each run that
-decided something). Every figure is sign-off's, on the extracted final layout of its level, but
-for flat timing and port skew, which the project's own scripts take from those runs.
+Every figure is from the release sign-off runs of `release_3` (`runs/whole_signoff.rst`, table of
+runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
+skew, budgets and the SLVT share, which the project's own scripts take from those runs. A
+figure that is the same in both revisions is given once.
 
-| Target | Required | Measured | Run |
+| Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Main clock at SS, setup | 0.9475 ns, WNS >= 0 | lane +29.5 ps, eq_train +38.8 ps, top +11.1 ps; flat +24.5 ps | `eq_lane_signoff_5`, `eq_train_signoff_3`, `top_signoff_2`, `make flat-timing` |
-| Hold at FF | WNS >= 0 | lane +10.0 ps, eq_train +9.3 ps, top +7.2 ps; flat +6.1 ps | as above |
-| Scan shift at 100 MHz | WNS >= 0 | top setup +5.46 ns at SS; flat setup +5,454.5 ps, hold +6.1 ps | `top_signoff_2`, `make flat-timing` |
-| Throughput | 8 symbols a cycle | 8.000 | bench `workload` in every run |
-| Latency, code to soft output | at most 8 cycles | 8 | bench `workload` in every run |
-| Master read to write | at most 4 cycles | 3 edges, held by an assertion | bench, all runs |
-| SLVT share | at most 35% | lane 10.0%, eq_train 4.2%, top 5.8% of cells | `make check-vt` on the final layouts of the sign-off runs |
-| Utilization | lane 46%, eq_train 50% | lane 46.6%, eq_train 50.6% | `eq_lane_signoff_5`, `eq_train_signoff_3` |
-| Die | outline at RTL freeze | lane 88.56 x 129.60 um, eq_train 43.632 x 267.84 um, top 251.856 x 295.92 um | as above |
-| Channels between partitions | at most 12 um | 10.08 to 10.10 um between columns, 8.62 um between lanes (`make check-top-floorplan`) | `top_route_5` |
-| Lane macro channels, global-route usage | under 90% on every layer | not met: 1 gcell edge at 100% (M2), all others 87.5% or less | `make check-channels` on `eq_lane_channels_1` |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | lane 0.61%, eq_train 0.43%, top VDD 1.34% and VSS 1.46% fed at the bumps | `eq_lane_signoff_5`, `eq_train_signoff_3`, `top_signoff_2` |
-| SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more, all 24 SRAMs of the lane and eq_train | `make check-sram-power` on `eq_lane_signoff_3`, `eq_train_signoff_3` |
-| Port-register skew | 5% of the period or 30 ps | lane 3.7 ps, eq_train 8.4 ps, top 27.7 ps (flat, all levels' registers) | `make port-skew` on the sign-off runs |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | sign-off runs above |
-| Routing layers | partitions M6, top M7 | lane and eq_train M1 to M6, top M2 to M7 | as above |
-| Power | reported | 279.2 mW (4 x 58.5 mW lanes, 31.4 mW eq_train, 13.7 mW own) | `top_signoff_2` |
-| Cells | about 115,000 as placed | lanes 4 x 10,044, eq_train 25,445, top own 16,214: 81,835 | as above |
-| Scan chains | at most 1,000 flops | lanes 422 to 424, eq_train 859, top 686 (clk) and 111 (aclk); 26 chains shift clean | scan stage of each level, `make scan-sim LEVEL=bojnice_eq` |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs above |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +29.5 ps, eq_train +38.8 ps, top +2.9 ps; flat +10.0 ps | eq_train +39.2 ps, top +2.9 ps; flat +9.5 ps |
+| Hold at FF | WNS >= 0 | lane +10.0 ps, eq_train +9.3 ps, top +6.2 ps; flat +6.4 ps | eq_train +9.3 ps, top +6.2 ps; flat +6.3 ps |
+| Setup at FF, hold at SS | WNS >= 0 | lane +155.8 / +32.5 ps, eq_train +172.3 / +17.9 ps, top +162.2 / +30.6 ps | eq_train +171.8 / +17.8 ps, top +162.2 / +30.6 ps |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.68 ns, eq_train +5.69 ns, top +5.41 ns; flat +5,413.9 ps | eq_train +5.69 ns, top +5.41 ns |
+| Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
+| Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
+| SLVT share | at most 35% | lane 10.0%, eq_train 4.2%, top 5.9% | eq_train 4.9% |
+| Utilization | lane 46%, eq_train 50% | lane 46.6%, eq_train 50.6% | eq_train 50.8% |
+| Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
+| Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
+| Lane macro channels, global-route usage | under 90% on every layer | **open**: 1 gcell edge at 100% (M2), all others 87.5% or less | the same layout |
+| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | not measured (the check reads revision 1's views) |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.61 / 0.49%, eq_train 0.41 / 0.43%, top 1.34 / 1.46% at the bumps | eq_train 0.41 / 0.43%, top 1.34 / 1.46% |
+| SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
+| Port-register skew | 5% of the period | lane 3.7 ps, eq_train 8.4 ps, top 18.7 ps | eq_train 8.7 ps |
+| DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
+| Gate-level bench | every run passes | **open** at the top: 12 runs stop from random start state seed2 (RTL assertion, see above) | **open** at the top, the same assertion from seed2 |
+| ECO size | at most 300 cells added or moved | | 197 added, 0 moved, 0 removed (sign-off's frozen check) |
+| Frozen at the ECO | SRAMs, pins, pin order, outline, clock tree, lanes | | held: eq_train 5 of 5 items (6 new flops on existing clock leaves), lane 0 changes, top 0 changes (6 of 6 items) |
+| Power | reported | 278.0 mW (4 x 58.5 mW lanes, 31.4 mW eq_train) | 278.1 mW |
+| Cells as placed | about 115,000 | lanes 4 x 10,044, eq_train 25,445, top own 14,589: 80,210 | eq_train 25,642: 80,407 |
+| Scan chains | at most 1,000 flops | 26 chains shift clean, 9,925 bits | 26 chains, 10,075 bits (eq_train chain 3 gains the 6 ERR_LIMIT flops) |
+| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
+| Logic | equal to the RTL | sign-off equiv and rtl pass; top rtl partly random (see below); equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -54,22 +73,23 @@ reach a size, and `TAPS` stays 4, so the required pins and 72 SRAMs hold.
 
 Known weaknesses:
 
-- The lanes' soft valid bits use up to 641 ps of the 600 ps that the lanes leave outside them;
-  flat timing, which is what counts across the partitions, passes.
+- The two open checks above.
 - Power is an estimate: the SRAM model has only typical timing and its power is the Liberty's,
   and glitches are not counted.
-- One gcell edge of the lane's east macro channel reaches 100% on M2 (4 routes on 4 free
-  tracks), where a core M5 strap's via stacks meet the adders at an SRAM pin edge. Three
-  attempts moved it but did not clear it.
-- The top's figures and flat timing rest on the lane of `eq_lane_signoff_3`, whose placement
-  density was 0.65.
 - Sign-off's logic check of the top is not a full proof: 551 of 9,824 compare points, in the
-  statistics squares and sums, rest on 20,000 random cycles. Lowering that arithmetic ahead of
-  synthesis (`STATS_LOWERED=1`) proves all of them, but the placed top then misses the clock
-  by 2.1 ns (run `proof_top_1`), so the setting is off.
-- DRC ran on the windows that sign-off draws (156 of 780 at the top); other draws have not run.
-- Surviving mutants are listed in `tb/README.rst`.
-- The routing and clock tree scripts of the top repeat about 30 lines of the partitions' scripts.
+  statistics squares and sums, rest on 20,000 random cycles, because synthesis builds them as
+  radix-4 products and its own adder trees, which the check's reference does not match.
+  Lowering that arithmetic ahead of synthesis (`STATS_LOWERED=1`) proves all of them, but the
+  placed top then misses the clock by 2.1 ns (run `proof_top_1`), so the setting is off. The
+  project's equivalence proof of the top's final netlist, with the partitions as black boxes
+  (`make LEVEL=bojnice_eq lec`), proves every compare point instead (run `release_3`).
+- DRC ran on the windows that sign-off draws; other draws have not run.
+- Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
+  102 runs as an extra bench, which a release run does not count.
+- The partition budgets were measured on revision 1 only, and the top of revision 2 had a
+  recording run but no release run.
+- CI takes about 35 to 60 minutes, over the 20 that it aims at, because it runs the function
+  checks of both revisions.
 
 ## Running
 
@@ -79,15 +99,15 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on every level, the lane
-partition's flow through placement with its equivalence proof, `signoff run --early` on every
-level, the four-state reset run and the scan shift simulation.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of both
+revisions, the lane partition's flow through placement with its equivalence proof, `signoff run
+--early` on every level, the four-state reset run and the scan shift simulation.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from RTL to GDS and its whole sign-off, then the project's own checks |
+| `make signoff` | both revisions at every level from RTL to GDS, a release sign-off of each, the project's own checks and the hand-off views |
 | `make LEVEL=eq_lane place` | one level from RTL through placement (`eq_lane`, `eq_train`, `bojnice_eq`) |
 | `make LEVEL=eq_lane signoff-level` | one level to GDS and views, and its whole sign-off |
 | `make flat-timing`, `make port-skew` | flat timing of the whole design, skew at the port registers |
@@ -95,13 +115,17 @@ Other targets:
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
 | `make scan-sim LEVEL=...` | shift through every scan chain of a stitched netlist |
 | `make check-vt` | SLVT share of a placed level |
+| `make eco-layout`, `make signoff-eco` | revision 2: the ECO on eq_train's routed database, its views and GDS, and the sign-off of revision 2 at every level |
+| `make budgets` | time that each path at a partition pin of the top uses outside the partition |
+| `make LEVEL=bojnice_eq lec` | equivalence proof of the top's netlist with the partitions as black boxes |
 | `make handoff` | hand-off views of both revisions at every level, with pin order and manifest (see the integration notes) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file |
+| `rtl/` | the design, one module per file (revision 1) |
+| `eco/` | revision 2's changes to the RTL and to the bench, as patches |
 | `sim/` | the SRAM simulation model |
 | `tb/` | the reference model and the top-level testbench |
 | `tests/` | unit benches and the project's own check benches |
