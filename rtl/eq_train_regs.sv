@@ -196,6 +196,16 @@ module eq_train_regs
   end
 
   // Check one access at a time
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) request |-> !host_pending && !read_done && !write_done);
+  // The check starts once reset has been sampled at 1: before that, the
+  // registers hold their power-up values, which mean nothing.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) request |-> !host_pending && !read_done && !write_done);
+`endif
 
 endmodule
