@@ -26,6 +26,12 @@ Commit       File                 Change                                      Re
                                   ``rtl/eq_train_regs.sv``: register          requirements, section ECO); the
                                   ``ERR_LIMIT`` at 0x12C and the discard of   frozen RTL stays in ``rtl/`` so
                                   samples over it; ``rtl/`` is unchanged      that revision 1 still rebuilds
+``067d008``  ``rtl/eq_train_regs  the assertion that one access runs at a     gate-level run of the top from
+             .sv``                time starts once the registered reset has   sign-off's random start state seed2
+                                  been sampled at 1 (a simulation-only flag   (release_3): the reset flop came up
+                                  beside it); both stand outside synthesis,   at 0 with a request and an access
+                                  so no netlist changes                       pending, and every run stopped at
+                                                                              1 ns
 ===========  ===================  ==========================================  =====================================
 
 The changes that the design reviews called for (symmetric leak and step rounding, resets asserted
@@ -35,9 +41,10 @@ full-size synthesis and are in the review table (Bojnice-EQ design review, rows 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``36f5659``: ``rtl/`` and ``sim/`` have not changed since, and every
-sign-off run in the table of runs was made from it (the assertion that it removed is not
-synthesized, so the layouts before it have the same logic). A later
+The RTL is frozen at commit ``36f5659``: ``rtl/`` and ``sim/`` have changed since only in the
+assertion of ``067d008`` above, which synthesis does not read, and every sign-off run in the
+table of runs was made from the frozen logic (the assertion that ``36f5659`` removed is not
+synthesized either, so the layouts before it have the same logic). A later
 change to ``rtl/`` or ``sim/`` needs a reason from a report, a review or a failing test, and a row
 in the table above.
 
