@@ -8,31 +8,31 @@ called for it, and the freeze.
 Changes
 -------
 
-===========  ===================  ==========================================  =====================================
-Commit       File                 Change                                      Reason
-===========  ===================  ==========================================  =====================================
-``f5fe373``  ``rtl/eq_pkg.sv``    ``TOP_CLK_CHAINS`` 2 to 3, so the top has   scan stage of the top: its 2,058 clk
-                                  26 scan chains; training step widths        flops do not fit two chains of at
-                                  ``STEP_W`` and ``STEP_SUM_W`` named in the  most 1,000 flops
-                                  package (no change of logic)
-``36f5659``  ``rtl/eq_regs.sv``   removed the assertion that a training       gate-level run of the bench from all
-                                  register acknowledge comes only while the   ones: the assertion fired before
-                                  top waits and has no request out            reset had acted; the training side's
-                                                                              assertion that a request arrives only
-                                                                              with no access pending stays in
-                                                                              ``rtl/eq_train_regs.sv``
-``9ddc328``  ``eco/rtl.patch``    revision 2 as a patch on                    the functional ECO of the
-                                  ``rtl/eq_train.sv`` and                     requirements (Bojnice-EQ
-                                  ``rtl/eq_train_regs.sv``: register          requirements, section ECO); the
-                                  ``ERR_LIMIT`` at 0x12C and the discard of   frozen RTL stays in ``rtl/`` so
-                                  samples over it; ``rtl/`` is unchanged      that revision 1 still rebuilds
-``067d008``  ``rtl/eq_train_regs  the assertion that one access runs at a     gate-level run of the top from
-             .sv``                time starts once the registered reset has   sign-off's random start state seed2
-                                  been sampled at 1 (a simulation-only flag   (release_3): the reset flop came up
-                                  beside it); both stand outside synthesis,   at 0 with a request and an access
-                                  so no netlist changes                       pending, and every run stopped at
-                                                                              1 ns
-===========  ===================  ==========================================  =====================================
+===========  =========================  ==========================================  =====================================
+Commit       File                       Change                                      Reason
+===========  =========================  ==========================================  =====================================
+``f5fe373``  ``rtl/eq_pkg.sv``          ``TOP_CLK_CHAINS`` 2 to 3, so the top has   scan stage of the top: its 2,058 clk
+                                        26 scan chains; training step widths        flops do not fit two chains of at
+                                        ``STEP_W`` and ``STEP_SUM_W`` named in the  most 1,000 flops
+                                        package (no change of logic)
+``36f5659``  ``rtl/eq_regs.sv``         removed the assertion that a training       gate-level run of the bench from all
+                                        register acknowledge comes only while the   ones: the assertion fired before
+                                        top waits and has no request out            reset had acted; the training side's
+                                                                                    assertion that a request arrives only
+                                                                                    with no access pending stays in
+                                                                                    ``rtl/eq_train_regs.sv``
+``9ddc328``  ``eco/rtl.patch``          revision 2 as a patch on                    the functional ECO of the
+                                        ``rtl/eq_train.sv`` and                     requirements (Bojnice-EQ
+                                        ``rtl/eq_train_regs.sv``: register          requirements, section ECO); the
+                                        ``ERR_LIMIT`` at 0x12C and the discard of   frozen RTL stays in ``rtl/`` so
+                                        samples over it; ``rtl/`` is unchanged      that revision 1 still rebuilds
+``067d008``  ``rtl/eq_train_regs.sv``  the assertion that one access runs at a     gate-level run of the top from
+                                        time starts once the registered reset has   sign-off's random start state seed2
+                                        been sampled at 1 (a simulation-only flag   (release_3): the reset flop came up
+                                        beside it); both stand outside synthesis,   at 0 with a request and an access
+                                        so no netlist changes                       pending, and every run stopped at
+                                                                                    1 ns
+===========  =========================  ==========================================  =====================================
 
 The changes that the design reviews called for (symmetric leak and step rounding, resets asserted
 on an edge, the latched identity tap, the round-robin pointer) were made before the first
