@@ -1,7 +1,7 @@
 eq_lane macro channels
 ======================
 
-Runs ``eq_lane_channels_0`` to ``eq_lane_channels_3``, ``eq_lane_signoff_4`` and
+Runs ``eq_lane_channels_0`` to ``eq_lane_channels_5``, ``eq_lane_signoff_4`` and
 ``eq_lane_signoff_5``. Each channel run took the lane from the floorplan through routing
 (``make LEVEL=eq_lane route PNR_THREADS=4``) and was judged with ``make check-channels``.
 ``eq_lane_channels_0`` is the routing stage of ``eq_lane_signoff_3`` run again with the new
@@ -86,6 +86,48 @@ Design area over the core         45%          45%          45%          45%
 ================================  ===========  ===========  ===========  ===========
 
 The timing in this table is the routing stage's, on extracted wires before the timing ECO.
+
+Two more attempts
+-----------------
+
+Two later runs, on commit ``8734ee8`` with the settings below added in a scratch copy and the
+same commands at ``PNR_THREADS=4``, went after the causes that the first three had shown.
+
+4. ``eq_lane_channels_4``: as 1, with the core M5 strap pairs started 1.2 um into the core
+   (``add_pdn_stripe -offset 1.2`` in place of 0.3, same pitch), so that no pair stands in the
+   last 1.5 um before an SRAM keep-out on its pin side. The pair at x = 71.58 um had stood
+   0.16 um before the keep-out of the east column of position 1; with the new offset the pairs
+   nearest the pin edges stand inside the SRAM halos or 2 um and more away. The edge at
+   x = 71.25 um clears, and two others reach 100%: M2 at x = 61.56 um, y = 38.76 um (3 routes on
+   3 free tracks) and at x = 68.40 um, y = 59.28 um (2 on 2), each in front of four
+   ``SDFHx1`` scan flops side by side.
+5. ``eq_lane_channels_5``: as 4, with two sites of placement padding on each side of every
+   ``SDFHx*`` and ``FAx1`` cell, the only masters of the lane with pins or obstructions on M2
+   (a scan flop has D, SE and SI on M2, so a row of them leaves 2 to 3 of a gcell edge's 15 M2
+   tracks free). Three edges reach 90%: M2 at 100% at x = 60.42 and x = 66.12 um, y = 21.09 um
+   (3 routes on 3 free tracks, scan flops and AO32 gates by the south port strip), and M3 at
+   90.9% at x = 29.07 um, y = 76.38 um.
+
+.. image:: img/eq_lane_channels_5.png
+   :width: 300
+
+==============================  ===========  ===========
+Channel run                     channels_4   channels_5
+==============================  ===========  ===========
+Worst edge, M2                  100.0%       100.0%
+Worst edge, M3                  83.3%        90.9%
+Worst edge, M4                  70.0%        75.0%
+Worst edge, M5                  75.0%        83.3%
+Worst edge, M6                  66.7%        77.8%
+Edges at 90% or more            2            3
+Setup WNS, SS, routed (ps)      +31.7        +28.2
+Hold WNS, FF, routed (ps)       +4.9         +9.0
+==============================  ===========  ===========
+
+The worst edges left are always M2 edges with two to four free tracks, where cells with M2
+pins stand side by side; each change moves them to another such group. Neither setting was
+kept: the lane stays as in attempt 1, so that its layout, its records and the top built on its
+views stay those of the sign-off runs.
 
 Sign-off
 --------

@@ -51,6 +51,8 @@ eq_lane_channels_0,2026-12-23,eq_lane,route,+20.2,0,+5.1,0,0,,,routing of eq_lan
 eq_lane_channels_1,2026-12-23,eq_lane,route,+28.1,0,+2.3,0,0,,,place_density 0.40; 1 channel edge at 100% (M2 beside a strap via column at a pin edge)
 eq_lane_channels_2,2026-12-23,eq_lane,route,-3.2,-3.2,+7.9,0,0,,,as channels_1 with a 1.62 um SRAM keep-out; 1 channel edge at 100% (M2 at a scan flop cluster)
 eq_lane_channels_3,2026-12-23,eq_lane,route,+33.8,0,-0.9,0,0,,,as channels_2 with one site of padding; 2 channel edges at 90% or more
+eq_lane_channels_4,2026-12-23,eq_lane,route,+31.7,0,+4.9,0,0,,,as channels_1 with the M5 strap offset 1.2 um; 2 channel edges at 100% (M2 at scan flop groups)
+eq_lane_channels_5,2026-12-23,eq_lane,route,+28.2,0,+9.0,0,0,,,as channels_4 with 2 sites of padding on SDFHx* and FAx1; 3 channel edges at 90% or more
 eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout of channels_1; every check passes but record; wire length moved 5.0%
 top_budgets_1,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,budgets check on top_signoff_2 fails: u_lane2/soft_data[58] 645.6 ps of 600; scan pins to the top's ports up to 649.3 ps listed apart
 top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires, on the statistics adders
