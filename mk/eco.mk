@@ -126,7 +126,10 @@ ECO_SCAN = SCAN_SIM_DIR=build/scan_sim/bojnice_eq_eco \
 	SCAN_NETLISTS='build/flow/bojnice_eq/final.v build/flow/eq_lane/final.v $(ECO_TRAIN)/final.v' \
 	SCAN_PARTITIONS='--partition eq_lane:build/flow/eq_lane/scan_chains.txt:0,4,8,12 \
 	--partition eq_train:$(ECO_TRAIN)/scan_chains.txt:16'
+# The top's own layout is the same in both revisions (the frozen check), so
+# revision 2's budgets read it with eq_train's revision 2 views.
 SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sources signoff-eco-top" \
+	"budgets CHECK_DIR=build/checks/eco BUDGET_VIEWS_eq_train=$(ECO_TRAIN)/views" \
 	"LEVEL=eq_train port-skew $(ECO_TIMING)" \
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \
