@@ -85,6 +85,22 @@ statistics synthesized as usual and the partitions compared at their pins. Every
 outputs and 2,959 partition pins was proved for every input sequence, so this proof decides
 what the 551 points of the ``rtl`` check leave to random runs, as far as the outputs show it.
 
+With signoff 1.6d
+-----------------
+
+In run ``release_4`` (``make signoff`` at ``8734ee8``, signoff 1.6d), sign-off's ``rtl`` check of
+the top, on a netlist synthesized from the same RTL with the same settings (the statistics
+synthesized as usual, 9,017 cells as in ``release_3``), proved every point and left none to
+random runs::
+
+    pass 334 of 334 outputs proved equal to the RTL
+    pass 2177 of 2177 registers' next states proved equal to the RTL
+    pass 2959 of 2959 macro inputs proved equal to the RTL
+
+The synthesis inputs did not change between ``release_3`` and ``release_4``, while the machine's
+``signoff`` did, so the undecided points of the earlier runs most likely came from the check's
+version; this was not traced further. ``STATS_LOWERED`` stays off.
+
 Not done
 --------
 

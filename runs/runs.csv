@@ -55,7 +55,7 @@ eq_lane_channels_4,2026-12-23,eq_lane,route,+31.7,0,+4.9,0,0,,,as channels_1 wit
 eq_lane_channels_5,2026-12-23,eq_lane,route,+28.2,0,+9.0,0,0,,,as channels_4 with 2 sites of padding on SDFHx* and FAx1; 3 channel edges at 90% or more
 eq_lane_signoff_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,5134,10044,layout of channels_1; every check passes but record; wire length moved 5.0%
 top_budgets_1,2026-12-23,bojnice_eq,signoff,+11.1,0,+7.2,0,0,2171,16214,budgets check on top_signoff_2 fails: u_lane2/soft_data[58] 645.6 ps of 600; scan pins to the top's ports up to 649.3 ps listed apart
-top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires, on the statistics adders
+top_budgets_2,2026-12-23,bojnice_eq,cts,-69.8,-1296.4,+31.0,,,,,partition budgets held in placement and clock tree (scan pins too); check passes at place (562.8 ps worst) and cts (549.3 ps); WNS is func with estimated wires on the statistics adders
 top_budgets_3,2026-12-23,bojnice_eq,eco,,,,,,,,budgets also held in routing: repair moved the lanes' clock pins 61 to 88 ps late and extraction stopped on 998 faults; budgets now read by placement and clock tree only
 eq_train_eco_trial_1,2026-12-23,eq_train,eco,-49.0,-49.0,+9.6,0,0,,25642,revision 2 ECO with LVT gates and one select per lane; 164 slew violations; flow extraction
 eq_train_eco_trial_2,2026-12-23,eq_train,eco,-21.4,-21.4,+9.6,0,0,,25642,select per component; still LVT; flow extraction
@@ -70,3 +70,10 @@ lane_eco_release_3,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make 
 train_eco_release_3,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_3; revision 2; release run SIGNOFF PASS; 197 added 0 moved
 top_record_3,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,recording run on the layout of top_release_3; SIGNOFF FAIL in gatesim alone (seed2 start state); record written
 top_eco_record_1,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,revision 2 recording run; frozen 0 changes; SIGNOFF FAIL in gatesim alone (seed2 start state); record written
+lane_release_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_4 at 8734ee8 (clean clone); release run SIGNOFF PASS
+train_release_4,2026-12-23,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,make signoff release_4; release run SIGNOFF PASS
+top_release_4,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_4; release run SIGNOFF PASS (gatesim 24 of 24); budgets 558.6 ps; flat +10.0 ps setup +6.4 ps hold
+lane_eco_release_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_4; revision 2; release run SIGNOFF PASS; 0 changes
+train_eco_release_4,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_4; revision 2; release run SIGNOFF PASS; 197 added 0 moved
+top_eco_release_4,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_4; revision 2; release run SIGNOFF PASS; frozen 0 changes; flat +9.5 ps setup +6.3 ps hold
+budgets_eco_1,2026-12-23,bojnice_eq,signoff,,,,,,,,revision 2 budgets on release_4's build with eq_train's ECO views; PASS u_train in 288.3 out 475.5 ps; worst 558.6 ps (u_lane2)

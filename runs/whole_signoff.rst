@@ -88,9 +88,81 @@ The hand-off (``make handoff``) then built both revisions at every level into ``
 with identical pin orders in both revisions (``PASS pin-order: 3 layouts``) and 14,105 scan
 flops in revision 2 against 14,099 in revision 1.
 
+Run release_4
+-------------
+
+Commit ``8734ee8``, which starts the assertion of eq_train's register window that fired in
+release_3 only once reset has been sampled (the table of RTL changes gives the row; synthesis
+does not read the assertion, so no netlist changed). ``make signoff SIGNOFF_JOBS=8
+PNR_THREADS=8 SYNTH_THREADS=8`` on a clone of the repository into an empty folder, with an
+empty ``HOME`` (``scripts/install.sh`` first), from 22:14 to 23:11: 57 minutes and 26 seconds
+of wall time, at most 7.4 GB resident. Nothing was started by hand; CI ran beside it for its
+first 19 minutes. It ended::
+
+    signoff: open, listed in signoff/pending: check-channels
+    OPEN signoff: every level signed off, and the checks above are open
+
+=================================  ========================================================
+Step                               Result
+=================================  ========================================================
+eq_lane, release                   SIGNOFF PASS (28 passed)
+eq_train, release                  SIGNOFF PASS (28 passed)
+bojnice_eq, release                SIGNOFF PASS (29 passed; gatesim 24 of 24, record 16 of
+                                   16)
+lec of the top's final netlist     PASS, EQUIVALENT, every compare point
+budgets                            PASS, worst 558.6 ps (u_lane2 err_data[4]) of 600 ps
+port skew, lane / eq_train / top   PASS, 3.7 / 8.4 / 18.7 ps (limit 47.4 ps)
+flat timing, func / shift          PASS, setup +10.0 ps, hold +6.4 ps / +5,413.9 ps
+check-channels                     open (1 gcell edge at 100% on M2, listed)
+check-top-floorplan                PASS, 6 channels at most 12 um
+check-sram-power                   PASS, lowest 3.221 mW
+check-vt, lane / eq_train / top    PASS, 10.0% / 4.2% / 5.9% SLVT
+xcheck, scan-sim (26 chains)       PASS, PASS (9,925 bits)
+eq_lane_eco, release               SIGNOFF PASS (29 passed), frozen with 0 changes
+eco-lec                            PASS, the ECO netlist equals the patched RTL
+eq_train_eco, release              SIGNOFF PASS (29 passed), 197 cells added and 0 moved
+bojnice_eq_eco, release            SIGNOFF PASS (30 passed), frozen with 0 changes
+port skew, check-vt of eq_train 2  PASS, 8.7 ps, 4.9% SLVT
+flat timing with eq_train 2        PASS, setup +9.5 ps, hold +6.3 ps; shift +5,413.9 ps
+scan-sim with eq_train 2           PASS, 26 chains, 10,075 bits
+hand-off                           PASS, both revisions (pin order of 3 layouts, 14 chains)
+=================================  ========================================================
+
+Every figure of the three levels came out as in release_3, so the record check passed at
+every level. Sign-off's figures of each run (from ``build/signoff/NAME/report.json``):
+
+=================  =============  =============  ===========  ===========  ========  =======
+Level, revision    Setup SS / TT  Hold FF / TT   Setup FF,    Shift setup  IR VDD /  Cells
+                   / FF (ps)      / SS (ps)      hold SS      SS (ns)      VSS (%)
+=================  =============  =============  ===========  ===========  ========  =======
+eq_lane, 1 and 2   +29.5 /        +10.0 / +18.4  +155.8 /     +5.68        0.61 /    10,044
+                   +113.3 /       / +32.5        +32.5                     0.49
+                   +155.8
+eq_train, 1        +38.8 /        +9.3 / +15.5   +172.3 /     +5.69        0.41 /    25,445
+                   +127.0 /       / +17.9        +17.9                     0.43
+                   +172.3
+eq_train, 2        +39.2 /        +9.3 / +15.1   +171.8 /     +5.69        0.41 /    25,642
+                   +127.8 /       / +17.8        +17.8                     0.43
+                   +171.8
+bojnice_eq, 1      +2.9 /         +6.2 / +16.9   +162.2 /     +5.41        1.34 /    14,589
+and 2              +106.9 /       / +30.6        +30.6                     1.46      own
+                   +162.2
+=================  =============  =============  ===========  ===========  ========  =======
+
+TNS is 0 and DRC and router violations are 0 in every run. The ECO's frozen figures at
+eq_train: 197 cells added, 0 moved, 0 removed, 0 resized, 1,116 nets rerouted; at the lane and
+the top, 0 changes of every kind.
+
+Revision 2's partition budgets were measured afterwards in the same build, with eq_train's
+revision 2 views and the top's unchanged layout (run ``budgets_eco_1``, the command that
+commit ``76365d0`` then made a step of ``make signoff``)::
+
+    PASS budgets: final, every boundary path within its partition's budget: u_lane0 in 504.7
+    out 425.3, u_lane1 in 505.1 out 487.0, u_lane2 in 457.2 out 558.6, u_lane3 in 458.1 out
+    512.2, u_train in 288.3 out 475.5 ps
+
 Not run
 -------
 
-A release run of the top of revision 2, which would fail in the same gate-level runs. The
-partition budgets on revision 2, whose top layout is revision 1's. One uninterrupted ``make
-signoff`` from a clean checkout that passes: the open items above must be closed first.
+The SRAM checker's extra bench does not count in a release run (see the run record of the
+bench with scan_en raised). Revision 2's budgets were not a step of release_4's ``make signoff``.

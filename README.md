@@ -9,33 +9,33 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.0 is commit `55bcbae`, and it is not signed off.** Every figure below comes from its layouts and configurations; later commits add only records, documents and `signoff/pending`. It holds two revisions.
-Revision 1 is the design frozen at RTL freeze (commit `36f5659`, see the specification, section
-RTL freeze). Revision 2 is its functional ECO: eq_train discards a sample whose error is over a
-programmable limit (register `ERR_LIMIT`, see the interface specification, section Revision 2),
-made by a script on revision 1's routed eq_train database (`flow/eco_err_limit.tcl`), with the RTL
-and bench changes as patches in `eco/`. `make signoff` builds both revisions at every level, runs a
-release sign-off of each (`signoff run --release`), the project's own checks and the hand-off
-views. No single run of it passed. The first, `release_2` on a clean checkout, stopped at the
-top's global routing, and `release_3` repeated it in the same build after the fix
-(`runs/whole_signoff.rst`). Its release runs gave SIGNOFF PASS for the lane and eq_train in both
-revisions. The top of revision 1 failed only its gate-level bench and its record (its figures had
-moved), and run `top_record_3` then wrote the record. The top of revision 2 ran as
-`top_eco_record_1`, a recording run, which a release run cannot be: SIGNOFF FAIL in its gate-level bench alone, for the same reason as revision 1. Two items stay
-open, both listed in `signoff/pending`:
+**Release 1.0 is commit `8734ee8`.** One `make signoff` from a clean checkout of it (run
+`release_4`, 57 minutes, `runs/whole_signoff.rst`) gave SIGNOFF PASS in the release runs
+(`signoff run --release`) of every level of both revisions, and every project check passed but
+one, on which the release is not signed off:
 
-- The lane's macro channels: one gcell edge on M2 reaches 100% of its free tracks, where the
-  target is under 90%. Three attempts are in the run record "eq_lane macro channels".
-- The top's gate-level bench: from one of sign-off's random start states every run stops at the
-  first clock edge on an assertion in eq_train's register window, whose reset flop has not yet
-  been loaded. The netlist is not at fault, and the fix is an RTL change after RTL freeze, which
-  was not made in this release.
+- The lane's macro channels: one gcell edge on M2 reaches 100% of its free tracks (4 routes on
+  4 free tracks, beside the via stacks of a core M5 strap at an SRAM pin edge), where the
+  target is under 90%; every other edge is at 87.5% or less. Five attempts are in the run
+  record "eq_lane macro channels"; each moved the hot edge to another group of cells with M2
+  pins. It is listed in `signoff/pending`.
+
+Later commits add records, documents, and revision 2's partition budgets as a step of `make
+signoff`. The release holds two revisions.
+Revision 1 is the design frozen at RTL freeze (commit `36f5659`, see the specification, section
+RTL freeze; one assertion, which synthesis does not read, changed after it, as the table of RTL
+changes in `runs/` says). Revision 2 is its functional ECO: eq_train discards a sample whose
+error is over a programmable limit (register `ERR_LIMIT`, see the interface specification,
+section Revision 2), made by a script on revision 1's routed eq_train database
+(`flow/eco_err_limit.tcl`), with the RTL and bench changes as patches in `eco/`. `make signoff`
+builds both revisions at every level, runs a release sign-off of each, the project's own checks
+and the hand-off views.
 
 The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ## Targets and results
 
-Every figure is from the release sign-off runs of `release_3` (`runs/whole_signoff.rst`, table of
+Every figure is from the release sign-off runs of `release_4` (`runs/whole_signoff.rst`, table of
 runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
 skew, budgets and the SLVT share, which the project's own scripts take from those runs. A
 figure that is the same in both revisions is given once.
@@ -53,19 +53,19 @@ figure that is the same in both revisions is given once.
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | **open**: 1 gcell edge at 100% (M2), all others 87.5% or less | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | not measured (the check reads revision 1's views) |
+| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | worst 558.6 ps; u_train in 288.3 / out 475.5 ps (run `budgets_eco_1`) |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.61 / 0.49%, eq_train 0.41 / 0.43%, top 1.34 / 1.46% at the bumps | eq_train 0.41 / 0.43%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
 | Port-register skew | 5% of the period | lane 3.7 ps, eq_train 8.4 ps, top 18.7 ps | eq_train 8.7 ps |
 | DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
-| Gate-level bench | every run passes | **open** at the top: 12 runs stop from random start state seed2 (RTL assertion, see above) | **open** at the top, the same assertion from seed2 |
+| Gate-level bench | every run passes | pass at every level (top: 24 of 24) | pass at every level |
 | ECO size | at most 300 cells added or moved | | 197 added, 0 moved, 0 removed (sign-off's frozen check) |
 | Frozen at the ECO | SRAMs, pins, pin order, outline, clock tree, lanes | | held: eq_train 5 of 5 items (6 new flops on existing clock leaves), lane 0 changes, top 0 changes (6 of 6 items) |
 | Power | reported | 278.0 mW (4 x 58.5 mW lanes, 31.4 mW eq_train) | 278.1 mW |
 | Cells as placed | about 115,000 | lanes 4 x 10,044, eq_train 25,445, top own 14,589: 80,210 | eq_train 25,642: 80,407 |
 | Scan chains | at most 1,000 flops | 26 chains shift clean, 9,925 bits | 26 chains, 10,075 bits (eq_train chain 3 gains the 6 ERR_LIMIT flops) |
 | Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
-| Logic | equal to the RTL | sign-off equiv and rtl pass; top rtl partly random (see below); equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
+| Logic | equal to the RTL | sign-off equiv and rtl pass, every output, register and macro input proved; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -73,23 +73,18 @@ reach a size, and `TAPS` stays 4, so the required pins and 72 SRAMs hold.
 
 Known weaknesses:
 
-- The two open checks above.
+- The open check above.
 - Power is an estimate: the SRAM model has only typical timing and its power is the Liberty's,
   and glitches are not counted.
-- Sign-off's logic check of the top is not a full proof: 551 of 9,824 compare points, in the
-  statistics squares and sums, rest on 20,000 random cycles, because synthesis builds them as
-  radix-4 products and its own adder trees, which the check's reference does not match.
-  Lowering that arithmetic ahead of synthesis (`STATS_LOWERED=1`) proves all of them, but the
-  placed top then misses the clock by 2.1 ns (run `proof_top_1`), so the setting is off. The
-  project's equivalence proof of the top's final netlist, with the partitions as black boxes
-  (`make LEVEL=bojnice_eq lec`), proves every compare point instead (run `release_3`).
+- Sign-off's logic check of the top rested on random cycles for 551 of 9,824 compare points, in
+  the statistics squares and sums, up to run `release_3`, with an earlier version of `signoff`.
+  In `release_4` (signoff 1.6d) it proved all 334 outputs, 2,177 registers and 2,959 macro
+  inputs of the top, with scan_en at 0. The project's own equivalence proof of the top's final
+  netlist, with the partitions as black boxes (`make LEVEL=bojnice_eq lec`), proves every compare
+  point as well (runs `release_3` and `release_4`).
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
   102 runs as an extra bench, which a release run does not count.
-- The partition budgets were measured on revision 1 only, and the top of revision 2 had a
-  recording run but no release run.
-- CI takes about 35 to 60 minutes, over the 20 that it aims at, because it runs the function
-  checks of both revisions.
 
 ## Running
 
@@ -101,7 +96,8 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of both
 revisions, the lane partition's flow through placement with its equivalence proof, `signoff run
---early` on every level, the four-state reset run and the scan shift simulation.
+--early` on every level, the four-state reset run and the scan shift simulation. On a clean clone of
+`8734ee8` with an empty `HOME` it took 18.5 minutes and passed 16 of 16 steps (run `ci_13`).
 
 Other targets:
 
