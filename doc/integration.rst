@@ -131,20 +131,14 @@ buses do bank by bank, the bus is split into words of equal size, and the order 
 indices (bank 3 first on the east edge of a lane, for example). The pitch is then taken inside
 the words.
 
-The tables were measured by ``make handoff`` on the final layouts of the sign-off runs
-``eq_lane_signoff_3``, ``eq_train_signoff_3`` and ``top_signoff_2``. Revision 2 must keep this
+The tables were measured by ``make handoff`` on the final layouts of run ``release_4`` (a
+clean ``make signoff``), and came out as on the layouts before it. Revision 2 must keep this
 pin order, so ``make handoff`` fails when a pin of a revision 2 layout differs from revision 1 in
 edge, layer or offset. The position of every pin is listed in ``LEVEL.pins.tsv`` of the
 hand-off.
 
 .. include:: pin_order.rst
 
-Partition       Latest input arrival (ps)   Longest time after output (ps)  Run
-==============  ==========================  ==============================  ==========
-``eq_lane``     not measured yet            not measured yet
-``eq_train``    not measured yet            not measured yet
-==============  ==========================  ==============================  ==========
-=======
 Partition budgets
 -----------------
 
@@ -154,7 +148,8 @@ The top's clock tree puts the partitions' registers within 10 ps of its own mean
 budgets`` measures every path at a partition pin on the top's final timing at SS and fails when
 one uses more than 600 ps. If you replace a partition, you must hold the top's side of each
 boundary path to the same share. The worst path of each partition instance and direction on
-revision 1's routed top (run ``top_release_3``) is given below, in ps.
+revision 1's routed top (runs ``top_release_3`` and ``top_release_4``, the same figures) is
+given below, in ps.
 
 ===========  ========  =========  =========================================================
 Instance     Input     Output     Worst path
@@ -169,8 +164,9 @@ u_train      290.3     473.4      ``cfg_wdata[7]`` in, ``cfg_ack`` out
 Every path stays within its budget on this layout. The earlier top of ``top_signoff_2`` had
 ``u_lane2/soft_data[58]`` at 645.6 ps, and the top's flow does not hold the budgets itself (see
 the run record of the top's partition budgets), so ``make budgets`` must be run again on every
-new layout of the top. The figures were not measured on revision 2, whose top layout is
-revision 1's. The scan pins of the partitions are wired straight to the top's scan ports and are
+new layout of the top. On revision 2, whose top layout is revision 1's, only ``u_train``
+changes: 288.3 ps in (``cfg_wdata[7]``) and 475.5 ps out (``cfg_ack``), run ``budgets_eco_1``;
+``make signoff`` measures both revisions. The scan pins of the partitions are wired straight to the top's scan ports and are
 held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
 func budget, which is of no consequence because scan data moves only in the shift mode.
 
