@@ -77,3 +77,9 @@ lane_eco_release_4,2026-12-23,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make 
 train_eco_release_4,2026-12-23,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_4; revision 2; release run SIGNOFF PASS; 197 added 0 moved
 top_eco_release_4,2026-12-23,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_4; revision 2; release run SIGNOFF PASS; frozen 0 changes; flat +9.5 ps setup +6.3 ps hold
 budgets_eco_1,2026-12-23,bojnice_eq,signoff,,,,,,,,revision 2 budgets on release_4's build with eq_train's ECO views; PASS u_train in 288.3 out 475.5 ps; worst 558.6 ps (u_lane2)
+lane_release_5,2026-12-24,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_5 at e61904a (clean clone); release run SIGNOFF PASS; as release_4
+train_release_5,2026-12-24,eq_train,signoff,+38.8,0,+9.3,0,0,3635,25445,make signoff release_5; release run SIGNOFF PASS; as release_4
+top_release_5,2026-12-24,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_5; release run SIGNOFF PASS; control mutants 95% (mutant 92 proved equivalent); budgets 558.6 ps
+lane_eco_release_5,2026-12-24,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_5; revision 2; release run SIGNOFF PASS; 0 changes
+train_eco_release_5,2026-12-24,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_5; revision 2; release run SIGNOFF PASS; 197 added 0 moved
+top_eco_release_5,2026-12-24,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_5; revision 2; release run SIGNOFF PASS; frozen 0 changes; budgets u_train 288.3 / 475.5 ps

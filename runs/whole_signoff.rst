@@ -161,8 +161,31 @@ commit ``76365d0`` then made a step of ``make signoff``)::
     out 425.3, u_lane1 in 505.1 out 487.0, u_lane2 in 457.2 out 558.6, u_lane3 in 458.1 out
     512.2, u_train in 288.3 out 475.5 ps
 
+Run release_5
+-------------
+
+Commit ``e61904a``, which adds to ``8734ee8`` only records, documents, the reason text of the
+pending row and revision 2's budgets as a step of ``make signoff``. The same command on a new
+clone into an empty folder, empty ``HOME``, from 23:14 to 00:16: 1 hour 1 minute 40 seconds of
+wall time, at most 7.7 GB resident, with CI (``ci_14``, 19.8 minutes, 16 of 16 steps passed)
+beside it for its first 20 minutes. It ended as release_4::
+
+    SIGNOFF PASS bojnice_eq_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS budgets: final, every boundary path within its partition's budget: u_lane0 in 504.7
+    out 425.3, u_lane1 in 505.1 out 487.0, u_lane2 in 457.2 out 558.6, u_lane3 in 458.1 out
+    512.2, u_train in 288.3 out 475.5 ps
+    signoff: open, listed in signoff/pending: check-channels
+    OPEN signoff: every level signed off, and the checks above are open
+
+Every step gave the verdict and figures of release_4, and the new step (revision 2's budgets)
+passed as in ``budgets_eco_1``. The hand-off left the generated pin order and scan tables of
+the integration notes unchanged. The one figure that differed is the top's share of control
+mutants caught in revision 1, 95% against 90% in release_4 (at least 70% is asked; 96.7% of
+all mutants in both), so mutant runs are not repeatable exactly between runs.
+
 Not run
 -------
 
 The SRAM checker's extra bench does not count in a release run (see the run record of the
-bench with scan_en raised). Revision 2's budgets were not a step of release_4's ``make signoff``.
+bench with scan_en raised). Revision 2's budgets were not a step of release_4's ``make signoff``;
+they were of release_5's.

@@ -9,10 +9,12 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.0 is commit `8734ee8`.** One `make signoff` from a clean checkout of it (run
-`release_4`, 57 minutes, `runs/whole_signoff.rst`) gave SIGNOFF PASS in the release runs
+**Release 1.0 is commit `e61904a`.** One `make signoff` from a clean checkout of it (run
+`release_5`, 62 minutes, `runs/whole_signoff.rst`) gave SIGNOFF PASS in the release runs
 (`signoff run --release`) of every level of both revisions, and every project check passed but
-one, on which the release is not signed off:
+one, on which the release is not signed off. Run `release_4`, at `8734ee8` (the commits from
+there to `e61904a` changed only records, documents, a pending row's text and one more check
+step), gave the same verdicts and the same figures but one mutant score. The open item:
 
 - The lane's macro channels: one gcell edge on M2 reaches 100% of its free tracks (4 routes on
   4 free tracks, beside the via stacks of a core M5 strap at an SRAM pin edge), where the
@@ -20,8 +22,7 @@ one, on which the release is not signed off:
   record "eq_lane macro channels"; each moved the hot edge to another group of cells with M2
   pins. It is listed in `signoff/pending`.
 
-Later commits add records, documents, and revision 2's partition budgets as a step of `make
-signoff`. The release holds two revisions.
+Later commits add only records and documents. The release holds two revisions.
 Revision 1 is the design frozen at RTL freeze (commit `36f5659`, see the specification, section
 RTL freeze; one assertion, which synthesis does not read, changed after it, as the table of RTL
 changes in `runs/` says). Revision 2 is its functional ECO: eq_train discards a sample whose
@@ -35,8 +36,8 @@ The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ## Targets and results
 
-Every figure is from the release sign-off runs of `release_4` (`runs/whole_signoff.rst`, table of
-runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
+Every figure is from the release sign-off runs of `release_4` and `release_5`, which agree
+(`runs/whole_signoff.rst`, table of runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
 skew, budgets and the SLVT share, which the project's own scripts take from those runs. A
 figure that is the same in both revisions is given once.
 
@@ -53,7 +54,7 @@ figure that is the same in both revisions is given once.
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | **open**: 1 gcell edge at 100% (M2), all others 87.5% or less | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | worst 558.6 ps; u_train in 288.3 / out 475.5 ps (run `budgets_eco_1`) |
+| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | worst 558.6 ps; u_train in 288.3 / out 475.5 ps (runs `budgets_eco_1`, `release_5`) |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.61 / 0.49%, eq_train 0.41 / 0.43%, top 1.34 / 1.46% at the bumps | eq_train 0.41 / 0.43%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
 | Port-register skew | 5% of the period | lane 3.7 ps, eq_train 8.4 ps, top 18.7 ps | eq_train 8.7 ps |
@@ -64,7 +65,7 @@ figure that is the same in both revisions is given once.
 | Power | reported | 278.0 mW (4 x 58.5 mW lanes, 31.4 mW eq_train) | 278.1 mW |
 | Cells as placed | about 115,000 | lanes 4 x 10,044, eq_train 25,445, top own 14,589: 80,210 | eq_train 25,642: 80,407 |
 | Scan chains | at most 1,000 flops | 26 chains shift clean, 9,925 bits | 26 chains, 10,075 bits (eq_train chain 3 gains the 6 ERR_LIMIT flops) |
-| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
+| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90% (95% in `release_5`, see the bench notes), lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
 | Logic | equal to the RTL | sign-off equiv and rtl pass, every output, register and macro input proved; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
@@ -78,10 +79,10 @@ Known weaknesses:
   and glitches are not counted.
 - Sign-off's logic check of the top rested on random cycles for 551 of 9,824 compare points, in
   the statistics squares and sums, up to run `release_3`, with an earlier version of `signoff`.
-  In `release_4` (signoff 1.6d) it proved all 334 outputs, 2,177 registers and 2,959 macro
+  In `release_4` and `release_5` (signoff 1.6d) it proved all 334 outputs, 2,177 registers and 2,959 macro
   inputs of the top, with scan_en at 0. The project's own equivalence proof of the top's final
   netlist, with the partitions as black boxes (`make LEVEL=bojnice_eq lec`), proves every compare
-  point as well (runs `release_3` and `release_4`).
+  point as well (runs `release_3` to `release_5`).
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
   102 runs as an extra bench, which a release run does not count.
@@ -97,7 +98,7 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of both
 revisions, the lane partition's flow through placement with its equivalence proof, `signoff run
 --early` on every level, the four-state reset run and the scan shift simulation. On a clean clone of
-`8734ee8` with an empty `HOME` it took 18.5 minutes and passed 16 of 16 steps (run `ci_13`).
+`e61904a` with an empty `HOME` it took 19.8 minutes and passed 16 of 16 steps (run `ci_14`).
 
 Other targets:
 
