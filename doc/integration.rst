@@ -40,9 +40,9 @@ Liberty  ``LEVEL_CORNER.lib``              timing model for each ``CORNER``: ``s
                                            ``typical`` (TT) and ``fast`` (FF)
 Netlist  ``LEVEL.v``                       final netlist, taps and fill included
 SPEF     ``LEVEL_CORNER.spef``             parasitics of the final layout for each corner
-SDC      ``LEVEL.func.sdc``,               constraints of the functional and the shift mode,
-         ``LEVEL.shift.sdc``,              which both read ``LEVEL.sdc``
-         ``LEVEL.sdc``
+SDC      ``LEVEL_CORNER.func.sdc``,        constraints of the functional and the shift mode
+         ``LEVEL_CORNER.shift.sdc``,       for each corner, which both read
+         ``LEVEL_CORNER.sdc``              ``LEVEL_CORNER.sdc``
 Pins     ``LEVEL.pins.tsv``                edge, layer and offset of every signal pin
 Scan     ``LEVEL.scan_chains.txt``         order of the flops in each scan chain
 =======  ================================  =================================================
@@ -67,9 +67,32 @@ revision 2 contain the new training partition. For revision 1 they are identical
 that the top's own flow writes.
 
 The SRAM (``fakeregfile_64x64``) has no layout in the PDK, so it stays an empty cell in every GDS
-and is checked as a black box at its LEF pins. The constraint files load the sign-off command's
-SDC helper to count port delays from the mean clock arrival at the port registers, so your timing
-setup must provide it or an equivalent.
+and is checked as a black box at its LEF pins.
+
+The project's own constraints count every port delay from the mean clock arrival at the level's
+registers, which a helper of the sign-off command measures while the file is read. The hand-off
+constraints need no helper, because ``make handoff`` writes that arrival into them as numbers, one
+main file for each corner. The arrival is measured on the final layout with the parasitics of the
+level's sign-off run, and each file names the register that sign-off took as reference (the one
+nearest the mean) with its early and late arrival. A ``-max`` delay counts from the late arrival
+and a ``-min`` delay from the early one, for inputs and outputs alike, as sign-off timed them. You
+read the file of the corner that you time, for example ``eq_lane_slow.func.sdc`` with
+``eq_lane_slow.lib`` and ``eq_lane_slow.spef``. The target fails when an arrival can't be
+measured, when it differs from sign-off's record by more than 0.25 ps, or when a written file
+still reads the helper.
+
+The mean arrivals below, in ps, were measured by ``make handoff`` on the layouts and sign-off runs
+of run ``release_5`` (release 1.0).
+
+==============  ========  =====  =====  =======  =====
+Level           Revision  Clock  Slow   Typical  Fast
+==============  ========  =====  =====  =======  =====
+``eq_lane``     1 and 2   clk    181.4  137.3    113.2
+``eq_train``    1         clk    281.7  212.2    174.8
+``eq_train``    2         clk    282.3  212.7    175.1
+``bojnice_eq``  1 and 2   clk    424.5  318.4    259.2
+``bojnice_eq``  1 and 2   aclk   442.1  330.9    268.5
+==============  ========  =====  =====  =======  =====
 
 Clocks and resets
 -----------------

@@ -46,6 +46,7 @@ handoff_lib = $(if $(filter bojnice_eq,$(2)),$(HANDOFF_WORK)/$(1)/views/bojnice_
 handoff_inputs = $(addprefix $(layout.$(1).$(2))/,final.odb final.def final.v scan_chains.txt views/$(2).lef) \
 	$(gds.$(1).$(2)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call signoff.$(1),$(2))/timing/func/$(spef_corner.$(corner))/sta.tsv) \
 	$(call signoff.$(1),$(2))/report.json $(addprefix constraints/$(2),.sdc .func.sdc .shift.sdc)
 
 # $(call handoff_check,WHAT,FILES)
@@ -126,7 +127,34 @@ handoff_copy = echo "handoff: $(1) $(2)"; \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 		cp $(call handoff_lib,$(1),$(2),$(corner)) $$out/$(2)_$(corner).lib; \
 		cp $(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef $$out/$(2)_$(corner).spef;) \
-	cp constraints/$(2).sdc constraints/$(2).func.sdc constraints/$(2).shift.sdc $$out/;
+	mkdir -p $(HANDOFF_WORK)/$(1)/arrival; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrival,$(1),$(2),$(corner))) \
+	python3 scripts/handoff_sdc.py --level $(2) --out $$out \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/arrival/$(2)_$(corner).txt) || exit 1; \
+	if grep -l -e /opt/signoff -e at_mean_arrival $$out/*.sdc; then \
+		echo "FAIL handoff: the constraints of $(2) above still read the sign-off helper"; exit 1; \
+	fi;
+
+# Liberty of a corner for the clock arrival, with the partitions' models at the top
+# $(call arrival_libs,REVISION,LEVEL,CORNER)
+arrival_libs = $(call lib_set,$(spef_corner.$(3))) $(MACRO_LIB_FILES) \
+	$(if $(filter bojnice_eq,$(2)),$(call handoff_partition_libs,$(1),$(3)))
+
+# Measure the clock arrival of a level at one corner
+# The hand-off constraints carry it as numbers, so that they read without the
+# sign-off command's helper. The run takes the reference register from the
+# sign-off run's timing record, which is the same in both modes.
+# $(call handoff_arrival,REVISION,LEVEL,CORNER)
+handoff_arrival = log=$(HANDOFF_WORK)/$(1)/arrival/$(2)_$(3).log; \
+	ARRIVAL_CORNER=$(3) ARRIVAL_DB=$(layout.$(1).$(2))/final.odb \
+	ARRIVAL_SPEF=$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(3)).spef \
+	ARRIVAL_RECORD=$(call signoff.$(1),$(2))/timing/func/$(spef_corner.$(3))/sta.tsv \
+	ARRIVAL_LIBS="$(call arrival_libs,$(1),$(2),$(3))" SDC_FILE=constraints/$(2).sdc \
+	ARRIVAL_OUT=$(HANDOFF_WORK)/$(1)/arrival/$(2)_$(3).txt \
+	$(run_pnr) scripts/port_arrival.tcl > $$log 2>&1; \
+	grep -E "^(port-arrival|FAIL port-arrival|Error|\[ERROR)" $$log; \
+	tail -n 1 $$log | grep -q "^PASS port-arrival:" \
+	|| { echo "FAIL handoff: no clock arrival of $(2) at the $(3) corner of $(1), see $$log"; exit 1; };
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
