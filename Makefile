@@ -63,7 +63,7 @@ $(BUILD)/pdn.sum: $(BUILD)/pins.odb FORCE
 	@$(STAMP) $@ $(BUILD)/pins.sum flow/pdn.tcl $(CONFIG)
 
 $(BUILD)/scan.sum: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.sum flow/scan.tcl $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/pdn.sum flow/scan.tcl flow/spares.tcl $(CONFIG)
 
 $(BUILD)/place.sum: $(BUILD)/scan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/scan.sum flow/place.tcl $(SDC_FILE) $(CONFIG)

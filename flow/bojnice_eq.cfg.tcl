@@ -93,6 +93,22 @@ set mesh_pitch 7.2
 set scan_chains {clk {22 23 24} aclk {25}}
 set scan_exclude {u_clk_reset. u_aclk_reset.}
 
+# Spare cells
+# One cluster of these spares stands at each point of the grid, tied to its
+# own tie cell (Bojnice-EQ specification, section Spare cells). The two spare
+# flops of a cluster take clk and aclk.
+set spare_grid {6 2}
+set spare_cluster {
+    SDFHx1 2 NAND2x1 2 NOR2x1 2 NAND3xp33 1 NOR3xp33 1 AND2x2 1 OR2x2 1 AO21x2 1 OA21x2 1
+    AO22x1 1 AO222x2 1 XOR2x2 1 XNOR2x2 1 MAJx2 1 FAx1 1 INVx1 2 INVx3 1 BUFx2 1 BUFx4 1
+    HB1xp67 1 TIEHIx1 1
+}
+set spare_flavour ASAP7_75t_L
+set spare_tie TIELOx1
+set spare_clocks {clk aclk}
+set spare_reach 165.0
+set spare_span 6.0
+
 # Placement
 set place_density 0.60
 set routing_layers {M2 M7}

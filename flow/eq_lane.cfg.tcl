@@ -76,6 +76,21 @@ set strap_pitch 5.4
 set scan_chains {clk {0 1 2 3}}
 set scan_exclude {}
 
+# Spare cells
+# One cluster of these spares stands at each point of the grid, tied to its
+# own tie cell (Bojnice-EQ specification, section Spare cells).
+set spare_grid {2 4}
+set spare_cluster {
+    SDFHx1 1 NAND2x1 2 NOR2x1 2 NAND3xp33 1 NOR3xp33 1 AND2x2 1 OR2x2 1 AO21x2 1 OA21x2 1
+    AO22x1 1 AO222x2 1 XOR2x2 1 XNOR2x2 1 MAJx2 1 FAx1 1 INVx1 2 INVx3 1 BUFx2 1 BUFx4 1
+    HB1xp67 1 TIEHIx1 1
+}
+set spare_flavour ASAP7_75t_L
+set spare_tie TIELOx1
+set spare_clocks {clk}
+set spare_reach 40.0
+set spare_span 6.0
+
 # Placement
 # The cells take about 1,250 um2 of the 6,250 um2 left between the SRAM
 # halos, 20% on average. A density target of 0.65 let the tree logic heap

@@ -76,6 +76,27 @@ set strap_pitch 5.4
 set scan_chains {clk {0 1 2 3 4 5}}
 set scan_exclude {}
 
+# Spare cells
+# One cluster of these spares stands at each point of a grid over the middle
+# of the logic band, around the accept, sample and register window logic,
+# tied to its own tie cell. The mix leans to
+# the lane select and compare that a change of the sample path needs, in
+# SLVT and with drives of x1 and more, since such a change runs through the
+# accept register's path within a cycle (Bojnice-EQ specification, section
+# Spare cells).
+set spare_grid {2 8}
+set spare_area {0.0 90.0 43.632 182.0}
+set spare_cluster {
+    SDFHx1 1 AO22x1 9 AO222x2 1 AO21x2 1 XOR2x2 3 XNOR2x2 1 MAJx2 2 NOR3x1 1 NOR2x1 2
+    NAND2x1 2 NAND3x1 1 AND2x2 1 AND3x1 1 OR2x2 1 AOI21x1 1 OA21x2 1 INVx1 1 INVx3 1 BUFx2 1
+    BUFx4 1 HB1xp67 1 TIEHIx1 1
+}
+set spare_flavour ASAP7_75t_SL
+set spare_tie TIELOx1
+set spare_clocks {clk}
+set spare_reach 100.0
+set spare_span 6.0
+
 # Placement
 set place_density 0.65
 set routing_layers {M2 M6}

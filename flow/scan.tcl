@@ -61,6 +61,9 @@ puts "flow: [llength $flops] flops swapped for scan flops"
 # Place roughly for stitching
 global_placement -density $place_density -skip_io
 
+# Add the spare cells
+source flow/spares.tcl
+
 # Trace a clock pin back to its port through buffers and clock gates
 proc clock_port {iterm} {
     while {1} {
