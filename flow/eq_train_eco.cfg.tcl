@@ -10,18 +10,14 @@ set eco_start_parasitics build/flow/eq_train/eco.spef
 set eco_start_chains build/flow/eq_train/scan_chains.txt
 
 # New logic
-# The new gates are SLVT, because the discard adds the lane select and the
-# compare to the accept register's path within a cycle. The limit register
-# uses the scan flop of every other register. The register takes the name that synthesis
-# gives it in the patched netlist.
-set eco_flavour ASAP7_75t_SL
-set eco_flop SDFHx1_ASAP7_75t_L
+# The change takes the limit register and its gates from the spare cells.
+# The register keeps the name that synthesis gives it in the patched
+# netlist in the proof, while its spare flops keep their own in the layout.
 set eco_limit_register u_regs.error_limit
 set eco_limit_bits 6
 set eco_limit_offset 0x12C
 
-# Timing of the new paths
-# The new cells are sized up until setup holds with this margin, and a
-# delay cell goes ahead of any new flop input that misses hold by it, in ps.
-set eco_setup_margin 20
+# Hold of the changed registers
+# A spare delay cell goes ahead of a changed register input that misses
+# hold by this margin, in ps.
 set eco_hold_margin 10

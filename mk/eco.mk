@@ -37,19 +37,23 @@ endif
 eco-train: $(ECO_TRAIN)/eco.odb
 $(ECO_TRAIN)/eco.sum: $(ECO_TRAIN)/synth.v $(REVISION1_TRAIN)/final.odb FORCE
 	@$(STAMP) $@ $(ECO_TRAIN)/synth.v $(REVISION1_TRAIN)/final.odb $(REVISION1_TRAIN)/eco.spef \
-		$(REVISION1_TRAIN)/scan_chains.txt flow/eco_err_limit.tcl flow/setup.tcl $(ECO_TRAIN_CONFIG) \
+		$(REVISION1_TRAIN)/scan_chains.txt flow/eco_spares.tcl flow/setup.tcl $(ECO_TRAIN_CONFIG) \
 		flow/eq_train.cfg.tcl $(wildcard constraints/eq_train*.sdc)
 
 $(ECO_TRAIN)/eco.odb: $(ECO_TRAIN)/eco.sum
 	@echo "eco: eq_train revision 2"
-	$(eco_train_env) $(run_pnr) flow/eco_err_limit.tcl > $(ECO_TRAIN)/eco.log 2>&1 \
+	$(eco_train_env) $(run_pnr) flow/eco_spares.tcl > $(ECO_TRAIN)/eco.log 2>&1 \
 		|| { tail -30 $(ECO_TRAIN)/eco.log; exit 1; }
 	@grep "^flow:" $(ECO_TRAIN)/eco.log || true
 
 # Equivalence of the ECO's netlist with the patched RTL
+# The limit register stands on spare flops, which keep their names in the
+# layout. The proof reads a copy of the netlist with the register's names.
 ECO_LEC_RTL ?= $(ECO_TRAIN_RTL)
-eco-lec: $(ECO_TRAIN)/eco.odb
-	$(eco_train_env) RTL_FILES="$(ECO_LEC_RTL)" LEC_NETLIST=$(ECO_TRAIN)/eco.v $(run_lec)
+$(ECO_TRAIN)/eco_lec.v: $(ECO_TRAIN)/eco.odb scripts/rename_instances.py
+	python3 scripts/rename_instances.py $(ECO_TRAIN)/eco.v $(ECO_TRAIN)/eco_registers.txt $@
+eco-lec: $(ECO_TRAIN)/eco_lec.v
+	$(eco_train_env) RTL_FILES="$(ECO_LEC_RTL)" LEC_NETLIST=$(ECO_TRAIN)/eco_lec.v $(run_lec)
 
 # Fill and the final database, DEF and netlist
 eco-finish: $(ECO_TRAIN)/final.odb

@@ -46,12 +46,11 @@ what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "the register window decodes word addresses, so the byte-offset bits are not read"
 
-# the ECO edits revision 1's routed layout, whose pins, outline and clock tree stay
+# the ECO rewires spare cells of revision 1's routed layout, a change of its metal masks alone
 [frozen]
 start = "build/flow/eq_train/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.error_limit*"]
-reason = "the six ERR_LIMIT flops are new sinks on existing clock leaf nets, with no new clock cell"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "every cell, fill cell, pin and clock sink of revision 1 stays; the limit register and its gates are spare cells that stood on clock leaves, chains and tie nets in revision 1"
 
 # the requirements allow at most 300 cells added or moved
 [[goal]]
