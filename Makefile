@@ -330,6 +330,8 @@ SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=eq_lane check-vt VT_LAYOUT=build/flow/eq_lane/final.def" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=build/flow/eq_train/final.def" \
 	"LEVEL=bojnice_eq check-vt VT_LAYOUT=build/flow/bojnice_eq/final.def" \
+	"LEVEL=eq_lane check-spares" "LEVEL=eq_train check-spares" "LEVEL=bojnice_eq check-spares" \
+	"LEVEL=eq_lane check-spares-test" \
 	"xcheck" \
 	"LEVEL=bojnice_eq scan-sim"
 # Each level's run there is a release run. A failed step whose target is a
@@ -359,6 +361,23 @@ TOP_PARTITIONS = eq_lane eq_train
 # Global-route usage in the lane's macro channels
 check-channels:
 	@python3 scripts/check_channels.py build/flow/eq_lane flow/eq_lane.cfg.tcl
+
+# Spare cells of a level's final layout, and their list for hand-off
+# A layout built from the level's own settings is revision 1, which must use
+# no spare. Revision 2 takes its layout, settings and chain list as overrides.
+.PHONY: check-spares check-spares-test
+SPARE_LAYOUT ?= $(BUILD)/final.def
+SPARE_SETTINGS ?= $(CONFIG)
+SPARE_CHAINS ?= $(dir $(SPARE_LAYOUT))scan_chains.txt
+SPARE_USED ?= $(if $(filter $(CONFIG),$(SPARE_SETTINGS)),0)
+SPARE_LEFS ?= $(wildcard $(foreach name,$(PARTITIONS),build/flow/$(name)/views/$(name).lef))
+spare_options = $(if $(SPARE_LEFS),--lef $(SPARE_LEFS))
+check-spares:
+	@python3 scripts/check_spares.py $(SPARE_LAYOUT) --settings $(SPARE_SETTINGS) --chains $(SPARE_CHAINS) \
+		--list $(dir $(SPARE_LAYOUT))spares.csv $(if $(SPARE_USED),--expect-used $(SPARE_USED)) $(spare_options)
+
+check-spares-test:
+	@bash tests/spares/run.sh $(SPARE_LAYOUT) $(SPARE_SETTINGS) $(SPARE_CHAINS) $(spare_options)
 
 # Partition placement of the top, and each partition's final utilization
 TOP_PARTITION_VIEWS ?= $(TOP_PARTITIONS:%=$(TOP_FLOW)/abstracts/%.lef)

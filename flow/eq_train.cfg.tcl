@@ -94,7 +94,7 @@ set spare_cluster {
 set spare_flavour ASAP7_75t_SL
 set spare_tie TIELOx1
 set spare_clocks {clk}
-set spare_reach 100.0
+set spare_reach 110.0
 set spare_span 6.0
 
 # Placement

@@ -137,5 +137,6 @@ SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sour
 	"LEVEL=eq_train port-skew $(ECO_TIMING)" \
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \
+	"LEVEL=eq_train check-spares SPARE_LAYOUT=$(ECO_TRAIN)/final.def SPARE_SETTINGS=$(ECO_TRAIN_CONFIG)" \
 	"LEVEL=bojnice_eq scan-sim $(ECO_SCAN)"
 endif

@@ -16,6 +16,14 @@ layout.rev2.eq_lane = build/flow/eq_lane
 layout.rev2.eq_train = build/flow/eq_train_eco
 layout.rev2.bojnice_eq = build/flow/bojnice_eq
 
+# Layout settings, which hold the spare-cell plan
+settings.rev1.eq_lane = flow/eq_lane.cfg.tcl
+settings.rev1.eq_train = flow/eq_train.cfg.tcl
+settings.rev1.bojnice_eq = flow/bojnice_eq.cfg.tcl
+settings.rev2.eq_lane = flow/eq_lane.cfg.tcl
+settings.rev2.eq_train = flow/eq_train_eco.cfg.tcl
+settings.rev2.bojnice_eq = flow/bojnice_eq.cfg.tcl
+
 gds.rev1.eq_lane = build/flow/eq_lane/final.gds
 gds.rev1.eq_train = build/flow/eq_train/final.gds
 gds.rev1.bojnice_eq = build/flow/bojnice_eq/final.gds
@@ -124,6 +132,11 @@ handoff_copy = echo "handoff: $(1) $(2)"; \
 	cp $(layout.$(1).$(2))/final.v $$out/$(2).v; \
 	cp $(layout.$(1).$(2))/views/$(2).lef $$out/$(2).lef; \
 	cp $(layout.$(1).$(2))/scan_chains.txt $$out/$(2).scan_chains.txt; \
+	python3 scripts/check_spares.py $(layout.$(1).$(2))/final.def --settings $(settings.$(1).$(2)) \
+		--chains $(layout.$(1).$(2))/scan_chains.txt --list $$out/$(2).spares.csv \
+		$(if $(filter bojnice_eq,$(2)),--lef $(foreach name,$(HANDOFF_PARTITIONS),$(layout.$(1).$(name))/views/$(name).lef)) \
+		> $(HANDOFF_WORK)/$(1)/$(2).spares.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_WORK)/$(1)/$(2).spares.log; echo "FAIL handoff: spare cells of $(2) in $(1)"; exit 1; }; \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 		cp $(call handoff_lib,$(1),$(2),$(corner)) $$out/$(2)_$(corner).lib; \
 		cp $(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(corner)).spef $$out/$(2)_$(corner).spef;) \
