@@ -121,6 +121,11 @@ signoff-eco-train: $(ECO_DIR)/tb.done $(ECO_TRAIN_VIEWS) $(ECO_TRAIN)/final.gds 
 signoff-eco-top: $(ECO_DIR)/tb.done $(ECO_TOP)/final.gds
 	signoff run signoff/bojnice_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Layers that revision 2 rewires
+.PHONY: eco-wire-changes
+eco-wire-changes: $(ECO_TRAIN)/final.odb
+	@python3 scripts/wire_changes.py $(REVISION1_TRAIN)/final.def $(ECO_TRAIN)/final.def
+
 # Own checks of revision 2
 # They read the training partition's revision 2 netlist, parasitics, chains
 # and layout, and write beside revision 1's reports.
@@ -138,5 +143,6 @@ SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sour
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \
 	"LEVEL=eq_train check-spares SPARE_LAYOUT=$(ECO_TRAIN)/final.def SPARE_SETTINGS=$(ECO_TRAIN_CONFIG)" \
+	"eco-wire-changes" \
 	"LEVEL=bojnice_eq scan-sim $(ECO_SCAN)"
 endif
