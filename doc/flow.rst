@@ -269,10 +269,10 @@ inverted output, so the shifted data inverts at every stage.
 ==========  =======  =====  ===================
 Level       Clock    Bits   Flops in each chain
 ==========  =======  =====  ===================
-eq_lane     clk      0-3    424, 424, 424, 422
-eq_train    clk      0-5    859 in each
-bojnice_eq  clk      22-24  686 in each
-bojnice_eq  aclk     25     111
+eq_lane     clk      0-3    426, 426, 426, 424
+eq_train    clk      0-5    862, and 860 in the last
+bojnice_eq  clk      22-24  690 in each
+bojnice_eq  aclk     25     123
 ==========  =======  =====  ===================
 
 The bits are the level's own. The top gives each lane bits ``4L`` to
@@ -286,6 +286,37 @@ swapped in the chain list it fails on 8 chains.
 
 ``scan_en`` reaches every scan flop and every SRAM port gate. Repair builds
 its buffer tree at placement, so that the port drives a single buffer.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` adds the spare cells in the scan stage, after the first
+global placement and before the chains are stitched, as the specification
+plans them (Bojnice-EQ specification, section Spare cells). The settings
+of each level give the grid (``spare_grid``, optionally over the band
+``spare_area``), one cluster's masters and counts (``spare_cluster``), the
+flavour, the tie cell, the clocks of the spare flops in turn
+(``spare_clocks``), and the reach and cluster size that the check holds
+them to. The script notes every fixed cell (macros with a 2 um margin,
+taps), blockage and fence in each row, and for each grid point packs the
+cluster into four adjacent rows at the free place nearest it. The cells
+are fixed there, and gates, tie cells and tie nets are marked dont-touch.
+A spare flop's clock and scan enable are connected here, so the flops are
+stitched into the chains by place with the rest, and the clock tree takes
+them as sinks. The chain lengths in the table of section Scan count them:
+2 in each lane chain, up to 3 in each of eq_train's, 4 in each of the
+top's ``clk`` chains and 12 in its ``aclk`` chain.
+
+``make check-spares LEVEL=...`` reads the level's final DEF and its
+settings, and fails when the count or mix of any cluster, the tie-off of
+a free spare, the clock, scan enable or chain of a spare flop, the size of
+a cluster or the reach over the core departs from them. It writes
+``spares.csv`` beside the layout, with each spare's master, centre, cluster
+and use. ``make check-spares-test`` alters a copy of the layout 14 ways (a
+spare missing, a wrong master, an input on another net, a used spare not
+expected, a flop off its clock, scan enable or chain, a cell or a cluster
+moved, a cut file) and fails unless the check passes the good copy and
+fails each bad one; ``make signoff`` runs it on the lane.
 
 Placement
 ---------
@@ -551,11 +582,12 @@ Revision 2 ECO of eq_train
 --------------------------
 
 Revision 2 adds the ERR_LIMIT register and the discard of training samples
-to eq_train without rebuilding it. ``rtl/`` and the revision 1 scripts stay
-as they are, so ``make LEVEL=eq_train`` still builds revision 1. Revision 2
-edits a copy of revision 1's routed database with ``flow/eco_err_limit.tcl``,
-whose settings are in ``flow/eq_train_eco.cfg.tcl``. Its targets are in
-``mk/eco.mk`` and write to ``build/flow/eq_train_eco/``:
+to eq_train as a change of revision 1's metal masks alone. ``rtl/`` and the
+revision 1 scripts stay as they are, so ``make LEVEL=eq_train`` still builds
+revision 1. Revision 2 rewires spare cells of a copy of revision 1's routed
+database with ``flow/eco_spares.tcl``, whose settings are in
+``flow/eq_train_eco.cfg.tcl``. Its targets are in ``mk/eco.mk`` and write to
+``build/flow/eq_train_eco/``:
 
 =====================  =============================================================
 Target                 Result
@@ -563,7 +595,8 @@ Target                 Result
 ``eco-synth``          ``synth.v``, the patched RTL from ``build/eco/rtl`` synthesized
                        with the same script and settings as revision 1
 ``eco-train``          ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef``,
-                       ``scan_chains.txt``
+                       ``scan_chains.txt``, and ``eco_registers.txt``, the spare
+                       flops that hold the limit register
 ``eco-lec``            proof that ``eco.v`` equals the patched RTL
 ``eco-finish``         ``final.odb``, ``final.def``, ``final.v``
 ``eco-gds``            ``final.gds``
@@ -575,56 +608,66 @@ Target                 Result
                        revision 2, in that order
 =====================  =============================================================
 
-The ECO removes the fill and adds the new logic as new cells. The limit
-register has six ``SDFHx1_ASAP7_75t_L`` flops, named as synthesis names
-them in the patched netlist, so the equivalence check pairs them by name.
-Each flop takes the clock leaf net and the scan enable net of the nearest
-register of the register window, so no clock cell is added. The six flops
-go into the scan chain of the nearest window register, ahead of it, and
-``scan_chains.txt`` lists them there for the scan test. The rest of the
-patch is built from the revision 1 registers by name:
+The script keeps the fill and every cell where they stand. It indexes the
+free spares by function, and builds each new gate from the free spare of
+its function nearest the drivers of its inputs, after taking the spare's
+inputs off its cluster's tie net. The limit register takes the six free
+spare flops nearest the register window, which already hang on clock
+leaves and chains. Each takes its register bit's logic at its data input,
+and its chain net serves as the register's inverted output, so the chains
+and the clock tree are unchanged. The flops keep their spare names in the
+layout, and ``eco_registers.txt`` maps them to the register's names for
+the equivalence proof, which reads a renamed copy of the netlist. The rest
+of the patch is built from the revision 1 registers by name:
 
 * the decode of offset 0x12C from ``u_regs.request_address``, which loads
   the limit and clears ``cfg_err`` for that word, since revision 1 refuses
   it,
 * the read-back of the limit into ``cfg_rdata[5:0]``, ORed after the
   existing read data, which is 0 for a refused word,
-* the lane select from ``slot_count`` and ``slot_group`` with each lane's
-  ``sample_valid``, a four-way select of each error component and its
-  compare with the limit,
-* an AND gate in front of ``accept_valid``, which clears it when the
-  register is free (empty, or ``s1_valid``'s input high) and the taken
-  sample is over the limit.
+* a copy of the lane decode from ``slot_count`` and ``slot_group`` for
+  each error component, fed by spare buffers beside those registers, and
+  two levels of AO22 that select the slot lane's bit of the component,
+* the compare of each component with the limit, whose bits reach the
+  compares through spare buffers,
+* the last gates in front of ``accept_valid``, which clear it when the
+  register is free (empty, or ``s1_valid``'s input high), no sweep or host
+  request stands, training is enabled and a component is over the limit.
 
 The compare works on the magnitude's high bits without forming the
 magnitude. For a component e, a = e[8:4] XOR e[9] and c = e[9] AND
 (e[3:0] = 0) give ``|e| >> 4`` as a + c, which exceeds a limit L of 31 or less
 exactly when a + ~L + c carries out of five bits. A limit with bit 5 set
-disables the check.
+disables the check. The select needs no valid bit, because the discard
+acts only on a sample that is taken, which is valid.
 
-Every other cell is locked while the new ones are legalized, so no cell of
-revision 1 moves. The script then adds a delay cell to any new scan or data
-input that misses hold by ``eco_hold_margin``, sizes up new cells on paths
-short of ``eco_setup_margin``, destroys the wires of every net whose pins
-changed, and routes them globally and in detail. ``flow/finish.tcl`` and
-``flow/views.tcl`` then run unchanged on the ECO's folder. The new gates
-are SLVT, because the lane select and the compare come on top of the
-accept register's path, which with LVT gates missed setup at SS by
-21.4 ps after routing.
+The spares take time in their wires, because a gate can't stand where it
+is wanted. Each component takes its gates from the clusters of its own
+quarter of the grid's rows, so its nets stay within about 30 um. The
+script then puts a spare delay cell ahead of any changed register input
+that misses hold by ``eco_hold_margin``, destroys the wires of every net
+whose pins changed, and routes them globally and in detail. No cell can
+be sized. ``flow/finish.tcl``, which finds no empty site to fill, and
+``flow/views.tcl`` then run unchanged on the ECO's folder. The run record
+of the revision 2 ECO gives the trials that led here.
+
+The placement ECO of release 1.0, which added 197 new cells, is gone from
+the flow. It stays at release 1.0 (``flow/eco_err_limit.tcl``) as the way
+back for a change that outgrows the spares, since that needs new base
+layers in any case.
 
 You can run the whole revision from a checkout with ``make eco-layout``,
 after revision 1's eq_train has been built. The sign-off configurations
 ``signoff/eq_train_eco.toml``, ``signoff/eq_lane_eco.toml`` and
 ``signoff/bojnice_eq_eco.toml`` include the same limits as revision 1.
 Their ``[frozen]`` tables compare with revision 1's layout. At eq_train
-the start is revision 1's final DEF, and the pins, pin order, outline and
-clock tree are kept, with the six new flops excepted as new clock sinks.
-At the lane and the top everything is kept. Their revision 2 is revision
-1's final DEF itself, and sign-off refuses a start equal to the final
-layout, so their start is revision 1's routed DEF before fill
-(``eco.def``), which differs only in the fill that no kept item compares.
-Each has a goal of at most 300 cells added or moved. The record of the
-run ``eq_train_eco_1`` gives the figures.
+the start is revision 1's final DEF, and the base layers (every cell and
+fill cell in its place), pins, pin order, outline and clock tree are
+kept, with no exception. At the lane and the top everything is kept.
+Their revision 2 is revision 1's final DEF itself, and sign-off refuses a
+start equal to the final layout, so their start is revision 1's routed
+DEF before fill (``eco.def``), which differs only in the fill that no kept
+item compares. Each has a goal of at most 300 cells added or moved.
 
 Results
 -------

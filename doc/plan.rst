@@ -310,97 +310,109 @@ Spare cells
 
 Revision 1 goes to masks before the system tests have settled the error limit, so a later fix
 must be possible as a change of the metal masks alone. Every hardened level therefore carries
-spare cells from revision 1 on. They stand in clusters, one on each point of a grid over the
-core, and every cluster of a level holds the same mix.
+spare cells from revision 1 on. They stand in clusters, one on each point of a grid, and every
+cluster of a level holds the same mix.
 
-=============  ======  ========  ========  ========  =======  ===========  ========
-Level          Grid    Clusters  Spares a  Spares    Area     Logic cells  Reach
-                                 cluster                      (share)
-=============  ======  ========  ========  ========  =======  ===========  ========
-``eq_lane``    2 x 4   8         24        192       19.9     5,870 (3.3%) 40 um
-``eq_train``   2 x 7   14        30        420       44.1     16,413 (2.6%) 40 um
-``bojnice_eq`` 6 x 2   12        24        288       29.9     9,011 (3.2%) 160 um
-=============  ======  ========  ========  ========  =======  ===========  ========
+==============  =====  ============  ========  ======  =====  ==============  ======
+Level           Grid   Grid area     Clusters  Spares  Area   Share of logic  Reach
+==============  =====  ============  ========  ======  =====  ==============  ======
+``eq_lane``     2 x 4  core          8         192     21.5   3.3%            40 um
+``eq_train``    2 x 8  y 90 to 182   16        560     69.1   3.4%            100 um
+``bojnice_eq``  6 x 2  core          12        300     36.6   3.3%            165 um
+==============  =====  ============  ========  ======  =====  ==============  ======
 
-Areas are in um2 with each cluster's tie cell. The grid is given as columns by rows. Reach is
-the farthest that any point of the core may lie from the centre of a cluster, measured along x
-and y.
+The grid is given as columns by rows, over the core or over the band of the core that the table
+gives (in um from the die's south edge). Areas are in um2 and count each cluster's tie cell. The
+share is of the level's logic cells after synthesis (5,870, 16,413 and 9,011). Reach is the
+farthest that any point of the core may lie from the centre of a cluster, as the distance along
+x plus the distance along y.
 
 Mix
 ~~~
 
-All spares are LVT (``ASAP7_75t_L``), as are most cells of the design. The mix covers the gates
-that a fix here is made of: decodes of the register window, the lane selects, the compare and
-adder arithmetic of the error path, register loads, drivers and hold delays.
+The mix covers the gates that a fix here is made of: decodes of the register window, lane
+selects, the compare and adder arithmetic of the error path, register loads, drivers and hold
+delays. The lanes and the top have LVT spares (``ASAP7_75t_L``), as most cells of the design are.
+eq_train has SLVT spares (``ASAP7_75t_SL``) of x1 drive or more, because its likely fixes run
+through the accept register's path, which leaves a spare gate little time for wire.
 
-=============  ==============  ==========  ================================================
-Master         Lane and top    eq_train    Kind
-=============  ==============  ==========  ================================================
-SDFHx1         1               1           scan flop
-NAND2xp33      2               1           two-input gates
-NOR2xp33       2               2
-AND2x2         1               1
-OR2x2          1               1
-NAND3xp33      1               1           three-input gates
-NOR3xp33       1               2
-AND3x1                         1
-AO21x1         1               3           and-or and or-and gates
-AOI21xp33                      1
-OA21x2         1               1
-AO22x1         1               1
-AO222x2        1               3
-XOR2xp5        1               2           XOR and XNOR
-XNOR2xp5       1               1
-MAJx2          1               2           majority
-FAx1           1                           full adder
-INVx1          2               1           inverters of two strengths
-INVx3          1               1
-BUFx2          1               1           buffers of two strengths
-BUFx4          1               1
-HB1xp67        1               1           hold delay cell
-TIEHIx1        1               1           tie cell
-=============  ==============  ==========  ================================================
+=============  ==========  ========  ==========  ==============================================
+Master         eq_lane     Top       eq_train    Kind
+=============  ==========  ========  ==========  ==============================================
+SDFHx1         1           2         1           scan flop (the top's on ``clk`` and ``aclk``)
+NAND2x1        2           2         2           two-input gates
+NOR2x1         2           2         2
+AND2x2         1           1         1
+OR2x2          1           1         1
+NAND3xp33      1           1                     three-input gates
+NOR3xp33       1           1
+NAND3x1                              1
+NOR3x1                               1
+AND3x1                               1
+AO21x2         1           1         1           and-or and or-and gates
+AOI21x1                              1
+OA21x2         1           1         1
+AO22x1         1           1         9
+AO222x2        1           1         1
+XOR2x2         1           1         3           XOR and XNOR
+XNOR2x2        1           1         1
+MAJx2          1           1         2           majority
+FAx1           1           1                     full adder
+INVx1          2           2         1           inverters of two strengths
+INVx3          1           1         1
+BUFx2          1           1         1           buffers of two strengths
+BUFx4          1           1         1
+HB1xp67        1           1         1           hold delay cell
+TIEHIx1        1           1         1           tie cell
+=============  ==========  ========  ==========  ==============================================
 
 The counts follow two rules:
 
 - In ``eq_train``, the error-limit change of revision 2, mapped onto the mix alone, must use at
-  most half of the level's spares, and no master may run out. The change needs 204 cells: 6 scan
-  flops for the limit register, 40 AO222 and 40 AO21 for the four-way lane select of the 40
-  error bits, 4 AOI21 for the signs, 23 XOR2 and 2 XNOR2 for the lane number and the
-  magnitudes, 20 majority gates for the compare, 18 NOR3 for the component selects and the
-  decode, and 51 small gates for the decode, load, read-back and discard. The level's 420 spares
-  hold each of these with at least two to spare, and the change uses 48.6% of them.
-- The lanes and the top carry a general mix of 24 spares a cluster, about 3% of their logic
-  cells. Half of a lane's 192 spares holds a change of about 90 gates with 4 flops, the size of
-  revision 2's change without its 40-bit select, in any of the lane's control, sum or slicer
-  paths. The top's 288 spares give its statistics and AXI registers the same share.
+  most half of the level's spares, and no master may run out. The change takes 256 spares
+  (45.7%): 6 scan flops for the limit register, 126 AO22 for the register load and a two-level
+  lane select of the 40 error bits, 32 XOR2 and 8 XNOR2 for four copies of the lane decode and
+  for the magnitudes, 20 majority gates for the compares, 10 BUFx4, and 54 small gates for the
+  decode, read-back, carries and discard. The most used masters are XOR2 (32 of 48) and AO22
+  (126 of 144).
+- The lanes and the top carry a general mix, about 3% of their logic cells. Half of a lane's
+  192 spares holds a change of about 90 gates with 4 flops, the size of revision 2's change
+  without its 40-bit select, in any of the lane's control, sum or slicer paths. The top's 300
+  spares give its statistics and AXI registers the same share, with spare flops in both clock
+  domains.
 
-Spare cells count in utilization. The lane's spares take 0.18 points of its core and eq_train's
-0.40 points, which leaves both within the 1-point tolerance of their targets (see Floorplan).
+Spare cells count in utilization. The lane's spares take 0.20 points of its core and eq_train's
+0.63 points. Both levels stay within the 1-point tolerance of their targets (see Floorplan); the
+run record of the spare cells gives the figures.
 
 Placement and spread
 ~~~~~~~~~~~~~~~~~~~~
 
 A cluster is packed into four adjacent rows at the free place nearest its grid point, clear of
-macros and their 2 um margin, taps, blockages and the port-register fences. Its cells are fixed
-there from the scan stage on. The top's own logic stands in strips along its north and south
-edges, because the partitions fill the band between them, so its grid has two rows, which fall
-into those strips, and its reach spans half that band.
+macros and their 2 um margin, taps, blockages and the port-register fences, and its cells are
+fixed there from the scan stage on. eq_train's grid covers the middle of its logic band, where
+the accept, sample and register window logic stand, with a row of clusters every 11.5 um. The
+SRAM ends hold only the read-modify-write channels, which lie up to 100 um from a cluster. The
+top's own logic stands in strips along its north and south edges, because the partitions fill
+the band between them, so the band is blocked to the clusters and its grid's two rows fall into
+the strips.
 
 A signal wire of the platform's estimate (32 ohm/um and 0.173 fF/um) has a distributed delay of
-0.5 x r x c x L^2, which is 4.4 ps at the 40 um reach of a partition and 71 ps at the top's
-160 um. The cycle of 947.5 ps would allow about 500 um of unbuffered wire, more than the largest
-side of any core, so a spare at the reach costs a fix little of its cycle.
+0.5 x r x c x L^2, which is 4.4 ps at the lane's 40 um reach, 28 ps at eq_train's 100 um and
+75 ps at the top's 165 um. The cycle of 947.5 ps would allow about 500 um of unbuffered wire.
+A gate's drive into the wire's 7 to 29 fF comes on top, so a spare at the reach suits a fix off
+the critical paths, and a BUFx4 spare can drive such a wire for one that is not.
 
 Tie-off, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each cluster has one TIELOx1 whose net ties every input of the cluster's spare gates and the
-data input of its spare flop. Spare outputs are left open. A spare flop hangs on the level's
-``clk`` port net and on ``scan_en`` before the clock tree is built, so the tree builder makes it
-a sink of a nearby leaf, and the stitching puts it on a chain by its place. In revision 1 it
-only shifts. A fix takes it over by rewiring its data input, and reads its output on the chain
-net, so no clock cell is added and the chain is unchanged.
+data input of its spare flops. Spare outputs are left open. A spare flop hangs on a clock port
+net (``clk``, and ``aclk`` for the top's second flop) and on ``scan_en`` before the clock tree is
+built, so the tree builder makes it a sink of a nearby leaf, and the stitching puts it on a chain
+of its clock by its place. In revision 1 it only shifts. A fix takes it over by rewiring its data
+input and reads its output on the chain net, so no clock cell is added and the chain is
+unchanged. Its reset value, if any, comes from logic at the data input.
 
 How the flow treats them
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,10 +429,11 @@ Fill               fills around them
 Logic checks       with ``scan_en`` at 0 a spare flop holds its tied value and feeds only the
                    next scan input, and a spare gate drives nothing, so equivalence and the
                    RTL proof see no new output; the scan shift test shifts through spare flops
+Metal-only change  rewires spares alone; the frozen check of revision 2 keeps the base layers
 =================  ==========================================================================
 
 A project check reads each final layout and fails when a level's count, mix, tie-off, clock and
-chain hook-up or spread departs from this section (see the flow guide, section Checks).
+chain hook-up or spread departs from this section (see the flow guide, section Spare cells).
 
 RTL freeze
 ----------
