@@ -1,33 +1,33 @@
 name,figure,value
 bojnice_eq,bench_latency_cycles,8
 bojnice_eq,bench_symbols_per_cycle,8
-bojnice_eq,cell_area_um2,2032.98
+bojnice_eq,cell_area_um2,2005.73
 bojnice_eq,core_area_um2,73350.7
 bojnice_eq,die_area_um2,74529.2
 bojnice_eq,excepted_endpoints,0
 bojnice_eq,exceptions,2
-bojnice_eq,hold_slack_ns,0.006191
+bojnice_eq,hold_slack_ns,0.008822
 bojnice_eq,period_ns,0.9475
-bojnice_eq,power_mw,277.978
-bojnice_eq,setup_slack_ns,0.002855
+bojnice_eq,power_mw,277.799
+bojnice_eq,setup_slack_ns,0.012656
 bojnice_eq,synth_cells,9017
-bojnice_eq,timed_endpoints,15256
-bojnice_eq,wire_length_um,300199
+bojnice_eq,timed_endpoints,15304
+bojnice_eq,wire_length_um,291936
 bojnice_eq_eco,bench_latency_cycles,8
 bojnice_eq_eco,bench_symbols_per_cycle,8
-bojnice_eq_eco,cell_area_um2,2032.98
+bojnice_eq_eco,cell_area_um2,2005.73
 bojnice_eq_eco,core_area_um2,73350.7
 bojnice_eq_eco,die_area_um2,74529.2
 bojnice_eq_eco,eco_cells,0
 bojnice_eq_eco,excepted_endpoints,0
 bojnice_eq_eco,exceptions,2
-bojnice_eq_eco,hold_slack_ns,0.006191
+bojnice_eq_eco,hold_slack_ns,0.008822
 bojnice_eq_eco,period_ns,0.9475
-bojnice_eq_eco,power_mw,278.108
-bojnice_eq_eco,setup_slack_ns,0.002855
+bojnice_eq_eco,power_mw,278.189
+bojnice_eq_eco,setup_slack_ns,0.012656
 bojnice_eq_eco,synth_cells,9017
-bojnice_eq_eco,timed_endpoints,15256
-bojnice_eq_eco,wire_length_um,300199
+bojnice_eq_eco,timed_endpoints,15304
+bojnice_eq_eco,wire_length_um,291936
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1309.97
@@ -73,16 +73,16 @@ eq_train,timed_endpoints,26504
 eq_train,wire_length_um,289479
 eq_train_eco,bench_latency_cycles,8
 eq_train_eco,bench_symbols_per_cycle,8
-eq_train_eco,cell_area_um2,3664.04
+eq_train_eco,cell_area_um2,3637.9
 eq_train_eco,core_area_um2,11018.3
 eq_train_eco,die_area_um2,11686.4
-eq_train_eco,eco_cells,197
+eq_train_eco,eco_cells,0
 eq_train_eco,excepted_endpoints,0
 eq_train_eco,exceptions,2
-eq_train_eco,hold_slack_ns,0.009272
+eq_train_eco,hold_slack_ns,0.008057
 eq_train_eco,period_ns,0.9475
-eq_train_eco,power_mw,31.5666
-eq_train_eco,setup_slack_ns,0.039178
-eq_train_eco,synth_cells,16596
-eq_train_eco,timed_endpoints,26528
-eq_train_eco,wire_length_um,294204
+eq_train_eco,power_mw,31.7565
+eq_train_eco,setup_slack_ns,0.036424
+eq_train_eco,synth_cells,16632
+eq_train_eco,timed_endpoints,26548
+eq_train_eco,wire_length_um,296974
