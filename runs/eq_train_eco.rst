@@ -1,89 +1,116 @@
 eq_train revision 2 ECO
 =======================
 
-Revision 2 adds the ERR_LIMIT register and the discard of samples whose
-error is over the limit. ``make eco-layout`` ran ``flow/eco_err_limit.tcl``
-on revision 1's routed database (``eq_train_route_7``), and
-``signoff run signoff/eq_train_eco.toml -j 4 --record`` signed it off as
-``eq_train_eco_1`` in 27 minutes::
+Revision 2 adds the ERR_LIMIT register and the discard of samples whose error is over the limit.
+In release 1.1 it is a change of revision 1's metal masks alone: ``make eco-train`` runs
+``flow/eco_spares.tcl`` on revision 1's routed database and rewires spare cells that the layout
+already holds (Bojnice-EQ specification, section Spare cells). No cell is added, moved, removed
+or resized, and the fill stays.
 
-    PASS  frozen       5 of 5 items passed, 136 s
-            note: clock_tree: frozen.except allows 6 changes
-    PASS  equiv        6 of 6 items passed, 150 s
-    PASS  rtl          6 of 6 items passed, 803 s
-    PASS  gatesim      24 of 24 items passed, 1155 s
-    PASS  drc          3 of 3 items passed, 1159 s
-    PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PASS eq_train_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+Trials
+------
 
-What was inserted
+Each trial below ran the ECO on a revision 1 layout built with the spare settings of its row, and
+read setup at SS (ps) on the ECO's own extraction after detailed routing (``flow: eco slow
+setup`` in ``eco.log``), and the slew violations there (not read in trials 4 and 5). The first trial kept release 1.0's select and compare and mapped them onto a
+general LVT mix spread over the whole partition.
+
+=====  ========================================  ==========================================  ========  =====
+Trial  eq_train spares                           ECO                                         Setup SS  Slew
+=====  ========================================  ==========================================  ========  =====
+1      406 LVT, xp33 and xp5 drives, 2 x 7       four-way AO222 and AO21 select, NOR3        -3663.8   541
+       grid over the core                        selects of each component
+2      420 SLVT, x1 and more, 2 x 7 grid over    as 1                                        -677.0    252
+       y 50 to 218 um
+3      480, 2 x 8 grid over y 78 to 194 um       limit bits through spare buffers            -218.3    33
+4      480, grid over y 90 to 182 um             selects without valid bit, a lane decode    -224.1
+                                                 for each pair of components
+5      544, nine AO22 a cluster                  two levels of AO22 select, a lane decode    -193.7
+                                                 for each component
+6      as 5                                      spare buffers on the slot registers         -151.9    2
+7      as 5                                      gates after the first level taken nearest   -109.4    2
+                                                 their inputs
+8      as 5                                      BUFx4 chosen by name, sign from the select  -202.1    2
+                                                 output into the carry
+9      as 5                                      each component in its quarter of the grid   -111.3    2
+                                                 rows
+10     560, two NAND2 a cluster                  carry from NAND2 pairs into a NOR3, slot    +34.6     0
+                                                 buffers taken before the limit buffers
+=====  ========================================  ==========================================  ========  =====
+
+Trial 1 showed the cause: xp33 gates and 100 um wires gave 500 to 800 ps a stage, and the select
+needed 40 of the 42 AO222 gates, which reached clusters in the SRAM channels. SLVT spares of x1
+drive on a grid over the logic band (trials 2 and 3) took the miss to about 200 ps. The rest was
+wire between clusters. The four-way select waited for the lane decode and a loaded select net,
+so the two-level select by the lane number's bits (trial 5) let the low bit's level start
+early. Trial 8 showed how much the allocation matters: it changed two gates of trial 7, and the
+greedy choice then spread one component over 70 um and lost 93 ps. Giving each component its own
+quarter of the grid rows (trial 9) kept every net within about 30 um, and taking one gate off the
+carry's path (trial 10) closed it.
+
+What the ECO uses
 -----------------
 
-The six ERR_LIMIT flops (``u_regs.error_limit[5:0]``, ``SDFHx1_ASAP7_75t_L``)
-stand beside the register window. They hang on the clock leaf nets
-``clknet_leaf_30_clk`` and ``clknet_leaf_31_clk`` of the nearest window
-registers and are stitched into scan chain 3 ahead of
-``u_regs.table_read[15]``, which makes that chain 865 flops long. The other
-191 cells are SLVT gates: 9 for the write decode of 0x12C, 12 for loading
-the limit, 13 for the read-back and ``cfg_err``, 22 for the lane select,
-129 for the four-way select and compare of the four error components, and
-6 for the discard in front of ``accept_valid``. No hold cell and no sizing
-was needed. ``make eco-lec`` proved the ECO netlist equal to the patched
-RTL, and the same proof against revision 1's RTL ends NOT-EQUIVALENT.
+The ECO of run ``release_6`` took 256 of eq_train's 560 spares (45.7%) and needed no delay cell:
 
-The first trial used LVT gates and one select per lane for all forty bits.
-Each select net drove 40 loads, which gave 164 slew violations and -49.0 ps
-of setup at SS on ``accept_valid``. With a select for each component the
-slew violations went and setup rose to -21.4 ps, with the lane decode
-(``slot_count`` to the select) and the carry chain of the compare on the
-path. SLVT gates and a NAND3 in place of an AND2 and an OAI21 at the end
-then left the new path with more slack than revision 1's own accept path.
+==========  =========  ====  ====  =================================================
+Function    Masters    Used  Held  Serves
+==========  =========  ====  ====  =================================================
+SDFH        SDFHx1     6     16    the limit register
+AO22        AO22x1     126   144   register load, two-level lane select of 40 bits
+XOR2        XOR2x2     32    48    four lane decodes, magnitudes
+XNOR2       XNOR2x2    8     16    four lane decodes
+MAJ         MAJx2      20    32    compares
+NAND2       NAND2x1    17    32    decode, load, low-bit carries
+NOR2        NOR2x1     15    32    decode, read-back, lane carries, discard
+BUF         BUFx4      10    16    limit bits, slot registers
+OR2         OR2x2      8     16    read-back, free
+NOR3        NOR3x1     6     16    decode, carries
+NAND3       NAND3x1    3     16    decode, discard
+AND2        AND2x2     2     16    cfg_err, accept_valid
+AND3        AND3x1     1     16    discard
+AO21        AO21x2     1     16    discard
+INV         INVx1      1     32    decode
+==========  =========  ====  ====  =================================================
+
+AO222, AOI21, OA21, BUFx2, HB1 and TIEHI spares stayed free. The frozen check counted 1,572
+nets rerouted, and ``make eco-wire-changes`` found the differences on M1 to M6 and the vias V1
+to V5, none in the supply nets.
 
 Results
 -------
 
-Slack on ``accept_valid/D`` is from the layouts' sign-off parasitics, timed
-in laypnr with the functional constraints.
+Figures of run ``release_6``, from the release sign-off of each revision, in ps unless given.
+``accept_valid`` is from the ECO's own extraction (``eco.log``).
 
-===================================  =======================  =======================
-Figure                               Revision 1               Revision 2
-===================================  =======================  =======================
-accept_valid setup, SS / FF (ps)     +199.6 / +552.3          +175.9 / +512.3
-accept_valid hold, SS / FF (ps)      +119.0 / +53.7           +88.7 / +37.1
-Setup WNS, func, SS / TT / FF (ps)   +38.8 / +127.0 / +172.3  +39.2 / +127.8 / +171.8
-Hold WNS, FF / TT / SS (ps)          +9.3 / +15.5 / +17.9     +9.3 / +15.1 / +17.8
-Setup WNS, shift, SS (ns)            +5.69                    +5.69
-Cells added, moved (frozen check)                             197, 0
-Cells removed, resized                                        0, 0
-Nets rerouted (frozen / ECO script)                           1,116 / 405
-Router violations, DRC markers       0, 0                     0, 0
-Static IR drop, VDD / VSS            0.43%                    0.41% / 0.43%
-Placed cells                         25,445                   25,642
-Utilization                          50.6%                    50.8%
-Power (mW)                           31.4                     31.6
-SLVT share                           4.2%                     4.9%
-Mutants caught, all / control        90%, 95%                 93%, 95%
-===================================  =======================  =======================
+====================================  =======================  =======================
+Figure                                Revision 1               Revision 2
+====================================  =======================  =======================
+Setup WNS, func, SS / TT / FF         +36.0 / +134.3 / +166.0  +36.4 / +134.3 / +163.9
+Hold WNS, func, FF / TT / SS          +8.3 / +15.7 / +24.7     +8.1 / +15.4 / +24.3
+Setup WNS, shift, SS (ns)             +5.69                    +5.69
+accept_valid setup at SS              +242.5                   +75.4
+Cells added, moved, removed, resized                           0, 0, 0, 0
+Nets rerouted (frozen check)                                   1,572
+Router violations, DRC markers        0, 0                     0, 0
+Static IR drop, VDD / VSS             0.32 / 0.35%             0.32 / 0.35%
+Placed cells                          24,948                   24,948
+Utilization                           50.61%                   50.61%
+Power (mW)                            31.4                     31.8
+SLVT share                            10.5%                    10.5%
+Mutants caught, all / control         90%, 95%                 93.3%, 95%
+====================================  =======================  =======================
 
-The script's own count of rerouted nets (405) holds the nets whose pins
-changed. Sign-off counts 1,116 because the router also moved wires of
-neighbouring nets. The worst accept path is still revision 1's in-flight
-compare, which the discard gate lengthens by one AND2.
+``make eco-lec`` proved the ECO netlist, read with the limit register's names, equal to the
+patched RTL. The bench of revision 2 passed at RTL and at gate level in its release sign-off.
+The project's own checks of revision 2 passed: port skew of eq_train (9.2 ps), flat timing of the
+top with eq_train's revision 2 (func setup +21.2 ps, hold +8.0 ps), the SLVT share, the spare
+check (256 used), budgets (u_train in 285.6, out 457.5 ps) and the scan shift test of the whole
+top.
 
-The project's own checks on revision 2 passed: port skew of eq_train
-(8.7 ps of the mean, limit 47.4 ps), flat timing of the top with eq_train's
-revision 2 netlist and parasitics (func +22.5 ps setup, +5.5 ps hold,
-against +24.5 and +6.1 in revision 1), the SLVT share and the scan shift
-test of the whole top with the new chain list (26 chains, 10,075 bits).
+Release 1.0's ECO
+-----------------
 
-Not run here
-------------
-
-The lane's revision 2 passed its whole run (``lane_eco_1``, SIGNOFF PASS,
-setup +25.6 ps at SS, hold +5.1 ps at FF, 0 cells added or moved), which
-equals revision 1's figures since the layout is the same.
-The whole sign-off of the top's revision 2 (``signoff/bojnice_eq_eco.toml``)
-has not run. Its frozen (6 of 6 items, nothing changed against revision
-1's routed DEF), levels (eq_lane and eq_train_eco) and macros checks passed
-with ``--only``. The ``--release`` runs of the three revision 2
-configurations have not run either.
+Release 1.0 made revision 2 by adding 197 cells to the placed layout (run ``eq_train_eco_1``):
+six new flops on existing clock leaves, SLVT gates for the decode, read-back, select and
+compare, and a fill that was taken out and put back. That script is no longer in the flow.

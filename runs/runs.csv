@@ -83,3 +83,21 @@ top_release_5,2026-12-24,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make sign
 lane_eco_release_5,2026-12-24,eq_lane,signoff,+29.5,0,+10.0,0,0,1310,10044,make signoff release_5; revision 2; release run SIGNOFF PASS; 0 changes
 train_eco_release_5,2026-12-24,eq_train,signoff,+39.2,0,+9.3,0,0,3664,25642,make signoff release_5; revision 2; release run SIGNOFF PASS; 197 added 0 moved
 top_eco_release_5,2026-12-24,bojnice_eq,signoff,+2.9,0,+6.2,0,0,2033,14589,make signoff release_5; revision 2; release run SIGNOFF PASS; frozen 0 changes; budgets u_train 288.3 / 475.5 ps
+eco_spares_1,2026-12-24,eq_train,eco,-3663.8,,,,0,,,revision 2 on 406 LVT spares over the whole core; four-way AO222 select; 541 slew violations
+eco_spares_2,2026-12-24,eq_train,eco,-677.0,,,,0,,,420 SLVT spares of x1 and more over y 50 to 218 um
+eco_spares_3,2026-12-24,eq_train,eco,-218.3,,,,0,,,480 spares over y 78 to 194 um; limit bits through spare buffers
+eco_spares_4,2026-12-24,eq_train,eco,-224.1,,,,0,,,spares over y 90 to 182 um; selects without valid bit; lane decode per pair of components
+eco_spares_5,2026-12-24,eq_train,eco,-193.7,,,,0,,,544 spares with nine AO22 a cluster; two-level AO22 select; lane decode per component
+eco_spares_6,2026-12-24,eq_train,eco,-151.9,,,,0,,,spare buffers on the slot registers
+eco_spares_7,2026-12-24,eq_train,eco,-109.4,,,,0,,,gates after the first select level taken nearest their inputs
+eco_spares_8,2026-12-24,eq_train,eco,-202.1,,,,0,,,BUFx4 by name; sign into the carry; one component spread over 70 um
+eco_spares_9,2026-12-24,eq_train,eco,-111.3,,,,0,,,each component in its quarter of the grid rows
+eco_spares_10,2026-12-24,eq_train,eco,+34.6,0,+8.3,,0,,,560 spares; carry from NAND2 pairs into NOR3; 256 spares used; 0 cells added or moved
+signoff_spares_1,2026-12-24,all,signoff,,,,,,,,make signoff on the working build at 3da01f3 (58 min); every level and check passed but record (top wire length 2.75% below the record; revision 2 eco_cells 0 against 197)
+ci_16,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 3da01f3 with an empty HOME; 16 passed 0 failed; 17.8 min
+lane_release_6,2026-12-24,eq_lane,signoff,+33.9,0,+10.4,0,0,1287,9513,make signoff release_6 at b5269fa; release run SIGNOFF PASS; 192 spares
+train_release_6,2026-12-24,eq_train,signoff,+36.0,0,+8.3,0,0,3638,24948,make signoff release_6; release run SIGNOFF PASS; 560 spares; utilization 50.61%
+top_release_6,2026-12-24,bojnice_eq,signoff,+12.7,0,+8.8,0,0,2006,14110,make signoff release_6; release run SIGNOFF PASS; 300 spares; budgets worst 494.1 ps; control mutants 90%
+lane_eco_release_6,2026-12-24,eq_lane,signoff,+33.9,0,+10.4,0,0,1287,9513,make signoff release_6; revision 2; release run SIGNOFF PASS; 0 changes
+train_eco_release_6,2026-12-24,eq_train,signoff,+36.4,0,+8.1,0,0,3638,24948,make signoff release_6; revision 2 on 256 spares; release run SIGNOFF PASS; 0 added 0 moved; 1572 nets rerouted; base_layers kept
+top_eco_release_6,2026-12-24,bojnice_eq,signoff,+12.7,0,+8.8,0,0,2006,14110,make signoff release_6; revision 2; release run SIGNOFF PASS; frozen 0 changes; budgets u_train 285.6 / 457.5 ps

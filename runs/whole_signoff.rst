@@ -1,5 +1,5 @@
-Whole sign-off of release 1.0
-=============================
+Whole sign-off
+==============
 
 ``make signoff`` builds both revisions of every level from a clean checkout, runs a release
 sign-off (``signoff run --release``) of each level and revision, the project's own checks and
@@ -182,6 +182,69 @@ passed as in ``budgets_eco_1``. The hand-off left the generated pin order and sc
 the integration notes unchanged. The one figure that differed is the top's share of control
 mutants caught in revision 1, 95% against 90% in release_4 (at least 70% is asked; 96.7% of
 all mutants in both), so mutant runs are not repeatable exactly between runs.
+
+Release 1.1
+-----------
+
+Run signoff_spares_1
+~~~~~~~~~~~~~~~~~~~~
+
+Commit ``3da01f3``, the first with the spare cells at every level and revision 2 on spares,
+``make signoff`` on the working build (58 minutes). Every level's sign-off and every project check
+passed but sign-off's record check of the top and of eq_train's revision 2: the spare cells had
+moved the top's wire length 2.75% below the record (291,936 against 300,199 um), and revision 2's
+ECO cells from 197 to 0. The top's revision 2 failed its levels check on that. Runs with
+``--only`` and ``--record`` on the same layouts renewed the three records (``b5269fa``).
+
+Run release_6
+~~~~~~~~~~~~~
+
+Commit ``b5269fa``, ``make signoff`` on a new clone into an empty folder, with an empty ``HOME``,
+``PNR_THREADS=8``, ``SYNTH_THREADS=8`` and ``SIGNOFF_JOBS=8``, from 04:42 to 05:43: 1 hour
+1 minute 13 seconds of wall time. It ended::
+
+    SIGNOFF PASS eq_train_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bojnice_eq_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS check-spares: 16 clusters of 35 spares as planned, 256 used, core within 105.45 um of a cluster
+    wire-changes: NETS: 1572 of 26326 nets differ
+    PASS handoff: rev1 rev2 in build/handoff
+    PASS signoff: every level signed off and every check passed
+
+==============================  ==================================================================
+Step                            Result
+==============================  ==================================================================
+eq_lane, eq_train, bojnice_eq   SIGNOFF PASS (release), revision 1
+eq_lane, eq_train, bojnice_eq   SIGNOFF PASS (release), revision 2; eq_train frozen 5 of 5 items
+                                with base layers, 0 cells added, moved, removed or resized
+lec, eco-lec                    PASS, the top's final netlist and the ECO netlist proved equal
+budgets                         PASS, worst 494.1 ps (u_lane2 in); revision 2 u_train in 285.6,
+                                out 457.5 ps
+port-skew                       PASS, lane 5.8, eq_train 9.4 (revision 2 9.2), top 8.3 ps
+flat-timing                     PASS, func setup +21.5 / hold +8.3 ps (revision 2 +21.2 / +8.0)
+check-channels                  PASS, worst edge 83.3% (M3)
+check-top-floorplan             PASS, utilization within a point of the plan
+check-sram-power                PASS, lowest SRAM 3.221 mW
+check-vt                        PASS, SLVT 8.7%, 10.5% and 5.3% (revision 2 10.5%)
+check-spares, check-spares-test PASS on every level and revision 2 (256 spares used), and the
+                                test saw all 14 altered layouts fail
+xcheck, scan-sim                PASS, 26 chains of the top in both revisions
+eco-wire-changes                1,572 nets differ, on M1 to M6 and V1 to V5, no supply net
+handoff                         PASS, both revisions with resolved constraints and spare lists
+==============================  ==================================================================
+
+Every figure equalled that of signoff_spares_1 but one: the top's share of control mutants caught
+in revision 1 was 90%, against 95% in signoff_spares_1 (96.7% of all mutants in both). Mutant runs
+do not repeat exactly between runs, as release_4 and release_5 showed. The sign-off reports
+named above stand in ``build/signoff/`` of the run. Its lines for the eq_train revision 2::
+
+    PASS  slack        36 of 36 items passed, 86 s
+    PASS  frozen       5 of 5 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+
+CI ran on a clean clone of ``3da01f3`` with an empty ``HOME`` (``ci_16``): 16 of 16 steps passed in
+17.8 minutes.
 
 Not run
 -------
