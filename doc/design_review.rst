@@ -2,7 +2,8 @@ Bojnice-EQ design review
 ========================
 
 The plan was reviewed before any design work by readers who had only the requirements and the
-plan, and again later from the plan and the requirements alone. Each row below is a fault that a
+plan, again later from the plan and the requirements alone, and its spare cells once more before
+release 1.1. Each row below is a fault that a
 reader showed with a concrete case, the fix that the specification now carries, and the test or
 run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless a row
 says otherwise.
@@ -180,3 +181,67 @@ Second reading
        gets one slot in four cycles and alternates positions.
      - ``workload``, ``train_waits``: every master entry against the model, which follows
        the slot order cycle by cycle
+
+Spare cells
+-----------
+
+The section Spare cells of the specification was read once more, by a reader who had the
+requirements, the section in its first draft, the flow's first spare scripts and the layouts of
+release 1.0, while the first trial layouts with spares were built. The reader looked for what
+would stop a metal-only change. Every fix below went into the layouts of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The error-limit change can't meet 0.9475 ns on LVT spares of xp33 and xp5 drive spread
+       over the whole partition: its lane select needs 40 of the 42 AO222 gates, so it reaches
+       clusters 115 um from ``accept_valid`` in the SRAM channels. The first trial missed setup
+       at SS by 3.66 ns.
+     - high
+     - eq_train's spares are SLVT with drives of x1 and more, on a grid over the middle of the
+       logic band only (y 90 to 182 um). The select is two levels of AO22 per bit, driven by a
+       copy of the lane decode per component, each component takes its spares from its own
+       quarter of the grid rows, and the limit reaches the compares through spare buffers.
+     - the ten trials in the run record of the revision 2 ECO; revision 2 setup and hold at every corner in ``release_6``
+   * - S2
+     - The ECO script can't take a spare: the tie nets are dont-touch, so the first disconnect
+       stops, and a spare flop never counts as free, because its scan enable and scan input are
+       not on the tie net.
+     - high
+     - The script clears dont-touch on a tie net for the disconnect and sets it again, and a
+       flop is free while its data input is tied.
+     - the revision 2 ECO (256 spares taken); ``make check-spares`` on revision 2
+   * - S3
+     - eq_train's recipe held 29 cells a cluster, not the 30 of the table, so the change used
+       50.2% of the spares, over the half that the plan allows. NOR2 was at 12 of 14.
+     - medium
+     - The table and the settings are one recipe again, and the spare check compares the layout
+       with the settings, master by master.
+     - ``make check-spares`` on every level
+   * - S4
+     - A fix to the top's AXI registers needs a spare flop on ``aclk``, and the top had spare
+       flops on ``clk`` only. Grid points over the partitions could put a cluster into the
+       channel that carries the 560-bit broadcast.
+     - medium
+     - Each top cluster has one spare flop on ``clk`` and one on ``aclk``. Clusters avoid the
+       band of the partitions, a blocked area, and stand in the top's strips.
+     - ``make check-spares LEVEL=bojnice_eq``: clocks and places of the spares
+   * - S5
+     - eq_train is at 50.58% in release 1.0, and 0.40 points of spares leave 0.02 points to the
+       51% bound.
+     - medium
+     - Utilization is measured on each rebuilt layout. With the larger mix that S1 needed,
+       eq_train came out at 50.61%, because repair added fewer cells than in release 1.0 (see the
+       run record of the spare cells).
+     - ``check-top-floorplan`` in ``make signoff``
+
+Remarks that needed no fault row: hold was checked only at the limit flops (the script now checks
+every changed register input), the revision 2 settings still named the placement ECO's flavour
+and margins (removed), and the reach is now defined as a distance along x plus y.
