@@ -25,7 +25,7 @@ log goes to ``build/flow/LEVEL/``.
    make LEVEL=eq_lane signoff-level    # the same, then the level's whole sign-off
    make signoff                        # every level, then the project's own checks
    make handoff                        # views of both revisions (Bojnice-EQ integration notes)
-   make LEVEL=bojnice_eq doc/img/bojnice_eq.png  # picture of the top and its partitions
+   make LEVEL=bojnice_eq PARTITION_VIEWS=routed doc/img/bojnice_eq.png  # picture of the top
 
 =============  ==============================  ==================================================
 Target         Script                          Saves in ``build/flow/LEVEL/``

@@ -11,9 +11,11 @@ Revisions
 
 Two revisions of the slice are delivered, and you can place either one. Revision 1 is the frozen
 design. Revision 2 adds the error limit of the training partition as a functional ECO on its
-routed layout (see Register map change in revision 2). The lanes, the top's own layout, the
-block's pins, the SRAMs and the clock tree are the same in both revisions, so revision 2 differs
-only in the training partition and in the top's GDS and timing models, which contain it.
+routed layout (see Register map change in revision 2), made of spare cells that revision 1
+already holds, so that it changes the metal masks alone (see Spare cells). The lanes, the top's
+own layout, every cell, the block's pins, the SRAMs and the clock tree are the same in both
+revisions, so revision 2 differs only in the training partition's wiring and in the top's GDS
+and timing models, which contain it.
 
 Hand-off views
 --------------
@@ -45,6 +47,8 @@ SDC      ``LEVEL_CORNER.func.sdc``,        constraints of the functional and the
          ``LEVEL_CORNER.sdc``              ``LEVEL_CORNER.sdc``
 Pins     ``LEVEL.pins.tsv``                edge, layer and offset of every signal pin
 Scan     ``LEVEL.scan_chains.txt``         order of the flops in each scan chain
+Spares   ``LEVEL.spares.csv``              every spare cell with its master, centre, cluster
+                                           and whether the revision uses it
 =======  ================================  =================================================
 
 The files come from these sources. The SPEF files are those that sign-off extracted in its
@@ -82,16 +86,16 @@ measured, when it differs from sign-off's record by more than 0.25 ps, or when a
 still reads the helper.
 
 The mean arrivals below, in ps, were measured by ``make handoff`` on the layouts and sign-off runs
-of run ``release_5`` (release 1.0).
+of run ``release_6`` (release 1.1).
 
 ==============  ========  =====  =====  =======  =====
 Level           Revision  Clock  Slow   Typical  Fast
 ==============  ========  =====  =====  =======  =====
-``eq_lane``     1 and 2   clk    181.4  137.3    113.2
-``eq_train``    1         clk    281.7  212.2    174.8
-``eq_train``    2         clk    282.3  212.7    175.1
-``bojnice_eq``  1 and 2   clk    424.5  318.4    259.2
-``bojnice_eq``  1 and 2   aclk   442.1  330.9    268.5
+``eq_lane``     1 and 2   clk    204.2  154.7    127.5
+``eq_train``    1         clk    287.3  214.8    175.8
+``eq_train``    2         clk    288.3  215.5    176.3
+``bojnice_eq``  1 and 2   clk    460.8  346.0    281.6
+``bojnice_eq``  1 and 2   aclk   470.5  356.0    291.3
 ==============  ========  =====  =====  =======  =====
 
 Clocks and resets
@@ -220,8 +224,9 @@ The top's ``scan_in[25:0]`` and ``scan_out[25:0]`` carry 26 chains. Every regist
 synchronizers is on a chain, and each chain stays inside one level and one clock domain. The
 table gives each level's own chain numbers, the top's scan bits that they take, and the flops in
 each chain, from the chain lists of the scan stage, with a column for each revision that
-``make handoff`` built. In revision 2 the new flops of the training partition join its existing
-chains. The total counts every lane.
+``make handoff`` built. Spare flops are counted with the rest, and in revision 2 the limit
+register stands on spare flops of the training partition's existing chains, which keep their
+length. The total counts every lane.
 
 .. include:: scan_chains.rst
 
@@ -230,6 +235,50 @@ While it is high the SRAM read and write enables are held low, so a shift cannot
 tables, and every clock gate is open. The scan flops have only an inverted output, so a chain of
 odd length in the table returns its data inverted. The order of
 the flops in each chain is listed in ``LEVEL.scan_chains.txt`` of the hand-off.
+
+Spare cells
+-----------
+
+Every level holds spare cells for a later fix of its metal masks alone. They stand in clusters,
+one on each point of a grid, and each cluster has the same mix of gates, a scan flop (two at the
+top, one on ``clk`` and one on ``aclk``) and a tie cell (Bojnice-EQ specification, section Spare
+cells). ``LEVEL.spares.csv`` lists them.
+
+==============  ========  ======  ======  ==================================================
+Level           Clusters  Spares  Vt      Where
+==============  ========  ======  ======  ==================================================
+``eq_lane``     8         192     LVT     a 2 x 4 grid over the core
+``eq_train``    16        560     SLVT    a 2 x 8 grid over y 90 to 182 um, around the accept,
+                                          sample and register window logic
+``bojnice_eq``  12        300     LVT     six in each of the top's north and south strips
+==============  ========  ======  ======  ==================================================
+
+A spare is named ``spare_R_C_I``, for grid row ``R`` from the south, column ``C`` from the west
+and place ``I`` in the cluster's list, and its cluster's tie cell ``spare_R_C_tie`` drives the
+tie net ``spare_R_C_low``. Every input of a free spare is on that net and its outputs are open.
+Gates, tie cells and tie nets are dont-touch, and every spare is fixed. A spare flop is already a
+sink of a clock tree leaf and a link of a scan chain, with its data input tied.
+
+To use spares for a fix, start from the routed database of the revision to change:
+
+#. Take the free spares of the functions that you need nearest the logic that they join. Clear
+   dont-touch on the spare and on its tie net, move its inputs off the tie net, and set the tie
+   net dont-touch again. Keep the spares of one path in neighbouring clusters.
+#. For a register, take a free spare flop and drive its data input. Its output net is the link
+   to the next flop of its chain, so you read the register there and the chain stays as it is.
+#. Destroy the wires of every net whose pins changed, and route them globally and in detail.
+   Leave the fill in place.
+#. Check the result with sign-off's frozen check, keeping the base layers, pins, pin order,
+   outline and clock tree, and with ``make check-spares``, which counts the spares that you used.
+
+``flow/eco_spares.tcl`` does exactly this for revision 2. A change that needs more spares of a
+function than a level holds needs new base layers, and the placement ECO of release 1.0 is the
+way to make it.
+
+Revision 2 takes 256 of eq_train's 560 spares and reroutes 1,572 nets. Its wiring differs from
+revision 1's on M1 to M6 and on the vias V1 to V5 between them. The supply grid, every cell, the
+fill and the layers below M1 are those of revision 1, and the partition has no layer above M6
+(run ``release_6``, sign-off's frozen check and ``make eco-wire-changes``).
 
 Register map change in revision 2
 ---------------------------------
