@@ -9,64 +9,72 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.0 is commit `e61904a`.** One `make signoff` from a clean checkout of it (run
-`release_5`, 62 minutes, `runs/whole_signoff.rst`) gave SIGNOFF PASS in the release runs
-(`signoff run --release`) of every level of both revisions, and every project check passed but
-one, on which the release is not signed off. Run `release_4`, at `8734ee8` (the commits from
-there to `e61904a` changed only records, documents, a pending row's text and one more check
-step), gave the same verdicts and the same figures but one mutant score. The open item:
+**Release 1.1 is commit `b5269fa`.** One `make signoff` from a clean checkout of it (run
+`release_6`, 61 minutes, `runs/whole_signoff.rst`) gave SIGNOFF PASS in the release runs
+(`signoff run --release`) of every level of both revisions, and every project check passed. No
+item is open. Later commits add only records and documents. Release 1.0 remains at `e61904a`.
 
-- The lane's macro channels: one gcell edge on M2 reaches 100% of its free tracks (4 routes on
-  4 free tracks, beside the via stacks of a core M5 strap at an SRAM pin edge), where the
-  target is under 90%; every other edge is at 87.5% or less. Five attempts are in the run
-  record "eq_lane macro channels"; each moved the hot edge to another group of cells with M2
-  pins. It is listed in `signoff/pending`.
+Release 1.1 differs from 1.0 in these points:
 
-Later commits add only records and documents. The release holds two revisions.
-Revision 1 is the design frozen at RTL freeze (commit `36f5659`, see the specification, section
-RTL freeze; one assertion, which synthesis does not read, changed after it, as the table of RTL
-changes in `runs/` says). Revision 2 is its functional ECO: eq_train discards a sample whose
-error is over a programmable limit (register `ERR_LIMIT`, see the interface specification,
-section Revision 2), made by a script on revision 1's routed eq_train database
-(`flow/eco_err_limit.tcl`), with the RTL and bench changes as patches in `eco/`. `make signoff`
-builds both revisions at every level, runs a release sign-off of each, the project's own checks
-and the hand-off views.
+- Every level holds spare cells: 192 in each lane, 560 SLVT cells in eq_train and 300 at the
+  top, in clusters on a grid, each cluster tied to its own tie cell and its spare flops on clock
+  leaves and scan chains (the specification, section Spare cells). `make check-spares` holds
+  each final layout to that plan.
+- Revision 2 is a change of eq_train's metal masks alone. Its script (`flow/eco_spares.tcl`)
+  rewires 256 of the spares on revision 1's routed database and adds, moves, removes and
+  resizes no cell. Sign-off's frozen check keeps the base layers, pins, pin order, outline and
+  clock tree with no exception. The placement ECO of 1.0, which added 197 cells, is left at 1.0
+  as the way to make a change that outgrows the spares.
+- The hand-off constraints carry the clock arrival per corner as numbers, so they read without
+  the sign-off command, and the hand-off lists every spare cell of each level and revision.
+- Rebuilt with spares, the lane's macro channels pass their check (worst edge 83.3%), which was
+  the one open item of 1.0.
+
+The release holds two revisions. Revision 1 is the design frozen at RTL freeze (commit
+`36f5659`, see the specification, section RTL freeze; one assertion, which synthesis does not
+read, changed after it, as the table of RTL changes in `runs/` says). Revision 2 is its
+functional ECO: eq_train discards a sample whose error is over a programmable limit (register
+`ERR_LIMIT`, see the interface specification, section Revision 2), made of spare cells on
+revision 1's routed eq_train database, with the RTL and bench changes as patches in `eco/`.
+`make signoff` builds both revisions at every level, runs a release sign-off of each, the
+project's own checks and the hand-off views.
 
 The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ## Targets and results
 
-Every figure is from the release sign-off runs of `release_4` and `release_5`, which agree
-(`runs/whole_signoff.rst`, table of runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
-skew, budgets and the SLVT share, which the project's own scripts take from those runs. A
-figure that is the same in both revisions is given once.
+Every figure is from run `release_6` (`runs/whole_signoff.rst`, table of runs `runs/runs.csv`),
+on the extracted final layout of its level, but for flat timing, port skew, budgets and the SLVT
+share, which the project's own scripts take from that run. A figure that is the same in both
+revisions is given once. The record of the spare cells in `runs/` sets each level against 1.0.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +29.5 ps, eq_train +38.8 ps, top +2.9 ps; flat +10.0 ps | eq_train +39.2 ps, top +2.9 ps; flat +9.5 ps |
-| Hold at FF | WNS >= 0 | lane +10.0 ps, eq_train +9.3 ps, top +6.2 ps; flat +6.4 ps | eq_train +9.3 ps, top +6.2 ps; flat +6.3 ps |
-| Setup at FF, hold at SS | WNS >= 0 | lane +155.8 / +32.5 ps, eq_train +172.3 / +17.9 ps, top +162.2 / +30.6 ps | eq_train +171.8 / +17.8 ps, top +162.2 / +30.6 ps |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.68 ns, eq_train +5.69 ns, top +5.41 ns; flat +5,413.9 ps | eq_train +5.69 ns, top +5.41 ns |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +33.9 ps, eq_train +36.0 ps, top +12.7 ps; flat +21.5 ps | eq_train +36.4 ps, top +12.7 ps; flat +21.2 ps |
+| Hold at FF | WNS >= 0 | lane +10.4 ps, eq_train +8.3 ps, top +8.8 ps; flat +8.3 ps | eq_train +8.1 ps, top +8.8 ps; flat +8.0 ps |
+| Setup at FF, hold at SS | WNS >= 0 | lane +149.4 / +32.7 ps, eq_train +166.0 / +24.7 ps, top +166.5 / +30.0 ps | eq_train +163.9 / +24.3 ps, top +166.5 / +30.0 ps |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.69 ns, top +5.45 ns; flat +5,412.5 ps | eq_train +5.69 ns, top +5.45 ns |
 | Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
 | Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
-| SLVT share | at most 35% | lane 10.0%, eq_train 4.2%, top 5.9% | eq_train 4.9% |
-| Utilization | lane 46%, eq_train 50% | lane 46.6%, eq_train 50.6% | eq_train 50.8% |
+| SLVT share | at most 35% | lane 8.7%, eq_train 10.5%, top 5.3% | eq_train 10.5% |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.4%, eq_train 50.6% | eq_train 50.6% |
+| Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | eq_train 256 of 560 used (45.7%) |
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
-| Lane macro channels, global-route usage | under 90% on every layer | **open**: 1 gcell edge at 100% (M2), all others 87.5% or less | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 558.6 ps (u_lane2 output) | worst 558.6 ps; u_train in 288.3 / out 475.5 ps (runs `budgets_eco_1`, `release_5`) |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.61 / 0.49%, eq_train 0.41 / 0.43%, top 1.34 / 1.46% at the bumps | eq_train 0.41 / 0.43%, top 1.34 / 1.46% |
+| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 80.0%, M3 83.3%, M4 77.8%, M5 75.0%, M6 75.0% | the same layout |
+| Partition budgets at the top | 600 ps outside each partition | worst 494.1 ps (u_lane2 input) | worst 494.1 ps; u_train in 285.6 / out 457.5 ps |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.32 / 0.35%, top 1.34 / 1.46% at the bumps | eq_train 0.32 / 0.35%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
-| Port-register skew | 5% of the period | lane 3.7 ps, eq_train 8.4 ps, top 18.7 ps | eq_train 8.7 ps |
+| Port-register skew | 5% of the period | lane 5.8 ps, eq_train 9.4 ps, top 8.3 ps | eq_train 9.2 ps |
 | DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
 | Gate-level bench | every run passes | pass at every level (top: 24 of 24) | pass at every level |
-| ECO size | at most 300 cells added or moved | | 197 added, 0 moved, 0 removed (sign-off's frozen check) |
-| Frozen at the ECO | SRAMs, pins, pin order, outline, clock tree, lanes | | held: eq_train 5 of 5 items (6 new flops on existing clock leaves), lane 0 changes, top 0 changes (6 of 6 items) |
-| Power | reported | 278.0 mW (4 x 58.5 mW lanes, 31.4 mW eq_train) | 278.1 mW |
-| Cells as placed | about 115,000 | lanes 4 x 10,044, eq_train 25,445, top own 14,589: 80,210 | eq_train 25,642: 80,407 |
-| Scan chains | at most 1,000 flops | 26 chains shift clean, 9,925 bits | 26 chains, 10,075 bits (eq_train chain 3 gains the 6 ERR_LIMIT flops) |
-| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90% (95% in `release_5`, see the bench notes), lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
-| Logic | equal to the RTL | sign-off equiv and rtl pass, every output, register and macro input proved; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
+| ECO size | at most 300 cells added or moved | | 0 added, 0 moved, 0 removed, 0 resized; 1,572 nets rerouted on M1 to M6 (sign-off's frozen check) |
+| Frozen at the ECO | SRAMs, pins, pin order, outline, clock tree, lanes; base layers for a metal-only change | | held: eq_train 5 of 5 items with base layers and no exception, lane 0 changes, top 0 changes (6 of 6 items) |
+| Power | reported | 277.8 mW (4 x 58.6 mW lanes, 31.4 mW eq_train) | 278.2 mW |
+| Cells as placed | about 115,000 | lanes 4 x 9,513, eq_train 24,948, top own 14,110: 77,110 | the same cells |
+| Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops | the same chains |
+| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
+| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -74,15 +82,17 @@ reach a size, and `TAPS` stays 4, so the required pins and 72 SRAMs hold.
 
 Known weaknesses:
 
-- The open check above.
 - Power is an estimate: the SRAM model has only typical timing and its power is the Liberty's,
   and glitches are not counted.
-- Sign-off's logic check of the top rested on random cycles for 551 of 9,824 compare points, in
-  the statistics squares and sums, up to run `release_3`, with an earlier version of `signoff`.
-  In `release_4` and `release_5` (signoff 1.6d) it proved all 334 outputs, 2,177 registers and 2,959 macro
-  inputs of the top, with scan_en at 0. The project's own equivalence proof of the top's final
-  netlist, with the partitions as black boxes (`make LEVEL=bojnice_eq lec`), proves every compare
-  point as well (runs `release_3` to `release_5`).
+- eq_train's spares stand over the middle of its logic band, where revision 2 needed them. The
+  read-modify-write logic between the SRAMs at its ends lies up to 105 um from a cluster, so a
+  fix there pays for that wire.
+- Revision 2 leaves eq_train's XOR2 and AO22 spares at 16 and 18 free of 48 and 144. A second
+  change of the same kind would not fit.
+- The top's clock tree stage stops (`flow/top_cts.tcl`, an empty partition latency) when the top
+  is built from the placed partitions' abstracts, the default of `make LEVEL=bojnice_eq`. `make
+  signoff` builds it from the routed views (`PARTITION_VIEWS=routed`), and only that way was run
+  to the end for release 1.1.
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
   102 runs as an extra bench, which a release run does not count.
@@ -98,7 +108,8 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of both
 revisions, the lane partition's flow through placement with its equivalence proof, `signoff run
 --early` on every level, the four-state reset run and the scan shift simulation. On a clean clone of
-`e61904a` with an empty `HOME` it took 19.8 minutes and passed 16 of 16 steps (run `ci_14`).
+`3da01f3`, with the spare cells in the flow, and an empty `HOME` it took 17.8 minutes and passed
+16 of 16 steps (run `ci_16`).
 
 Other targets:
 
@@ -115,7 +126,9 @@ Other targets:
 | `make eco-layout`, `make signoff-eco` | revision 2: the ECO on eq_train's routed database, its views and GDS, and the sign-off of revision 2 at every level |
 | `make budgets` | time that each path at a partition pin of the top uses outside the partition |
 | `make LEVEL=bojnice_eq lec` | equivalence proof of the top's netlist with the partitions as black boxes |
-| `make handoff` | hand-off views of both revisions at every level, with pin order and manifest (see the integration notes) |
+| `make check-spares LEVEL=...` | spare cells of a final layout against the plan, and their list; `make check-spares-test` sees it fail on 14 altered copies |
+| `make eco-wire-changes` | nets and layers that revision 2 rewires |
+| `make handoff` | hand-off views of both revisions at every level, with pin order, resolved constraints, spare lists and manifest (see the integration notes) |
 
 ## Layout of the repository
 
