@@ -399,7 +399,7 @@ first repaired on them after global routing, which moved the partitions' clock p
 placement and the clock tree only, and its repair buffers on the broadcast nets filled the
 channel between ``u_lane1`` and ``u_train`` until global routing overflowed. Both are in the
 run record of the top's partition budgets. ``make budgets`` measures every boundary path of the
-routed top (see Checks), and its miss is listed in ``signoff/pending``.
+routed top (see Checks).
 
 Checks
 ------
@@ -672,72 +672,30 @@ item compares. Each has a goal of at most 300 cells added or moved.
 Results
 -------
 
-The lane passes every sign-off check (run ``eq_lane_signoff_5``). The
-figures are sign-off's, on the extracted final layout, but for the
-channels, which ``make check-channels`` judges on the routing stage.
+Every level of both revisions passes its release sign-off in run ``release_6`` (release 1.1).
+The figures are sign-off's, on the extracted final layouts, and the flat figures are from the
+project's flat timing of the same run. The run record of the spare cells compares them with
+release 1.0.
 
-==============================  ============================
-eq_lane, sign-off               Value
-==============================  ============================
-Setup WNS, func, SS (ps)        +29.5
-Setup WNS, func, TT / FF (ps)   +113.3 / +155.8
-Hold WNS, FF / TT / SS (ps)     +10.0 / +18.4 / +32.5
-Setup WNS, shift, SS (ns)       +5.68
-Clock pin slew (ps)             44.1
-Port register skew (ps)         3.7
-Router and DRC violations       0
-Static IR drop                  0.61%
-Utilization                     46.6%
-Cells (no taps or fill)         10,044
-Channel edges at 90% or more    1 (M2 at 100%)
-==============================  ============================
+===================================  ===============  ===============  ================
+Figure                               eq_lane          eq_train         bojnice_eq
+===================================  ===============  ===============  ================
+Setup WNS, func, SS (ps)             +33.9            +36.0            +12.7 (flat +21.5)
+Setup WNS, func, TT / FF (ps)        +108.6 / +149.4  +134.3 / +166.0  +113.9 / +166.5
+Hold WNS, FF / TT / SS (ps)          +10.4 / +19.2    +8.3 / +15.7     +8.8 / +16.1
+                                     / +32.7          / +24.7          / +30.0 (flat +8.3)
+Setup WNS, shift, SS (ns)            +5.69            +5.69            +5.45
+Port register skew (ps)              5.8              9.4              8.3
+Router and DRC violations            0                0                0
+Static IR drop, VDD / VSS            0.68 / 0.50%     0.32 / 0.35%     1.34 / 1.46%
+Utilization                          46.4%            50.6%            own logic only
+Placed cells, spares among them      9,513, 192       24,948, 560      14,110, 300
+Worst channel edge                   83.3% (M3)
+===================================  ===============  ===============  ================
 
-eq_train passes every sign-off check as well.
-
-==============================  ============================
-eq_train, sign-off              Value
-==============================  ============================
-Setup WNS, func, SS (ps)        +38.8
-Setup WNS, func, TT / FF (ps)   +127.0 / +172.3
-Hold WNS, FF / TT / SS (ps)     +9.3 / +15.5 / +17.9
-Setup WNS, shift, SS (ns)       +5.69
-Port register skew (ps)         8.5
-Router and DRC violations       0
-Static IR drop                  0.43%
-Utilization                     50.6%
-Cells (no taps or fill)         25,445
-Global-route usage in channels  45.0% or less on every layer
-==============================  ============================
-
-The top passes every sign-off check with the partitions' routed views,
-fed at its bumps. Flat timing reads all three final netlists with the
-parasitics that sign-off extracted, so it also times the paths inside the
-partitions and across their edges.
-
-==============================  ============================
-bojnice_eq, sign-off            Value
-==============================  ============================
-Setup WNS, func, SS (ps)        +11.1 (flat +24.5)
-Setup WNS, func, TT / FF (ps)   +114.3 / +169.1
-Hold WNS, FF / TT / SS (ps)     +7.2 / +13.6 / +22.2 (flat +6.1 at FF)
-Setup WNS, shift, SS (ns)       +5.46 (flat +5.45)
-Port register skew, flat (ps)   27.7
-Router and DRC violations       0
-Static IR drop, VDD / VSS       1.34% / 1.46%
-Own cells (no taps or fill)     16,214
-Power (mW)                      279.2
-==============================  ============================
-
-The placed abstracts showed the soft valid bits of the lanes, which meet in
-one gate on their way to the soft output register, at up to 641 ps of the
-600 ps that the lanes allow outside them. On this signed-off layout they
-take 476 to 499 ps, but ``make budgets`` finds ``u_lane2/soft_data[58]`` at
-645.6 ps, on a chain of small buffers that repair left because the lane's
-timing model showed slack. Flat timing, which counts the whole path,
-passes. Placement and the clock tree now hold the budgets (see Clock tree
-and routing of the top), and the top is to be signed off again with that
-change. The run records of the sign-off of each level and of the partition
-budgets give the reports.
+Revision 2 of eq_train gives setup +36.4 ps at SS and hold +8.1 ps at FF, and the top's
+boundary paths take at most 494.1 ps of the 600 ps that each partition allows outside it
+(``u_lane2``, an input). The run record of the whole sign-off gives the reports.
 
 Whole sign-off
 --------------
@@ -747,7 +705,8 @@ the partitions first and the top from their routed views, writes the
 top's bump feeds, and runs the whole sign-off of each level. It then runs
 the project's own checks on the final layouts: port skew at each level,
 flat timing in both modes, the lane's channel usage, the top's floorplan,
-the SRAM power, the SLVT share of each level, the four-state reset run and
-the scan shift test of the whole design. Every step runs, and the target
+the SRAM power, the SLVT share and the spare cells of each level (with the
+spare check's own test), the four-state reset run and the scan shift test
+of the whole design, and for revision 2 also the layers that it rewires. Every step runs, and the target
 ends with ``PASS signoff`` or with ``FAIL signoff`` and the steps that
-failed. From a clean checkout it takes about two hours on eight cores.
+failed. From a clean checkout it took 61 minutes on eight cores (run ``release_6``).
