@@ -93,8 +93,12 @@ Known weaknesses:
   is built from the placed partitions' abstracts, the default of `make LEVEL=bojnice_eq`. `make
   signoff` builds it from the routed views (`PARTITION_VIEWS=routed`), and only that way was run
   to the end for release 1.1.
+- The hand-off constraints agreed with the project's own to 0.04 ps when their timing was
+  compared on release 1.0's layouts. On release 1.1's layouts only the measured arrivals were
+  checked against sign-off's record (to 0.25 ps), by `make handoff` in `release_6`.
 - DRC ran on the windows that sign-off draws; other draws have not run.
-- Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
+- Mutant scores vary between runs: the top's control score was 90% in `release_6` and 95% in
+  `signoff_spares_1` on the same layout. Surviving mutants are listed in `tb/README.rst`. The SRAM checker that catches lane mutant
   102 runs as an extra bench, which a release run does not count.
 
 ## Running
