@@ -317,7 +317,7 @@ cluster of a level holds the same mix.
 Level           Grid   Grid area     Clusters  Spares  Area   Share of logic  Reach
 ==============  =====  ============  ========  ======  =====  ==============  ======
 ``eq_lane``     2 x 4  core          8         192     21.5   3.3%            40 um
-``eq_train``    2 x 8  y 90 to 182   16        560     69.1   3.4%            100 um
+``eq_train``    2 x 8  y 90 to 182   16        560     69.1   3.4%            110 um
 ``bojnice_eq``  6 x 2  core          12        300     36.6   3.3%            165 um
 ==============  =====  ============  ========  ======  =====  ==============  ======
 
@@ -392,14 +392,14 @@ A cluster is packed into four adjacent rows at the free place nearest its grid p
 macros and their 2 um margin, taps, blockages and the port-register fences, and its cells are
 fixed there from the scan stage on. eq_train's grid covers the middle of its logic band, where
 the accept, sample and register window logic stand, with a row of clusters every 11.5 um. The
-SRAM ends hold only the read-modify-write channels, which lie up to 100 um from a cluster. The
+SRAM ends hold only the read-modify-write channels, which lie up to 106 um from a cluster. The
 top's own logic stands in strips along its north and south edges, because the partitions fill
 the band between them, so the band is blocked to the clusters and its grid's two rows fall into
 the strips.
 
 A signal wire of the platform's estimate (32 ohm/um and 0.173 fF/um) has a distributed delay of
-0.5 x r x c x L^2, which is 4.4 ps at the lane's 40 um reach, 28 ps at eq_train's 100 um and
-75 ps at the top's 165 um. The cycle of 947.5 ps would allow about 500 um of unbuffered wire.
+0.5 x r x c x L^2, which is 4.4 ps at the lane's 40 um reach, 33 ps at eq_train's 110 um and
+75 ps at the top's 165 um. The cycle of 947.5 ps would allow about 580 um of unbuffered wire.
 A gate's drive into the wire's 7 to 29 fF comes on top, so a spare at the reach suits a fix off
 the critical paths, and a BUFx4 spare can drive such a wire for one that is not.
 
