@@ -101,3 +101,6 @@ top_release_6,2026-12-24,bojnice_eq,signoff,+12.7,0,+8.8,0,0,2006,14110,make sig
 lane_eco_release_6,2026-12-24,eq_lane,signoff,+33.9,0,+10.4,0,0,1287,9513,make signoff release_6; revision 2; release run SIGNOFF PASS; 0 changes
 train_eco_release_6,2026-12-24,eq_train,signoff,+36.4,0,+8.1,0,0,3638,24948,make signoff release_6; revision 2 on 256 spares; release run SIGNOFF PASS; 0 added 0 moved; 1572 nets rerouted; base_layers kept
 top_eco_release_6,2026-12-24,bojnice_eq,signoff,+12.7,0,+8.8,0,0,2006,14110,make signoff release_6; revision 2; release run SIGNOFF PASS; frozen 0 changes; budgets u_train 285.6 / 457.5 ps
+ci_17,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of e61cde7 with an empty HOME; 16 passed 0 failed; 20.0 min beside ci_18 and ci_19
+ci_18,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 7d6d920 with an empty HOME; 16 passed 0 failed; 20.1 min
+ci_19,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 76135d6 with an empty HOME; 16 passed 0 failed; 18.8 min

@@ -112,8 +112,8 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on every level of both
 revisions, the lane partition's flow through placement with its equivalence proof, `signoff run
 --early` on every level, the four-state reset run and the scan shift simulation. On a clean clone of
-`3da01f3`, with the spare cells in the flow, and an empty `HOME` it took 17.8 minutes and passed
-16 of 16 steps (run `ci_16`).
+`76135d6` with an empty `HOME` it took 18.8 minutes and passed 16 of 16 steps (run `ci_19`,
+beside two other CI runs).
 
 Other targets:
 
