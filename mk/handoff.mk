@@ -213,6 +213,7 @@ agreement = work=$(HANDOFF_WORK)/$(1)/agree; mkdir -p $$work; \
 	for side in project handoff; do \
 		if [ $$side = project ]; then sdc=constraints/$(2)$(GRADE_SUFFIX).func.sdc; \
 		else sdc=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).func.sdc; fi; \
+		rm -f $$work/$(2)_$(3).$$side.tsv; \
 		AGREE_CORNER=$(3) AGREE_DB=$(layout.$(1).$(2))/final.odb \
 		AGREE_SPEF=$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(3)).spef \
 		AGREE_LIBS="$(call arrival_libs,$(1),$(2),$(3))" AGREE_SDC=$$sdc \

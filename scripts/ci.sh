@@ -53,6 +53,7 @@ step early-lane signoff_partial build/ci/early-eq_lane signoff/eq_lane.toml --ea
 step early-train signoff_partial build/ci/early-eq_train signoff/eq_train.toml --early build/flow/eq_train/synth.v
 step early-top signoff_partial build/ci/early-bojnice_eq signoff/bojnice_eq.toml --early build/flow/bojnice_eq/synth.v
 step xcheck make xcheck
+step agreement-test bash tests/agreement/run.sh
 step scan-sim make scan-sim LEVEL=eq_lane
 
 if [ "${failed}" -gt 0 ]; then

@@ -39,6 +39,7 @@ if {![file exists $::env(ARRIVAL_RECORD)]} {
 }
 set reference {}
 set sink_count {}
+set sink_sum {}
 set logged_sink {}
 set record [open $::env(ARRIVAL_RECORD)]
 while {[gets $record line] >= 0} {
@@ -51,6 +52,8 @@ while {[gets $record line] >= 0} {
         sink {
             lassign $fields kind name pin time
             dict incr sink_count $name
+            dict set sink_sum $name [expr {([dict exists $sink_sum $name] ? [dict get $sink_sum $name] : 0.0) \
+                + $time * 1000.0}]
             dict set logged_sink $name $pin [expr {$time * 1000.0}]
         }
     }
@@ -124,7 +127,11 @@ foreach clock [all_clocks] {
     # Compare with the sign-off run and take its reference register
     # Sign-off times every port against the clock pin of one register whose
     # arrival is nearest the mean, and the port delays take that register's
-    # early and late arrival. Its record names the register.
+    # early and late arrival. Its record names the register and gives each
+    # register's arrival. The means are compared with each other, and the
+    # reference register with itself below: a register nearest the mean
+    # can lie a ps or more from it where a clock's registers fall into
+    # groups, as aclk's do.
     if {![dict exists $reference $name]} {
         fail "the sign-off record $::env(ARRIVAL_RECORD) names no reference register of $name"
     }
@@ -136,8 +143,9 @@ foreach clock [all_clocks] {
     if {[dict size $latency] != $logged_sinks} {
         fail "$name reaches [dict size $latency] registers here and $logged_sinks in sign-off"
     }
-    if {abs($mean - $logged) > $tolerance} {
-        fail [format "mean arrival of %s is %.3f ps here and %.3f ps in sign-off" $name $mean $logged]
+    set logged_mean [expr {[dict get $sink_sum $name] / $logged_sinks}]
+    if {abs($mean - $logged_mean) > $tolerance} {
+        fail [format "mean arrival of %s is %.3f ps here and %.3f ps in sign-off" $name $mean $logged_mean]
     }
 
     # Centre the reference register's early and late arrival on sign-off's
@@ -151,10 +159,10 @@ foreach clock [all_clocks] {
     set early [expr {$middle - $half}]
     set late [expr {$middle + $half}]
     report_progress [format "%s %s: %d registers, mean arrival %.3f ps (sign-off %.3f ps)" \
-        $corner $name [dict size $latency] $mean $logged]
+        $corner $name [dict size $latency] $mean $logged_mean]
     report_progress [format "%s %s: reference %s at %.3f ps in sign-off, early %.3f ps, late %.3f ps" \
         $corner $name $pin $middle $early $late]
-    lappend lines [format "%s %s %.3f %.3f %.3f %s" $name $corner $logged $early $late $pin]
+    lappend lines [format "%s %s %.3f %.3f %.3f %s" $name $corner $logged_mean $early $late $pin]
 }
 
 # Write one line a clock: name, corner, mean arrival, early and late

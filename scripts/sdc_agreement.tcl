@@ -42,6 +42,8 @@ foreach kind {max min} {
         incr count
     }
 }
+# The last line gives the count, so that a file cut short is seen as such
+puts $out [format "end\t%d" $count]
 close $out
 if {$count == 0} {
     fail "no timed endpoint under $::env(AGREE_SDC)"
