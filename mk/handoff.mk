@@ -32,8 +32,9 @@ gds.rev2.eq_train = $(FLOW_ROOT)/eq_train_eco/final.gds
 gds.rev2.bojnice_eq = $(FLOW_ROOT)/bojnice_eq_eco/final.gds
 
 # Parasitics come from the whole sign-off run of each level and revision.
-signoff.rev1 = build/signoff/$(1)$(GRADE_SUFFIX)
-signoff.rev2 = build/signoff/$(1)$(GRADE_SUFFIX)_eco
+SIGNOFF_DIR = build/signoff
+signoff.rev1 = $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)
+signoff.rev2 = $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)_eco
 spef_corner.slow = SS
 spef_corner.typical = TT
 spef_corner.fast = FF
@@ -194,12 +195,19 @@ ifneq ($(GRADE_SUFFIX),)
 endif
 
 # Timing agreement of the hand-off constraints with the project's own
-# Each level and revision is timed at the slow and the fast corner on its
-# final layout and sign-off's parasitics, once with the project's
+# Each level and revision is timed at the slow and the fast corner on the
+# layout database and parasitics of its sign-off run, once with the project's
 # functional constraints and once with the hand-off's, and every endpoint's
 # setup and hold slack at a register must agree within 1 ps, and no port may
 # read more than 1 ps better under the hand-off constraints.
+# Both sides run in OpenROAD, the timer that sign-off runs, so that the
+# project's constraints resolve their reference register as sign-off does.
+# The layout tool reads the sign-off helper with the kit's SRAMs counted
+# among a clock's registers (they carry no macro flag in their Liberty),
+# which moves the reference register by up to 1.5 ps (see the README,
+# open items).
 AGREE_CORNERS = slow fast
+AGREE_TIMER = openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
 .PHONY: handoff-agreement
 handoff-agreement:
 	@failed=0; \
@@ -214,11 +222,11 @@ agreement = work=$(HANDOFF_WORK)/$(1)/agree; mkdir -p $$work; \
 		if [ $$side = project ]; then sdc=constraints/$(2)$(GRADE_SUFFIX).func.sdc; \
 		else sdc=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).func.sdc; fi; \
 		rm -f $$work/$(2)_$(3).$$side.tsv; \
-		AGREE_CORNER=$(3) AGREE_DB=$(layout.$(1).$(2))/final.odb \
+		AGREE_CORNER=$(3) AGREE_DB=$(call signoff.$(1),$(2))/layout/final.odb \
 		AGREE_SPEF=$(call signoff.$(1),$(2))/parasitics/$(spef_corner.$(3)).spef \
 		AGREE_LIBS="$(call arrival_libs,$(1),$(2),$(3))" AGREE_SDC=$$sdc \
 		AGREE_OUT=$$work/$(2)_$(3).$$side.tsv \
-		$(run_pnr) scripts/sdc_agreement.tcl > $$work/$(2)_$(3).$$side.log 2>&1; \
+		$(AGREE_TIMER) scripts/sdc_agreement.tcl > $$work/$(2)_$(3).$$side.log 2>&1; \
 		tail -n 1 $$work/$(2)_$(3).$$side.log | grep -q "^PASS sdc-agreement:" \
 		|| { tail -n 1 $$work/$(2)_$(3).$$side.log; echo "FAIL sdc-agreement: $(1) $(2) $(3) $$side, see $$work"; failed=1; }; \
 	done; \

@@ -55,10 +55,11 @@ expect no-end-line-and-missing FAIL "$work/log" "$work/no_end.tsv is truncated" 
 
 # Through make at both grades, with layouts that don't exist
 for grade in nominal fast; do
-  make --no-print-directory handoff-agreement GRADE=$grade FLOW_ROOT="$work/flow" \
+  make --no-print-directory handoff-agreement GRADE=$grade SIGNOFF_DIR="$work/signoff" \
     HANDOFF_DIR="$work/handoff_$grade" > "$work/make_$grade.log" 2>&1
   rc=$?
-  expect "make-$grade" FAIL "$work/make_$grade.log" "$work/flow/eq_lane/final.odb, which is missing" \
+  suffix=$([ $grade = fast ] && echo _fast)
+  expect "make-$grade" FAIL "$work/make_$grade.log" "$work/signoff/eq_lane$suffix/layout/final.odb, which is missing" \
     "hand-off slacks $work/handoff_$grade/work/rev2/agree/bojnice_eq_fast.handoff.tsv is missing"
   if [ $rc = 0 ]; then
     echo "agreement-test: make handoff-agreement GRADE=$grade passed on missing layouts"
