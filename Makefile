@@ -385,7 +385,7 @@ signoff:
 
 # Checks of the targets that sign-off does not measure
 # Each script prints its progress and ends with its own PASS or FAIL line.
-.PHONY: check-channels check-top-floorplan check-sram-power port-skew flat-timing hold-buffers
+.PHONY: check-channels check-top-floorplan check-sram-power port-skew flat-timing hold-buffers crossings
 CHECK_DIR = $(OUT)/checks
 TOP_FLOW = $(FLOW_ROOT)/bojnice_eq
 TOP_PARTITIONS = eq_lane eq_train
@@ -484,6 +484,17 @@ hold-buffers: export TIMING_PARTITIONS = $(PARTITIONS)
 hold-buffers: export TIMING_MODE = func
 hold-buffers:
 	@$(call run_timing,hold-buffers,scripts/hold_buffers.tcl,$(CHECK_DIR)/hold_buffers.$(LEVEL).log)
+
+# Hold at the partition boundaries, flat, against the minimum-delay budgets
+crossings: export TIMING_DESIGN = bojnice_eq
+crossings: export TIMING_PARTITIONS = $(TOP_PARTITIONS)
+crossings: export TIMING_MODE = func
+CROSSING_CORNERS ?= slow fast
+crossings:
+	@for corner in $(CROSSING_CORNERS); do \
+		export TIMING_CORNERS=$$corner CROSSINGS_REPORT=$(CHECK_DIR)/crossings.$$corner.rpt; \
+		$(call run_timing,crossings,scripts/crossings.tcl,$(CHECK_DIR)/crossings.$$corner.log); \
+	done
 
 # Flat timing of the top with the partitions' netlists and parasitics
 FLAT_DESIGN ?= bojnice_eq

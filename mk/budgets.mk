@@ -1,7 +1,8 @@
 # Partition budgets at the top
 
 # Time that every path at a partition pin spends outside the partition,
-# against the partition's own budget. The top's final timing comes from its
+# against the partition's own budget. On the final layout the minimum side
+# follows, flat (make crossings). The top's final timing comes from its
 # sign-off run, with the partitions' routed views. BUDGET_STAGE=place
 # measures the top's placed layout instead.
 BUDGET_PARTITIONS = eq_lane eq_train
@@ -21,3 +22,6 @@ budgets: export SLOW_LIB_FILES = $(call lib_set,SS) $(call budget_views,slow)
 budgets: export FAST_LIB_FILES = $(call lib_set,FF) $(call budget_views,fast)
 budgets:
 	@$(call run_timing,budgets,scripts/budgets.tcl,$(CHECK_DIR)/budgets.$(BUDGET_STAGE).log)
+ifeq ($(BUDGET_STAGE),final)
+	@$(MAKE) --no-print-directory crossings
+endif

@@ -130,7 +130,9 @@ eco-wire-changes: $(ECO_TRAIN)/final.odb
 # They read the training partition's revision 2 netlist, parasitics, chains
 # and layout, and write beside revision 1's reports.
 ECO_TIMING = CHECK_DIR=$(OUT)/checks/eco TIMING_NETLIST_eq_train=build/signoff/eq_train$(GRADE_SUFFIX)_eco/layout/final.v \
-	TIMING_SPEF_eq_train=build/signoff/eq_train$(GRADE_SUFFIX)_eco/parasitics/SS.spef
+	TIMING_SPEF_eq_train_slow=build/signoff/eq_train$(GRADE_SUFFIX)_eco/parasitics/SS.spef \
+	TIMING_SPEF_eq_train_fast=build/signoff/eq_train$(GRADE_SUFFIX)_eco/parasitics/FF.spef \
+	TIMING_SIGNOFF_eq_train=build/signoff/eq_train$(GRADE_SUFFIX)_eco
 ECO_SCAN = SCAN_SIM_DIR=$(OUT)/scan_sim/bojnice_eq_eco \
 	SCAN_NETLISTS='$(FLOW_ROOT)/bojnice_eq/final.v $(FLOW_ROOT)/eq_lane/final.v $(ECO_TRAIN)/final.v' \
 	SCAN_PARTITIONS='--partition eq_lane:$(FLOW_ROOT)/eq_lane/scan_chains.txt:0,4,8,12 \
@@ -139,7 +141,7 @@ ECO_SCAN = SCAN_SIM_DIR=$(OUT)/scan_sim/bojnice_eq_eco \
 # revision 2's budgets read it with eq_train's revision 2 views.
 SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sources signoff-eco-top" \
 	"worst-paths WORST_PATH_RUNS='eq_train_eco bojnice_eq_eco'" \
-	"budgets CHECK_DIR=$(OUT)/checks/eco BUDGET_VIEWS_eq_train=$(ECO_TRAIN)/views" \
+	"budgets BUDGET_VIEWS_eq_train=$(ECO_TRAIN)/views $(ECO_TIMING)" \
 	"LEVEL=eq_train port-skew $(ECO_TIMING)" \
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \

@@ -14,6 +14,9 @@ set design $::env(TIMING_DESIGN)
 set partitions $::env(TIMING_PARTITIONS)
 set mode $::env(TIMING_MODE)
 set corners {slow fast}
+if {[info exists ::env(TIMING_CORNERS)]} {
+    set corners $::env(TIMING_CORNERS)
+}
 
 # Name the netlist and parasitics of a level
 # Sign-off writes them for each level it has run in full, the flow for each
@@ -41,6 +44,11 @@ proc level_files {name} {
     if {[info exists ::env(TIMING_SPEF_$name)]} {
         foreach corner $::corners {
             dict set files $corner $::env(TIMING_SPEF_$name)
+        }
+    }
+    foreach corner $::corners {
+        if {[info exists ::env(TIMING_SPEF_${name}_$corner)]} {
+            dict set files $corner $::env(TIMING_SPEF_${name}_$corner)
         }
     }
     return $files
