@@ -68,13 +68,23 @@ if {$mode eq "shift"} {
     set budget [expr {0.4 * $period}]
 }
 
+# Minimum-delay budgets
+# An input takes the delay that the outside gives at least, counted from the
+# reference register's early arrival: a register's clock-to-output and the
+# wire in the top, less a margin (Bojnice-EQ specification, section
+# Partition hold budgets). Outputs and scan ports keep 0, which the
+# receiving partition's own input budget counts on. Shift keeps the same
+# budgets, because its clock and wires are the same.
+set window_min 50
+set update_min [dict get {nominal 35 fast 20} $grade]
+
 # Window from the top
 set_input_delay {*}$outside -max $budget [get_ports {win_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {win_* rst_n}]
+set_input_delay {*}$outside -min $window_min [get_ports {win_* rst_n}]
 
 # Broadcast word from eq_train
 set_input_delay {*}$outside -max $budget [get_ports upd_*]
-set_input_delay {*}$outside -min 0 [get_ports upd_*]
+set_input_delay {*}$outside -min $update_min [get_ports upd_*]
 
 # Soft values and errors to the top, samples to eq_train
 set_output_delay {*}$outside -max $budget [get_ports {soft_* err_* samp_*}]

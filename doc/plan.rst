@@ -585,6 +585,92 @@ grid): 1.0% inside each partition and 2.0% at the top. In release 1.1 the worst 
 the lane and 1.46% at the top (run release_6). The drop follows the current, so 5% more power
 puts the top near 1.55%, within its share. The run record gives the drop per rail and grade.
 
+Partition hold budgets
+----------------------
+
+Every partition port is counted from the early (inputs) or late (outputs) clock arrival of
+one reference register inside the partition, the one nearest the mean arrival. Up to release
+1.2 every port had a minimum delay of 0 from it, so each partition input carried the whole hold
+requirement by itself, as if the outside had no delay. The path outside is at least a
+register's clock-to-output in the other partition or in the top and the wire across the
+channel. Release 1.2 used 9,637 delay cells of hold repair in the nominal slice and 13,321 in
+the faster one, and most of the lanes' stand between ``upd_data`` and its first registers.
+
+Outside minimum delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The outside minimum delay of a partition pin is read in flat timing, with every level's final
+netlist and parasitics, one corner a session (``make crossings``):
+
+- for an input, the earliest arrival at the first cells inside the partition, less the early
+  arrival of the partition's reference register in the same flat design;
+- for an output, the late arrival of the reference register, less the latest time by which the
+  pin's data may change and still meet hold at every register that it reaches outside (the
+  driver's arrival less the worst hold slack through the pin and its loads).
+
+Both sides of each difference take the same derate, so the top's clock tree, which the two
+share, drops out. The reference register and every port's minimum delay are those of the
+constraints as sign-off read them for the partition. The four lanes are measured one by one and
+the least of them counts. Release 1.2 gave, in ps (runs ``hold_budgets_0`` on the layouts of
+``release_7`` and ``release_7_fast``):
+
+==============================  ==========  ===============  ===============  ======
+Crossing class                  From        FF nominal /     SS nominal /     Budget
+                                            faster           faster
+==============================  ==========  ===============  ===============  ======
+lane ``upd_data``, ``upd_addr``  eq_train    45.0 / 31.9      95.3 / 71.7      35 / 20
+lane ``upd_we``                 eq_train    43.2 / 28.2      99.8 / 71.7      35 / 20
+lane ``win_*``                  top         103.6 / 116.5    198.8 / 239.8    50
+lane and eq_train ``rst_n``     top         96.6 / 133.1     181.7 / 268.1    50
+eq_train ``samp*`` (samples)    lanes       53.0 / 74.0      101.1 / 130.5    40
+eq_train ``samp*_err``          lanes       53.8 / 75.3      101.9 / 133.7    40
+eq_train ``cfg_*`` in           top         54.4 / 63.9      109.3 / 124.8    40
+``scan_in``                     chip pins   53.4 / 52.4      97.7 / 86.2      0
+lane outputs to the top         top         57.4 / 83.0      96.5 / 146.6     0
+lane ``samp_*`` outputs         eq_train    56.1 / 75.6      121.1 / 157.0    0
+eq_train ``upd*`` outputs       lanes       37.8 / 19.5      97.3 / 61.7      0
+eq_train answer (``cfg_rdata``)  top         10.6 / -12.1     27.4 / -11.8     0 / -25
+``scan_out``                    chip pins   61.2 / 37.0      102.7 / 62.7     0
+==============================  ==========  ===============  ===============  ======
+
+A budget of two figures is nominal / faster. An input's budget is the least outside minimum
+delay at FF, rounded down, with 8 ps or more to spare, and no more than its hold needs (50 ps
+covers the deepest input in either partition). The lanes' update budget is the tightest: the
+faster eq_train's update registers are clocked about 15 ps before the lanes' reference register.
+
+Outputs keep a minimum delay of 0, with two reasons. A partition's input budget counts on the
+driving partition's output promise, so raising both sides of one crossing would spend the same
+delay twice. And the top's hold repair works from the partitions' timing models, not from their
+budgets, so an output towards the top gains nothing by a budget. The one exception is the faster
+eq_train's register answer: the top's response registers are clocked late there, so the answer
+must hold 25 ps past the reference register's late arrival (-25 ps), where release 1.2 promised
+0 and met hold only because its data came later than it promised.
+
+The chip's own pins (``code_data``, ``ovl_in`` and the rest) keep the specification's minimum of
+0, and so do the partitions' scan pins, which the top wires straight to chip pins. Shift mode
+keeps the same budgets as the functional mode, because its clock and wires are the same and the
+timer also times the data pins of the scan flops in shift.
+
+How the budgets are held
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets stand in the partitions' constraints and their sign-off configurations, which hold
+each port's minimum delay to at most its budget in both modes. ``make budgets`` on the final
+layouts checks the minimum side after the maximum side: at every partition pin, every instance,
+both corners, both revisions and both grades, the outside minimum delay must be at least the
+port's minimum delay. On release 1.2's faster layouts it fails at ``cfg_rdata`` (-12.1 ps against
+0), which is the exception above. Flat timing (``make flat-timing``) then times hold across
+every crossing, and ``make crossings`` writes the worst hold path of each class with its clock
+arrivals.
+
+Scan order
+~~~~~~~~~~
+
+eq_train's chains are stitched by location before the clock tree. They join flops whose clocks
+arrive far apart, so 929 register-to-SI hops of its 5,170 flops needed delay cells in release
+1.2, against 59 in a lane of 1,694 flops. The chains keep their count, lengths, scan pins and
+domains, which the hand-off's scan tables fix.
+
 RTL freeze
 ----------
 

@@ -90,8 +90,8 @@ def configuration(level, revision):
         text = substitute(text, r'^(gds = "build/fast/flow/eq_lane/final\.gds")$',
                           rf'\1\nreport = "{lane_run}"', source)
     else:
-        text = substitute(text, rf"^(input_ns|output_ns) = \[0\.0, {re.escape(BUDGET[0])}\]$",
-                          rf"\1 = [0.0, {BUDGET[1]}]", source, 2)
+        text = substitute(text, rf"^(input_ns|output_ns) = \[([0-9.]+), {re.escape(BUDGET[0])}\]$",
+                          rf"\1 = [\2, {BUDGET[1]}]", source, 2)
     if "build/flow/" in text or "designs/" + level + revision + ".json" in text:
         fail(f"{source}: a nominal path is left in the faster grade's file")
     return HEADER.format(source=source) + text

@@ -20,6 +20,38 @@ sdc = ["constraints/eq_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/eq_lane.shift.sdc"]
 
+# minimum-delay budgets of the inputs that the outside gives, in both modes
+# (specification, Partition hold budgets); shift runs at 10 ns
+[[timing.port]]
+name = "win_*"
+input_ns = [0.050, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "win_*"
+input_pct = [0.5, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.050, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.5, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = "upd_*"
+input_ns = [0.035, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "upd_*"
+input_pct = [0.35, 40]
+modes = ["shift"]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.600]

@@ -20,6 +20,38 @@ sdc = ["constraints/eq_train.func.sdc"]
 name = "shift"
 sdc = ["constraints/eq_train.shift.sdc"]
 
+# minimum-delay budgets of the inputs that the outside gives, in both modes
+# (specification, Partition hold budgets); shift runs at 10 ns
+[[timing.port]]
+name = "samp*"
+input_ns = [0.040, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "samp*"
+input_pct = [0.4, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.040, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.4, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.050, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.5, 40]
+modes = ["shift"]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.600]
