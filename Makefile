@@ -482,6 +482,7 @@ worst-paths:
 hold-buffers: export TIMING_DESIGN = $(DESIGN)
 hold-buffers: export TIMING_PARTITIONS = $(PARTITIONS)
 hold-buffers: export TIMING_MODE = func
+hold-buffers: export HOLD_CLASSES_OUT ?= $(CHECK_DIR)/hold_classes.$(LEVEL).tsv
 hold-buffers:
 	@$(call run_timing,hold-buffers,scripts/hold_buffers.tcl,$(CHECK_DIR)/hold_buffers.$(LEVEL).log)
 

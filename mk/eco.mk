@@ -143,6 +143,7 @@ SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sour
 	"worst-paths WORST_PATH_RUNS='eq_train_eco bojnice_eq_eco'" \
 	"budgets BUDGET_VIEWS_eq_train=$(ECO_TRAIN)/views $(ECO_TIMING)" \
 	"LEVEL=eq_train port-skew $(ECO_TIMING)" \
+	"LEVEL=eq_train hold-buffers $(ECO_TIMING)" \
 	"flat-timing $(ECO_TIMING)" \
 	"LEVEL=eq_train check-vt VT_LAYOUT=$(ECO_TRAIN)/final.def" \
 	"LEVEL=eq_train check-spares SPARE_LAYOUT=$(ECO_TRAIN)/final.def SPARE_SETTINGS=$(ECO_TRAIN_CONFIG)" \
