@@ -489,13 +489,13 @@ hold-buffers:
 # Hold at the partition boundaries, flat, against the minimum-delay budgets
 crossings: export TIMING_DESIGN = bojnice_eq
 crossings: export TIMING_PARTITIONS = $(TOP_PARTITIONS)
-crossings: export TIMING_MODE = func
 CROSSING_CORNERS ?= slow fast
+CROSSING_MODES ?= func shift
 crossings:
-	@for corner in $(CROSSING_CORNERS); do \
-		export TIMING_CORNERS=$$corner CROSSINGS_REPORT=$(CHECK_DIR)/crossings.$$corner.rpt; \
-		$(call run_timing,crossings,scripts/crossings.tcl,$(CHECK_DIR)/crossings.$$corner.log); \
-	done
+	@for mode in $(CROSSING_MODES); do for corner in $(CROSSING_CORNERS); do \
+		export TIMING_MODE=$$mode TIMING_CORNERS=$$corner CROSSINGS_REPORT=$(CHECK_DIR)/crossings.$$mode.$$corner.rpt; \
+		$(call run_timing,crossings,scripts/crossings.tcl,$(CHECK_DIR)/crossings.$$mode.$$corner.log); \
+	done; done
 
 # Flat timing of the top with the partitions' netlists and parasitics
 FLAT_DESIGN ?= bojnice_eq

@@ -76,7 +76,7 @@ if {$mode eq "shift"} {
 # receiving partition's own input budget counts on. Shift keeps the same
 # budgets, because its clock and wires are the same.
 set window_min 50
-set update_min [dict get {nominal 35 fast 20} $grade]
+set update_min [dict get {nominal 30 fast 15} $grade]
 
 # Window from the top
 set_input_delay {*}$outside -max $budget [get_ports {win_* rst_n}]

@@ -72,24 +72,29 @@ if {$mode eq "shift"} {
 # An input takes the delay that the outside gives at least, counted from the
 # reference register's early arrival: a register's clock-to-output and the
 # wire in the top, less a margin (Bojnice-EQ specification, section
-# Partition hold budgets). Outputs to the lanes and scan ports keep 0, which
-# the lanes' own input budget counts on. In the faster grade the top's
-# response registers are clocked late, so the register bus answer must hold
-# 25 ps past the reference register's late arrival. Shift keeps the same
-# budgets, because its clock and wires are the same.
-set sample_min 40
+# Partition hold budgets). The update word to the lanes holds 5 ps past the
+# reference register's late arrival in the faster grade, where that late
+# arrival is only about 15 ps after the lanes' reference register's early one,
+# so that this promise and the wire cover the lanes' own input budget. The top
+# clocks its response registers late there too, so the register bus answer
+# holds 25 ps. Shift keeps the same budgets, because its clock and wires are
+# the same.
+set sample_min [dict get {nominal 35 fast 45} $grade]
+set register_min 40
 set reset_min 50
+set update_out_min [dict get {nominal 0 fast -5} $grade]
 set answer_min [dict get {nominal 0 fast -25} $grade]
 
 # Samples from the lanes, register bus from the top
 set inputs [get_ports {samp* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min $sample_min [get_ports {samp* cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min $sample_min [get_ports samp*]
+set_input_delay {*}$outside -min $register_min [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -min $reset_min [get_ports rst_n]
 
 # Broadcast word copies to the lanes
 set_output_delay {*}$outside -max $budget [get_ports upd*]
-set_output_delay {*}$outside -min 0 [get_ports upd*]
+set_output_delay {*}$outside -min $update_out_min [get_ports upd*]
 
 # Register bus answer and tables-ready to the top
 set outputs [get_ports {cfg_ack cfg_err cfg_rdata* tables_ready}]

@@ -47,7 +47,7 @@ proc port_budgets {name corner} {
     if {[info exists ::env(TIMING_SIGNOFF_$name)]} {
         set run $::env(TIMING_SIGNOFF_$name)
     }
-    set path $run/timing/func/[dict get {slow SS fast FF} $corner]/effective.sdc
+    set path $run/timing/$::mode/[dict get {slow SS fast FF} $corner]/effective.sdc
     if {![file exists $path]} {
         fail "no constraints as sign-off read them, $path"
     }
@@ -108,92 +108,163 @@ proc outer_loads {pin} {
     return $found
 }
 
-set results {}
-set classes {}
-set unread {}
+# Find the partition output that drives an input pin
+# The top may buffer or invert the net between two partitions. A register
+# or gate of the top ends the search, and the pin is then fed by the top.
+proc driving_port {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    for {set step 0} {$step < 20 && $net ne ""} {incr step} {
+        set next ""
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] ne "output"} {
+                continue
+            }
+            if {[get_property $other is_hierarchical]} {
+                return [list [file dirname [get_full_name $other]] [file tail [get_full_name $other]]]
+            }
+            set cell [get_cells -of_objects $other]
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            if {[llength $inputs] != 1} {
+                return {}
+            }
+            set next [get_nets -quiet -of_objects $inputs]
+        }
+        set net $next
+    }
+    return {}
+}
+
+# Read each partition's reference register and port minimum delays
+set references {}
+set budgets {}
 foreach name $partitions {
-    set instances [get_cells -filter "ref_name == $name" *]
     foreach corner $corners {
-        lassign [port_budgets $name $corner] reference budgets
-        foreach instance $instances {
+        lassign [port_budgets $name $corner] reference table
+        dict set budgets $name $table
+        foreach instance [get_cells -filter "ref_name == $name" *] {
             set label [get_full_name $instance]
             set times [pin_arrival [get_pins $label/$reference] $corner]
             if {![llength $times]} {
                 fail "no clock arrival at $label/$reference"
             }
-            lassign $times ref_early ref_late
-            report_progress [format "%s %s reference %s early %.1f late %.1f ps" $corner $label $reference \
-                $ref_early $ref_late]
-            foreach pin [get_pins $label/*] {
-                set port [get_property $pin name]
-                if {$port eq "clk"} {
+            dict set references $label $corner $times
+            dict set references $label partition $name
+            report_progress [format "%s %s reference %s early %.1f late %.1f ps" $corner $label $reference {*}$times]
+        }
+    }
+}
+
+# Measure every pin
+# A pin with no timed path is left out only where its minimum delay is 0,
+# such as scan_en under case analysis or scan_out in the functional mode.
+set results {}
+set classes {}
+set unread {}
+set skipped {}
+set counts {}
+dict for {label entry} $references {
+    set name [dict get $entry partition]
+    foreach corner $corners {
+        lassign [dict get $entry $corner] ref_early ref_late
+        foreach pin [get_pins $label/*] {
+            set port [get_property $pin name]
+            if {$port eq "clk"} {
+                continue
+            }
+            if {![dict exists $budgets $name $port]} {
+                fail "no minimum delay of $name port $port in sign-off's constraints"
+            }
+            set budget [dict get $budgets $name $port]
+            set class [port_class $name $port]
+            set direction [get_property $pin direction]
+            set promised {}
+            if {$direction eq "input"} {
+                set earliest {}
+                foreach load [inner_pins $label $port input] {
+                    set times [pin_arrival $load $corner]
+                    if {[llength $times]} {
+                        lappend earliest [lindex $times 0]
+                    }
+                }
+                if {![llength $earliest]} {
+                    lappend skipped [list $budget [get_full_name $pin] $corner]
                     continue
                 }
-                set class [port_class $name $port]
-                set direction [get_property $pin direction]
-                if {$direction eq "input"} {
-                    set loads [inner_pins $label $port input]
-                    set earliest {}
-                    foreach load $loads {
-                        set times [pin_arrival $load $corner]
-                        if {[llength $times]} {
-                            lappend earliest [lindex $times 0]
-                        }
+                set earliest [tcl::mathfunc::min {*}$earliest]
+                set outside [expr {$earliest - $ref_early}]
+
+                # Count only what the driving partition promises
+                # Its own constraints hold its output to the reference's late
+                # arrival less the port's minimum delay, and the wire between
+                # the two partitions adds to that.
+                set source [driving_port $pin]
+                if {[llength $source]} {
+                    lassign $source driver_label driver_port
+                    set driver_name [dict get $references $driver_label partition]
+                    set driver_late [lindex [dict get $references $driver_label $corner] 1]
+                    set promise [dict get $budgets $driver_name $driver_port]
+                    set drivers [inner_pins $driver_label $driver_port output]
+                    set times [pin_arrival [lindex $drivers 0] $corner]
+                    if {[llength $drivers] != 1 || ![llength $times]} {
+                        fail "no driver arrival at $driver_label/$driver_port"
                     }
-                    if {![llength $earliest]} {
-                        continue
-                    }
-                    set outside [expr {[tcl::mathfunc::min {*}$earliest] - $ref_early}]
-                } else {
-                    set drivers [inner_pins $label $port output]
-                    if {[llength $drivers] != 1} {
-                        continue
-                    }
-                    set loads [outer_loads $pin]
-                    if {![llength $loads]} {
-                        continue
-                    }
-                    set driver [get_full_name [lindex $drivers 0]]
-                    with_output_to_variable text {report_checks -through [lindex $drivers 0] -through $loads \
-                        -scenes $corner -path_delay min -format full -digits 4}
-                    if {[string match "*No paths found*" $text]} {
-                        continue
-                    }
-                    set arrival {}
-                    set slack {}
-                    foreach line [split $text \n] {
-                        set fields [regexp -all -inline {\S+} $line]
-                        if {$arrival eq "" && [lsearch -exact $fields $driver] >= 0
-                                && [string is double -strict [lindex $fields 1]]} {
-                            set arrival [lindex $fields 1]
-                        }
-                        if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} {
-                            set slack $value
-                        }
-                    }
-                    if {$arrival eq "" || $slack eq ""} {
-                        report_progress "unread hold path through [get_full_name $pin] at $corner"
-                        lappend unread [get_full_name $pin]
-                        continue
-                    }
-                    set required [expr {$arrival - $slack}]
-                    set outside [expr {$ref_late - $required}]
+                    set wire [expr {$earliest - [lindex $times 0]}]
+                    set promised [expr {$driver_late - $promise + $wire - $ref_early}]
                 }
-                if {![dict exists $budgets $port]} {
-                    fail "no minimum delay of $name port $port in sign-off's constraints"
+            } else {
+                set drivers [inner_pins $label $port output]
+                set loads [outer_loads $pin]
+                if {[llength $drivers] != 1 || ![llength $loads]} {
+                    lappend skipped [list $budget [get_full_name $pin] $corner]
+                    continue
                 }
-                set budget [dict get $budgets $port]
-                set key [list $name $class $direction $corner]
-                if {![dict exists $results $key] || $outside - $budget < [lindex [dict get $results $key] 2]} {
-                    dict set results $key [list $outside $budget [expr {$outside - $budget}] [get_full_name $pin]]
+                set driver [get_full_name [lindex $drivers 0]]
+                with_output_to_variable text {report_checks -through [lindex $drivers 0] -through $loads \
+                    -scenes $corner -path_delay min -format full -digits 4}
+                if {[string match "*No paths found*" $text]} {
+                    lappend skipped [list $budget [get_full_name $pin] $corner]
+                    continue
                 }
-                dict lappend classes [list $name $class] [get_full_name $pin]
+                set arrival {}
+                set slack {}
+                foreach line [split $text \n] {
+                    set fields [regexp -all -inline {\S+} $line]
+                    if {$arrival eq "" && [lsearch -exact $fields $driver] >= 0
+                            && [string is double -strict [lindex $fields 1]]} {
+                        set arrival [lindex $fields 1]
+                    }
+                    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} {
+                        set slack $value
+                    }
+                }
+                if {$arrival eq "" || $slack eq ""} {
+                    report_progress "unread hold path through [get_full_name $pin] at $corner"
+                    lappend unread [get_full_name $pin]
+                    continue
+                }
+                set outside [expr {$ref_late - ($arrival - $slack)}]
             }
+            set key [list $name $class $direction $corner]
+            dict incr counts $key
+            if {![dict exists $results $key] || $outside - $budget < [lindex [dict get $results $key] 2]} {
+                dict set results $key [list $outside $budget [expr {$outside - $budget}] [get_full_name $pin]]
+            }
+            if {$promised ne ""} {
+                set key [list $name $class promised $corner]
+                dict incr counts $key
+                if {![dict exists $results $key] || $promised - $budget < [lindex [dict get $results $key] 2]} {
+                    dict set results $key [list $promised $budget [expr {$promised - $budget}] \
+                        [get_full_name $pin]]
+                }
+            }
+            dict lappend classes [list $name $class] [get_full_name $pin]
         }
     }
 }
 
 # Judge each class against its budget
+# An input fed by another partition is judged twice: on the delay that the
+# outside gives, and on what the driving partition's constraints promise.
 set misses {}
 if {![dict size $results]} {
     fail "no partition pin was timed"
@@ -202,13 +273,15 @@ foreach key [lsort [dict keys $results]] {
     lassign $key name class direction corner
     lassign [dict get $results $key] outside budget margin pin
     set verdict [expr {$margin >= 0 ? "ok" : "MISS"}]
-    report_progress [format "%-8s %-16s %-6s %-4s outside min %7.1f ps, budget %5.1f ps %s (%s)" $name $class \
-        $direction $corner $outside $budget $verdict $pin]
+    report_progress [format "%s %-8s %-14s %-8s %-4s %4d pins, outside min %7.1f ps, budget %5.1f ps %s (%s)" \
+        $mode $name $class $direction $corner [dict get $counts $key] $outside $budget $verdict $pin]
     if {$verdict eq "MISS"} {
         lappend misses [format "%s %s %s at %s: %.1f ps < %.1f ps at %s" $name $class $direction $corner \
             $outside $budget $pin]
     }
 }
+set bare [lsearch -all -inline -exact -real -not -index 0 $skipped 0.0]
+report_progress "[llength $skipped] pin timings left out for want of a timed path, [llength $bare] of them with a budget"
 
 # Report the worst hold path through each class
 if {[info exists ::env(CROSSINGS_REPORT)]} {
@@ -246,7 +319,12 @@ if {[info exists ::env(CROSSINGS_REPORT)]} {
 if {[llength $unread]} {
     fail "[llength $unread] output pins whose hold path could not be read, such as [lindex $unread 0]"
 }
+if {[llength $bare]} {
+    lassign [lindex $bare 0] budget pin corner
+    fail "[llength $bare] pins with a minimum delay have no timed path, such as $pin at $corner ($budget ps)"
+}
 if {[llength $misses]} {
     fail "[llength $misses] classes below their minimum delay: [join $misses {; }]"
 }
-puts "PASS $check_name: every partition pin's outside minimum delay is at least its own at $corners"
+puts "PASS $check_name: in mode $mode at $corners, every partition pin's outside minimum delay, and every\
+    partition input's promised one, is at least its minimum delay"

@@ -90,7 +90,11 @@ def configuration(level, revision):
         text = substitute(text, r'^(gds = "build/fast/flow/eq_lane/final\.gds")$',
                           rf'\1\nreport = "{lane_run}"', source)
     else:
-        text = substitute(text, rf"^(input_ns|output_ns) = \[([0-9.]+), {re.escape(BUDGET[0])}\]$",
+        # A minimum delay of the faster grade's own stands in a comment after
+        # the nominal one.
+        text = substitute(text, r"^(input_ns|output_ns|input_pct|output_pct) = \[[-0-9.]+, ([0-9.]+)\]"
+                          r"  # faster grade ([-0-9.]+)$", r"\1 = [\3, \2]", source, 0)
+        text = substitute(text, rf"^(input_ns|output_ns) = \[([-0-9.]+), {re.escape(BUDGET[0])}\]$",
                           rf"\1 = [\2, {BUDGET[1]}]", source, 2)
     if "build/flow/" in text or "designs/" + level + revision + ".json" in text:
         fail(f"{source}: a nominal path is left in the faster grade's file")

@@ -44,12 +44,12 @@ modes = ["shift"]
 
 [[timing.port]]
 name = "upd_*"
-input_ns = [0.035, 0.600]
+input_ns = [0.030, 0.600]  # faster grade 0.015
 modes = ["func"]
 
 [[timing.port]]
 name = "upd_*"
-input_pct = [0.35, 40]
+input_pct = [0.3, 40]  # faster grade 0.15
 modes = ["shift"]
 
 [[timing.port]]

@@ -45,12 +45,12 @@ modes = ["shift"]
 
 [[timing.port]]
 name = "upd_*"
-input_ns = [0.035, 0.560]
+input_ns = [0.015, 0.560]
 modes = ["func"]
 
 [[timing.port]]
 name = "upd_*"
-input_pct = [0.35, 40]
+input_pct = [0.15, 40]
 modes = ["shift"]
 
 [[timing.port]]

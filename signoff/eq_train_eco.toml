@@ -20,16 +20,42 @@ sdc = ["constraints/eq_train.func.sdc"]
 name = "shift"
 sdc = ["constraints/eq_train.shift.sdc"]
 
+# the update word and the register answer hold past the reference register in the faster grade
+[[timing.port]]
+name = "upd*"
+output_ns = [0.0, 0.600]  # faster grade -0.005
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [0.0, 0.600]  # faster grade -0.025
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_err"
+output_ns = [0.0, 0.600]  # faster grade -0.025
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [0.0, 0.600]  # faster grade -0.025
+modes = ["func"]
+
+[[timing.port]]
+name = "tables_ready"
+output_ns = [0.0, 0.600]  # faster grade -0.025
+modes = ["func"]
+
 # minimum-delay budgets of the inputs that the outside gives, in both modes
 # (specification, Partition hold budgets); shift runs at 10 ns
 [[timing.port]]
 name = "samp*"
-input_ns = [0.040, 0.600]
+input_ns = [0.035, 0.600]  # faster grade 0.045
 modes = ["func"]
 
 [[timing.port]]
 name = "samp*"
-input_pct = [0.4, 40]
+input_pct = [0.35, 40]  # faster grade 0.45
 modes = ["shift"]
 
 [[timing.port]]

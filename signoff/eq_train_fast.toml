@@ -21,16 +21,42 @@ sdc = ["constraints/eq_train_fast.func.sdc"]
 name = "shift"
 sdc = ["constraints/eq_train_fast.shift.sdc"]
 
+# the update word and the register answer hold past the reference register in the faster grade
+[[timing.port]]
+name = "upd*"
+output_ns = [-0.005, 0.560]
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [-0.025, 0.560]
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_err"
+output_ns = [-0.025, 0.560]
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [-0.025, 0.560]
+modes = ["func"]
+
+[[timing.port]]
+name = "tables_ready"
+output_ns = [-0.025, 0.560]
+modes = ["func"]
+
 # minimum-delay budgets of the inputs that the outside gives, in both modes
 # (specification, Partition hold budgets); shift runs at 10 ns
 [[timing.port]]
 name = "samp*"
-input_ns = [0.040, 0.560]
+input_ns = [0.045, 0.560]
 modes = ["func"]
 
 [[timing.port]]
 name = "samp*"
-input_pct = [0.4, 40]
+input_pct = [0.45, 40]
 modes = ["shift"]
 
 [[timing.port]]
