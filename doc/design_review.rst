@@ -314,3 +314,65 @@ The reader also noted that revision 2 of the nominal grade took the accept regis
 242.5 ps to 75.4 ps of slack, so revision 2 of the faster grade needs about 45 ps more on that
 path in revision 1. The faster grade's revision 2 timing is in its run record.
 
+
+Partition hold budgets
+----------------------
+
+The section Partition hold budgets of the specification was read against the requirements, the
+layouts and sign-off reports of release 1.2 in both grades and the first measurements of the
+outside minimum delay (``hold_budgets_0``), before release 1.3 was built. The reader looked for
+faults that would break hold in the chip or in the drop-in, and ran no build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The lanes took 35 ps (nominal) and 20 ps (faster) at ``upd_*``, counting on eq_train's
+       actual clock-to-output and output buffer, while eq_train's constraints promised 0. In the
+       faster grade eq_train's reference register's late arrival is only 14.6 ps after the
+       lanes' early one at FF, so what eq_train promises plus the wire was 15.2 ps, under the
+       lanes' 20 ps. A later eq_train build could shorten that path without failing its own
+       sign-off.
+     - high
+     - ``make crossings`` judges every input fed by another partition twice: on the outside
+       minimum delay, and on the driving partition's promise (its reference register's late
+       arrival less the port's minimum delay) plus the wire. The lanes take 30 / 15 ps, eq_train
+       samples 35 / 45 ps, and the faster eq_train's update word holds 5 ps past its reference.
+     - ``make budgets`` (crossings, rows ``promised``) in every release run
+   * - H2
+     - The faster grade's sign-off settings were copied from the nominal grade's, so they held
+       the faster lanes' ``upd_*`` to 35 ps, not 20, and nothing held the faster eq_train's
+       register answer to -25 ps; a limit of 0 would have passed release 1.2's constraint that
+       gave -12.1 ps at ``cfg_rdata[9]``.
+     - high
+     - The nominal settings carry the faster grade's figure in a comment, which
+       ``scripts/grade_files.py`` writes into the faster grade's files, and the answer pins
+       (and the update word) have entries of their own.
+     - the ``timing`` check of the faster grade's partition sign-offs; ``make grade-files``
+       (``--check`` in CI)
+   * - H3
+     - Revision 2 was not measured, and it counts eq_train's ports from another reference
+       register (``s2_data[17]`` at FF in the faster grade, where revision 1 has
+       ``sample_address[175]``).
+     - medium
+     - The release runs measure revision 2 as well (the revision 2 budgets step runs crossings
+       on eq_train's revision 2 netlist, parasitics and constraints), and the specification gives
+       release 1.2's revision 2 figures.
+     - ``make budgets`` of revision 2 in every release run
+   * - H4
+     - ``crossings.tcl`` checked the functional mode only, and left out pins without a timed
+       path without counting them, so a class could pass on part of its pins.
+     - medium
+     - It runs in both modes, counts the pins of each class, and fails when a pin with a
+       budget has no timed path.
+     - the crossings logs of every release run
+
+The reader did not check how much common-path credit the driving partition's own hold check
+takes off its promise, so the promised figure leaves out both the 8 ps hold uncertainty that
+the driving partition adds and that credit.

@@ -611,57 +611,74 @@ netlist and parasitics, one corner a session (``make crossings``):
 Both sides of each difference take the same derate, so the top's clock tree, which the two
 share, drops out. The reference register and every port's minimum delay are those of the
 constraints as sign-off read them for the partition. The four lanes are measured one by one and
-the least of them counts. Release 1.2 gave, in ps (runs ``hold_budgets_0`` on the layouts of
-``release_7`` and ``release_7_fast``):
+the least of them counts.
 
-==============================  ==========  ===============  ===============  ======
-Crossing class                  From        FF nominal /     SS nominal /     Budget
-                                            faster           faster
-==============================  ==========  ===============  ===============  ======
-lane ``upd_data``, ``upd_addr``  eq_train    45.0 / 31.9      95.3 / 71.7      35 / 20
-lane ``upd_we``                 eq_train    43.2 / 28.2      99.8 / 71.7      35 / 20
-lane ``win_*``                  top         103.6 / 116.5    198.8 / 239.8    50
-lane and eq_train ``rst_n``     top         96.6 / 133.1     181.7 / 268.1    50
-eq_train ``samp*`` (samples)    lanes       53.0 / 74.0      101.1 / 130.5    40
-eq_train ``samp*_err``          lanes       53.8 / 75.3      101.9 / 133.7    40
-eq_train ``cfg_*`` in           top         54.4 / 63.9      109.3 / 124.8    40
-``scan_in``                     chip pins   53.4 / 52.4      97.7 / 86.2      0
-lane outputs to the top         top         57.4 / 83.0      96.5 / 146.6     0
-lane ``samp_*`` outputs         eq_train    56.1 / 75.6      121.1 / 157.0    0
-eq_train ``upd*`` outputs       lanes       37.8 / 19.5      97.3 / 61.7      0
-eq_train answer (``cfg_rdata``)  top         10.6 / -12.1     27.4 / -11.8     0 / -25
-``scan_out``                    chip pins   61.2 / 37.0      102.7 / 62.7     0
-==============================  ==========  ===============  ===============  ======
+An input that another partition drives is also judged on what that partition promises, not
+only on what its layout happens to give: the driving partition's reference register's late
+arrival, less its port's minimum delay, plus the wire between the two partitions, less the
+receiving reference register's early arrival. Its own constraints hold the driving partition's
+output to that promise in every later build. The promise leaves out the 8 ps hold uncertainty
+that the driving partition's own sign-off adds on top.
 
-A budget of two figures is nominal / faster. An input's budget is the least outside minimum
-delay at FF, rounded down, with 8 ps or more to spare, and no more than its hold needs (50 ps
-covers the deepest input in either partition). The lanes' update budget is the tightest: the
-faster eq_train's update registers are clocked about 15 ps before the lanes' reference register.
+Release 1.2 gave, in ps (runs ``hold_budgets_0`` on the layouts of ``release_7`` and
+``release_7_fast``; revision 2 is within 1.1 ps of revision 1 in every class):
 
-Outputs keep a minimum delay of 0, with two reasons. A partition's input budget counts on the
-driving partition's output promise, so raising both sides of one crossing would spend the same
-delay twice. And the top's hold repair works from the partitions' timing models, not from their
-budgets, so an output towards the top gains nothing by a budget. The one exception is the faster
-eq_train's register answer: the top's response registers are clocked late there, so the answer
-must hold 25 ps past the reference register's late arrival (-25 ps), where release 1.2 promised
-0 and met hold only because its data came later than it promised.
+=================================  ==========  ===============  ===============  ===============  =======
+Crossing class                     From        FF nominal /     Promised at FF   SS nominal /     Budget
+                                               faster                            faster
+=================================  ==========  ===============  ===============  ===============  =======
+lane ``upd_data``, ``upd_addr``    eq_train    45.0 / 31.9      36.9 / 15.2      95.3 / 71.7      30 / 15
+lane ``upd_we``                    eq_train    43.2 / 28.2      37.3 / 15.4      99.8 / 71.7      30 / 15
+lane ``win_*``                     top         103.6 / 116.5    -                198.8 / 239.8    50
+lane and eq_train ``rst_n``        top         96.6 / 133.1     -                181.7 / 268.1    50
+eq_train ``samp*`` (samples)       lanes       53.0 / 74.0      42.6 / 54.8      101.1 / 130.5    35 / 45
+eq_train ``samp*_err``             lanes       53.8 / 75.3      42.1 / 54.7      101.9 / 133.7    35 / 45
+eq_train ``cfg_*`` in              top         54.4 / 63.9      -                109.3 / 124.8    40
+``scan_in``                        chip pins   53.4 / 52.4      -                97.7 / 86.2      0
+lane outputs to the top            top         57.4 / 83.0      -                96.5 / 146.6     0
+lane ``samp_*`` outputs            eq_train    56.1 / 75.6      -                121.1 / 157.0    0
+eq_train ``upd*`` outputs          lanes       37.8 / 19.5      -                97.3 / 61.7      0 / -5
+eq_train answer (``cfg_rdata``)    top         10.6 / -12.1     -                27.4 / -11.8     0 / -25
+``scan_out``                       chip pins   61.2 / 37.0      -                102.7 / 62.7     0
+=================================  ==========  ===============  ===============  ===============  =======
+
+A budget of two figures is nominal / faster. An input's budget stays at least 5 ps under the
+promised figure and at least 8 ps under the outside minimum delay at FF, rounded down to 5 ps,
+and no higher than its hold needs (50 ps covers the deepest input in either partition).
+
+The lanes' update budget is the tightest. In the faster grade eq_train's reference register's
+late arrival comes only 14.6 ps after the lanes' early one at FF, so eq_train's promise of 0 and
+the wire give the lanes 15.2 ps. The faster eq_train's update word therefore holds 5 ps past its
+reference register (a minimum delay of -5 ps), which its update registers' clock-to-output
+already gives (about 16 ps), and the faster lanes take 15 ps.
+
+The other outputs keep a minimum delay of 0. A promise beyond what an output already gives would
+move delay cells from the receiving side to the driving one. The top's hold repair works from
+the partitions' timing models, not from their budgets, so an output towards the top gains
+nothing by a budget. The one more exception is the faster eq_train's register answer: the top's
+response registers are clocked late there, so the answer must hold 25 ps past the reference
+register's late arrival (-25 ps), where release 1.2 promised 0 and met hold only because its
+data came later than it promised.
 
 The chip's own pins (``code_data``, ``ovl_in`` and the rest) keep the specification's minimum of
 0, and so do the partitions' scan pins, which the top wires straight to chip pins. Shift mode
 keeps the same budgets as the functional mode, because its clock and wires are the same and the
-timer also times the data pins of the scan flops in shift.
+timer also times the data pins of the scan flops in shift. Its outside minimum delays equal the
+functional mode's in release 1.2.
 
 How the budgets are held
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets stand in the partitions' constraints and their sign-off configurations, which hold
-each port's minimum delay to at most its budget in both modes. ``make budgets`` on the final
-layouts checks the minimum side after the maximum side: at every partition pin, every instance,
-both corners, both revisions and both grades, the outside minimum delay must be at least the
-port's minimum delay. On release 1.2's faster layouts it fails at ``cfg_rdata`` (-12.1 ps against
-0), which is the exception above. Flat timing (``make flat-timing``) then times hold across
-every crossing, and ``make crossings`` writes the worst hold path of each class with its clock
-arrivals.
+The budgets stand in the partitions' constraints and in their sign-off configurations, which
+hold each port's minimum delay to at most its budget in both modes (the faster grade's figures
+stand in comments of the nominal files, and ``scripts/grade_files.py`` writes them into the
+faster grade's). ``make budgets`` on the final layouts checks the minimum side after the maximum
+side: at every partition pin, every instance, both corners, both modes, both revisions and both
+grades, the outside minimum delay and, for an input fed by a partition, the promised one must be
+at least the port's minimum delay, and a pin with a budget that has no timed path fails. On
+release 1.2's faster layouts the check fails at ``cfg_rdata[9]`` (-12.1 ps against 0), which is
+the exception above. Flat timing (``make flat-timing``) then times hold across every crossing,
+and ``make crossings`` writes the worst hold path of each class with its clock arrivals.
 
 Scan order
 ~~~~~~~~~~
