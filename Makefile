@@ -172,13 +172,20 @@ SCAN_NETLISTS ?= $(BUILD)/final.v $(PARTITIONS:%=$(FLOW_ROOT)/%/final.v)
 SCAN_PARTITIONS = --partition eq_lane:$(FLOW_ROOT)/eq_lane/scan_chains.txt:0,4,8,12 \
 	--partition eq_train:$(FLOW_ROOT)/eq_train/scan_chains.txt:16
 else
-SCAN_NETLISTS ?= $(BUILD)/place.v
+# The tree stage stitches the chains again, so once it has run only the
+# final netlist follows scan_chains.txt.
+SCAN_NETLISTS ?= $(if $(wildcard $(BUILD)/cts.odb),$(BUILD)/final.v,$(BUILD)/place.v)
 endif
 scan-sim: $(CELL_FLAVOURS)
 	@python3 scripts/scan_bench.py --design $(DESIGN) --chains $(SCAN_CHAIN_LIST) --out $(SCAN_SIM_DIR) \
 		$(SCAN_PARTITIONS) $(SCAN_NETLISTS)
 	@printf '%s\n' $(SCAN_NETLISTS) $(NETLIST_MODELS) $(SCAN_SIM_DIR)/scan_tb.sv > $(SCAN_SIM_DIR)/files.f
 	@$(call run_sim,scan-sim,scan_tb,$(SCAN_SIM_DIR)/files.f,$(SCAN_SIM_DIR)/sim.log)
+
+# Delay cells of hold repair on the hops of every chain
+.PHONY: scan-hops
+scan-hops:
+	@python3 scripts/scan_hops.py $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 # SLVT share of the placed level
 VT_LAYOUT ?= $(BUILD)/place.def
@@ -200,7 +207,7 @@ VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow fast typical
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.sum flow/cts.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/place.sum flow/cts.tcl flow/scan_order.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl $(CONFIG)

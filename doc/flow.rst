@@ -36,9 +36,11 @@ Target         Script                          Saves in ``build/flow/LEVEL/``
 ``pins``       ``flow/pins.tcl``               ``pins.odb``, ``pins.def``
 ``pdn``        ``flow/pdn.tcl``                ``pdn.odb``, ``pdn.def``
 ``scan``       ``flow/scan.tcl``               ``scan.odb``, ``scan.def``, ``scan_chains.txt``
+                                               and its copy ``scan_chains.placed.txt``
 ``place``      ``flow/place.tcl``              ``place.odb``, ``place.def``, ``place.v``, reports
 ``picture``    ``scripts/layout_picture.tcl``  ``place.png``
-``cts``        ``flow/cts.tcl``                ``cts.odb``, ``cts.def``, tree and path reports
+``cts``        ``flow/cts.tcl``                ``cts.odb``, ``cts.def``, tree and path reports,
+                                               ``scan_chains.txt`` (eq_train)
 ``route``      ``flow/route.tcl``              ``route.odb``, ``route.def``, ``route.spef``, congestion
 ``eco``        ``flow/eco.tcl``                ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.spef``
 ``finish``     ``flow/finish.tcl``             ``final.odb``, ``final.def``, ``final.v``
@@ -278,9 +280,37 @@ bojnice_eq  aclk     25     123
 
 The bits are the level's own. The top gives each lane bits ``4L`` to
 ``4L + 3`` and eq_train bits 16 to 21 of its ``scan_in`` and ``scan_out``.
+
+A level whose settings set ``scan_order`` to ``tree`` has its chains
+stitched again in the clock tree stage, after the tree is built and before
+hold repair (``flow/scan_order.tcl``). eq_train does so, and the lanes and
+the top keep the chains of the scan stage. The script walks each clock's
+tree depth first from its port, taking at every net the nearest flop or
+subtree next. A chain thus takes every flop of one leaf before it moves to
+a sibling leaf, so most consecutive flops share all of the tree but the
+wires to their clock pins. The walk is cut into the chains' own lengths,
+and the chains keep their clock, their ``scan_in`` and ``scan_out`` bits
+and their flop counts. Repair buffers that served only the old hops are
+removed. The stage writes ``scan_chains.txt`` in the new order, which the
+hand-off, the ECO and the scan shift simulation read. The scan stage's order stays in
+``scan_chains.placed.txt``, which the tree stage and the checks of the
+placed layout read.
+
+This matters for hold. A hold check between two flops gets common path
+credit only for the part of the tree that they share, and the derates on
+the rest of both clock paths go against it. In release 1.2, 827 of
+eq_train's hops crossed between the branches of its seven clock gates and
+took 831 of the 937 delay cells on its chains, where a lane had 59 in all.
+Stitched along the tree, eq_train has 126 hops between leaves and 22 delay
+cells on its hops. ``make scan-hops LEVEL=eq_train`` counts the delay cells
+on the hops of the final netlist, by the number of clock cells that the
+two flops of a hop do not share.
+
 ``make scan-sim LEVEL=eq_lane`` shifts a random pattern through every chain
-of the lane's placed netlist and compares each output bit with the one
-that entered a chain length earlier. ``make scan-sim LEVEL=bojnice_eq``
+of the lane's netlist and compares each output bit with the one that
+entered a chain length earlier. Once the clock tree stage has run, it takes
+the final netlist, since only that one follows ``scan_chains.txt``, and
+the placed one before. ``make scan-sim LEVEL=bojnice_eq``
 does the same through the top's final netlist with the partitions' final
 netlists inside it, all 26 chains at once. With two of a lane's chains
 swapped in the chain list it fails on 8 chains.
@@ -417,9 +447,10 @@ any failure:
 - signal routing and signal pins within the level's top layer, supply pins
   on M6,
 - SLVT at most 35% of the cells,
-- each chain at most 1,000 flops, stitched from its ``scan_in`` to its
-  ``scan_out`` bit through buffers and inverters, every scan flop on a
-  chain, and the planned number of chains for each clock.
+- each chain of ``scan_chains.placed.txt`` at most 1,000 flops, stitched
+  from its ``scan_in`` to its ``scan_out`` bit through buffers and
+  inverters, every scan flop on a chain, and the planned number of chains
+  for each clock.
 
 To see it fail, give it settings that no longer match the layout. With the
 first lane column turned to ``R0`` it reports four failures, one for each

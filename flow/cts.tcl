@@ -211,6 +211,18 @@ if {[info exists late_registers]} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Stitch the chains along the tree
+# Chains stitched by location at placement join flops of different clock
+# gates and leaves. A hold check between them gets no common path credit
+# for the part of the tree they do not share, and repair pads those hops
+# with delay cells, so a level that sets scan_order to tree has its chains
+# stitched again now that the leaves are known.
+if {[info exists scan_order] && $scan_order eq "tree"} {
+    source flow/scan_order.tcl
+    estimate_parasitics -placement
+}
+
 report_cts -out_file $build/cts.tree.rpt
 report_clock_tree cts
 report_stage cts.built

@@ -76,6 +76,11 @@ set strap_pitch 5.4
 set scan_chains {clk {0 1 2 3 4 5}}
 set scan_exclude {}
 
+# The tree stage stitches the chains again along the clock tree. Stitched
+# by location alone, 827 hops crossed between the branches of the seven
+# clock gates and took 831 delay cells of hold repair.
+set scan_order tree
+
 # Spare cells
 # One cluster of these spares stands at each point of a grid over the middle
 # of the logic band, around the accept, sample and register window logic,

@@ -162,6 +162,13 @@ foreach {clock bits} $scan_chains {
     dict unset domains $clock
 }
 close $report
+
+# Keep the order stitched here
+# A level that stitches its chains again in the tree stage writes
+# scan_chains.txt anew there. That stage and the checks of the placed
+# layout read this copy.
+file copy -force $build/scan_chains.txt $build/scan_chains.placed.txt
+
 dict for {clock members} $domains {
     error "scan: [llength $members] flops on clock '$clock' belong to no chain"
 }

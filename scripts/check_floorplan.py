@@ -208,7 +208,7 @@ def main():
     plan = settings.splitlist(settings.eval("set scan_chains"))
     planned = {clock: len(settings.splitlist(bits)) for clock, bits in zip(plan[::2], plan[1::2])}
     counts = {}
-    for line in (build / "scan_chains.txt").read_text().splitlines():
+    for line in (build / "scan_chains.placed.txt").read_text().splitlines():
         words = line.split(" ", 4)
         bit, clock, length = words[1], words[2], int(words[3])
         flops = [name.replace("\\", "") for name in tkinter.Tcl().splitlist(words[4])]

@@ -182,6 +182,7 @@ Other targets:
 | `make model` | the two Murphi models of the table update protocol (outside CI) |
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
 | `make scan-sim LEVEL=...` | shift through every scan chain of a stitched netlist |
+| `make scan-hops LEVEL=...` | delay cells of hold repair on the hops of every scan chain of a final netlist |
 | `make check-vt` | SLVT share of a placed level |
 | `make eco-layout`, `make signoff-eco` | revision 2: the ECO on eq_train's routed database, its views and GDS, and the sign-off of revision 2 at every level |
 | `make budgets` | time that each path at a partition pin of the top uses outside the partition |
