@@ -126,3 +126,11 @@ lane_chan_fast_3,2026-12-24,eq_lane,route,+32.0,0,+10.9,,,,,density 0.30: 1 M2 e
 ci_21,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 0afe55a with an empty HOME; 23 passed 0 failed; 15.8 min beside release_7_fast
 release_7,2026-12-24,all,signoff,,,,,0,,,make signoff on a clean clone of ec87ca1 with an empty HOME; 1 h 40 min; every level of both revisions SIGNOFF PASS; all own checks pass; worst-paths stopped early (fixed in 5ff02cf)
 release_7_fast,2026-12-24,all,signoff,+17.9,0,+9.6,,0,,,make signoff GRADE=fast on a clean clone of 0afe55a with an empty HOME; 61 min; every level of both revisions SIGNOFF PASS; check-channels open; handoff FAIL (top aclk arrival 1.0 ps off sign-off) and handoff-agreement FAIL
+eq_train_scan_1,2026-12-24,eq_train,finish,+34.6,0,+8.3,0,0,5576,24948,unchanged flow (the netlist of release_7): 937 delay cells on 759 of 5164 scan hops; 2510 in all
+eq_train_scan_2,2026-12-24,eq_train,finish,+21.3,0,+9.8,,,,24348,chains stitched again along the clock tree with the last hop on the old scan_out buffers: scan_out paths -135.5 ps before repair; 20 delay cells on hops; 1639 in all
+eq_train_scan_3,2026-12-24,eq_train,finish,+6.2,0,+10.0,0,0,5543,24416,chains along the tree from the scan_in port buffer to the scan_out one (kept): 22 delay cells on hops; 1695 in all; 126 hops between leaves (was 1641)
+eq_train_scan_4,2026-12-24,eq_train,finish,+33.2,0,+10.0,,,,24178,the same with the walk started elsewhere: 20 delay cells on hops; 1724 in all
+eq_lane_scan_1,2026-12-24,eq_lane,finish,+32.3,0,+9.6,0,0,,9513,unchanged flow (the netlist of release_7): 59 delay cells on scan hops; 1584 in all (kept)
+eq_lane_scan_2,2026-12-24,eq_lane,finish,+28.4,0,+10.8,,,,9531,stripes given to the chains in reverse order: 56 delay cells on scan hops; 1518 in all
+eq_lane_scan_3,2026-12-24,eq_lane,finish,+23.0,0,+10.7,,,,9527,chains along the tree: 2 delay cells on scan hops; 1603 in all
+eq_lane_scan_4,2026-12-24,eq_lane,finish,+7.2,0,+10.9,,,,9563,chains along the tree with the walk started elsewhere: 2 delay cells on scan hops; 1649 in all
