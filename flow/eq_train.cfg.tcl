@@ -185,4 +185,9 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set late_registers {accept_valid*}
     set late_delay 40
     set late_buffer BUFx4f_ASAP7_75t_L
+
+    # The faster grade keeps the chains of the scan stage. Stitched along
+    # the tree, its routing repair sized 2,288 output port buffers down to
+    # delay cells, and the top's budgets have not been timed with them.
+    set scan_order placed
 }

@@ -1,9 +1,9 @@
 eq_train scan chain order
 =========================
 
-Runs ``eq_train_scan_1`` to ``eq_train_scan_3`` and ``eq_lane_scan_1`` to
-``eq_lane_scan_4``, each from synthesis to the final layout with
-``PNR_THREADS=4``. The figures come from the flow's own logs and from
+Runs ``eq_train_scan_1`` to ``eq_train_scan_4``, ``eq_train_scan_fast_1``
+and ``eq_train_scan_fast_2``, and ``eq_lane_scan_1`` to ``eq_lane_scan_4``,
+each from synthesis to the final layout with ``PNR_THREADS=4``. The figures come from the flow's own logs and from
 ``make scan-hops`` on the final netlist. Sign-off was not run.
 
 Cause
@@ -131,9 +131,29 @@ Two runs of each do not show whether the lower setup WNS with the walk is
 its own effect or the repair's spread, so the lanes were left as they are.
 Their layout is the same as in release 1.2.
 
+Faster grade
+------------
+
+In the faster grade the walk took eq_train's delay cells on scan hops from
+941 to 14 and the inserted hold cells from 2,146 to 1,498. The setup WNS
+after the ECO stage went from +7.3 to +17.8 ps and the design area from
+5,597 to 5,526 um2. Routing repair, however, sized 2,288 of the output port
+buffers down to ``HB`` delay cells, so the netlist held 4,185 delay cells
+against 2,533. The top's partition budgets have not been timed with those
+drivers, so the faster grade keeps the chains of the scan stage
+(``scan_order placed``) and its layout is the same as in release 1.2.
+
+Revision 2
+----------
+
+The ECO starts from revision 1's routed database and copies its
+``scan_chains.txt``, now in the tree order. ``make eco-train eco-lec
+eco-finish`` ran on the new database: the ECO took its 256 spares, the
+proof passed, ``make check-spares`` with ``SPARE_USED=256`` passed on its
+final layout, and its chains trace through as listed.
+
 Not run
 -------
 
-Sign-off, the faster grade, the ECO revision (it copies revision 1's
-``scan_chains.txt``, now in the tree order) and the top, whose
-``scan-sim`` reads eq_train's final netlist and chain list.
+Sign-off, the views and GDS, and the top, whose ``scan-sim`` reads
+eq_train's final netlist and chain list.

@@ -134,3 +134,5 @@ eq_lane_scan_1,2026-12-24,eq_lane,finish,+32.3,0,+9.6,0,0,,9513,unchanged flow (
 eq_lane_scan_2,2026-12-24,eq_lane,finish,+28.4,0,+10.8,,,,9531,stripes given to the chains in reverse order: 56 delay cells on scan hops; 1518 in all
 eq_lane_scan_3,2026-12-24,eq_lane,finish,+23.0,0,+10.7,,,,9527,chains along the tree: 2 delay cells on scan hops; 1603 in all
 eq_lane_scan_4,2026-12-24,eq_lane,finish,+7.2,0,+10.9,,,,9563,chains along the tree with the walk started elsewhere: 2 delay cells on scan hops; 1649 in all
+eq_train_scan_fast_1,2026-12-24,eq_train,finish,-1.0,-1.0,+8.3,0,0,5597,25388,faster grade with the chains of the scan stage (same as release_7_fast): 941 delay cells on scan hops; 2533 in all; +7.3 ps after the ECO stage (kept)
+eq_train_scan_fast_2,2026-12-24,eq_train,finish,+17.8,0,+9.9,,,5526,24557,faster grade with chains along the tree: 14 delay cells on scan hops; 4185 in all of which 2288 are output port buffers sized down by routing repair
