@@ -152,8 +152,34 @@ eco-finish`` ran on the new database: the ECO took its 256 spares, the
 proof passed, ``make check-spares`` with ``SPARE_USED=256`` passed on its
 final layout, and its chains trace through as listed.
 
+Top
+---
+
+The top was built on eq_train's views three times (``top_scan_1`` to
+``top_scan_3``). With release 1.2's eq_train it gives release 1.2's layout
+again. With eq_train stitched along the tree it came out worse, and worse
+again with the walk started elsewhere:
+
+=======================  ================  ==============  ===========  ======
+Top run                  eq_train          Setup WNS, SS   Delay cells  Cells
+=======================  ================  ==============  ===========  ======
+``top_scan_1``           release 1.2       +9.3 ps         851          14,110
+``top_scan_2``           tree (scan_3)     -5.5 ps         1,876        22,361
+``top_scan_3``           tree (scan_4)     -3.9 ps         5,979        28,041
+=======================  ================  ==============  ===========  ======
+
+The failing paths are the top's own (``ovl_in`` into
+``u_align.overlap_codes`` in ``top_scan_2``, and ``u_stats`` in
+``top_scan_3``), and neither touches eq_train's chains. The new eq_train
+changes the timing arcs of its views, though: 644 of its 2,722 pins moved
+by more than 20 ps at SS, most of them on the port paths, whose hold cells
+repair placed anew. The top's placement and tree then differ (the partitions'
+registers moved by up to 16 ps against the top's mean), global routing
+left setup negative, and the top's routing repair inserted 7,601 buffers.
+``make LEVEL=bojnice_eq scan-sim`` passes on ``top_scan_2`` (26 chains).
+
 Not run
 -------
 
-Sign-off, the views and GDS, and the top, whose ``scan-sim`` reads
-eq_train's final netlist and chain list.
+Sign-off, the GDS and the spread of the top's layout under other eq_train
+layouts.

@@ -136,3 +136,6 @@ eq_lane_scan_3,2026-12-24,eq_lane,finish,+23.0,0,+10.7,,,,9527,chains along the 
 eq_lane_scan_4,2026-12-24,eq_lane,finish,+7.2,0,+10.9,,,,9563,chains along the tree with the walk started elsewhere: 2 delay cells on scan hops; 1649 in all
 eq_train_scan_fast_1,2026-12-24,eq_train,finish,-1.0,-1.0,+8.3,0,0,5597,25388,faster grade with the chains of the scan stage (same as release_7_fast): 941 delay cells on scan hops; 2533 in all; +7.3 ps after the ECO stage (kept)
 eq_train_scan_fast_2,2026-12-24,eq_train,finish,+17.8,0,+9.9,,,5526,24557,faster grade with chains along the tree: 14 delay cells on scan hops; 4185 in all of which 2288 are output port buffers sized down by routing repair
+top_scan_1,2026-12-24,bojnice_eq,finish,+9.3,0,+7.3,,,,14110,top on eq_train_scan_1's views (release 1.2's eq_train): same as release_7; 851 delay cells
+top_scan_2,2026-12-24,bojnice_eq,finish,-5.5,-5.5,+8.9,,,,22361,top on eq_train_scan_3's views: ovl_in into u_align.overlap_codes fails after global routing; routing repair inserted 7601 buffers; 1876 delay cells; scan-sim of 26 chains passes
+top_scan_3,2026-12-24,bojnice_eq,finish,-3.9,-3.9,+5.7,,,,28041,top on eq_train_scan_4's views: u_stats paths fail; 5979 delay cells
