@@ -210,10 +210,10 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place.sum flow/cts.tcl flow/scan_order.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(CONFIG)
 
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.sum flow/eco.tcl $(SDC_FILE) $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/route.sum flow/eco.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
 
 $(BUILD)/finish.sum: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/eco.sum flow/finish.tcl $(CONFIG)

@@ -135,6 +135,10 @@ set clock_delay_cell BUFx12f_ASAP7_75t_L
 # Repair after the tree
 set setup_margin 10
 set hold_margin 10
+# Hold repair pads only the ends that miss its margin. Padding the ends
+# that met it narrowly as well gave the top 1,812 delay cells, against
+# 1,265.
+set hold_missed_only 1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Routing
@@ -143,6 +147,16 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2x
 # route_repair_slack ps on the global routes is left to the ECO stage.
 set channel_usage_limit 90
 set route_repair_slack -20
+
+# Hold that the repair on the global routes keeps in hand, in ps. On the
+# global routes the long branches of the tree to the lanes read about 16 ps
+# later than once extracted, and eq_train's about 7 ps, so the update word
+# into the lanes, whose own budget leaves its hold to the top since the
+# partition hold budgets, read 6.5 to 9.3 ps of hold there and 20 ps or
+# more on the extracted wires. A margin of 10 ps put 2,581 delay cells on
+# such paths. The ECO stage repairs hold to its own margin on the
+# extracted wires.
+set route_hold_margin 0
 
 # Timing ECO
 set eco_setup_margin 5

@@ -38,6 +38,56 @@ proc net_pins {} {
     return $pins
 }
 
+# Give setup back from delay cells that hold no longer needs
+# Hold repair after the tree times clocks that the later stages still move,
+# so a delay cell can end up holding more than its path needs, while setup
+# through it misses: at the nominal top, an overlap input with three HB2
+# cells missed setup by 1.8 ps at SS and met hold by 33.9 ps at FF, and
+# setup repair does not take delay cells back. On each path that still
+# misses the setup margin, each HB2 cell is swapped for the HB1 cell of its
+# flavour and kept so while setup through that end gains and hold
+# everywhere stays at the margin, or at the worst slack from before if that
+# was lower, until the end meets the setup margin.
+proc trade_delay_cells {setup_margin hold_margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set targets {}
+    foreach end $ends {
+        set cells {}
+        foreach point [get_property $end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne "" && [string match HB2xp67* [get_property $cell ref_name]]} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+        lappend targets [get_full_name [get_property $end endpoint]] [lsort -unique $cells]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set hold_floor [expr {min($hold_margin, [sta::worst_slack -min])}]
+    set swapped 0
+    foreach {endpoint cells} $targets {
+        foreach name $cells {
+            set_case_analysis 0 [get_ports scan_en]
+            set before [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            replace_cell $cell [regsub {^HB2} $master HB1]
+            set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+            unset_case_analysis [get_ports scan_en]
+            if {$after > $before && [sta::worst_slack -min] >= $hold_floor} {
+                incr swapped
+                if {$after >= $setup_margin} {
+                    break
+                }
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+    puts "flow: eco swapped $swapped HB2 delay cells for HB1 on paths under the setup margin"
+}
+
 # Repair what is left, if anything
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     puts "flow: eco has nothing to repair"
@@ -56,6 +106,7 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
         }
     }
     repair_setup_hold $eco_setup_margin $eco_hold_margin
+    trade_delay_cells $eco_setup_margin $eco_hold_margin
     detailed_placement
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED

@@ -126,6 +126,11 @@ set sram_gate_cell ICGx4_ASAP7_75t_L
 # Repair after the tree
 set setup_margin 10
 set hold_margin 10
+# Hold repair also pads the ends that meet its margin narrowly. Padding
+# only the ends that missed it left hold at 0.9 ps after the tree, and the
+# routed repair then put 225 delay cells on the outputs: 802 in all,
+# against 574.
+set hold_missed_only 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Routing

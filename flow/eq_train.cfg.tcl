@@ -78,7 +78,10 @@ set scan_exclude {}
 
 # The tree stage stitches the chains again along the clock tree. Stitched
 # by location alone, 827 hops crossed between the branches of the seven
-# clock gates and took 831 delay cells of hold repair.
+# clock gates and took 831 delay cells of hold repair. In the faster grade
+# up to release 1.2, routing repair sized 2,288 output port buffers down to
+# delay cells after such a stitch; with the partition hold budgets its
+# outputs need no delay cell, and both grades stitch along the tree.
 set scan_order tree
 
 # Spare cells
@@ -136,6 +139,9 @@ set sram_gate_cell ICGx4_ASAP7_75t_L
 # routing to extraction. Repair keeps 25 ps in hand for them.
 set setup_margin 25
 set hold_margin 10
+# Hold repair pads only the ends that miss its margin. Padding the ends
+# that met it narrowly as well gave 988 delay cells, against 547.
+set hold_missed_only 1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Routing
@@ -163,10 +169,12 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # grade). The core keeps the nominal grade's width and its pins the places
 # of release 1.1, so that the level drops in where the chip's floorplan
 # expects it.
-# The faster grade's repair filled the core past 51%: 594 hold cells for a
-# 10 ps margin after routing and about 800 rebuilt cones of logic. Repair
-# here aims at 5 ps for setup, and 5 ps for hold after routing, and
-# rebuilds no logic.
+# Up to release 1.2 the faster grade's repair filled the core past 51%:
+# 594 hold cells for a 10 ps margin after routing and about 800 rebuilt
+# cones of logic, so hold after routing was repaired to 5 ps. With the
+# partition hold budgets the hold cells leave room, and hold after routing
+# is repaired to 10 ps as at the other levels. Repair aims at 5 ps for
+# setup and rebuilds no logic.
 # Revision 2 adds the read-back of its register to the register window's
 # read data and loads the request address with its decode, so those paths
 # keep 130 and 70 ps in hand (a setup uncertainty of 158 and 98 ps at their
@@ -178,7 +186,7 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set pin_places flow/pins/eq_train.tsv
     set clock_root_buffer BUFx16f_ASAP7_75t_SL
     set clock_buffers {BUFx12f_ASAP7_75t_SL}
-    set eco_hold_margin 5
+    set eco_hold_margin 10
     set setup_margin 5
     set setup_repair_rebuild 0
     set eco_reserve {u_regs.cfg_rdata* 158 u_regs.cfg_err* 158 u_regs.table_data* 98}
@@ -186,8 +194,4 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set late_delay 40
     set late_buffer BUFx4f_ASAP7_75t_L
 
-    # The faster grade keeps the chains of the scan stage. Stitched along
-    # the tree, its routing repair sized 2,288 output port buffers down to
-    # delay cells, and the top's budgets have not been timed with them.
-    set scan_order placed
 }

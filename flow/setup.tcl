@@ -246,7 +246,11 @@ proc repair_setup_hold {setup_margin hold_margin} {
     }
     unset_case_analysis [get_ports scan_en]
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/hold_repair.tcl]} {
+        source $::env(PNR_HOOKS)/hold_repair.tcl
+    } else {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
     set_dont_use $::hold_cells
     dict for {side count} [join_strips] {
         puts "flow: $count repair cells joined the $side strip"

@@ -29,7 +29,7 @@ set hold_slack [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup_slack < $route_repair_slack || $hold_slack < 0 || $limits} {
     repair_design
-    repair_setup_hold $setup_margin $hold_margin
+    repair_setup_hold $setup_margin $route_hold_margin
     detailed_placement
     global_route -congestion_report_file $build/route.overflow.rpt -verbose
     estimate_parasitics -global_routing
