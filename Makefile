@@ -210,7 +210,7 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place.sum flow/cts.tcl flow/scan_order.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(CONFIG)
+	@$(STAMP) $@ $(BUILD)/cts.sum flow/route.tcl flow/m2_relief.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(CONFIG)
 
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.sum flow/eco.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(SDC_FILE) $(CONFIG)

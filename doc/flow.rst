@@ -521,6 +521,19 @@ repair may use the kit's delay cells (``HB1xp67``, ``HB2xp67``), which the
 platform keeps from every other use. In a trial on the lane they cut the
 hold cells at the tree from 1,658 to 944.
 
+Hold repair pads by default also the ends that meet ``hold_margin``
+narrowly. eq_train and the top set ``hold_missed_only`` to 1, so that
+their repair pads only the ends that miss it: in flow trials of release
+1.3 at four threads eq_train went from 988 to 547 delay cells and the top
+from 1,812 to 1,265, 1,530 of the top's for five ends. The lane keeps the
+default, because padding only the missed ends left hold at 0.9 ps after
+its tree and the repair on the global routes then put 225 delay cells on
+its outputs (802 in all, against 574). The option is passed by a hook of
+the place-and-route tool (``tools/hooks/hold_repair.tcl``). Since release
+1.3 the partitions' inputs also take the minimum delay that the outside
+gives (specification, section Partition hold budgets), so hold repair no
+longer pads them as if the outside had no delay at all.
+
 ================================  ==============  ==============
 After the tree, estimated wires   eq_lane         eq_train
 ================================  ==============  ==============
@@ -559,6 +572,31 @@ edge and sets them against the edge's free tracks, which are its tracks
 less those that the router counts as used but no route crosses. The
 edges into an SRAM carry only the wires to its pins and are not judged.
 
+Scan flops, full adders and clock gates (``SDFHx1``, ``FAx1``, ``ICGx4``)
+carry pins and obstructions on M2 in long horizontal bars, and the global
+router takes each bar's track away from the edges of every gcell that the
+bar touches, the edge west of its first gcell too. Where two such cells
+stand in the two rows of one gcell row, their bars take 9 to 11 of the 15
+M2 tracks of those edges, and the global routes fill the rest. In release
+1.2's faster lane and in release 1.3's first trials of both lane grades,
+one such edge in a macro channel read 100%. A level that sets
+``m2_relief`` (the lane, in both grades) therefore looks again after the
+repair on the global routes: it finds every M2 edge where cell bars take at
+least ``m2_relief_tracks`` (7) tracks and the global routes have filled it
+to within one track, moves one of the movable cells that block it sideways
+off both gcells of the edge, legalizes, and routes the moved cells' nets
+again, in up to three passes (``flow/m2_relief.tcl``). Each pass prints
+the cells that it moved and how far. The earlier attempts at these edges
+(three placement densities, padding of the cells with M2 bars, a lower M2
+capacity for the global router) are in the run record of the lane's
+channels.
+
+The top repairs hold on its global routes to ``route_hold_margin`` (0 ps),
+not to ``hold_margin``: the global routes read the lanes' long clock
+branches about 16 ps later than extraction does, and a margin of 10 ps put
+2,581 delay cells on the update word into the lanes, whose final hold was
+then +64 ps.
+
 The repairs after the tree and on the global routes keep ``setup_margin``
 in hand, 10 ps in the lane and 25 ps in eq_train. The step register of
 eq_train's stage 2 (``s2_step``) feeds the field updates of all eight
@@ -587,6 +625,17 @@ SS from -6.3 ps to +24.5 ps with 9 buffers and 19 hold cells, and routed
 the cells that it adds are only estimated until they are routed. On
 eq_train it once took setup from +4.1 ps to -4.0 ps with 120 buffers and
 228 hold cells, which is why the stages before it keep a wider margin.
+
+After the repair, ``trade_delay_cells`` gives setup back from delay cells
+that hold no longer needs. Hold repair after the tree times clocks that the
+later stages still move, so a delay cell can hold more than its path needs
+while setup through it misses: at the nominal top an overlap input with
+three ``HB2xp67`` cells missed setup by 1.8 ps at SS and met hold by
+33.9 ps at FF. On each path that still misses ``eco_setup_margin``, each
+``HB2xp67`` is swapped for the ``HB1xp67`` of its flavour and kept so while
+setup through that end gains and hold everywhere stays at
+``eco_hold_margin``, or at the worst slack from before if that was lower.
+In the trial it took the nominal top from -1.8 ps to +4.9 ps.
 
 Final layout and views
 ----------------------

@@ -137,6 +137,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2x
 # Global-route usage in the macro channels stays under this share on every
 # layer, in percent.
 set channel_usage_limit 90
+# Scan flops, full adders and clock gates carry long M2 bars. Where two of
+# them stand in neighbouring rows across one gcell boundary they take up to
+# 11 of its 15 M2 tracks, and the global routes filled the rest: one M2 edge
+# of a channel at 100% in each grade after the other attempts (densities,
+# padding of those cells, a lower M2 capacity). Routing moves one such cell
+# off every edge where cell bars take this many tracks and the routes fill
+# the rest (flow guide, section Routing).
+set m2_relief 1
+set m2_relief_tracks 7
 
 # Timing ECO
 # The routed layout is repaired when its extracted slack falls below these

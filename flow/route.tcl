@@ -25,6 +25,26 @@ global_route -end_incremental -congestion_report_file $build/route.overflow.rpt
 estimate_parasitics -global_routing
 report_stage route.repaired
 
+# Relieve M2 edges that cell shapes fill
+# A level that sets m2_relief moves cells off the M2 gcell edges that their
+# own bars and the global routes fill, in up to three passes, each
+# legalized and routed again.
+if {[info exists m2_relief] && $m2_relief} {
+    source flow/m2_relief.tcl
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        global_route -start_incremental
+        set moved [relieve_m2_edges $block]
+        puts "flow: M2 relief pass $pass moved $moved cells"
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build/route.overflow.rpt
+        if {!$moved} {
+            break
+        }
+    }
+    estimate_parasitics -global_routing
+    report_stage route.relieved
+}
+
 # Collect the routing layers
 set lowest [[$tech findLayer [lindex $routing_layers 0]] getRoutingLevel]
 set highest [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
