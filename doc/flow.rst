@@ -283,8 +283,8 @@ The bits are the level's own. The top gives each lane bits ``4L`` to
 
 A level whose settings set ``scan_order`` to ``tree`` has its chains
 stitched again in the clock tree stage, after the tree is built and before
-hold repair (``flow/scan_order.tcl``). eq_train does so in the nominal
-grade. The lanes, the top and the faster grade keep the chains of the scan
+hold repair (``flow/scan_order.tcl``). eq_train does so in both grades
+since release 1.3. The lanes and the top keep the chains of the scan
 stage. The script walks each clock's
 tree depth first from its port, taking at every net the nearest flop or
 subtree next. A chain thus takes every flop of one leaf before it moves to

@@ -250,7 +250,8 @@ Scan
 The top's ``scan_in[25:0]`` and ``scan_out[25:0]`` carry 26 chains. Every register but the reset
 synchronizers is on a chain, and each chain stays inside one level and one clock domain. The
 table gives each level's own chain numbers, the top's scan bits that they take, and the flops in
-each chain, from the chain lists of the scan stage, with a column for each revision that
+each chain, from the chain lists of the layout (those of the scan stage, and for eq_train of the
+clock tree stage, which stitches its chains again along the tree), with a column for each revision that
 ``make handoff`` built. Spare flops are counted with the rest, and in revision 2 the limit
 register stands on spare flops of the training partition's existing chains, which keep their
 length. The total counts every lane.

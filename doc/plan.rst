@@ -688,6 +688,23 @@ arrive far apart, so 929 register-to-SI hops of its 5,170 flops needed delay cel
 1.2, against 59 in a lane of 1,694 flops. The chains keep their count, lengths, scan pins and
 domains, which the hand-off's scan tables fix.
 
+From release 1.3 the clock tree stage stitches eq_train's chains again in both grades, once the
+tree stands and before hold repair. It walks each clock's tree depth first from its port and
+takes at every net the nearest flop or subtree, so a chain takes every flop of one leaf before
+it moves to a sibling, and consecutive flops share all of their clock paths but the last wire.
+The walk is cut into the chains' own lengths (862, and 860 in the last), and each chain keeps its
+clock, its ``scan_in`` and ``scan_out`` bits and its place among the top's scan bits, so the
+hand-off's scan tables keep every figure. The order of the flops within the chains changes: the
+hand-off's chain lists (``LEVEL.scan_chains.txt``), revision 2's ECO and the scan shift
+simulation read the order of the tree stage, and ``scan-sim`` shifts through the final netlist,
+whose order it is. Revision 2 places its limit register on spare flops that are links of these
+chains, as before, so the chains keep their length.
+
+The lanes and the top keep the order of the scan stage. A lane's chains stitched along its tree
+took its hop delay cells from 59 to 2 but its delay cells in all from 1,584 to 1,603, because
+its hops hold by themselves and the new order moved other paths (the run record of eq_train's
+scan chain order). The top was not stitched again.
+
 RTL freeze
 ----------
 
