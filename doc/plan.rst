@@ -705,6 +705,35 @@ took its hop delay cells from 59 to 2 but its delay cells in all from 1,584 to 1
 its hops hold by themselves and the new order moved other paths (the run record of eq_train's
 scan chain order). The top was not stitched again.
 
+Estimate
+~~~~~~~~
+
+Trial builds of both grades with the budgets, the scan order and hold repair of only the missed
+ends at eq_train and the top (runs ``trial_13`` and ``trial_13_fast``, commit ``e59893f``, flow
+figures at ``PNR_THREADS=8``; ``make hold-buffers`` with the flow's timing) against release 1.2:
+
+=====================  ==================  ==================  ==================  ==================
+Level, grade           Delay cells         Cells as placed     Design area (um2)   Utilization
+                       1.2 / trial         1.2 / trial         trial               trial
+=====================  ==================  ==================  ==================  ==================
+eq_lane, nominal       1,576 / 574         9,513 / 8,489       5,044               46%
+eq_train, nominal      2,494 / 547         24,948 / 23,198     5,463               50%
+bojnice_eq, nominal    839 / 796           14,110 / 13,985     59,872              (top)
+eq_lane, faster        2,455 / 1,124       10,069 / 8,888      5,061               46%
+eq_train, faster       2,517 / 144         25,388 / 23,400     5,471               50%
+bojnice_eq, faster     984 / 746           16,526 / 14,629     59,909              (top)
+=====================  ==================  ==================  ==================  ==================
+
+By class, the nominal lane keeps 376 delay cells on the update word (1,146 on ``upd_data``
+before), 69 on scan hops and 122 inside; eq_train keeps 409 on the lanes' samples and errors,
+15 on scan hops and 120 inside; the faster lane 523 on the update word, 95 on scan hops and 499
+inside; the faster eq_train 12 on scan hops and 131 inside. The design area includes the SRAMs,
+and the utilization that sign-off reports counts the same cells over the core. The outlines stay,
+so the freed area is white space, and the utilization stays within a point of 46% and 50%.
+Leakage and logic power fall by the freed cells' share: a delay cell leaks and switches like a
+small buffer on its data net, and the SRAMs and the registers dominate both figures, so the
+estimate is a fall of under 1% at each level. The release runs measure both.
+
 RTL freeze
 ----------
 

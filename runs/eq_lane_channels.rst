@@ -162,6 +162,76 @@ SLVT share of cells               8.5%                    10.0%
 ``make check-floorplan`` passes (utilization 45.3% after placement against 46%), and
 ``make LEVEL=eq_lane check-vt`` on the final DEF gives 10.0%.
 
+Release 1.3: M2 relief
+----------------------
+
+Release 1.3 takes most hold repair off the lane's update inputs (specification, section
+Partition hold budgets), and the placement that follows put two full adders (``FAx1``) in the
+two rows of one gcell row against the keep-out of the west SRAM column of position 0. The
+nominal lane, which passed in release 1.2 (worst edge 83.3%), then kept one M2 edge at 100%,
+and the faster lane one as in release 1.2. Runs on the lane from synthesis to the final layout
+(``make LEVEL=eq_lane layout``, both grades), judged with ``make check-channels``:
+
+- ``lane_chan_13_1``: commit ``2d4d461`` at ``PNR_THREADS=4``. Nominal: M2 at x = 10.26 um,
+  y = 39.90 um (east edge) at 100%. Faster: M2 at x = 55.29 um, y = 61.56 um at 100%.
+- ``lane_chan_13_2``: as 1, with two sites of padding on each side of every movable ``FAx1``,
+  ``SDFHx1``, ``XOR2x1`` and ``XNOR2x1``. Nominal: one M2 edge at 100% (x = 15.39 um,
+  y = 50.16 um); faster: five edges (M2 two, M4 one, M6 two). Not kept.
+- ``lane_chan_13_3``: as 1, with the global router's M2 capacity adjusted by 0.3. The check
+  takes an edge's free tracks from the router's own capacity, so 39 edges reached 90%. Not kept.
+- ``lane_chan_13_4``: commit ``2d4d461`` at ``PNR_THREADS=8``, the release's thread count: the
+  same edges as in 1, nominal 5 routes on 5 free of 15 tracks, faster 2 on 2.
+
+The cells in the two gcells of each edge show the cause. A scan flop (``SDFHx1``), a full adder
+(``FAx1``) and a clock gate (``ICGx4``) have pins and obstructions on M2 in long horizontal bars
+(a scan flop's span 1.27 um of its 1.35 um on 5 of the row's 7 tracks), and the router takes a
+bar's track from the edges of every gcell that the bar touches. At the faster edge two scan flops
+stand in the two rows of the gcell row, over the boundary (``pair[94]`` and ``sum[22]``). At the
+nominal one two full adders stand just east of the boundary, at the keep-out's edge, and still
+take 10 of its 15 tracks, so the router also takes the edge west of a bar's first gcell. The
+global routes then fill the tracks that are left. Padding spreads such cells along a row but
+not across the rows, and lower densities and a wider keep-out moved the group elsewhere.
+
+- ``lane_chan_13_5``: commit ``2d4d461`` with a first M2 relief at ``PNR_THREADS=8``: after the
+  repair on the global routes, every M2 edge that cell bars crossing its boundary take at least
+  7 tracks of, and that the global routes fill to within one track, has one of its movable cells
+  moved sideways, clear of the others' bars, then legalized and routed again incrementally,
+  three passes. Faster: PASS, M2 worst 75.0% (the passes moved 67, 32 and 24 cells). Nominal:
+  the edge stayed, since the adders' bars do not cross its boundary (51, 18 and 14 cells
+  moved; setup +40.6 ps at SS and hold +9.0 ps at FF after the ECO stage).
+- ``lane_chan_13_6``: commit ``e59893f``, the relief that counts a bar against every edge of
+  the gcells that it touches and the edge west of its first one, and moves the cell off both
+  gcells of the edge. Nominal: PASS, worst edge 85.7% (M2 at x = 10.26 um, y = 38.19 um); the
+  passes moved 101, 71 and 52 cells. Faster: PASS, worst 81.8% (M3), M2 62.5%; 119, 71 and 50
+  cells. This is the flow of release 1.3.
+
+=============================  =================  =================  =================  =================
+Lane channels                  13_4 nominal       13_4 faster        13_6 nominal       13_6 faster
+=============================  =================  =================  =================  =================
+Worst edge, M2                 100.0%             100.0%             85.7%              62.5%
+Worst edge, M3                 83.3%              81.8%              83.3%              81.8%
+Worst edge, M4                 77.8%              75.0%              77.8%              75.0%
+Worst edge, M5                 83.3%              75.0%              83.3%              75.0%
+Worst edge, M6                 66.7%              66.7%              66.7%              77.8%
+Edges at 90% or more           1                  1                  0                  0
+Setup / hold WNS after ECO,    not read           not read           +35.2 / +9.0       +25.2 / +10.5
+SS / FF, flow (ps)
+=============================  =================  =================  =================  =================
+
+The pictures show the worst share of each channel gcell over its layers in ``lane_chan_13_6``,
+nominal on the left and faster on the right.
+
+.. image:: img/eq_lane_channels_relief.png
+   :width: 300
+
+.. image:: img/eq_lane_channels_relief_fast.png
+   :width: 300
+
+The relief passes do not converge: each moves fewer cells, and the third still moves 52 and 50,
+all but 3 of them in the update strip by the east edge, outside the channels, where the port
+registers stand in every row. The release runs judge
+the result.
+
 Not checked
 -----------
 

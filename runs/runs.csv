@@ -139,3 +139,11 @@ eq_train_scan_fast_2,2026-12-24,eq_train,finish,+17.8,0,+9.9,,,5526,24557,faster
 top_scan_1,2026-12-24,bojnice_eq,finish,+9.3,0,+7.3,,,,14110,top on eq_train_scan_1's views (release 1.2's eq_train): same as release_7; 851 delay cells
 top_scan_2,2026-12-24,bojnice_eq,finish,-5.5,-5.5,+8.9,,,,22361,top on eq_train_scan_3's views: ovl_in into u_align.overlap_codes fails after global routing; routing repair inserted 7601 buffers; 1876 delay cells; scan-sim of 26 chains passes
 top_scan_3,2026-12-24,bojnice_eq,finish,-3.9,-3.9,+5.7,,,,28041,top on eq_train_scan_4's views: u_stats paths fail; 5979 delay cells
+lane_chan_13_1,2026-12-24,eq_lane,finish,,,,,,,,commit 2d4d461 at PNR_THREADS=4: nominal and faster lane each keep one M2 channel edge at 100% (x 10.26 y 39.90 and x 55.29 y 61.56)
+lane_chan_13_2,2026-12-24,eq_lane,route,,,,,,,,as 13_1 with two sites of padding on movable FAx1 SDFHx1 XOR2x1 XNOR2x1: nominal 1 edge at 100% elsewhere; faster 5 edges (not kept)
+lane_chan_13_3,2026-12-24,eq_lane,route,,,,,,,,as 13_1 with the router's M2 capacity adjusted by 0.3: 39 edges at 90% or more (not kept)
+lane_chan_13_4,2026-12-24,eq_lane,finish,,,,,,,,commit 2d4d461 at PNR_THREADS=8: the same edges as 13_1 (nominal 5 routes on 5 free of 15; faster 2 on 2)
+lane_chan_13_5,2026-12-24,eq_lane,finish,+40.6,0,+9.0,,0,,,first M2 relief (bars crossing the boundary): faster PASS M2 75.0%; nominal edge stays (adders' bars east of the boundary)
+lane_chan_13_6,2026-12-24,eq_lane,finish,+35.2,0,+9.0,,0,5044,8489,commit e59893f M2 relief off both gcells of the edge: nominal PASS worst 85.7% (M2); faster PASS worst 81.8% (M3) M2 62.5% (+25.2 / +10.5 ps)
+trial_13,2026-12-24,all,finish,+6.2,0,+7.9,,0,,,commit e59893f nominal at PNR_THREADS=8 flow figures (top): delay cells lane 574 eq_train 547 top 796; cells 8489 23198 13985; check-channels and check-pins PASS
+trial_13_fast,2026-12-24,all,finish,+20.0,0,+10.1,,0,,,commit e59893f faster grade at PNR_THREADS=8 flow figures (top): delay cells lane 1124 eq_train 144 top 746; cells 8888 23400 14629; eq_train +14.0 / +10.1 ps; check-channels and check-pins PASS
