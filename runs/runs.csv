@@ -147,3 +147,5 @@ lane_chan_13_5,2026-12-24,eq_lane,finish,+40.6,0,+9.0,,0,,,first M2 relief (bars
 lane_chan_13_6,2026-12-24,eq_lane,finish,+35.2,0,+9.0,,0,5044,8489,commit e59893f M2 relief off both gcells of the edge: nominal PASS worst 85.7% (M2); faster PASS worst 81.8% (M3) M2 62.5% (+25.2 / +10.5 ps)
 trial_13,2026-12-24,all,finish,+6.2,0,+7.9,,0,,,commit e59893f nominal at PNR_THREADS=8 flow figures (top): delay cells lane 574 eq_train 547 top 796; cells 8489 23198 13985; check-channels and check-pins PASS
 trial_13_fast,2026-12-24,all,finish,+20.0,0,+10.1,,0,,,commit e59893f faster grade at PNR_THREADS=8 flow figures (top): delay cells lane 1124 eq_train 144 top 746; cells 8888 23400 14629; eq_train +14.0 / +10.1 ps; check-channels and check-pins PASS
+release_8,2026-12-24,all,signoff,+12.7,0,+8.8,,0,,,make signoff on a clean clone of 5d7e036 (release 1.2.1) with an empty HOME; 2 h 24 min beside release_8_fast; every level of both revisions SIGNOFF PASS; every own check passed; handoff-agreement registers within 0.032 ps
+release_8_fast,2026-12-24,all,signoff,+17.9,0,+9.6,,0,,,make signoff GRADE=fast on a clean clone of 5d7e036 (release 1.2.1) with an empty HOME; 2 h 24 min; every level of both revisions SIGNOFF PASS; handoff PASS (aclk mean 385.199 against 385.250 ps); handoff-agreement PASS (registers within 0.029 ps); check-channels open as listed

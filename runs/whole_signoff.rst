@@ -390,6 +390,68 @@ and eco-lec) but three, and the run ended ``FAIL signoff: handoff, handoff-agree
 The checkout stayed clean.
 
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 delivers the faster grade's hand-off views, which release 1.2 did not. Two causes
+stopped them in ``release_7_fast``:
+
+- The hand-off's clock arrival check set its measured mean arrival of each clock against
+  sign-off's reference register, not sign-off's mean over the registers. For the faster top's
+  ``aclk`` the hand-off measured a mean of 385.199 ps, sign-off's mean is 385.250 ps and its
+  reference register (``u_axi.req_wdata[7]``, the one nearest the mean) stands at 386.194 ps.
+  Every input was the same on both sides (constraints, views, SPEF, corner and clocks). Commit
+  ``7c6a614`` compares means with means, and the agreement check now ends with one FAIL line
+  for every missing, unreadable or truncated input, which the CI step ``agreement-test`` sees.
+- The agreement then timed the project's constraints in the place-and-route tool, which reads
+  sign-off's helper with the kit's SRAM clock pins counted among a clock's registers, so its
+  reference register moved and registers read up to 1.46 ps apart. Commit ``5d7e036`` times
+  both sides in OpenROAD on sign-off's layout database (``tools/README.rst``).
+
+Runs release_8 and release_8_fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``5d7e036``, ``make signoff`` and ``make signoff GRADE=fast``, each on a new clone into an
+empty folder with an empty ``HOME``, side by side with ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``
+(the defaults) and the default sign-off jobs: ``release_8`` from 19:56:23 to 22:20:02
+(2 hours 24 minutes), ``release_8_fast`` from 19:56:03 to 22:20:04 (2 hours 24 minutes), beside
+trial layouts of release 1.3 for the first 50 minutes. Every level of both revisions of both
+grades gave SIGNOFF PASS, with the figures of ``release_7`` and ``release_7_fast`` (budgets,
+port skew, hold buffers, flat timing, SLVT share, spares, pins, xcheck and scan shift equal).
+``release_8`` ended ``PASS signoff: every level signed off and every check passed``.
+``release_8_fast`` ended ``OPEN signoff: every level signed off, and the checks above are open``,
+with ``check-channels`` open as listed in ``tb/pending`` (one M2 edge at 100%, x = 61.56 um,
+y = 40.47 um), and ``PASS handoff: rev1 rev2 in build/fast/handoff``. The hand-off measured the
+faster top's ``aclk`` at a mean of 385.199 ps against sign-off's 385.250 ps, and ``clk`` at
+382.929 against 382.988 ps. Both checkouts stayed clean.
+
+``make handoff-agreement`` timed every level and revision at both corners under the project's
+and the hand-off constraints (``PASS handoff-agreement: rev1 rev2, every level at slow fast``
+in both runs). Registers agree within the figure given; no port end read better under the
+hand-off constraints (at most 0.000 ps), and the worse figure is the most that a port end lost:
+
+==================  ========  ====================  ====================  ====================  ====================
+Level, revision     Corner    Nominal: registers    Nominal: ports        Faster: registers     Faster: ports
+                              agree to (ps)         worse by (ps)         agree to (ps)         worse by (ps)
+==================  ========  ====================  ====================  ====================  ====================
+eq_lane, rev1       slow      0.002                 33.8                  0.008                 29.3
+eq_lane, rev1       fast      0.011                 20.2                  0.022                 19.6
+eq_train, rev1      slow      0.002                 46.4                  0.020                 39.4
+eq_train, rev1      fast      0.015                 26.3                  0.029                 25.1
+bojnice_eq, rev1    slow      0.010                 68.3                  0.008                 56.3
+bojnice_eq, rev1    fast      0.011                 39.9                  0.010                 34.4
+eq_lane, rev2       slow      0.002                 33.8                  0.008                 29.3
+eq_lane, rev2       fast      0.011                 20.2                  0.022                 19.6
+eq_train, rev2      slow      0.032                 45.8                  0.012                 40.4
+eq_train, rev2      fast      0.001                 26.4                  0.004                 25.9
+bojnice_eq, rev2    slow      0.010                 68.3                  0.008                 56.3
+bojnice_eq, rev2    fast      0.011                 39.9                  0.010                 34.4
+==================  ========  ====================  ====================  ====================  ====================
+
+A port end reads worse under the hand-off constraints because they give an output a number where
+sign-off credits the clock path that it shares with its reference register (see the flow guide,
+section Hand-off constraints).
+
 Not run
 -------
 
