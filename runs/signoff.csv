@@ -1,47 +1,47 @@
 name,figure,value
 bojnice_eq,bench_latency_cycles,8
 bojnice_eq,bench_symbols_per_cycle,8
-bojnice_eq,cell_area_um2,2005.73
+bojnice_eq,cell_area_um2,2023.86
 bojnice_eq,core_area_um2,73350.7
 bojnice_eq,die_area_um2,74529.2
 bojnice_eq,excepted_endpoints,0
 bojnice_eq,exceptions,2
-bojnice_eq,hold_slack_ns,0.008822
+bojnice_eq,hold_slack_ns,0.006889
 bojnice_eq,period_ns,0.9475
 bojnice_eq,power_mw,277.799
-bojnice_eq,setup_slack_ns,0.012656
+bojnice_eq,setup_slack_ns,0.014333
 bojnice_eq,synth_cells,9017
 bojnice_eq,timed_endpoints,15304
-bojnice_eq,wire_length_um,291936
+bojnice_eq,wire_length_um,294441
 bojnice_eq_eco,bench_latency_cycles,8
 bojnice_eq_eco,bench_symbols_per_cycle,8
-bojnice_eq_eco,cell_area_um2,2005.73
+bojnice_eq_eco,cell_area_um2,2023.86
 bojnice_eq_eco,core_area_um2,73350.7
 bojnice_eq_eco,die_area_um2,74529.2
 bojnice_eq_eco,eco_cells,0
 bojnice_eq_eco,excepted_endpoints,0
 bojnice_eq_eco,exceptions,2
-bojnice_eq_eco,hold_slack_ns,0.008822
+bojnice_eq_eco,hold_slack_ns,0.006889
 bojnice_eq_eco,period_ns,0.9475
 bojnice_eq_eco,power_mw,278.189
-bojnice_eq_eco,setup_slack_ns,0.012656
+bojnice_eq_eco,setup_slack_ns,0.014333
 bojnice_eq_eco,synth_cells,9017
 bojnice_eq_eco,timed_endpoints,15304
-bojnice_eq_eco,wire_length_um,291936
+bojnice_eq_eco,wire_length_um,294441
 bojnice_eq_fast,bench_latency_cycles,8
 bojnice_eq_fast,bench_symbols_per_cycle,8
-bojnice_eq_fast,cell_area_um2,2247.87
+bojnice_eq_fast,cell_area_um2,2060.55
 bojnice_eq_fast,core_area_um2,73350.7
 bojnice_eq_fast,die_area_um2,74529.2
 bojnice_eq_fast,excepted_endpoints,0
 bojnice_eq_fast,exceptions,2
-bojnice_eq_fast,hold_slack_ns,0.009638
+bojnice_eq_fast,hold_slack_ns,0.006929
 bojnice_eq_fast,period_ns,0.9024
 bojnice_eq_fast,power_mw,293.534
-bojnice_eq_fast,setup_slack_ns,0.017858
+bojnice_eq_fast,setup_slack_ns,0.027674
 bojnice_eq_fast,synth_cells,9152
 bojnice_eq_fast,timed_endpoints,15304
-bojnice_eq_fast,wire_length_um,321497
+bojnice_eq_fast,wire_length_um,310894
 bojnice_eq_fast_eco,bench_latency_cycles,8
 bojnice_eq_fast_eco,bench_symbols_per_cycle,8
 bojnice_eq_fast_eco,cell_area_um2,2247.87
@@ -59,47 +59,47 @@ bojnice_eq_fast_eco,timed_endpoints,15304
 bojnice_eq_fast_eco,wire_length_um,321497
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
-eq_lane,cell_area_um2,1309.97
+eq_lane,cell_area_um2,1220.19
 eq_lane,core_area_um2,11010.8
 eq_lane,die_area_um2,11477.4
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,2
-eq_lane,hold_slack_ns,0.009961
+eq_lane,hold_slack_ns,0.009703
 eq_lane,period_ns,0.9475
-eq_lane,power_mw,58.5261
-eq_lane,setup_slack_ns,0.029525
+eq_lane,power_mw,58.5453
+eq_lane,setup_slack_ns,0.036056
 eq_lane,synth_cells,5876
 eq_lane,timed_endpoints,9736
-eq_lane,wire_length_um,132269
+eq_lane,wire_length_um,130245
 eq_lane_eco,bench_latency_cycles,8
 eq_lane_eco,bench_symbols_per_cycle,8
-eq_lane_eco,cell_area_um2,1309.97
+eq_lane_eco,cell_area_um2,1220.19
 eq_lane_eco,core_area_um2,11010.8
 eq_lane_eco,die_area_um2,11477.4
 eq_lane_eco,eco_cells,0
 eq_lane_eco,excepted_endpoints,0
 eq_lane_eco,exceptions,2
-eq_lane_eco,hold_slack_ns,0.009961
+eq_lane_eco,hold_slack_ns,0.009703
 eq_lane_eco,period_ns,0.9475
-eq_lane_eco,power_mw,58.5261
-eq_lane_eco,setup_slack_ns,0.029525
+eq_lane_eco,power_mw,58.5453
+eq_lane_eco,setup_slack_ns,0.036056
 eq_lane_eco,synth_cells,5876
 eq_lane_eco,timed_endpoints,9736
-eq_lane_eco,wire_length_um,132269
+eq_lane_eco,wire_length_um,130245
 eq_lane_fast,bench_latency_cycles,8
 eq_lane_fast,bench_symbols_per_cycle,8
-eq_lane_fast,cell_area_um2,1309.65
+eq_lane_fast,cell_area_um2,1236.72
 eq_lane_fast,core_area_um2,11010.8
 eq_lane_fast,die_area_um2,11477.4
 eq_lane_fast,excepted_endpoints,0
 eq_lane_fast,exceptions,2
-eq_lane_fast,hold_slack_ns,0.010741
+eq_lane_fast,hold_slack_ns,0.010887
 eq_lane_fast,period_ns,0.9024
-eq_lane_fast,power_mw,61.3749
-eq_lane_fast,setup_slack_ns,0.034239
+eq_lane_fast,power_mw,61.4523
+eq_lane_fast,setup_slack_ns,0.033413
 eq_lane_fast,synth_cells,5690
 eq_lane_fast,timed_endpoints,9752
-eq_lane_fast,wire_length_um,133977
+eq_lane_fast,wire_length_um,132958
 eq_lane_fast_eco,bench_latency_cycles,8
 eq_lane_fast_eco,bench_symbols_per_cycle,8
 eq_lane_fast_eco,cell_area_um2,1309.65
@@ -117,47 +117,47 @@ eq_lane_fast_eco,timed_endpoints,9752
 eq_lane_fast_eco,wire_length_um,133977
 eq_train,bench_latency_cycles,8
 eq_train,bench_symbols_per_cycle,8
-eq_train,cell_area_um2,3634.69
+eq_train,cell_area_um2,3525.17
 eq_train,core_area_um2,11018.3
 eq_train,die_area_um2,11686.4
 eq_train,excepted_endpoints,0
 eq_train,exceptions,2
-eq_train,hold_slack_ns,0.009272
+eq_train,hold_slack_ns,0.006754
 eq_train,period_ns,0.9475
-eq_train,power_mw,31.4369
-eq_train,setup_slack_ns,0.038757
+eq_train,power_mw,31.1914
+eq_train,setup_slack_ns,0.05058
 eq_train,synth_cells,16421
 eq_train,timed_endpoints,26504
-eq_train,wire_length_um,289479
+eq_train,wire_length_um,286177
 eq_train_eco,bench_latency_cycles,8
 eq_train_eco,bench_symbols_per_cycle,8
-eq_train_eco,cell_area_um2,3637.9
+eq_train_eco,cell_area_um2,3525.17
 eq_train_eco,core_area_um2,11018.3
 eq_train_eco,die_area_um2,11686.4
 eq_train_eco,eco_cells,0
 eq_train_eco,excepted_endpoints,0
 eq_train_eco,exceptions,2
-eq_train_eco,hold_slack_ns,0.008057
+eq_train_eco,hold_slack_ns,0.006836
 eq_train_eco,period_ns,0.9475
-eq_train_eco,power_mw,31.7565
-eq_train_eco,setup_slack_ns,0.036424
+eq_train_eco,power_mw,31.5757
+eq_train_eco,setup_slack_ns,0.049917
 eq_train_eco,synth_cells,16632
 eq_train_eco,timed_endpoints,26548
-eq_train_eco,wire_length_um,296974
+eq_train_eco,wire_length_um,297582
 eq_train_fast,bench_latency_cycles,8
 eq_train_fast,bench_symbols_per_cycle,8
-eq_train_fast,cell_area_um2,3658.97
+eq_train_fast,cell_area_um2,3532.4
 eq_train_fast,core_area_um2,11018.3
 eq_train_fast,die_area_um2,11686.4
 eq_train_fast,excepted_endpoints,0
 eq_train_fast,exceptions,2
-eq_train_fast,hold_slack_ns,0.009039
+eq_train_fast,hold_slack_ns,0.008945
 eq_train_fast,period_ns,0.9024
-eq_train_fast,power_mw,33.0104
-eq_train_fast,setup_slack_ns,0.014386
+eq_train_fast,power_mw,32.8374
+eq_train_fast,setup_slack_ns,0.022356
 eq_train_fast,synth_cells,16750
 eq_train_fast,timed_endpoints,26536
-eq_train_fast,wire_length_um,288535
+eq_train_fast,wire_length_um,289393
 eq_train_fast_eco,bench_latency_cycles,8
 eq_train_fast_eco,bench_symbols_per_cycle,8
 eq_train_fast_eco,cell_area_um2,3658.97
