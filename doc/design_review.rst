@@ -298,9 +298,11 @@ fix below went into the layouts of release 1.2.
        HB1xp67 cells, and its limit register stands on SLVT spare flops.
      - medium
      - The faster grade repairs hold to 10 ps after routing as after the tree in the lane and
-       the top. eq_train keeps 5 ps, because the 594 hold cells that 10 ps asked for there took
-       its utilization over 51% (the faster grade's run record). Revision 2's script checks
-       hold at every changed register input at FF.
+       the top. Up to release 1.2 eq_train kept 5 ps, because the 594 hold cells that 10 ps
+       asked for there took its utilization over 51% (the faster grade's run record). From
+       release 1.3, with the partition hold budgets and the chains along the tree, eq_train
+       repairs to 10 ps as well: 144 delay cells in all and 49.65% utilization (run
+       ``record_13``). Revision 2's script checks hold at every changed register input at FF.
      - hold at FF in the faster grade's sign-off runs of both revisions
    * - F5
      - The plan gave every level a 2% share of the IR drop per rail, against 1.0% inside each

@@ -224,6 +224,39 @@ changes: 288.3 ps in (``cfg_wdata[7]``) and 475.5 ps out (``cfg_ack``), run ``bu
 held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
 func budget, which is of no consequence because scan data moves only in the shift mode.
 
+Partition minimum-delay budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the partitions' hand-off constraints carry minimum-delay budgets, where up to
+release 1.2 every port had a ``-min`` delay of 0 from the reference register. At an input fed by
+another partition or by the top's registers the budget is a hold promise that the outside must
+keep: at FF and SS the data at the pin may change no earlier than this many ps after the
+partition's reference register's early arrival. At two groups of eq_train's outputs in the
+faster grade the promise runs the other way: eq_train holds its data this many ps past its
+reference register's late arrival. The figures, in ps (nominal / faster where they differ), are
+derived in Bojnice-EQ specification, section Partition hold budgets:
+
+=============================================  ===============  ==================================
+Pins                                           ``-min`` delay   Kept by
+=============================================  ===============  ==================================
+lane ``upd_*``                                 30 / 15          eq_train's update registers
+lane ``win_*``, lane and eq_train ``rst_n``    50               the top's registers
+eq_train ``samp*`` (samples and errors)        35 / 45          the lanes' sample registers
+eq_train ``cfg_req``, ``cfg_write``,           40               the top's register window
+``cfg_addr*``, ``cfg_wdata*``
+eq_train ``upd*`` outputs                      0 / -5           eq_train (holds 5 ps)
+eq_train ``cfg_ack``, ``cfg_err``,             0 / -25          eq_train (holds 25 ps)
+``cfg_rdata*``, ``tables_ready``
+every other partition pin, scan pins           0
+=============================================  ===============  ==================================
+
+The chip's own pins keep the specification's minimum of 0. If you time a partition alone with its
+hand-off constraints, its hold figures count on these budgets; if you replace a partition or the
+top, your side must give at least these minimum delays at FF and SS. ``make budgets`` checks it on
+every layout with ``make crossings``, which times each partition pin flat and fails where the
+outside gives less than the pin's ``-min`` delay, or where a driving partition's own constraints
+promise less.
+
 Slice chaining
 --------------
 

@@ -149,3 +149,10 @@ trial_13,2026-12-24,all,finish,+6.2,0,+7.9,,0,,,commit e59893f nominal at PNR_TH
 trial_13_fast,2026-12-24,all,finish,+20.0,0,+10.1,,0,,,commit e59893f faster grade at PNR_THREADS=8 flow figures (top): delay cells lane 1124 eq_train 144 top 746; cells 8888 23400 14629; eq_train +14.0 / +10.1 ps; check-channels and check-pins PASS
 release_8,2026-12-24,all,signoff,+12.7,0,+8.8,,0,,,make signoff on a clean clone of 5d7e036 (release 1.2.1) with an empty HOME; 2 h 24 min beside release_8_fast; every level of both revisions SIGNOFF PASS; every own check passed; handoff-agreement registers within 0.032 ps
 release_8_fast,2026-12-24,all,signoff,+17.9,0,+9.6,,0,,,make signoff GRADE=fast on a clean clone of 5d7e036 (release 1.2.1) with an empty HOME; 2 h 24 min; every level of both revisions SIGNOFF PASS; handoff PASS (aclk mean 385.199 against 385.250 ps); handoff-agreement PASS (registers within 0.029 ps); check-channels open as listed
+hold_budgets_0,2026-12-24,all,crossings,,,,,,,,make crossings on the layouts of release_7 and release_7_fast: outside minimum delay per crossing class at FF and SS (specification section Partition hold budgets)
+hold_trial_1,2026-12-24,all,finish,,,,,,,,partition hold budgets alone at PNR_THREADS=4: lane 574 delay cells (update 376); eq_train 988; top 1812 (1530 on five ends that met the margin narrowly)
+hold_trial_2,2026-12-24,all,finish,,,,,,,,eq_train and top repair only the ends that miss the hold margin: eq_train 547 and top 1265 delay cells; the lane with the option: 802 against 574 (kept without)
+hold_trial_3,2026-12-24,bojnice_eq,finish,-1.8,,,,,,,top repairs hold on its global routes to 0 ps: 836 delay cells (margin 10 put 2581 on the update word); setup -1.8 ps at ovl_in[9] with three HB2
+hold_trial_4,2026-12-24,all,finish,+4.9,0,,,,,,ECO stage trades HB2 for HB1 on paths under the setup margin: nominal top -1.8 to +4.9 ps; faster eq_train along the tree 142 delay cells at eco_hold_margin 5
+hold_classes_12,2026-12-24,all,hold-buffers,,,,,,,,make hold-buffers of 974d544 on the sign-off outputs of release_8 and release_8_fast (release 1.2 layouts): delay cells by class per level and grade
+record_13,2026-12-24,all,signoff,,,,,,,,signoff run --only placement routing slack power --record of every level and revision of both grades on the trial_13 layouts: runs/signoff.csv of 6eca0ed (the top's power kept at 277.799 since these runs had no partition reports)

@@ -9,23 +9,39 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.2.1 is commit `5d7e036`.** It is release 1.2 with the faster grade's hand-off
-views delivered: one `make signoff` and one `make signoff GRADE=fast`, each from a clean clone
-with an empty `HOME`, gave SIGNOFF PASS in the release runs (`signoff run --release`) of every
-level of both revisions of each grade, the hand-off views of both grades and a passing hand-off
-agreement in each (runs `release_8` and `release_8_fast`, `runs/whole_signoff.rst`, section
-Release 1.2.1). Every project check passed but the faster lane's channel check, which is open
-(see Open items). Release 1.2.1 differs from 1.2 in the hand-off alone: its clock arrival check
-compares the measured mean arrival with sign-off's mean, where 1.2 compared it with sign-off's
-reference register and stopped the faster grade's hand-off on 1.0 ps, and its agreement check
-times both sides in OpenROAD on sign-off's layout database (`tools/README.rst`). The layouts and
-every other figure equal release 1.2's.
+**Release 1.3 is commit `RELEASE13`.** It takes back the hold repair that the partitions'
+budgets and eq_train's scan order caused, at both grades and both revisions, and changes nothing
+at the slice's own pins. RELEASE13_RUNS
 
-Release 1.2 remains at `0afe55a`, release 1.1 at `b5269fa` and release 1.0 at `e61904a`. Release
-1.2's runs were `release_7` on `ec87ca1`, which differs from `0afe55a` in the faster grade's
-settings of the top, the SRAM power check's reading of the faster grade's run names, records,
-the open-item list and the order of the worst-paths step (none of these changes what the nominal
-grade builds or checks), and `release_7_fast` on `0afe55a`.
+Release 1.3 differs from 1.2.1 in these points:
+
+- Every partition input fed by another partition or by the top's registers takes the minimum delay
+  that the outside gives, less a margin, where every port had 0 (specification, section Partition
+  hold budgets; integration notes, section Partition minimum-delay budgets). The chip's own pins
+  keep 0. `make budgets` now also runs `make crossings`, which times every partition pin flat and
+  fails where the outside or the driving partition's promise gives less than the pin's budget.
+- eq_train's scan chains are stitched again along the clock tree in both grades, with the same
+  chain lengths, clocks and scan pins, so the hand-off's scan tables keep every figure and only
+  the order of the flops changes (specification, section Partition hold budgets, Scan order).
+- eq_train and the top repair hold only at the ends that miss the margin, the top repairs hold on
+  its global routes to 0 ps, and the ECO stage gives setup back from delay cells that hold no
+  longer needs; the faster eq_train repairs hold after routing to 10 ps like the other levels
+  (design review, row F4). See the flow guide, sections Clock tree, Routing and Timing ECO.
+- The lane's routing moves cells with M2 bars off the M2 gcell edges that they and the global
+  routes fill, so the faster lane's channel check passes and the nominal one stays under 90%
+  (the run record of the lane's macro channels, section Release 1.3).
+- `make hold-buffers` reports the delay cells of each level by class.
+- Outlines, pins, pin order, the partition arrangement and the spare plan stay as in release 1.2
+  (`make check-pins`, the locked die areas), and so do the hand-off constraints' budgets at the
+  slice's own pins.
+
+Release 1.2.1 remains at `5d7e036`, 1.2 at `0afe55a`, 1.1 at `b5269fa` and 1.0 at `e61904a`.
+Release 1.2.1 is release 1.2 with the faster grade's hand-off views delivered (runs `release_8`
+and `release_8_fast`, `runs/whole_signoff.rst`, section Release 1.2.1): its clock arrival check
+compares the measured mean arrival with sign-off's mean, where 1.2 compared it with sign-off's
+reference register, and its agreement check times both sides in OpenROAD on sign-off's layout
+database (`tools/README.rst`). Release 1.2's runs were `release_7` on `ec87ca1` and
+`release_7_fast` on `0afe55a`.
 
 Release 1.2 differs from 1.1 in these points:
 
@@ -191,14 +207,15 @@ Other targets:
 | `make scan-hops LEVEL=...` | delay cells of hold repair on the hops of every scan chain of a final netlist |
 | `make check-vt` | SLVT share of a placed level |
 | `make eco-layout`, `make signoff-eco` | revision 2: the ECO on eq_train's routed database, its views and GDS, and the sign-off of revision 2 at every level |
-| `make budgets` | time that each path at a partition pin of the top uses outside the partition |
+| `make budgets` | time that each path at a partition pin of the top uses outside the partition, and then `make crossings` |
+| `make crossings` | flat minimum delay outside every partition pin, at one corner a session, held to the pin's minimum-delay budget and, for a pin fed by another partition, to what that partition's constraints promise; the worst hold path of each crossing class with its clock arrivals |
 | `make LEVEL=bojnice_eq lec` | equivalence proof of the top's netlist with the partitions as black boxes |
 | `make check-spares LEVEL=...` | spare cells of a final layout against the plan, and their list; `make check-spares-test` sees it fail on 14 altered copies |
 | `make eco-wire-changes` | nets and layers that revision 2 rewires |
 | `make handoff` | hand-off views of both revisions at every level, with pin order, resolved constraints, spare lists and manifest (see the integration notes) |
 | `make handoff-agreement` | every level and revision timed under the project's and the hand-off constraints, endpoint by endpoint |
 | `make check-pins` | every final layout's pins against the lists of release 1.1 in `flow/pins`; `make check-pins-test` sees it fail on three altered lists |
-| `make hold-buffers LEVEL=...`, `make worst-paths` | hold buffers and those on setup-critical paths; the worst path of each sign-off run with its clock arrivals |
+| `make hold-buffers LEVEL=...`, `make worst-paths` | delay cells of hold repair by class (inputs and outputs by port class, scan hops, inside) and those on setup-critical paths; the worst path of each sign-off run with its clock arrivals |
 
 The faster grade takes the same targets with `GRADE=fast`, and writes under `build/fast/` and
 `build/signoff/LEVEL_fast/`:
