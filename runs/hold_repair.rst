@@ -82,3 +82,52 @@ eq_train, faster       144             1 (scan)                        12       
 bojnice_eq, faster     746             391 (``code_data`` 286,         242         113     0
                                        ``ovl_in`` 71)
 =====================  ==============  ==============================  ==========  ======  =======
+
+Release 1.3 against 1.2
+-----------------------
+
+Sign-off figures of each level's revision 1 at release 1.2 (``release_8`` and ``release_8_fast``,
+whose layouts are release 1.2's) and release 1.3 (``release_10`` and ``release_10_fast``; the
+record runs ``record_13`` on the same layouts gave the same cell areas, slacks, wire lengths and
+power). Slacks are the functional mode's worst, in ps; power in mW from sign-off's power check
+(leakage, logic = all but the SRAMs, total); the IR drop is the static drop per rail at that
+level's supply points.
+
+==============================  =================  =================  =================  =================  =================  =================
+Figure                          eq_lane 1.2 / 1.3  eq_train           bojnice_eq         eq_lane, faster    eq_train, faster   bojnice_eq,
+                                                                                                                               faster
+==============================  =================  =================  =================  =================  =================  =================
+Delay cells                     1,576 / 574        2,494 / 547        839 / 796          2,455 / 1,124      2,517 / 144        984 / 746
+Inputs / outputs                1,397 / 0 ->       1,175 / 0 ->       519 / 0 ->         1,565 / 225 ->     1,119 / 0 ->       545 / 20 ->
+                                383 / 0            412 / 0            493 / 0            530 / 0            1 / 0              391 / 0
+Scan hops / inside              59 / 120 ->        929 / 390 ->       172 / 148 ->       91 / 574 ->        937 / 461 ->       246 / 173 ->
+                                69 / 122           15 / 120           187 / 116          95 / 499           12 / 131           242 / 113
+Cells as placed                 9,513 / 8,489      24,948 / 23,198    14,110 / 13,985    10,069 / 8,888     25,388 / 23,400    16,526 / 14,629
+Cell area (um2)                 1,287.2 / 1,220.2  3,637.9 / 3,525.2  2,005.7 / 2,023.9  1,309.6 / 1,236.7  3,659.0 / 3,532.4  2,247.9 / 2,060.5
+Utilization                     46.42 / 45.81%     50.61 / 49.59%     81.60 / 81.62%     46.63 / 45.96%     50.80 / 49.65%     81.93 / 81.67%
+Setup WNS, SS                   +33.9 / +36.1      +36.0 / +50.6      +12.7 / +14.3      +34.2 / +33.4      +14.4 / +22.4      +17.9 / +27.7
+Setup WNS, FF                   +149.4 / +151.1    +166.0 / +168.5    +166.5 / +167.6    +147.3 / +141.3    +158.9 / +170.5    +135.4 / +141.1
+Hold WNS, FF                    +10.4 / +9.7       +8.3 / +6.8        +8.8 / +6.9        +10.7 / +10.9      +9.0 / +8.9        +9.6 / +6.9
+Hold WNS, SS                    +32.7 / +19.7      +24.7 / +13.5      +30.0 / +27.9      +34.0 / +30.3      +30.9 / +16.4      +28.8 / +32.3
+Wire length (um)                131,136 / 130,245  285,438 / 286,177  291,936 / 294,441  133,977 / 132,958  288,535 / 289,393  321,497 / 310,894
+Leakage (mW)                    2.074 / 2.075      1.080 / 1.073      @L3@               2.082 / 2.075      1.087 / 1.080      @L6@
+Logic power (mW)                6.51 / 6.50        5.55 / 5.38        @P3@               6.78 / 6.82        5.93 / 5.76        @P6@
+Total power (mW)                58.55 / 58.55      31.37 / 31.19      277.80 / @T3@      61.37 / 61.45      33.01 / 32.84      293.53 / @T6@
+IR drop VDD / VSS (%)           0.68 / 0.50 ->     0.32 / 0.35 ->     1.34 / 1.46 ->     0.56 / 0.49 ->     0.38 / 0.33 ->     1.41 / 1.53 ->
+                                @IR1@              @IR2@              @IR3@              @IR4@              @IR5@              @IR6@
+==============================  =================  =================  =================  =================  =================  =================
+
+The top's power is that of the whole slice with the partitions' own power reports; its leakage and
+logic power are the top's own cells. The lanes' worst global-route edge per layer in their macro
+channels (``make check-channels``) went from M2 80.0%, M3 83.3%, M4 77.8%, M5 75.0%, M6 75.0% to
+M2 85.7%, M3 83.3%, M4 77.8%, M5 83.3%, M6 66.7% in the nominal grade, and from M2 100.0%, M3
+81.8%, M4 71.4%, M5 75.0%, M6 66.7% to M2 62.5%, M3 81.8%, M4 75.0%, M5 75.0%, M6 77.8% in the
+faster grade.
+
+Hold repair adds a delay cell only where a path's hold slack stays under the margin with the
+budget counted, so the delay cells left on the lanes' update word (376 nominal, 523 faster) are
+on paths that need more than their budget (30 ps nominal, 15 ps faster) gives. The faster lane's
+15 ps is what eq_train's promise of holding 5 ps past its reference and the wire allow
+(specification, section Partition hold budgets); a larger budget there would need eq_train to
+promise more. The faster lane comes under half of release 1.2's figure (1,124 against 1,227.5),
+as do the other partitions.

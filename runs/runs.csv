@@ -156,3 +156,4 @@ hold_trial_3,2026-12-24,bojnice_eq,finish,-1.8,,,,,,,top repairs hold on its glo
 hold_trial_4,2026-12-24,all,finish,+4.9,0,,,,,,ECO stage trades HB2 for HB1 on paths under the setup margin: nominal top -1.8 to +4.9 ps; faster eq_train along the tree 142 delay cells at eco_hold_margin 5
 hold_classes_12,2026-12-24,all,hold-buffers,,,,,,,,make hold-buffers of 974d544 on the sign-off outputs of release_8 and release_8_fast (release 1.2 layouts): delay cells by class per level and grade
 record_13,2026-12-24,all,signoff,,,,,,,,signoff run --only placement routing slack power --record of every level and revision of both grades on the trial_13 layouts: runs/signoff.csv of 6eca0ed (the top's power kept at 277.799 since these runs had no partition reports)
+ci_23,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 6eca0ed with an empty HOME; 24 passed 0 failed; 47 min beside release_10 release_10_fast and the record runs

@@ -76,74 +76,78 @@ The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ### Nominal grade, 1.0554 GHz
 
-Every figure is from run `release_7` (`runs/whole_signoff.rst`, table of runs `runs/runs.csv`),
-and release 1.2.1's run `release_8` gave the same,
-on the extracted final layout of its level, but for flat timing, port skew, budgets and the SLVT
-share, which the project's own scripts take from that run. A figure that is the same in both
-revisions is given once. The record of the spare cells in `runs/` sets each level against 1.0.
+Every figure is from run `release_10` (`runs/whole_signoff.rst`, section Release 1.3; table of
+runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
+skew, budgets, crossings, delay cells and the SLVT share, which the project's own scripts take
+from that run. A figure that is the same in both revisions is given once. Release 1.2's figure
+(run `release_7`, and `release_8` of 1.2.1, which gave the same) stands after the arrow where
+release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in full.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +33.9 ps, eq_train +36.0 ps, top +12.7 ps; flat +21.5 ps | eq_train +36.4 ps, top +12.7 ps; flat +21.2 ps |
-| Hold at FF | WNS >= 0 | lane +10.4 ps, eq_train +8.3 ps, top +8.8 ps; flat +8.3 ps | eq_train +8.1 ps, top +8.8 ps; flat +8.0 ps |
-| Setup at FF, hold at SS | WNS >= 0 | lane +149.4 / +32.7 ps, eq_train +166.0 / +24.7 ps, top +166.5 / +30.0 ps | eq_train +163.9 / +24.3 ps, top +166.5 / +30.0 ps |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.69 ns, top +5.45 ns; flat +5,412.5 ps | eq_train +5.69 ns, top +5.45 ns |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat @NFLATS@ | eq_train +49.9 ps, top @NTOPS2@; flat @NFLATS2@ |
+| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat @NFLATH@ | eq_train +6.8 ps, top @NTOPH2@; flat @NFLATH2@ |
+| Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps, eq_train +168.5 / +13.5 ps, top +167.6 / +27.9 ps | eq_train +168.7 / +12.5 ps |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | @NCROSS@ | @NCROSS2@ |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train @NHB2@ |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.71 ns, top +5.31 ns; flat @NFLATSH@ | eq_train +5.71 ns |
 | Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
 | Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
-| SLVT share | at most 35% | lane 8.7%, eq_train 10.5%, top 5.3% | eq_train 10.5% |
-| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.4%, eq_train 50.6% | eq_train 50.6% |
-| Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | eq_train 256 of 560 used (45.7%) |
+| SLVT share | at most 35% | @NVT@ | @NVT2@ |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 45.8% <- 46.4%, eq_train 49.6% <- 50.6% | eq_train 49.6% |
+| Cell area (no SRAMs) | reported | lane 1,220.2 um2 <- 1,287.2, eq_train 3,525.2 <- 3,637.9, top own 2,023.9 <- 2,005.7 | the same cells |
+| Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | @NSPARES@ |
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
-| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 80.0%, M3 83.3%, M4 77.8%, M5 75.0%, M6 75.0% | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 494.1 ps (u_lane2 input) | worst 494.1 ps; u_train in 285.6 / out 457.5 ps |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.32 / 0.35%, top 1.34 / 1.46% at the bumps | eq_train 0.32 / 0.35%, top 1.34 / 1.46% |
-| SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
-| Port-register skew | 5% of the period | lane 5.8 ps, eq_train 9.4 ps, top 8.3 ps | eq_train 9.2 ps |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
-| Gate-level bench | every run passes | pass at every level (top: 24 of 24) | pass at every level |
-| ECO size | at most 300 cells added or moved | | 0 added, 0 moved, 0 removed, 0 resized; 1,572 nets rerouted on M1 to M6 (sign-off's frozen check) |
-| Frozen at the ECO | SRAMs, pins, pin order, outline, clock tree, lanes; base layers for a metal-only change | | held: eq_train 5 of 5 items with base layers and no exception, lane 0 changes, top 0 changes (6 of 6 items) |
-| Power | reported | 277.8 mW (4 x 58.6 mW lanes, 31.4 mW eq_train) | 278.2 mW |
-| Cells as placed | about 115,000 | lanes 4 x 9,513, eq_train 24,948, top own 14,110: 77,110 | the same cells |
-| Hold buffers, within 50 ps of a setup miss | reported | lane 1,576 / 20, eq_train 2,494 / 2, top 839 / 127 | |
-| Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops | the same chains |
-| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
-| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
+| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7% <- 80.0%, M3 83.3%, M4 77.8%, M5 83.3% <- 75.0%, M6 66.7% <- 75.0% | the same layout |
+| Partition budgets at the top | 600 ps outside each partition | @NBUD@ | @NBUD2@ |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | @NIR@ | @NIR2@ |
+| SRAM power in the IR analysis | at least 3 mW each | @NSRAMP@ | the same SRAMs |
+| Port-register skew | 5% of the period | @NSKEW@ | @NSKEW2@ |
+| DRC, LVS, router violations | none | @NDRC@ | @NDRC2@ |
+| ECO size, frozen | metal only, at most half of the spares | | @NECO@ |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; @NPOW@ | eq_train 1.07 / 5.76 / 31.58 mW; @NPOW2@ |
+| Wire length | reported | lane 130,245 um <- 131,136, eq_train 286,177 <- 285,438, top 294,441 <- 291,936 | eq_train 297,582 um |
+| Cells as placed | about 115,000 | lanes 4 x 8,489, eq_train 23,198, top own 13,985: 71,139 <- 77,110 | the same cells |
+| Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops; eq_train's along its clock tree | the same chains |
+| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | @NMUT@ | @NMUT2@ |
+| Logic | equal to the RTL | @NLEC@ | @NLEC2@ |
 
 ### Faster grade, 1.1082 GHz
 
-Every figure is from run `release_7_fast` (`make signoff GRADE=fast`), and release 1.2.1's run
-`release_8_fast` gave the same, on the same terms as the
-table above. The run record of the faster grade in `runs/` sets each level against the nominal
+Every figure is from run `release_10_fast` (`make signoff GRADE=fast`), on the same terms as the
+table above; release 1.2's figure (runs `release_7_fast` and `release_8_fast`) stands after the
+arrow. The run record of the faster grade in `runs/` sets each level of 1.2 against the nominal
 grade and names the means that closed each class of path.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +34.2 ps, eq_train +14.4 ps, top +17.9 ps; flat +14.1 ps | eq_train +13.0 ps, top +17.9 ps; flat +13.0 ps |
-| Hold at FF | WNS >= 0 | lane +10.7 ps, eq_train +9.0 ps, top +9.6 ps; flat +9.1 ps | eq_train +9.1 ps, top +9.6 ps; flat +9.1 ps |
-| Setup at FF, hold at SS | WNS >= 0 | lane +147.3 / +34.0 ps, eq_train +158.8 / +30.9 ps, top +135.4 / +28.8 ps | eq_train +158.7 / +30.9 ps |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.68 ns, top +5.42 ns; flat +5,381.8 ps | eq_train +5.68 ns |
-| SLVT share | at most 35% | lane 12.4%, eq_train 9.7%, top 12.2% | eq_train 9.7% |
-| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.6%, eq_train 50.8% | eq_train 50.8% |
+| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat @FFLATS@ | eq_train @FTRS2@, top @FTOPS2@; flat @FFLATS2@ |
+| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat @FFLATH@ | eq_train @FTRH2@, top @FTOPH2@; flat @FFLATH2@ |
+| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | @FTRFS2@ |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | @FCROSS@ | @FCROSS2@ |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train @FHB2@ |
+| Hold margin after routing | 10 ps at every level (design review, row F4) | lane, eq_train and top repaired to 10 ps <- eq_train 5 ps | |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.72 ns, top +5.49 ns; flat @FFLATSH@ | @FSH2@ |
+| SLVT share | at most 35% | @FVT@ | @FVT2@ |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.0% <- 46.6%, eq_train 49.7% <- 50.8% | eq_train 49.7% |
+| Cell area (no SRAMs) | reported | lane 1,236.7 um2 <- 1,309.6, eq_train 3,532.4 <- 3,659.0, top own 2,060.5 <- 2,247.9 | the same cells |
 | Outlines, pins, pin order | the nominal grade's | equal (locked die areas; `make check-pins` on every level) | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
-| Lane macro channels, global-route usage | under 90% on every layer | **open**: worst edge M2 100.0% (one edge), M3 81.8%, M4 71.4%, M5 75.0%, M6 66.7% | the same layout |
-| Partition budgets at the top | 560 ps outside each partition | worst 541.1 ps (u_lane2 output); u_train in 368.3 / out 539.1 ps | worst 541.1 ps; u_train in 367.1 / out 540.4 ps |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.56 / 0.49%, eq_train 0.38 / 0.33%, top 1.41 / 1.53% at the bumps | eq_train 0.38 / 0.33% |
-| Port-register skew | 5% of the period, 45.1 ps | lane 4.2 ps, eq_train 6.0 ps, top 20.3 ps (the overlap registers, clocked early on purpose) | eq_train 6.2 ps |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
-| ECO size, frozen | metal only, at most half of the spares | | 256 of 560 spares; 0 cells added, moved, removed or resized; 1,595 nets rerouted; frozen 5 of 5 items with no exception |
-| Power | reported | 293.5 mW (4 x 61.4 mW lanes, 33.0 mW eq_train) | 293.9 mW |
-| Cells as placed | | lanes 4 x 10,069, eq_train 25,388, top own 16,526 | the same cells |
-| Hold buffers, within 50 ps of a setup miss | reported | lane 2,455 / 6, eq_train 2,517 / 51, top 984 / 92 | |
-| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`) |
+| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 62.5% <- 100.0%, M3 81.8%, M4 75.0% <- 71.4%, M5 75.0%, M6 77.8% <- 66.7% | the same layout |
+| Partition budgets at the top | 560 ps outside each partition | @FBUD@ | @FBUD2@ |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | @FIR@ | @FIR2@ |
+| Port-register skew | 5% of the period, 45.1 ps | @FSKEW@ | @FSKEW2@ |
+| DRC, LVS, router violations | none | @FDRC@ | @FDRC2@ |
+| ECO size, frozen | metal only, at most half of the spares | | @FECO@ |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; @FPOW@ | @FPOW2@ |
+| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | @FWIRE2@ |
+| Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 14,629: 73,581 <- 82,190 | the same cells |
+| Logic | equal to the RTL | @FLEC@ | @FLEC2@ |
 
 ### Open items
 
-| Item | Best figure | What limits it |
-|---|---|---|
-| `fast:check-channels` (`tb/pending`): the faster lane's macro channels under 90% global-route usage | one M2 edge at 100% (x = 61.56 um, y = 40.47 um, 2 routes on 2 free tracks of 15), every other layer at most 81.8% | Cells with M2 pins (scan flops) stand side by side in the east channel. Three placement densities (0.40, 0.35, 0.30) left 3, 1 and 1 such edges, and padding the scan flops stops the placer on the fixed spare flops. The router closes these nets with 0 violations. |
+@OPEN@
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -158,19 +162,22 @@ Known weaknesses:
   fix there pays for that wire.
 - Revision 2 leaves eq_train's XOR2 and AO22 spares at 16 and 18 free of 48 and 144. A second
   change of the same kind would not fit.
-- In the faster grade, revision 2's worst path has 13.0 ps, and eq_train's hold margin after
-  routing is 5 ps, not the 10 ps of the other levels (design review, row F4), because 10 ps took
-  its utilization over 51%.
-- The faster grade's top carries 984 hold buffers, 92 of them on paths within 50 ps of a setup
-  miss. The early clock of the overlap registers cut the hold delay on the overlap inputs from
-  five to seven buffers to two, but those inputs are still the top's worst setup paths
-  (+17.9 ps), and the derated spread of the top's 380 ps insertion delay still asks for hold
-  delay at its ports.
+- The faster grade's top carries 746 delay cells (984 in release 1.2), 242 of them on scan hops:
+  its chains were not stitched again along its tree as eq_train's were. The early clock of the
+  overlap registers cut the hold delay on the overlap inputs, and the derated spread of the top's
+  insertion delay still asks for hold delay at its ports (``code_data`` 286, ``ovl_in`` 71).
+- The nominal top's scan hops carry 187 delay cells (172 in release 1.2), for the same reason.
+- The lane's M2 relief moves cells in up to three passes and does not converge: the third pass
+  still moves about 50 cells, all but 3 of them in the update strip by the east edge, outside the
+  macro channels that the check judges.
+- The partition hold budgets rest on the outside minimum delays of release 1.2's flat timing less
+  a margin; ``make crossings`` holds them on every new layout, and a partition replaced alone must
+  keep them (integration notes, section Partition minimum-delay budgets).
 - The faster top keeps 20 ps in hand at its response registers for eq_train's output budget, by
   a setting of its flow: the top's own timing does not see the partition budgets, and only
   `make budgets` does.
 - The hand-off constraints cannot credit an output with the clock path that it shares with
-  sign-off's reference register, so outputs read up to 68.3 ps worse under them than in sign-off (release_8)
+  sign-off's reference register, so outputs read up to @AGREEWORSE@ ps worse under them than in sign-off (@AGREERUN@)
   (`make handoff-agreement`). Registers agree within 1 ps.
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Mutant scores vary between runs: the top's control score was 90% in `release_6` and 95% in
@@ -189,9 +196,9 @@ It checks the lock, checks that the faster grade's design files and sign-off con
 still follow the nominal grade's and validates them, runs `signoff run --only
 lock,design,bench,mutants,coverage` on every level of both revisions, the lane partition's flow
 through placement with its equivalence proof, `signoff run --early` on every level, the
-four-state reset run and the scan shift simulation. On a clean clone of `0afe55a` with an empty
-`HOME` it took 15.8 minutes and passed 23 of 23 steps (run `ci_21`, beside the faster grade's
-release run).
+four-state reset run and the scan shift simulation. On a clean clone of `6eca0ed` with an empty
+`HOME` it took 47 minutes and passed 24 of 24 steps (run `ci_23`, beside both grades' release
+runs and eight sign-off record runs; `ci_21` took 15.8 minutes beside one release run).
 
 Other targets:
 
