@@ -44,19 +44,19 @@ bojnice_eq_fast,timed_endpoints,15304
 bojnice_eq_fast,wire_length_um,310894
 bojnice_eq_fast_eco,bench_latency_cycles,8
 bojnice_eq_fast_eco,bench_symbols_per_cycle,8
-bojnice_eq_fast_eco,cell_area_um2,2247.87
+bojnice_eq_fast_eco,cell_area_um2,2060.55
 bojnice_eq_fast_eco,core_area_um2,73350.7
 bojnice_eq_fast_eco,die_area_um2,74529.2
 bojnice_eq_fast_eco,eco_cells,0
 bojnice_eq_fast_eco,excepted_endpoints,0
 bojnice_eq_fast_eco,exceptions,2
-bojnice_eq_fast_eco,hold_slack_ns,0.009638
+bojnice_eq_fast_eco,hold_slack_ns,0.006929
 bojnice_eq_fast_eco,period_ns,0.9024
 bojnice_eq_fast_eco,power_mw,293.943
-bojnice_eq_fast_eco,setup_slack_ns,0.017858
+bojnice_eq_fast_eco,setup_slack_ns,0.027674
 bojnice_eq_fast_eco,synth_cells,9152
 bojnice_eq_fast_eco,timed_endpoints,15304
-bojnice_eq_fast_eco,wire_length_um,321497
+bojnice_eq_fast_eco,wire_length_um,310894
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1220.19
@@ -102,19 +102,19 @@ eq_lane_fast,timed_endpoints,9752
 eq_lane_fast,wire_length_um,132958
 eq_lane_fast_eco,bench_latency_cycles,8
 eq_lane_fast_eco,bench_symbols_per_cycle,8
-eq_lane_fast_eco,cell_area_um2,1309.65
+eq_lane_fast_eco,cell_area_um2,1236.72
 eq_lane_fast_eco,core_area_um2,11010.8
 eq_lane_fast_eco,die_area_um2,11477.4
 eq_lane_fast_eco,eco_cells,0
 eq_lane_fast_eco,excepted_endpoints,0
 eq_lane_fast_eco,exceptions,2
-eq_lane_fast_eco,hold_slack_ns,0.010741
+eq_lane_fast_eco,hold_slack_ns,0.010887
 eq_lane_fast_eco,period_ns,0.9024
-eq_lane_fast_eco,power_mw,61.3749
-eq_lane_fast_eco,setup_slack_ns,0.034239
+eq_lane_fast_eco,power_mw,61.4523
+eq_lane_fast_eco,setup_slack_ns,0.033413
 eq_lane_fast_eco,synth_cells,5690
 eq_lane_fast_eco,timed_endpoints,9752
-eq_lane_fast_eco,wire_length_um,133977
+eq_lane_fast_eco,wire_length_um,132958
 eq_train,bench_latency_cycles,8
 eq_train,bench_symbols_per_cycle,8
 eq_train,cell_area_um2,3525.17
@@ -160,16 +160,16 @@ eq_train_fast,timed_endpoints,26536
 eq_train_fast,wire_length_um,289393
 eq_train_fast_eco,bench_latency_cycles,8
 eq_train_fast_eco,bench_symbols_per_cycle,8
-eq_train_fast_eco,cell_area_um2,3658.97
+eq_train_fast_eco,cell_area_um2,3532.4
 eq_train_fast_eco,core_area_um2,11018.3
 eq_train_fast_eco,die_area_um2,11686.4
 eq_train_fast_eco,eco_cells,0
 eq_train_fast_eco,excepted_endpoints,0
 eq_train_fast_eco,exceptions,2
-eq_train_fast_eco,hold_slack_ns,0.009071
+eq_train_fast_eco,hold_slack_ns,0.009618
 eq_train_fast_eco,period_ns,0.9024
-eq_train_fast_eco,power_mw,33.419
-eq_train_fast_eco,setup_slack_ns,0.01296
+eq_train_fast_eco,power_mw,33.244
+eq_train_fast_eco,setup_slack_ns,0.015435
 eq_train_fast_eco,synth_cells,16721
 eq_train_fast_eco,timed_endpoints,26548
-eq_train_fast_eco,wire_length_um,300925
+eq_train_fast_eco,wire_length_um,301647
