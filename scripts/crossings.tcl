@@ -157,10 +157,14 @@ foreach name $partitions {
 # Measure every pin
 # A pin with no timed path is left out only where its minimum delay is 0,
 # such as scan_en under case analysis or scan_out in the functional mode.
+# An input that no cell inside the partition reads, such as eq_train's byte
+# offset bits cfg_addr[1:0] of its word-addressed register window, holds
+# nothing whatever its budget, and is counted apart.
 set results {}
 set classes {}
 set unread {}
 set skipped {}
+set unloaded {}
 set counts {}
 dict for {label entry} $references {
     set name [dict get $entry partition]
@@ -179,8 +183,13 @@ dict for {label entry} $references {
             set direction [get_property $pin direction]
             set promised {}
             if {$direction eq "input"} {
+                set inner [inner_pins $label $port input]
+                if {![llength $inner]} {
+                    lappend unloaded [list $budget [get_full_name $pin] $corner]
+                    continue
+                }
                 set earliest {}
-                foreach load [inner_pins $label $port input] {
+                foreach load $inner {
                     set times [pin_arrival $load $corner]
                     if {[llength $times]} {
                         lappend earliest [lindex $times 0]
@@ -282,6 +291,10 @@ foreach key [lsort [dict keys $results]] {
 }
 set bare [lsearch -all -inline -exact -real -not -index 0 $skipped 0.0]
 report_progress "[llength $skipped] pin timings left out for want of a timed path, [llength $bare] of them with a budget"
+if {[llength $unloaded]} {
+    report_progress "[llength $unloaded] input pin timings left out because no cell inside the partition reads the pin,\
+        such as [lindex $unloaded 0 1]"
+}
 
 # Report the worst hold path through each class
 if {[info exists ::env(CROSSINGS_REPORT)]} {
