@@ -110,11 +110,11 @@ Setup WNS, FF                   +149.4 / +151.1    +166.0 / +168.5    +166.5 / +
 Hold WNS, FF                    +10.4 / +9.7       +8.3 / +6.8        +8.8 / +6.9        +10.7 / +10.9      +9.0 / +8.9        +9.6 / +6.9
 Hold WNS, SS                    +32.7 / +19.7      +24.7 / +13.5      +30.0 / +27.9      +34.0 / +30.3      +30.9 / +16.4      +28.8 / +32.3
 Wire length (um)                131,136 / 130,245  285,438 / 286,177  291,936 / 294,441  133,977 / 132,958  288,535 / 289,393  321,497 / 310,894
-Leakage (mW)                    2.074 / 2.075      1.080 / 1.073      @L3@               2.082 / 2.075      1.087 / 1.080      @L6@
-Logic power (mW)                6.51 / 6.50        5.55 / 5.38        @P3@               6.78 / 6.82        5.93 / 5.76        @P6@
-Total power (mW)                58.55 / 58.55      31.37 / 31.19      277.80 / @T3@      61.37 / 61.45      33.01 / 32.84      293.53 / @T6@
+Leakage (mW)                    2.074 / 2.075      1.080 / 1.073      0.019 / 0.021      2.082 / 2.075      1.087 / 1.080      0.045 / 0.038
+Logic power (mW)                6.51 / 6.50        5.55 / 5.38        12.22 / 12.15      6.78 / 6.82        5.93 / 5.76        15.02 / 13.61
+Total power (mW)                58.55 / 58.55      31.37 / 31.19      277.80 / 277.52    61.37 / 61.45      33.01 / 32.84      293.53 / 292.26
 IR drop VDD / VSS (%)           0.68 / 0.50 ->     0.32 / 0.35 ->     1.34 / 1.46 ->     0.56 / 0.49 ->     0.38 / 0.33 ->     1.41 / 1.53 ->
-                                @IR1@              @IR2@              @IR3@              @IR4@              @IR5@              @IR6@
+                                0.68 / 0.50        0.38 / 0.40        1.34 / 1.46        0.67 / 0.52        0.50 / 0.53        1.41 / 1.53
 ==============================  =================  =================  =================  =================  =================  =================
 
 The top's power is that of the whole slice with the partitions' own power reports; its leakage and
@@ -131,3 +131,32 @@ on paths that need more than their budget (30 ps nominal, 15 ps faster) gives. T
 (specification, section Partition hold budgets); a larger budget there would need eq_train to
 promise more. The faster lane comes under half of release 1.2's figure (1,124 against 1,227.5),
 as do the other partitions.
+
+Crossings
+---------
+
+``release_10`` and ``release_10_fast`` ended their ``crossings`` step with ``FAIL crossings: 2
+pins with a minimum delay have no timed path, such as u_train/cfg_addr[1] at slow (40.0 ps)``:
+eq_train's register window is word-addressed, so no cell reads ``cfg_addr[1:0]``, and the check
+stopped at its first session. Commit ``ecf9670`` counts such unread inputs apart. Run
+``crossings_10`` and ``crossings_10_fast`` ran the fixed check on the two release runs' revision 1
+outputs afterwards (``make crossings`` with the fixed script, in each run's clone): every class
+passed in both modes at FF and SS. The worst hold slack of each crossing class at FF, functional
+mode, with the path's launch and capture (clock arrivals in each run's ``crossings.func.fast.rpt``):
+
+======================================  ===================  ===================  ================================================================
+Class                                   Nominal (ps)         Faster (ps)          Worst path, nominal
+======================================  ===================  ===================  ================================================================
+eq_train to lanes, update word          +22.5                +18.6                ``u_train/update_data[946]`` to ``u_lane1/update_data[434]``
+eq_train to lanes, update enables       +30.6                +25.3                ``u_train/update_enable[0]`` to ``u_lane0/update_enable[0]``
+lanes to eq_train, samples              +37.8                +46.0                ``u_lane2/samp_addr[3]`` to ``u_train/sample_address[99]``
+lanes to eq_train, sample errors        +34.2                +45.7                ``u_lane3/samp_err[9]`` to ``u_train/sample_error[129]``
+top to eq_train, register bus           +44.8                +39.1                ``u_regs.command_word[4]`` to ``u_train/u_regs.request_address[6]``
+top to lanes, windows                   +87.6                +76.7                ``u_align.own_codes[59]`` to ``u_lane3/window_codes[23]``
+lanes to top, errors                    +76.8                +81.2                ``u_lane3/err_data[64]`` to ``u_stats.error[304]``
+lanes to top, soft values               +87.6                +93.4                ``u_lane1/soft_data[17]`` to ``u_soft_out.soft_data[81]``
+resets                                  +86.9, lanes +129.8  +130.0, lanes +89.1  ``u_clk_reset.delay_stage[1]`` to ``u_train/reset``
+scan (chip pins)                        +63.6, lanes +72.0   +81.9, lanes +70.8   ``scan_in[19]`` to ``u_train/u_regs.request_data[0]`` SI
+======================================  ===================  ===================  ================================================================
+
+Revision 2's crossings were not run with the fixed check before this record was written.

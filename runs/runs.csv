@@ -158,3 +158,5 @@ hold_classes_12,2026-12-24,all,hold-buffers,,,,,,,,make hold-buffers of 974d544 
 record_13,2026-12-24,all,signoff,,,,,,,,signoff run --only placement routing slack power --record of every level and revision of both grades on the trial_13 layouts: runs/signoff.csv of 6eca0ed (the top's power kept at 277.799 since these runs had no partition reports)
 ci_23,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 6eca0ed with an empty HOME; 24 passed 0 failed; 47 min beside release_10 release_10_fast and the record runs
 record_13_fast_eco,2026-12-25,all,signoff,,,,,,,,signoff run --only placement routing slack power --record of the faster grade's revision 2 levels on the trial_13_fast layouts: runs/signoff.csv of bcf553d; the faster top's revision 2 slack FAIL min_period at u_train/clk 0.902971 against 0.9024 ns (eq_train revision 2 view from the flow's extraction: reset to u_regs.table_read[51] -0.6 ps; sign-off's own +15.4 ps)
+crossings_10,2026-12-25,all,crossings,,,,,,,,make crossings of ecf9670 (unread inputs counted apart) on release_10 revision 1 outputs: PASS in func and shift at slow and fast; update word +22.5 ps at FF
+crossings_10_fast,2026-12-25,all,crossings,,,,,,,,make crossings of ecf9670 on release_10_fast revision 1 outputs: PASS in func and shift at slow and fast; update word +18.6 ps at FF

@@ -452,6 +452,29 @@ A port end reads worse under the hand-off constraints because they give an outpu
 sign-off credits the clock path that it shares with its reference register (see the flow guide,
 section Hand-off constraints).
 
+Release 1.3
+-----------
+
+Runs release_10 and release_10_fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``6eca0ed``, ``make signoff`` and ``make signoff GRADE=fast``, each on a new clone into an
+empty folder with an empty ``HOME``, side by side with ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``:
+@R10TIMES@. Each level's layout equals that of the trial builds ``trial_13`` and
+``trial_13_fast`` (the lanes' final DEFs compared byte for byte), on which the sign-off record of
+``6eca0ed`` was taken (``record_13``).
+
+An earlier pair, ``release_9`` and ``release_9_fast`` on ``974d544``, was stopped after its lanes:
+each lane gave SIGNOFF FAIL on the record check alone (cell area 1,220.2 um2 against the 1,310
+recorded for release 1.2), since the record of the new layouts had not been taken. Commit
+``6eca0ed`` renews it (``signoff run --only placement,routing,slack,power --record`` on every level
+and revision). The faster grade's revision 2 levels were left out of that renewal by mistake, so
+their record stays release 1.2's in ``6eca0ed``; their record runs came after the release runs
+had started, and a later commit holds their figures.
+
+@R10TABLE@
+
+
 Not run
 -------
 
