@@ -225,8 +225,8 @@ check-channels                  PASS, worst edge 83.3% (M3)
 check-top-floorplan             PASS, utilization within a point of the plan
 check-sram-power                PASS, lowest SRAM 3.221 mW
 check-vt                        PASS, SLVT 8.7%, 10.5% and 5.3% (revision 2 10.5%)
-check-spares, check-spares-test PASS on every level and revision 2 (256 spares used), and the
-                                test saw all 14 altered layouts fail
+check-spares and its test       PASS on every level and revision 2 (256 spares used), and the
+                                test (check-spares-test) saw all 14 altered layouts fail
 xcheck, scan-sim                PASS, 26 chains of the top in both revisions
 eco-wire-changes                1,572 nets differ, on M1 to M6 and V1 to V5, no supply net
 handoff                         PASS, both revisions with resolved constraints and spare lists
@@ -460,7 +460,7 @@ Runs release_10 and release_10_fast
 
 Commit ``6eca0ed``, ``make signoff`` and ``make signoff GRADE=fast``, each on a new clone into an
 empty folder with an empty ``HOME``, side by side with ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``:
-@R10TIMES@. Each level's layout equals that of the trial builds ``trial_13`` and
+both started at 23:21 and were still in the tops' revision 2 sign-off at 01:10, when this record was written (1 hour 49 minutes in). Each level's layout equals that of the trial builds ``trial_13`` and
 ``trial_13_fast`` (the lanes' final DEFs compared byte for byte), on which the sign-off record of
 ``6eca0ed`` was taken (``record_13``).
 
@@ -472,7 +472,39 @@ and revision). The faster grade's revision 2 levels were left out of that renewa
 their record stays release 1.2's in ``6eca0ed``; their record runs came after the release runs
 had started, and a later commit holds their figures.
 
-@R10TABLE@
+==============================  ===========================================================
+Step (nominal / faster)         Result
+==============================  ===========================================================
+eq_lane, eq_train, bojnice_eq   SIGNOFF PASS / SIGNOFF PASS (revision 1)
+eq_lane_eco                     SIGNOFF PASS / FAIL on record alone (cell area 1,236.7
+                                against 1,309.7 recorded)
+eq_train_eco                    SIGNOFF PASS / FAIL on record alone (3,532.4 against 3,659);
+                                256 of 560 spares, 0 ECO cells, frozen items 0 changes
+eco-lec                         EQUIVALENT / EQUIVALENT
+bojnice_eq_eco                  not finished / slack FAIL: min_period at u_train/clk
+                                -0.57 ps (printed before the run ended)
+budgets                         PASS: worst 549.0 ps (u_lane1 out) / worst 545.2 ps
+                                (u_lane2 out)
+crossings                       FAIL / FAIL: 2 pins with a minimum delay have no timed
+                                path (u_train/cfg_addr[1:0]); fixed in ecf9670
+port-skew                       PASS: lane 6.2, eq_train 10.1, top 18.9 ps / 4.3, 4.4,
+                                21.7 ps
+hold-buffers                    lane 574, eq_train 547, top 796 / 1,124, 144, 746
+flat-timing                     PASS: setup +28.1, hold +3.2 ps / +22.0, +3.3 ps
+check-channels                  PASS: worst 85.7% (M2) / 81.8% (M3)
+check-pins, check-pins-test     PASS / PASS
+check-top-floorplan             PASS / PASS
+check-sram-power                PASS: lowest 3.221 mW / 3.379 mW
+check-vt                        PASS: 11.1%, 8.1%, 6.5% / 7.7%, 8.1%, 16.5%
+check-spares and its test       PASS / PASS
+xcheck, scan-sim                PASS (26 chains) / PASS (26 chains)
+the top's proof                 EQUIVALENT / EQUIVALENT
+handoff, handoff-agreement      not reached when this was written
+==============================  ===========================================================
+
+The lanes' final DEFs of both runs equal the trial builds' byte for byte, and every figure that
+``record_13`` took came out the same. Port skew, hold buffers and flat timing above are the
+project's own checks on each run's sign-off outputs.
 
 
 Not run

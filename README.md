@@ -9,9 +9,16 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.3 is commit `RELEASE13`.** It takes back the hold repair that the partitions'
-budgets and eq_train's scan order caused, at both grades and both revisions, and changes nothing
-at the slice's own pins. RELEASE13_RUNS
+**Release 1.2.1 (commit `5d7e036`) is the current release; release 1.3 is not released yet.**
+Release 1.3 takes back the hold repair that the partitions' budgets and eq_train's scan order
+caused, at both grades and both revisions, and changes nothing at the slice's own pins. Its
+candidate, commit `6eca0ed`, was built by one `make signoff` and one `make signoff GRADE=fast`,
+each from a clean clone with an empty `HOME` (runs `release_10` and `release_10_fast`,
+`runs/whole_signoff.rst`, section Release 1.3). Every level of revision 1 of both grades gave
+SIGNOFF PASS in its release run, and so did revision 2 of the nominal lane and eq_train. The faster lane's and eq_train's revision 2 failed only the record check, whose figures for the faster revision 2 had not been renewed in that commit (they are in `bcf553d`), and the faster top's revision 2 failed its slack check on eq_train's minimum period by 0.57 ps. The tops' revision 2 sign-off, the revision 2 checks and the hand-off were not finished when this was written. Both runs' `crossings` step failed on two pins
+that no cell reads, which commit `ecf9670` fixes in the check; see Open items for all that is
+open. Later commits hold the records, these documents and that fix. The figures below are
+revision 1's from these runs, and the comparison with 1.2 is in `runs/hold_repair.rst`.
 
 Release 1.3 differs from 1.2.1 in these points:
 
@@ -85,33 +92,33 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top @NTOPS2@; flat @NFLATS2@ |
-| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top @NTOPH2@; flat @NFLATH2@ |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top not finished when this was written; flat not finished when this was written |
+| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top not finished when this was written; flat not finished when this was written |
 | Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps, eq_train +168.5 / +13.5 ps, top +167.6 / +27.9 ps | eq_train +168.7 / +12.5 ps |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10`: the fixed check on `release_10`'s outputs; `release_10`'s own step failed on two unread pins, see Open items); worst hold slack at FF: update word +22.5 ps, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6 ps | @NCROSS2@ |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train @NHB2@ |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10`: the fixed check on `release_10`'s outputs; `release_10`'s own step failed on two unread pins, see Open items); worst hold slack at FF: update word +22.5 ps, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6 ps | not run with the fixed check |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train not finished when this was written |
 | Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.71 ns, top +5.31 ns; flat +5,276.2 ps | eq_train +5.71 ns |
 | Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
 | Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
-| SLVT share | at most 35% | lane 11.1%, eq_train 8.1%, top 6.5% | @NVT2@ |
+| SLVT share | at most 35% | lane 11.1%, eq_train 8.1%, top 6.5% | the same cells as revision 1 |
 | Utilization | lane 46%, eq_train 50%, within 1 point | lane 45.8% <- 46.4%, eq_train 49.6% <- 50.6% | eq_train 49.6% |
 | Cell area (no SRAMs) | reported | lane 1,220.2 um2 <- 1,287.2, eq_train 3,525.2 <- 3,637.9, top own 2,023.9 <- 2,005.7 | the same cells |
-| Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | @NSPARES@ |
+| Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | eq_train 256 of 560 used (45.7%) |
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7% <- 80.0%, M3 83.3%, M4 77.8%, M5 83.3% <- 75.0%, M6 66.7% <- 75.0% | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | @NBUD2@ |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | @NIR2@ |
+| Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | not finished when this was written |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | eq_train 0.38 / 0.40%; top not finished when this was written |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
-| Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 18.9 ps | @NSKEW2@ |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | @NDRC2@ |
-| ECO size, frozen | metal only, at most half of the spares | | @NECO@ |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; @NPOW2@ |
+| Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 18.9 ps | eq_train 9.9 ps (sign-off's figure) |
+| DRC, LVS, router violations | none | 0, pass, 0 at every level | lane and eq_train 0, pass, 0; top not finished when this was written |
+| ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,478 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; the slice not finished when this was written |
 | Wire length | reported | lane 130,245 um <- 131,136, eq_train 286,177 <- 285,438, top 294,441 <- 291,936 | eq_train 297,582 um |
 | Cells as placed | about 115,000 | lanes 4 x 8,489, eq_train 23,198, top own 13,985: 71,139 <- 77,110 | the same cells |
 | Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops; eq_train's along its clock tree | the same chains |
-| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | @NMUT2@ |
-| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes (EQUIVALENT) | @NLEC2@ |
+| Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
+| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes (EQUIVALENT) | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
 ### Faster grade, 1.1082 GHz
 
@@ -122,32 +129,38 @@ grade and names the means that closed each class of path.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat +22.0 ps <- +14.1 | eq_train @FTRS2@, top @FTOPS2@; flat @FFLATS2@ |
-| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat +3.3 ps <- +9.1 | eq_train @FTRH2@, top @FTOPH2@; flat @FFLATH2@ |
-| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | @FTRFS2@ |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10_fast`, as in the nominal grade); worst hold slack at FF: update word +18.6 ps, samples +46.0, sample errors +45.7, register bus +39.1, windows +76.7 ps | @FCROSS2@ |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train @FHB2@ |
+| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat +22.0 ps <- +14.1 | eq_train +15.4 ps, top **FAIL**: u_train minimum period 0.903 ns against 0.9024 ns (Open items); flat not finished when this was written |
+| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat +3.3 ps <- +9.1 | eq_train +9.6 ps, top not finished when this was written; flat not finished when this was written |
+| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | eq_train +166.3 / +15.0 ps |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10_fast`, as in the nominal grade); worst hold slack at FF: update word +18.6 ps, samples +46.0, sample errors +45.7, register bus +39.1, windows +76.7 ps | not run with the fixed check |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train not finished when this was written |
 | Hold margin after routing | 10 ps at every level (design review, row F4) | lane, eq_train and top repaired to 10 ps <- eq_train 5 ps | |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.72 ns, top +5.49 ns; flat +5,482.7 ps | @FSH2@ |
-| SLVT share | at most 35% | lane 7.7%, eq_train 8.1%, top 16.5% | @FVT2@ |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.72 ns, top +5.49 ns; flat +5,482.7 ps | eq_train +5.72 ns |
+| SLVT share | at most 35% | lane 7.7%, eq_train 8.1%, top 16.5% | the same cells as revision 1 |
 | Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.0% <- 46.6%, eq_train 49.7% <- 50.8% | eq_train 49.7% |
 | Cell area (no SRAMs) | reported | lane 1,236.7 um2 <- 1,309.6, eq_train 3,532.4 <- 3,659.0, top own 2,060.5 <- 2,247.9 | the same cells |
 | Outlines, pins, pin order | the nominal grade's | equal (locked die areas; `make check-pins` on every level) | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 62.5% <- 100.0%, M3 81.8%, M4 75.0% <- 71.4%, M5 75.0%, M6 77.8% <- 66.7% | the same layout |
-| Partition budgets at the top | 560 ps outside each partition | worst 545.2 ps (u_lane2 output); u_train in 210.7 / out 525.1 ps | @FBUD2@ |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.53% at the bumps | @FIR2@ |
-| Port-register skew | 5% of the period, 45.1 ps | lane 4.3 ps, eq_train 4.4 ps, top 21.7 ps (the overlap registers, clocked early on purpose) | @FSKEW2@ |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | @FDRC2@ |
-| ECO size, frozen | metal only, at most half of the spares | | @FECO@ |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; the slice 292.3 mW <- 293.5 | @FPOW2@ |
-| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | @FWIRE2@ |
+| Partition budgets at the top | 560 ps outside each partition | worst 545.2 ps (u_lane2 output); u_train in 210.7 / out 525.1 ps | not finished when this was written |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.53% at the bumps | eq_train 0.50 / 0.53% |
+| Port-register skew | 5% of the period, 45.1 ps | lane 4.3 ps, eq_train 4.4 ps, top 21.7 ps (the overlap registers, clocked early on purpose) | eq_train 4.5 ps (sign-off's figure) |
+| DRC, LVS, router violations | none | 0, pass, 0 at every level | lane and eq_train 0, pass, 0; top not finished when this was written |
+| ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,451 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; the slice 292.3 mW <- 293.5 | eq_train 1.08 / 6.17 / 33.24 mW |
+| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | eq_train 301,647 um |
 | Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 14,629: 73,581 <- 82,190 | the same cells |
-| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | @FLEC2@ |
+| Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
 ### Open items
 
-@OPEN@
+| Item | Best figure | What limits it |
+|---|---|---|
+| Release 1.3 as a whole: both release runs end FAIL | every level of revision 1 of both grades and the nominal lane's and eq_train's revision 2 SIGNOFF PASS (`release_10`, `release_10_fast`) | the items below; a new release run of both grades on a commit with the fixes has not run |
+| `crossings` in `make budgets` (both grades) | FAIL in both release runs on `u_train/cfg_addr[1:0]`, which no cell reads; the fixed check (`ecf9670`) passes every class at FF and SS in both modes on both runs' revision 1 outputs (`crossings_10`, `crossings_10_fast`) | the check counted an unread input with a budget as a pin without a timed path; the fix has not run in a release run |
+| The faster grade's revision 2, record check (lane and eq_train) | every other check passes | the record of the faster revision 2 was not renewed in `6eca0ed`; `bcf553d` renews it (`record_13_fast_eco`) |
+| The faster top's revision 2, slack | `min_period` at `u_train/clk` 0.902971 ns against the 0.9024 ns period (-0.57 ps) | eq_train's revision 2 view is written from the flow's own extraction, which reads the path from `reset` to `u_regs.table_read[51]` at -0.6 ps, where sign-off's extraction gives eq_train revision 2 +15.4 ps. Revision 1 had +22.4 ps; revision 2 on the new layout has less. No fix was tried. |
+| The tops' revision 2 sign-off, revision 2 budgets and checks, hand-off and its agreement (both grades) | | the release runs had not reached them when this was written |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -177,7 +190,7 @@ Known weaknesses:
   a setting of its flow: the top's own timing does not see the partition budgets, and only
   `make budgets` does.
 - The hand-off constraints cannot credit an output with the clock path that it shares with
-  sign-off's reference register, so outputs read up to @AGREEWORSE@ ps worse under them than in sign-off (@AGREERUN@)
+  sign-off's reference register, so outputs read up to 68.3 ps worse under them than in sign-off (release_8; the hand-off of release 1.3 was not finished when this was written)
   (`make handoff-agreement`). Registers agree within 1 ps.
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Mutant scores vary between runs: the top's control score was 90% in `release_6` and 95% in
