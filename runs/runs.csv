@@ -160,3 +160,7 @@ ci_23,2026-12-24,all,ci,,,,,,,,make ci on a clean clone of 6eca0ed with an empty
 record_13_fast_eco,2026-12-25,all,signoff,,,,,,,,signoff run --only placement routing slack power --record of the faster grade's revision 2 levels on the trial_13_fast layouts: runs/signoff.csv of bcf553d; the faster top's revision 2 slack FAIL min_period at u_train/clk 0.902971 against 0.9024 ns (eq_train revision 2 view from the flow's extraction: reset to u_regs.table_read[51] -0.6 ps; sign-off's own +15.4 ps)
 crossings_10,2026-12-25,all,crossings,,,,,,,,make crossings of ecf9670 (unread inputs counted apart) on release_10 revision 1 outputs: PASS in func and shift at slow and fast; update word +22.5 ps at FF
 crossings_10_fast,2026-12-25,all,crossings,,,,,,,,make crossings of ecf9670 on release_10_fast revision 1 outputs: PASS in func and shift at slow and fast; update word +18.6 ps at FF
+release_9,2026-12-24,all,signoff,,,,,,,,make signoff on a clean clone of 974d544: stopped after the lanes; eq_lane SIGNOFF FAIL on record alone (cell area 1220.2 against 1310 recorded for release 1.2)
+release_9_fast,2026-12-24,all,signoff,,,,,,,,make signoff GRADE=fast on a clean clone of 974d544: stopped after the lanes; eq_lane_fast SIGNOFF FAIL on record alone
+release_10,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_eco and eq_train_eco SIGNOFF PASS; crossings FAIL on unread cfg_addr[1:0] (fixed in ecf9670); the top's revision 2 and the hand-off not reached by 01:10
+release_10_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_fast_eco and eq_train_fast_eco FAIL on record alone; bojnice_eq_fast_eco slack FAIL min_period u_train -0.57 ps; crossings FAIL as release_10
