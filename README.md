@@ -42,7 +42,7 @@ Release 1.3 differs from 1.2.1 in these points:
   (`make check-pins`, the locked die areas), and so do the hand-off constraints' budgets at the
   slice's own pins.
 
-Release 1.2.1 remains at `5d7e036`, 1.2 at `0afe55a`, 1.1 at `b5269fa` and 1.0 at `e61904a`.
+Releases 1.2 (`0afe55a`), 1.1 (`b5269fa`) and 1.0 (`e61904a`) remain at their commits.
 Release 1.2.1 is release 1.2 with the faster grade's hand-off views delivered (runs `release_8`
 and `release_8_fast`, `runs/whole_signoff.rst`, section Release 1.2.1): its clock arrival check
 compares the measured mean arrival with sign-off's mean, where 1.2 compared it with sign-off's
