@@ -460,7 +460,7 @@ Runs release_10 and release_10_fast
 
 Commit ``6eca0ed``, ``make signoff`` and ``make signoff GRADE=fast``, each on a new clone into an
 empty folder with an empty ``HOME``, side by side with ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``:
-both started at 23:21 and were still in the tops' revision 2 sign-off at 01:10, when this record was written (1 hour 49 minutes in). Each level's layout equals that of the trial builds ``trial_13`` and
+both started at 23:21 and were in the tops' revision 2 sign-off at 01:10, when this record was written (1 hour 49 minutes in). ``release_10_fast`` was stopped then, after its top's revision 2 slack check had failed, so that CI on the last commit had the cores; ``release_10`` went on. Each level's layout equals that of the trial builds ``trial_13`` and
 ``trial_13_fast`` (the lanes' final DEFs compared byte for byte), on which the sign-off record of
 ``6eca0ed`` was taken (``record_13``).
 
