@@ -481,7 +481,7 @@ eq_lane_eco                     SIGNOFF PASS / FAIL on record alone (cell area 1
 eq_train_eco                    SIGNOFF PASS / FAIL on record alone (3,532.4 against 3,659);
                                 256 of 560 spares, 0 ECO cells, frozen items 0 changes
 eco-lec                         EQUIVALENT / EQUIVALENT
-bojnice_eq_eco                  not finished / slack FAIL: min_period at u_train/clk
+bojnice_eq_eco                  SIGNOFF PASS (01:35) / slack FAIL: min_period at u_train/clk
                                 -0.57 ps (printed before the run ended)
 budgets                         PASS: worst 549.0 ps (u_lane1 out) / worst 545.2 ps
                                 (u_lane2 out)

@@ -15,7 +15,7 @@ caused, at both grades and both revisions, and changes nothing at the slice's ow
 candidate, commit `6eca0ed`, was built by one `make signoff` and one `make signoff GRADE=fast`,
 each from a clean clone with an empty `HOME` (runs `release_10` and `release_10_fast`,
 `runs/whole_signoff.rst`, section Release 1.3). Every level of revision 1 of both grades gave
-SIGNOFF PASS in its release run, and so did revision 2 of the nominal lane and eq_train. The faster lane's and eq_train's revision 2 failed only the record check, whose figures for the faster revision 2 had not been renewed in that commit (they are in `bcf553d`), and the faster top's revision 2 failed its slack check on eq_train's minimum period by 0.57 ps. The tops' revision 2 sign-off, the revision 2 checks and the hand-off were not finished when this was written. Both runs' `crossings` step failed on two pins
+SIGNOFF PASS in its release run, and so did every level of the nominal grade's revision 2 (the top's at 01:35). The faster lane's and eq_train's revision 2 failed only the record check, whose figures for the faster revision 2 had not been renewed in that commit (they are in `bcf553d`), and the faster top's revision 2 failed its slack check on eq_train's minimum period by 0.57 ps. The revision 2 checks and the hand-off of the nominal grade were still running when this was written, and the faster run was stopped at 01:10 so that CI had the cores. Both runs' `crossings` step failed on two pins
 that no cell reads, which commit `ecf9670` fixes in the check; see Open items for all that is
 open. Later commits hold the records, these documents and that fix. The figures below are
 revision 1's from these runs, and the comparison with 1.2 is in `runs/hold_repair.rst`.
@@ -92,8 +92,8 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top not finished when this was written; flat not finished when this was written |
-| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top not finished when this was written; flat not finished when this was written |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top +14.3 ps; flat not finished when this was written |
+| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top +6.9 ps; flat not finished when this was written |
 | Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps, eq_train +168.5 / +13.5 ps, top +167.6 / +27.9 ps | eq_train +168.7 / +12.5 ps |
 | Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10`: the fixed check on `release_10`'s outputs; `release_10`'s own step failed on two unread pins, see Open items); worst hold slack at FF: update word +22.5 ps, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6 ps | not run with the fixed check |
 | Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train not finished when this was written |
@@ -108,10 +108,10 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7% <- 80.0%, M3 83.3%, M4 77.8%, M5 83.3% <- 75.0%, M6 66.7% <- 75.0% | the same layout |
 | Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | not finished when this was written |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | eq_train 0.38 / 0.40%; top not finished when this was written |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | eq_train 0.38 / 0.40%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
 | Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 18.9 ps | eq_train 9.9 ps (sign-off's figure) |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | lane and eq_train 0, pass, 0; top not finished when this was written |
+| DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
 | ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,478 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
 | Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; the slice not finished when this was written |
 | Wire length | reported | lane 130,245 um <- 131,136, eq_train 286,177 <- 285,438, top 294,441 <- 291,936 | eq_train 297,582 um |
@@ -160,7 +160,7 @@ grade and names the means that closed each class of path.
 | `crossings` in `make budgets` (both grades) | FAIL in both release runs on `u_train/cfg_addr[1:0]`, which no cell reads; the fixed check (`ecf9670`) passes every class at FF and SS in both modes on both runs' revision 1 outputs (`crossings_10`, `crossings_10_fast`) | the check counted an unread input with a budget as a pin without a timed path; the fix has not run in a release run |
 | The faster grade's revision 2, record check (lane and eq_train) | every other check passes | the record of the faster revision 2 was not renewed in `6eca0ed`; `bcf553d` renews it (`record_13_fast_eco`) |
 | The faster top's revision 2, slack | `min_period` at `u_train/clk` 0.902971 ns against the 0.9024 ns period (-0.57 ps) | eq_train's revision 2 view is written from the flow's own extraction, which reads the path from `reset` to `u_regs.table_read[51]` at -0.6 ps, where sign-off's extraction gives eq_train revision 2 +15.4 ps. Revision 1 had +22.4 ps; revision 2 on the new layout has less. No fix was tried. |
-| The tops' revision 2 sign-off, revision 2 budgets and checks, hand-off and its agreement (both grades) | | the release runs had not reached them when this was written |
+| Revision 2 budgets and checks, hand-off and its agreement (both grades); the faster top's revision 2 beyond its slack check | the nominal top's revision 2 SIGNOFF PASS (`release_10`, 01:35) | `release_10` was still running them when this was written; `release_10_fast` was stopped at 01:10 for CI |
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
