@@ -164,3 +164,4 @@ release_9,2026-12-24,all,signoff,,,,,,,,make signoff on a clean clone of 974d544
 release_9_fast,2026-12-24,all,signoff,,,,,,,,make signoff GRADE=fast on a clean clone of 974d544: stopped after the lanes; eq_lane_fast SIGNOFF FAIL on record alone
 release_10,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_eco and eq_train_eco SIGNOFF PASS; crossings FAIL on unread cfg_addr[1:0] (fixed in ecf9670); the top's revision 2 and the hand-off not reached by 01:10
 release_10_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_fast_eco and eq_train_fast_eco FAIL on record alone; bojnice_eq_fast_eco slack FAIL min_period u_train -0.57 ps; crossings FAIL as release_10
+ci_24,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 0069bd6 with an empty HOME; 24 passed 0 failed; 34 min beside release_10
