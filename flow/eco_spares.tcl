@@ -279,6 +279,35 @@ set hit_read_low [add_gate NAND2 A $hit B $write_low]
 # Load the register
 # Reset sets every bit, and a write takes the low request data bits.
 set reset_low [inverted reset]
+
+# Take the reset from a buffered copy
+# The reset register's own output also starts the register window's longest
+# read paths. At the faster grade the six NAND gates below and their wire on
+# that net cost 43 ps on its path to u_regs.table_read[51], which had 42 ps
+# in hand in revision 1. The settings may then have the gates take the reset
+# from the buffer on that net whose output has the most setup slack, which
+# loads only paths with slack to give.
+if {[info exists eco_reset_buffered] && $eco_reset_buffered} {
+    set copy ""
+    foreach iterm [$reset_low getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        # The property is in the constraints' unit, ps
+        set slack [get_property [get_pins "[$inst getName]/Y"] slack_max]
+        if {$copy eq "" || $slack > $copy_slack} {
+            set copy $inst
+            set copy_slack $slack
+        }
+    }
+    if {$copy eq ""} {
+        error "eco: no buffer on the reset register's output"
+    }
+    set reset_low [[$copy findITerm Y] getNet]
+    puts [format "flow: reset taken from %s (%s), setup slack %.1f ps at its output" \
+        [$copy getName] [[$copy getMaster] getName] $copy_slack]
+}
 foreach flop $limit_flops limit $limit_low bit [lsearch -all $limit_flops *] {
     set data_low [inverted "u_regs.request_data\[$bit\]"]
     set kept_low [add_gate AO22 A1 $hit_write A2 $data_low B1 $hit_write_low B2 $limit]
@@ -505,3 +534,15 @@ extract_stage eco
 report_clock_tree eco
 report_stage eco
 report_accept eco.after
+
+# Stop on a setup miss
+# The ECO's own extraction is the one that the partition's views are
+# written from, so a miss here reaches the top's timing.
+set_case_analysis 0 [get_ports scan_en]
+foreach scene [sta::scenes] {
+    set wns [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    if {$wns < 0} {
+        error [format "eco: setup misses by %.1f ps at %s after the ECO" [expr {-$wns}] [$scene name]]
+    }
+}
+unset_case_analysis [get_ports scan_en]

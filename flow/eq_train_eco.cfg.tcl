@@ -33,6 +33,10 @@ set eco_hold_margin 10
 # NAND gate beside the read data register (see the ECO script). Revision 1
 # of the faster grade keeps setup slack in hand on the paths that this
 # change extends (see the training partition's settings).
+# The faster grade also takes the limit register's reset from a buffered
+# copy of the reset register's output, which keeps the six new loads and
+# their wire off the register window's read path (see the ECO script).
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set eco_readback_bypass 1
+    set eco_reset_buffered 1
 }
