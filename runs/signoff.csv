@@ -166,10 +166,10 @@ eq_train_fast_eco,die_area_um2,11686.4
 eq_train_fast_eco,eco_cells,0
 eq_train_fast_eco,excepted_endpoints,0
 eq_train_fast_eco,exceptions,2
-eq_train_fast_eco,hold_slack_ns,0.009618
+eq_train_fast_eco,hold_slack_ns,0.009617
 eq_train_fast_eco,period_ns,0.9024
-eq_train_fast_eco,power_mw,33.244
-eq_train_fast_eco,setup_slack_ns,0.015435
+eq_train_fast_eco,power_mw,33.246
+eq_train_fast_eco,setup_slack_ns,0.022135
 eq_train_fast_eco,synth_cells,16721
 eq_train_fast_eco,timed_endpoints,26548
-eq_train_fast_eco,wire_length_um,301647
+eq_train_fast_eco,wire_length_um,301657
