@@ -729,9 +729,27 @@ quarter of the grid's rows, so its nets stay within about 30 um. The
 script then puts a spare delay cell ahead of any changed register input
 that misses hold by ``eco_hold_margin``, destroys the wires of every net
 whose pins changed, and routes them globally and in detail. No cell can
-be sized. ``flow/finish.tcl``, which finds no empty site to fill, and
-``flow/views.tcl`` then run unchanged on the ECO's folder. The run record
-of the revision 2 ECO gives the trials that led here.
+be sized, so the script stops with an error when setup misses at either
+corner on its own extraction of the routed result, which is the one that
+the views are written from. ``flow/finish.tcl``, which finds no empty
+site to fill, and ``flow/views.tcl`` then run unchanged on the ECO's
+folder. The run record of the revision 2 ECO gives the trials that led
+here.
+
+The limit register's reset gates take ``reset`` inverted, which is the
+reset register's own output in the nominal grade. In the faster grade
+that output also starts the register window's longest read path, to
+``u_regs.table_read[51]``, which had 42 ps in hand in revision 1; the six
+gates and their wire cost it 43 ps, and the top's revision 2 then read
+the partition's minimum period 0.57 ps over the clock period. The faster
+grade's settings (``eco_reset_buffered``) have the gates take the reset
+from the buffer on that net whose output has the most setup slack
+(``rebuffer7682``, 410.5 ps), and the view's setup WNS at SS is then
++10.5 ps (flow run of commit ``bd2649b``; sign-off's setup slack of the
+level +22.1 ps, run ``record_14_fast_eco``). The stop on a setup miss was
+seen to fail once: run at commit ``7eea27b`` with ``eco_reset_buffered``
+set to 0 in a scratch copy of the settings, the script ended with
+"eco: setup misses by 0.6 ps at slow after the ECO".
 
 The placement ECO of release 1.0, which added 197 new cells, is gone from
 the flow. It stays at release 1.0 (``flow/eco_err_limit.tcl``) as the way
@@ -826,7 +844,7 @@ Setting                          Faster grade                                   
 Register tree                    ``BUFx16f`` root and ``BUFx12f`` leaves in SLVT  every level
 Core width, pins                 the nominal grade's width, and every pin from    every level
                                  the list of release 1.1 (``flow/pins``)
-Hold margin after routing        10 ps (5 ps in eq_train)                         every level
+Hold margin after routing        10 ps (5 ps in eq_train up to release 1.2)       every level
 Placement density                0.30 (lane), 0.55 (top)                          lane, top
 Overlap input registers          their own clock buffer, about 25 ps early        top
 Setup repair                     5 ps margin, no rebuilt logic                    eq_train
@@ -835,6 +853,8 @@ Slack kept for revision 2        130 ps at ``u_regs.cfg_rdata`` and ``cfg_err``,
 Response registers               20 ps kept in hand at ``u_regs.resp_data``       top
 Accept register                  clocked 40 ps late                               eq_train
 Revision 2 read-back             bypasses the read path's last inverter           eq_train
+Revision 2 limit reset           from the buffered copy of ``reset`` with the     eq_train
+                                 most setup slack, not the register's own output
 ===============================  ===============================================  =================
 
 The reasons and the runs behind each setting are in the faster grade's run

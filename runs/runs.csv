@@ -165,3 +165,6 @@ release_9_fast,2026-12-24,all,signoff,,,,,,,,make signoff GRADE=fast on a clean 
 release_10,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_eco and eq_train_eco SIGNOFF PASS; crossings FAIL on unread cfg_addr[1:0] (fixed in ecf9670); the top's revision 2 and the hand-off not reached by 01:10
 release_10_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 6eca0ed with an empty HOME from 23:21; revision 1 every level SIGNOFF PASS; eq_lane_fast_eco and eq_train_fast_eco FAIL on record alone; bojnice_eq_fast_eco slack FAIL min_period u_train -0.57 ps; crossings FAIL as release_10
 ci_24,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 0069bd6 with an empty HOME; 24 passed 0 failed; 34 min beside release_10
+eco_fast_14,2026-12-25,eq_train_eco,eco,+10.5,0,+17.8,,0,,,make eco-layout GRADE=fast at bd2649b: limit register's reset from rebuffer7682 (BUFx3; 410.5 ps at its output); flow's extraction setup WNS +10.5 ps at SS (was -0.6 to u_regs.table_read[51]); views.slow +10.5 ps; eco-lec EQUIVALENT; 256 spares
+eco_neg_14,2026-12-25,eq_train_eco,eco,-0.6,-0.6,+18.2,,0,,,flow/eco_spares.tcl of 7eea27b at the faster grade with eco_reset_buffered 0 in a scratch settings copy: stops with eco: setup misses by 0.6 ps at slow after the ECO (the new stop seen to fail once)
+record_14_fast_eco,2026-12-25,eq_train_eco,signoff,+22.1,0,+9.6,,,3532.4,,signoff run --only placement routing slack power --record of eq_train_fast_eco on the eco_fast_14 layout (runs/signoff.csv of 7eea27b); bojnice_eq_fast_eco the same way: slack PASS and figures unchanged (power not run there: no partition reports)
