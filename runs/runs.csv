@@ -168,3 +168,4 @@ ci_24,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 0069bd6 with an empty
 eco_fast_14,2026-12-25,eq_train_eco,eco,+10.5,0,+17.8,,0,,,make eco-layout GRADE=fast at bd2649b: limit register's reset from rebuffer7682 (BUFx3; 410.5 ps at its output); flow's extraction setup WNS +10.5 ps at SS (was -0.6 to u_regs.table_read[51]); views.slow +10.5 ps; eco-lec EQUIVALENT; 256 spares
 eco_neg_14,2026-12-25,eq_train_eco,eco,-0.6,-0.6,+18.2,,0,,,flow/eco_spares.tcl of 7eea27b at the faster grade with eco_reset_buffered 0 in a scratch settings copy: stops with eco: setup misses by 0.6 ps at slow after the ECO (the new stop seen to fail once)
 record_14_fast_eco,2026-12-25,eq_train_eco,signoff,+22.1,0,+9.6,,,3532.4,,signoff run --only placement routing slack power --record of eq_train_fast_eco on the eco_fast_14 layout (runs/signoff.csv of 7eea27b); bojnice_eq_fast_eco the same way: slack PASS and figures unchanged (power not run there: no partition reports)
+ci_25,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 7eea27b with an empty HOME; 24 passed 0 failed; 42 min beside release_11 and release_11_fast
