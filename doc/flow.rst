@@ -894,6 +894,9 @@ paths that it lengthens must have the slack for it in revision 1.
 uncertainty, which only the layout's repair sees: sign-off and the views
 read the constraints as they are. ``late_registers`` clocks named
 registers late by clock buffers between their leaf and their clock pin.
+Revision 2 also loads the reset register's output, which no reserve
+covers; the ECO takes that reset from a buffered copy instead
+(``eco_reset_buffered``, section Revision 2 ECO of eq_train).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

@@ -108,6 +108,35 @@ top with eq_train's revision 2 (func setup +21.2 ps, hold +8.0 ps), the SLVT sha
 check (256 used), budgets (u_train in 285.6, out 457.5 ps) and the scan shift test of the whole
 top.
 
+Release 1.3
+-----------
+
+Release 1.3 makes revision 2 again, with the same script, on each grade's new revision 1 routed
+database (runs ``release_11`` and ``release_11_fast`` on ``7eea27b``):
+
+=====================================  ========================  ========================
+Figure                                 Nominal                   Faster
+=====================================  ========================  ========================
+Spares used                            256 of 560                256 of 560
+Cells added, moved, removed, resized   0, 0, 0, 0                0, 0, 0, 0
+Nets rerouted (frozen check)           1,478                     1,496
+Frozen items                           base_layers, pins, pin_order, outline, clock_tree: 0
+                                       changes each, no exception, both grades
+Setup WNS, SS / FF                     +49.9 / +168.7            +22.1 / +164.2
+Hold WNS, FF / SS                      +6.8 / +12.5              +9.6 / +14.8
+eco-lec                                EQUIVALENT                EQUIVALENT
+Sign-off                               SIGNOFF PASS              SIGNOFF PASS
+=====================================  ========================  ========================
+
+In the faster grade the six gates of the limit register's reset first hung on the reset
+register's own output, and the flow's extraction then read its path to
+``u_regs.table_read[51]`` at -0.6 ps (42.0 ps in revision 1): the gates and their wire took the
+net's load from 13.1-17.1 fF to 28.6-34.3 fF (both revisions' slow views, read in one session). The top's revision 2 failed its slack check in ``release_10_fast`` on the
+minimum period that eq_train's view gives (0.902971 ns against 0.9024 ns). The gates now take the
+reset from the buffer on that net with the most setup slack, ``rebuffer7682`` (run
+``eco_fast_14``: +10.5 ps on the flow's extraction, +22.1 ps in sign-off), and the ECO stops on a
+setup miss, which was seen to fail once on the old wiring (run ``eco_neg_14``).
+
 Release 1.0's ECO
 -----------------
 

@@ -89,7 +89,8 @@ Release 1.3 against 1.2
 Sign-off figures of each level's revision 1 at release 1.2 (``release_8`` and ``release_8_fast``,
 whose layouts are release 1.2's) and release 1.3 (``release_10`` and ``release_10_fast``; the
 record runs ``record_13`` on the same layouts gave the same cell areas, slacks, wire lengths and
-power). Slacks are the functional mode's worst, in ps; power in mW from sign-off's power check
+power, and so did the release runs of release 1.3, ``release_11`` and ``release_11_fast`` on
+``7eea27b``). Slacks are the functional mode's worst, in ps; power in mW from sign-off's power check
 (leakage, logic = all but the SRAMs, total); the IR drop is the static drop per rail at that
 level's supply points.
 
@@ -159,4 +160,26 @@ resets                                  +86.9, lanes +129.8  +130.0, lanes +89.1
 scan (chip pins)                        +63.6, lanes +72.0   +81.9, lanes +70.8   ``scan_in[19]`` to ``u_train/u_regs.request_data[0]`` SI
 ======================================  ===================  ===================  ================================================================
 
-Revision 2's crossings were not run with the fixed check before this record was written.
+The release runs of ``7eea27b``, ``release_11`` and ``release_11_fast``, ran the fixed check as
+their own ``crossings`` step for both revisions: every class passed in both modes at FF and SS,
+and revision 1 gave the figures above. Revision 2 (eq_train's revision 2 layout, the lanes and
+the top as revision 1), worst hold slack at FF, functional mode:
+
+======================================  ===================  ===================  ================================================================
+Class                                   Nominal (ps)         Faster (ps)          Worst path, nominal / faster
+======================================  ===================  ===================  ================================================================
+eq_train to lanes, update word          +22.8                +18.9                ``u_train/update_data[946]`` to ``u_lane1/update_data[434]`` /
+                                                                                  ``u_train/update_data[1594]`` to ``u_lane3/update_data[58]``
+eq_train to lanes, update enables       +31.5                +26.1                ``u_train/update_enable[0]`` to ``u_lane0/update_enable[0]`` /
+                                                                                  ``u_train/update_enable[19]`` to ``u_lane2/update_enable[3]``
+lanes to eq_train, samples              +36.7                +45.2                ``u_lane2/samp_addr[3]`` to ``u_train/sample_address[99]`` /
+                                                                                  ``u_lane0/samp_addr[10]`` to ``u_train/sample_address[10]``
+lanes to eq_train, sample errors        +33.1                +44.8                ``u_lane3/samp_err[9]`` to ``u_train/sample_error[129]`` /
+                                                                                  ``u_lane0/samp_err[37]`` to ``u_train/sample_error[37]``
+top to eq_train, register bus           +44.2                +38.6                ``u_regs.command_word[4]`` to ``u_train/u_regs.request_address[6]``
+                                                                                  / ``u_regs.cfg_wdata[24]`` to ``u_train/u_regs.request_data[24]``
+top to lanes, windows                   +87.6                +76.7                as revision 1
+lanes to top, errors                    +76.8                +81.2                as revision 1
+lanes to top, soft values               +87.6                +93.4                as revision 1
+resets                                  +86.3, lanes +129.8  +129.4, lanes +89.1  ``u_clk_reset.delay_stage[1]`` to ``u_train/reset``
+======================================  ===================  ===================  ================================================================

@@ -169,3 +169,5 @@ eco_fast_14,2026-12-25,eq_train_eco,eco,+10.5,0,+17.8,,0,,,make eco-layout GRADE
 eco_neg_14,2026-12-25,eq_train_eco,eco,-0.6,-0.6,+18.2,,0,,,flow/eco_spares.tcl of 7eea27b at the faster grade with eco_reset_buffered 0 in a scratch settings copy: stops with eco: setup misses by 0.6 ps at slow after the ECO (the new stop seen to fail once)
 record_14_fast_eco,2026-12-25,eq_train_eco,signoff,+22.1,0,+9.6,,,3532.4,,signoff run --only placement routing slack power --record of eq_train_fast_eco on the eco_fast_14 layout (runs/signoff.csv of 7eea27b); bojnice_eq_fast_eco the same way: slack PASS and figures unchanged (power not run there: no partition reports)
 ci_25,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 7eea27b with an empty HOME; 24 passed 0 failed; 42 min beside release_11 and release_11_fast
+release_11,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 7eea27b with an empty HOME 02:44:31 to 05:02:11 (2 h 17 min); every level of both revisions SIGNOFF PASS; every own check PASS; handoff and handoff-agreement PASS; PASS signoff: every level signed off and every check passed; release 1.3
+release_11_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 7eea27b with an empty HOME 02:44:16 to 05:01:02 (2 h 16 min); every level of both revisions SIGNOFF PASS (eq_train_fast_eco setup +22.1 ps); every own check PASS; handoff and handoff-agreement PASS; PASS signoff; release 1.3

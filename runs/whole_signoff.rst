@@ -455,6 +455,57 @@ section Hand-off constraints).
 Release 1.3
 -----------
 
+Runs release_11 and release_11_fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``7eea27b``, ``make signoff`` and ``make signoff GRADE=fast``, each on a new clone into an
+empty folder with an empty ``HOME``, side by side with ``PNR_THREADS=8`` and ``SYNTH_THREADS=8``:
+``release_11_fast`` ran from 02:44:16 to 05:01:02 (2 hours 16 minutes) and ``release_11`` from
+02:44:31 to 05:02:11 (2 hours 17 minutes); CI (``ci_25``) ran on the same commit beside them. Both
+ended "PASS signoff: every level signed off and every check passed" with exit code 0, and both
+checkouts stayed clean. Against ``6eca0ed`` the commit changes the ``crossings`` check (unread
+inputs counted apart), the faster grade's revision 2 reset source and the ECO's stop on a setup
+miss (flow guide, section Revision 2 ECO of eq_train), and the faster revision 2 record
+(``record_13_fast_eco``, ``record_14_fast_eco``). Revision 1 at both grades and revision 2 at the
+nominal grade gave the same figures as ``release_10`` and ``release_10_fast``.
+
+==============================  ===========================================================
+Step (nominal / faster)         Result
+==============================  ===========================================================
+eq_lane, eq_train, bojnice_eq   SIGNOFF PASS / SIGNOFF PASS (revision 1)
+eq_lane_eco, eq_train_eco,      SIGNOFF PASS / SIGNOFF PASS (revision 2); eq_train 256 of
+bojnice_eq_eco                  560 spares, 0 ECO cells, frozen items 0 changes, nets
+                                rerouted 1,478 / 1,496
+eco-lec, the top's proof        EQUIVALENT / EQUIVALENT
+budgets, revision 1             PASS: worst 549.0 ps (u_lane1 out), u_train in 315.2 out
+                                450.1 / worst 545.2 ps (u_lane2 out), u_train in 210.7
+                                out 525.1 ps
+budgets, revision 2             PASS: u_train in 314.6 out 450.6 / in 208.7 out 527.1 ps
+crossings, both revisions       PASS in func and shift at slow and fast / the same; 2 unread
+                                inputs (u_train/cfg_addr[1:0]) counted apart
+port-skew                       PASS: lane 6.2, eq_train 10.1 (revision 2 9.9), top 18.9 ps
+                                / 4.3, 4.4 (4.5), 21.7 ps
+hold-buffers                    lane 574, eq_train 547, top 796 / 1,124, 144, 746; the same
+                                in revision 2
+flat-timing, revision 1         PASS: setup +28.1, hold +3.2 ps / +22.0, +3.3 ps
+flat-timing, revision 2         PASS: setup +27.8, hold +3.3 ps / +21.8, +3.6 ps
+check-channels                  PASS: worst 85.7% (M2) / 81.8% (M3)
+check-pins, check-pins-test     PASS / PASS
+check-top-floorplan             PASS / PASS
+check-sram-power                PASS: lowest 3.221 mW / 3.379 mW
+check-vt                        PASS: 11.1%, 8.1%, 6.5% / 7.7%, 8.1%, 16.5%
+check-spares and its test       PASS / PASS (revision 2: 256 used)
+wire-changes, pin-order         PASS / PASS
+xcheck, scan-sim                PASS (26 chains, both revisions) / PASS
+scan-table                      PASS: 14 chains in 2 revisions / the same
+handoff                         PASS: rev1 rev2 in build/handoff / build/fast/handoff
+handoff-agreement               PASS: rev1 rev2, every level at slow and fast / the same
+==============================  ===========================================================
+
+Hand-off agreement (``sdc-agreement`` lines): registers agree within 0.031 ps at every level,
+revision, corner and grade; no port end reads better under the hand-off constraints, and port ends
+read at most 65.8 ps worse (the nominal top at SS; 58.0 ps in the faster grade).
+
 Runs release_10 and release_10_fast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -499,7 +550,9 @@ check-vt                        PASS: 11.1%, 8.1%, 6.5% / 7.7%, 8.1%, 16.5%
 check-spares and its test       PASS / PASS
 xcheck, scan-sim                PASS (26 chains) / PASS (26 chains)
 the top's proof                 EQUIVALENT / EQUIVALENT
-handoff, handoff-agreement      not reached when this was written
+handoff, handoff-agreement      PASS handoff and revision 1 agreement lines (nominal;
+                                the run was stopped after them when the session ended) /
+                                not reached (stopped at 01:10)
 ==============================  ===========================================================
 
 The lanes' final DEFs of both runs equal the trial builds' byte for byte, and every figure that

@@ -9,16 +9,16 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.2.1 (commit `5d7e036`) is the current release; release 1.3 is not released yet.**
+**Release 1.3 (commit `7eea27b`) is the current release.**
 Release 1.3 takes back the hold repair that the partitions' budgets and eq_train's scan order
-caused, at both grades and both revisions, and changes nothing at the slice's own pins. Its
-candidate, commit `6eca0ed`, was built by one `make signoff` and one `make signoff GRADE=fast`,
-each from a clean clone with an empty `HOME` (runs `release_10` and `release_10_fast`,
-`runs/whole_signoff.rst`, section Release 1.3). Every level of revision 1 of both grades gave
-SIGNOFF PASS in its release run, and so did every level of the nominal grade's revision 2 (the top's at 01:35). The faster lane's and eq_train's revision 2 failed only the record check, whose figures for the faster revision 2 had not been renewed in that commit (they are in `bcf553d`), and the faster top's revision 2 failed its slack check on eq_train's minimum period by 0.57 ps. The revision 2 checks and the hand-off of the nominal grade were still running when this was written, and the faster run was stopped at 01:10 so that CI had the cores. Both runs' `crossings` step failed on two pins
-that no cell reads, which commit `ecf9670` fixes in the check; see Open items for all that is
-open. Later commits hold the records, these documents and that fix. The figures below are
-revision 1's from these runs, and the comparison with 1.2 is in `runs/hold_repair.rst`.
+caused, at both grades and both revisions, and changes nothing at the slice's own pins. Commit
+`7eea27b` was built by one `make signoff` and one `make signoff GRADE=fast`, each from a clean
+clone with an empty `HOME`, side by side (runs `release_11` and `release_11_fast`,
+`runs/whole_signoff.rst`, section Release 1.3): every level of both revisions of both grades gave
+SIGNOFF PASS, every own check passed, both grades' hand-off views were written and agreed with
+sign-off, and each run ended "PASS signoff: every level signed off and every check passed", in
+2 hours 17 and 2 hours 16 minutes. Later commits hold only records and these documents. The
+comparison with 1.2 is in `runs/hold_repair.rst`.
 
 Release 1.3 differs from 1.2.1 in these points:
 
@@ -38,11 +38,17 @@ Release 1.3 differs from 1.2.1 in these points:
   routes fill, so the faster lane's channel check passes and the nominal one stays under 90%
   (the run record of the lane's macro channels, section Release 1.3).
 - `make hold-buffers` reports the delay cells of each level by class.
+- In the faster grade, revision 2 takes the limit register's reset from a buffered copy of the
+  reset register's output, so that its six new loads stay off the register window's read path,
+  and the ECO stops on a setup miss (flow guide, section Revision 2 ECO of eq_train).
 - Outlines, pins, pin order, the partition arrangement and the spare plan stay as in release 1.2
   (`make check-pins`, the locked die areas), and so do the hand-off constraints' budgets at the
   slice's own pins.
 
-Releases 1.2 (`0afe55a`), 1.1 (`b5269fa`) and 1.0 (`e61904a`) remain at their commits.
+Releases 1.2.1 (`5d7e036`), 1.2 (`0afe55a`), 1.1 (`b5269fa`) and 1.0 (`e61904a`) remain at
+their commits. A first candidate of 1.3, `6eca0ed` (runs `release_10` and `release_10_fast`),
+failed the faster top's revision 2 slack by 0.57 ps and the `crossings` step on two unread pins;
+both are fixed in `7eea27b`.
 Release 1.2.1 is release 1.2 with the faster grade's hand-off views delivered (runs `release_8`
 and `release_8_fast`, `runs/whole_signoff.rst`, section Release 1.2.1): its clock arrival check
 compares the measured mean arrival with sign-off's mean, where 1.2 compared it with sign-off's
@@ -83,7 +89,7 @@ The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ### Nominal grade, 1.0554 GHz
 
-Every figure is from run `release_10` (`runs/whole_signoff.rst`, section Release 1.3; table of
+Every figure is from run `release_11` (`runs/whole_signoff.rst`, section Release 1.3; table of
 runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
 skew, budgets, crossings, delay cells and the SLVT share, which the project's own scripts take
 from that run. A figure that is the same in both revisions is given once. Release 1.2's figure
@@ -92,11 +98,11 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top +14.3 ps; flat not finished when this was written |
-| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top +6.9 ps; flat not finished when this was written |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top +14.3 ps; flat +27.8 ps |
+| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top +6.9 ps; flat +3.3 ps |
 | Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps, eq_train +168.5 / +13.5 ps, top +167.6 / +27.9 ps | eq_train +168.7 / +12.5 ps |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10`: the fixed check on `release_10`'s outputs; `release_10`'s own step failed on two unread pins, see Open items); worst hold slack at FF: update word +22.5 ps, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6 ps | not run with the fixed check |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train not finished when this was written |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +22.5 ps, update enables +30.6, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6, errors to the top +76.8, soft values +87.6 ps | every class at or above its budget; update word +22.8 ps, update enables +31.5, samples +36.7, sample errors +33.1, register bus +44.2 ps, the rest as revision 1 |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train 547, as revision 1 (no cell added) |
 | Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.71 ns, top +5.31 ns; flat +5,276.2 ps | eq_train +5.71 ns |
 | Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
 | Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
@@ -107,13 +113,13 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7% <- 80.0%, M3 83.3%, M4 77.8%, M5 83.3% <- 75.0%, M6 66.7% <- 75.0% | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | not finished when this was written |
+| Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | u_train in 314.6 / out 450.6 ps; the lanes as revision 1 |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | eq_train 0.38 / 0.40%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
 | Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 18.9 ps | eq_train 9.9 ps (sign-off's figure) |
 | DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
 | ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,478 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; the slice not finished when this was written |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; the slice 277.9 mW |
 | Wire length | reported | lane 130,245 um <- 131,136, eq_train 286,177 <- 285,438, top 294,441 <- 291,936 | eq_train 297,582 um |
 | Cells as placed | about 115,000 | lanes 4 x 8,489, eq_train 23,198, top own 13,985: 71,139 <- 77,110 | the same cells |
 | Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops; eq_train's along its clock tree | the same chains |
@@ -122,18 +128,18 @@ release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in fu
 
 ### Faster grade, 1.1082 GHz
 
-Every figure is from run `release_10_fast` (`make signoff GRADE=fast`), on the same terms as the
+Every figure is from run `release_11_fast` (`make signoff GRADE=fast`), on the same terms as the
 table above; release 1.2's figure (runs `release_7_fast` and `release_8_fast`) stands after the
 arrow. The run record of the faster grade in `runs/` sets each level of 1.2 against the nominal
 grade and names the means that closed each class of path.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat +22.0 ps <- +14.1 | eq_train +15.4 ps, top **FAIL**: u_train minimum period 0.903 ns against 0.9024 ns (Open items); flat not finished when this was written |
-| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat +3.3 ps <- +9.1 | eq_train +9.6 ps, top not finished when this was written; flat not finished when this was written |
-| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | eq_train +166.3 / +15.0 ps |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS (run `crossings_10_fast`, as in the nominal grade); worst hold slack at FF: update word +18.6 ps, samples +46.0, sample errors +45.7, register bus +39.1, windows +76.7 ps | not run with the fixed check |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train not finished when this was written |
+| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat +22.0 ps <- +14.1 | eq_train +22.1 ps <- +15.4 in `release_10_fast`, top +27.7 ps; flat +21.8 ps |
+| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat +3.3 ps <- +9.1 | eq_train +9.6 ps, top +6.9 ps; flat +3.6 ps |
+| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | eq_train +164.2 / +14.8 ps |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +18.6 ps, update enables +25.3, samples +46.0, sample errors +45.7, register bus +39.1, windows +76.7, errors to the top +81.2, soft values +93.4 ps | every class at or above its budget; update word +18.9 ps, update enables +26.1, samples +45.2, sample errors +44.8, register bus +38.6 ps, the rest as revision 1 |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train 144, as revision 1 (no cell added) |
 | Hold margin after routing | 10 ps at every level (design review, row F4) | lane, eq_train and top repaired to 10 ps <- eq_train 5 ps | |
 | Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.72 ns, top +5.49 ns; flat +5,482.7 ps | eq_train +5.72 ns |
 | SLVT share | at most 35% | lane 7.7%, eq_train 8.1%, top 16.5% | the same cells as revision 1 |
@@ -142,25 +148,20 @@ grade and names the means that closed each class of path.
 | Outlines, pins, pin order | the nominal grade's | equal (locked die areas; `make check-pins` on every level) | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
 | Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 62.5% <- 100.0%, M3 81.8%, M4 75.0% <- 71.4%, M5 75.0%, M6 77.8% <- 66.7% | the same layout |
-| Partition budgets at the top | 560 ps outside each partition | worst 545.2 ps (u_lane2 output); u_train in 210.7 / out 525.1 ps | not finished when this was written |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.53% at the bumps | eq_train 0.50 / 0.53% |
+| Partition budgets at the top | 560 ps outside each partition | worst 545.2 ps (u_lane2 output); u_train in 210.7 / out 525.1 ps | u_train in 208.7 / out 527.1 ps; the lanes as revision 1 |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.53% at the bumps | eq_train 0.50 / 0.53%, top 1.41 / 1.53% |
 | Port-register skew | 5% of the period, 45.1 ps | lane 4.3 ps, eq_train 4.4 ps, top 21.7 ps (the overlap registers, clocked early on purpose) | eq_train 4.5 ps (sign-off's figure) |
-| DRC, LVS, router violations | none | 0, pass, 0 at every level | lane and eq_train 0, pass, 0; top not finished when this was written |
-| ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,451 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; the slice 292.3 mW <- 293.5 | eq_train 1.08 / 6.17 / 33.24 mW |
-| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | eq_train 301,647 um |
+| DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
+| ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,496 nets rerouted (limit register's reset from a buffered copy); frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; the slice 292.3 mW <- 293.5 | eq_train 1.08 / 6.17 / 33.25 mW; the slice 292.7 mW |
+| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | eq_train 301,657 um |
 | Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 14,629: 73,581 <- 82,190 | the same cells |
 | Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
 ### Open items
 
-| Item | Best figure | What limits it |
-|---|---|---|
-| Release 1.3 as a whole: both release runs end FAIL | every level of revision 1 of both grades and the nominal lane's and eq_train's revision 2 SIGNOFF PASS (`release_10`, `release_10_fast`) | the items below; a new release run of both grades on a commit with the fixes has not run |
-| `crossings` in `make budgets` (both grades) | FAIL in both release runs on `u_train/cfg_addr[1:0]`, which no cell reads; the fixed check (`ecf9670`) passes every class at FF and SS in both modes on both runs' revision 1 outputs (`crossings_10`, `crossings_10_fast`) | the check counted an unread input with a budget as a pin without a timed path; the fix has not run in a release run |
-| The faster grade's revision 2, record check (lane and eq_train) | every other check passes | the record of the faster revision 2 was not renewed in `6eca0ed`; `bcf553d` renews it (`record_13_fast_eco`) |
-| The faster top's revision 2, slack | `min_period` at `u_train/clk` 0.902971 ns against the 0.9024 ns period (-0.57 ps) | eq_train's revision 2 view is written from the flow's own extraction, which reads the path from `reset` to `u_regs.table_read[51]` at -0.6 ps, where sign-off's extraction gives eq_train revision 2 +15.4 ps. Revision 1 had +22.4 ps; revision 2 on the new layout has less. No fix was tried. |
-| Revision 2 budgets and checks, hand-off and its agreement (both grades); the faster top's revision 2 beyond its slack check | the nominal top's revision 2 SIGNOFF PASS (`release_10`, 01:35) | `release_10` was still running them when this was written; `release_10_fast` was stopped at 01:10 for CI |
+No target of either grade is open in runs `release_11` and `release_11_fast`, and no check was
+skipped or waived there; `tb/pending` holds only its locked line. The weaknesses below stay.
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -190,7 +191,8 @@ Known weaknesses:
   a setting of its flow: the top's own timing does not see the partition budgets, and only
   `make budgets` does.
 - The hand-off constraints cannot credit an output with the clock path that it shares with
-  sign-off's reference register, so outputs read up to 68.3 ps worse under them than in sign-off (release_8; the hand-off of release 1.3 was not finished when this was written)
+  sign-off's reference register, so outputs read up to 65.8 ps worse under them than in sign-off (the top at SS in
+  `release_11`; 58.0 ps in `release_11_fast`)
   (`make handoff-agreement`). Registers agree within 1 ps.
 - DRC ran on the windows that sign-off draws; other draws have not run.
 - Mutant scores vary between runs: the top's control score was 90% in `release_6` and 95% in
