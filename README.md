@@ -211,9 +211,10 @@ It checks the lock, checks that the faster grade's design files and sign-off con
 still follow the nominal grade's and validates them, runs `signoff run --only
 lock,design,bench,mutants,coverage` on every level of both revisions, the lane partition's flow
 through placement with its equivalence proof, `signoff run --early` on every level, the
-four-state reset run and the scan shift simulation. On a clean clone of `6eca0ed` with an empty
-`HOME` it took 47 minutes and passed 24 of 24 steps (run `ci_23`, beside both grades' release
-runs and eight sign-off record runs; `ci_21` took 15.8 minutes beside one release run). Run `ci_24` on `0069bd6`, the last commit but records, passed 24 of 24 in 34 minutes.
+four-state reset run and the scan shift simulation. On a clean clone of `7eea27b`, the release 1.3
+commit, with an empty `HOME` it took 42 minutes and passed 24 of 24 steps (run `ci_25`, beside
+both grades' release runs); alone it takes about 16 minutes (`ci_21`: 15.8 minutes beside one
+release run).
 
 Other targets:
 
