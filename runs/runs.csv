@@ -171,3 +171,4 @@ record_14_fast_eco,2026-12-25,eq_train_eco,signoff,+22.1,0,+9.6,,,3532.4,,signof
 ci_25,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 7eea27b with an empty HOME; 24 passed 0 failed; 42 min beside release_11 and release_11_fast
 release_11,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 7eea27b with an empty HOME 02:44:31 to 05:02:11 (2 h 17 min); every level of both revisions SIGNOFF PASS; every own check PASS; handoff and handoff-agreement PASS; PASS signoff: every level signed off and every check passed; release 1.3
 release_11_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 7eea27b with an empty HOME 02:44:16 to 05:01:02 (2 h 16 min); every level of both revisions SIGNOFF PASS (eq_train_fast_eco setup +22.1 ps); every own check PASS; handoff and handoff-agreement PASS; PASS signoff; release 1.3
+ci_26,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 891140d with an empty HOME; 24 passed 0 failed; 1774 s (29.6 min) with the machine otherwise idle

@@ -213,8 +213,8 @@ lock,design,bench,mutants,coverage` on every level of both revisions, the lane p
 through placement with its equivalence proof, `signoff run --early` on every level, the
 four-state reset run and the scan shift simulation. On a clean clone of `7eea27b`, the release 1.3
 commit, with an empty `HOME` it took 42 minutes and passed 24 of 24 steps (run `ci_25`, beside
-both grades' release runs); alone it takes about 16 minutes (`ci_21`: 15.8 minutes beside one
-release run).
+both grades' release runs). Run `ci_26`, on `891140d` (the last commit but the record of this
+run), passed 24 of 24 steps in 29.6 minutes with the machine otherwise idle.
 
 Other targets:
 
