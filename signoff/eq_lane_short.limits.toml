@@ -1,0 +1,39 @@
+# Lane partition, short derivative: planned size and the specification's limits
+
+kind = "block"
+kit = "asap7"
+# twice the planned cell count
+cells = 42000
+
+[timing]
+
+# setup 28 ps, hold 8 ps, every mode
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.028]
+
+# main clock, 1.0554 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.9475
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+
+# static IR drop, this level's share of 3% per rail
+[limits]
+ir_drop_pct = 1.0
+
+# signal routing layers
+[routing]
+top_layer = "M6"
+
+
+# outline: no more area than the released lane's 88.560 x 129.600 um, reshaped for the short slice
+[[goal]]
+figure = "die_area_um2"
+max = 11478
