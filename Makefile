@@ -356,7 +356,7 @@ SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=eq_train signoff-level" \
 	"LEVEL=bojnice_eq PARTITION_VIEWS=routed layout bump-sources signoff-level" \
 	"LEVEL=bojnice_eq lec LEC_NETLIST=$(FLOW_ROOT)/bojnice_eq/final.v" \
-	"budgets" \
+	"budgets" "crossings-test" \
 	"LEVEL=eq_lane port-skew" "LEVEL=eq_train port-skew" "LEVEL=bojnice_eq port-skew" \
 	"LEVEL=eq_lane hold-buffers" "LEVEL=eq_train hold-buffers" "LEVEL=bojnice_eq hold-buffers" \
 	"worst-paths" \
@@ -503,6 +503,13 @@ crossings:
 		export TIMING_MODE=$$mode TIMING_CORNERS=$$corner CROSSINGS_REPORT=$(CHECK_DIR)/crossings.$$mode.$$corner.rpt; \
 		$(call run_timing,crossings,scripts/crossings.tcl,$(CHECK_DIR)/crossings.$$mode.$$corner.log); \
 	done; done
+
+# Crossings check run on copies of sign-off's constraints with one input's
+# minimum delay and one driving port's promise raised past what the other
+# side gives, where it must name each pin and class that misses
+.PHONY: crossings-test
+crossings-test:
+	@bash tests/crossings/run.sh build/signoff "$(run_pnr)"
 
 # Flat timing of the top with the partitions' netlists and parasitics
 FLAT_DESIGN ?= bojnice_eq

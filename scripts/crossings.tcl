@@ -263,7 +263,7 @@ dict for {label entry} $references {
                 dict incr counts $key
                 if {![dict exists $results $key] || $promised - $budget < [lindex [dict get $results $key] 2]} {
                     dict set results $key [list $promised $budget [expr {$promised - $budget}] \
-                        [get_full_name $pin]]
+                        [get_full_name $pin] $driver_label/$driver_port]
                 }
             }
             dict lappend classes [list $name $class] [get_full_name $pin]
@@ -280,13 +280,14 @@ if {![dict size $results]} {
 }
 foreach key [lsort [dict keys $results]] {
     lassign $key name class direction corner
-    lassign [dict get $results $key] outside budget margin pin
+    lassign [dict get $results $key] outside budget margin pin driver
     set verdict [expr {$margin >= 0 ? "ok" : "MISS"}]
+    set where [expr {$driver eq "" ? $pin : "$pin from $driver"}]
     report_progress [format "%s %-8s %-14s %-8s %-4s %4d pins, outside min %7.1f ps, budget %5.1f ps %s (%s)" \
-        $mode $name $class $direction $corner [dict get $counts $key] $outside $budget $verdict $pin]
+        $mode $name $class $direction $corner [dict get $counts $key] $outside $budget $verdict $where]
     if {$verdict eq "MISS"} {
         lappend misses [format "%s %s %s at %s: %.1f ps < %.1f ps at %s" $name $class $direction $corner \
-            $outside $budget $pin]
+            $outside $budget $where]
     }
 }
 set bare [lsearch -all -inline -exact -real -not -index 0 $skipped 0.0]
