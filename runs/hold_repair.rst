@@ -183,3 +183,102 @@ lanes to top, errors                    +76.8                +81.2              
 lanes to top, soft values               +87.6                +93.4                as revision 1
 resets                                  +86.3, lanes +129.8  +129.4, lanes +89.1  ``u_clk_reset.delay_stage[1]`` to ``u_train/reset``
 ======================================  ===================  ===================  ================================================================
+
+Delay cells inside the faster lane
+----------------------------------
+
+In release 1.3 the faster lane carries 499 delay cells inside the partition and the nominal lane
+122 (``make hold-buffers`` in ``release_11_fast`` and ``release_11``, both on ``7eea27b``). Almost
+all of them stand between the update register and the SRAMs. The worst hold path through 477 of
+the faster lane's 499 cells (112 of the nominal 122) starts at an ``update_data`` or
+``update_address`` flop in the east strip and ends at a ``wdata_in`` or ``waddr_in`` pin of one of
+the 16 SRAMs. The other 10 and 22 cells lie on paths between register groups of the lane
+(``sample_address`` and ``update_enable`` among them) or behind the ``scan_en`` select of scan
+flops.
+
+A write pin must hold 55 ps past its write clock (the SRAM's 50 ps with the 10% derate of its
+typical-only view). The write clock comes through the SRAM clock branch, whose column buffers
+(``BUFx16f_ASAP7_75t_L``) and write gates (``ICGx4_ASAP7_75t_L``) are the same in both grades,
+while the faster grade builds the register tree of SLVT buffers. At FF the update registers are
+clocked 8.3 ps earlier in the faster lane than in the nominal one, and the write clocks arrive
+where they did, so every path from the update register into an SRAM loses about 8 ps of hold
+slack. The data paths are as long in both grades (median 84.0 ps nominal and 85.1 ps faster on
+the write pins that carry no delay cell), so neither the placement density of 0.30 nor the faster
+grade's cells shorten them. Of the 1,120 write pins, 315 fall under the 10 ps margin of hold
+repair without their delay cells in the faster lane and 29 in the nominal one, and 554 pins were
+padded against 117. The nominal repair also padded pins that met the margin narrowly, since the
+lane keeps ``hold_missed_only`` at 0.
+
+The same path at the two grades, worst hold path into ``g_position[0].u_position.g_bank[4]``
+``wdata_in[58]`` from ``update_data[314]`` at FF (clock lines only, ps)::
+
+    release_11         117.7 ^ clkbuf_leaf_2__02735_/Y (BUFx12f_ASAP7_75t_L)
+                       122.3 ^ update_data[314]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                        66.3 ^ sram_clkbuf_column1/Y (BUFx16f_ASAP7_75t_L)
+                       110.1 ^ g_position[0].u_position.g_bank[4].u_sram.u_write_gate.u_cell/GCLK (ICGx4_ASAP7_75t_L)
+                       112.9 ^ g_position[0].u_position.g_bank[4].u_sram.u_macro/wclk (fakeregfile_64x64)
+    release_11_fast    105.4 ^ clkbuf_leaf_5__02735_/Y (BUFx12f_ASAP7_75t_SL)
+                       113.5 ^ update_data[314]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                        65.7 ^ sram_clkbuf_column1/Y (BUFx16f_ASAP7_75t_L)
+                       108.3 ^ g_position[0].u_position.g_bank[4].u_sram.u_write_gate.u_cell/GCLK (ICGx4_ASAP7_75t_L)
+                       111.1 ^ g_position[0].u_position.g_bank[4].u_sram.u_macro/wclk (fakeregfile_64x64)
+
+The branch is meant to clock the SRAMs ``sram_clock_lead`` (60 ps) ahead of the registers at SS,
+which meets their hold without padding (flow guide, section Clock tree). Its column buffers hang
+on the tree net that arrives nearest to ``sram_clock_lead`` plus ``sram_branch_delay`` (160 ps)
+before the registers' mean. In both grades that is the root net (42.9 and 41.1 ps after the edge at
+SS), and the branch below it is built of the same cells. The SLVT tree brings the registers' mean
+at SS from 216.7 to 189.1 ps after the clock tree stage, so the lead shrinks by about as much, and
+the faster lane's SRAM read clocks lead the registers by only 40.0 to 54.8 ps. The log of the
+clock tree stage shows it::
+
+    release_11       flow: SRAM column 1 fed from clknet_0_clk, 42.9 ps after the clock edge
+                     flow: cts slow clock arrival mean 216.7 ps, registers from -6.9 to +6.4 ps of it
+                     flow: cts slow SRAM rclk from -77.8 to -63.7 ps of the mean
+                     flow: cts slow SRAM wclk from -54.1 to -40.0 ps of the mean
+    release_11_fast  flow: SRAM column 1 fed from clknet_0_clk, 41.1 ps after the clock edge
+                     flow: cts slow clock arrival mean 189.1 ps, registers from -3.8 to +5.3 ps of it
+                     flow: cts slow SRAM rclk from -54.8 to -40.0 ps of the mean
+                     flow: cts slow SRAM wclk from -30.8 to -16.4 ps of the mean
+
+The ECO stage's hold margin of 10 ps in the faster grade (5 ps nominal) adds 51 of the 477 cells.
+The other 426 were added after the tree and after routing, at the 10 ps margin that both grades
+use there.
+
+==========================================================  ======================  ======================
+Inside delay cells, eq_lane                                 ``release_11``          ``release_11_fast``
+==========================================================  ======================  ======================
+All                                                         122                     499
+``update_data`` to SRAM ``wdata_in``                        98                      420
+``update_address`` to SRAM ``waddr_in``                     14                      57
+Other register paths                                        10                      22
+Write-pin cells added after the tree, routing, by the ECO   73, 39, 0               321, 105, 51
+Write pins padded, of 1,024 data and 96 address             100, 17                 484, 70
+Clock arrival at FF, update registers (ps)                  119.5 (118.2 to 122.3)  111.2 (109.4 to 114.0)
+Clock arrival at FF, SRAM write clocks (ps)                 106.4 (99.1 to 113.3)   105.9 (98.5 to 118.8)
+Launch less capture at FF (ps)                              +13.1                   +5.0
+Write pins under 10 ps and under 0 ps before repair         29, 0                   315, 48
+Worst write-pin hold slack before repair (ps)               +0.5                    -16.5
+Ends under the margin at the repair after the tree          224                     721
+Their worst and total hold slack (ps)                       -21.3, -254.6           -13.1, -1,607.6
+==========================================================  ======================  ======================
+
+Clock arrivals are those that hold timing counts (early at launch, late at capture), on the worst
+hold path into each of the 1,120 write pins, as medians with their range. The figures other than
+the flow's log lines come from a timing session on each run's sign-off database with the FF
+Liberty, the sign-off's FF parasitics and the lane's constraints with ``scan_en`` free, as the
+flow's repair times them. It classed every delay cell as ``make hold-buffers`` does, reported the
+worst hold path through each inside cell and into each SRAM write pin, and took the stage that
+added a cell from the flow's ``cts.def``, ``route.def`` and ``eco.def``. The last two rows are the
+flow's own report of its repair after the tree in ``cts.log``, over every class of path.
+
+The slack before repair is estimated as the final slack less the delay of the delay cells on the
+path. It was not timed on a layout without them, nor on the placement and global-route estimates
+that the repair saw. The paths were not looked at in the shift mode or at SS.
+
+In a second session on the faster lane's final layout, the branch's 36 cells (column buffers,
+read clock buffers and write gates) were swapped for their SLVT versions. The write clocks came
+6.2 ps earlier at FF (median 99.7 ps), launch less capture went to +11.6 ps, and the write pins
+under the margin without their delay cells went from 315 to 89 (23 under 0 ps). The branch was
+not rebuilt, because release 1.3's layouts stay as they are, and neither setup into the SRAMs at
+SS nor hold at the write gates' enables was timed with the earlier clocks.
