@@ -18,13 +18,36 @@ OUT := build/fast
 else
 $(error GRADE is $(GRADE), not nominal or fast)
 endif
+
+# Outline
+# The short derivative (OUTLINE=short) fits a slice row 200 um high. It is
+# a tape-out of its own at the nominal grade, built from revision 2's RTL
+# at full layers with one revision, under build/short/, and its level names
+# carry _short. The flow's settings read OUTLINE where the shapes differ.
+OUTLINE ?= released
+ifeq ($(OUTLINE),short)
+ifneq ($(GRADE),nominal)
+$(error the short derivative runs at the nominal grade, not GRADE=$(GRADE))
+endif
+GRADE_SUFFIX := _short
+OUT := build/short
+else ifneq ($(OUTLINE),released)
+$(error OUTLINE is $(OUTLINE), not released or short)
+endif
+PENDING_GRADE = $(if $(filter short,$(OUTLINE)),short,$(GRADE))
 FLOW_ROOT := $(OUT)/flow
-export GRADE GRADE_SUFFIX FLOW_ROOT
+export GRADE GRADE_SUFFIX FLOW_ROOT OUTLINE
 
 BUILD := $(FLOW_ROOT)/$(LEVEL)
 
 include flow/$(LEVEL).mk
 include tools/tools.mk
+
+# Revision 2's RTL for the short derivative, from the patched copy
+ifeq ($(OUTLINE),short)
+RTL_FILES := $(patsubst rtl/%,build/eco/rtl/%,$(RTL_FILES))
+$(BUILD)/synth.sum: build/eco/rtl.done
+endif
 include mk/eco_bench.mk
 include tb/bench.mk
 include mk/proof.mk
@@ -383,7 +406,7 @@ signoff:
 		echo "signoff: make $$step"; \
 		eval $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=$(WHOLE_SIGNOFF_FLAGS) && continue; \
 		target=$$(echo "$$step" | tr ' ' '\n' | grep -v '=' | tail -n 1); \
-		if grep -q "^$(GRADE):$$target " tb/pending; then open="$$open, $$step"; else failed="$$failed, $$step"; fi; \
+		if grep -q "^$(PENDING_GRADE):$$target " tb/pending; then open="$$open, $$step"; else failed="$$failed, $$step"; fi; \
 	done; \
 	if [ -n "$$open" ]; then echo "signoff: open, listed in tb/pending: $${open#, }"; fi; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
@@ -399,16 +422,17 @@ TOP_PARTITIONS = eq_lane eq_train
 
 # Pins of every level at the places of release 1.1
 # Both grades keep them, so that either drops in where the chip's floorplan
-# expects the slice.
+# expects the slice. The short derivative has pin places of its own.
 PIN_LEVELS = eq_lane eq_train bojnice_eq
+PIN_SUFFIX = $(if $(filter short,$(OUTLINE)),_short)
 .PHONY: check-pins check-pins-test
 check-pins:
 	@for level in $(PIN_LEVELS); do \
-		python3 scripts/pin_places.py $(FLOW_ROOT)/$$level/final.def --check flow/pins/$$level.tsv || exit 1; \
+		python3 scripts/pin_places.py $(FLOW_ROOT)/$$level/final.def --check flow/pins/$${level}$(PIN_SUFFIX).tsv || exit 1; \
 	done
 
 check-pins-test:
-	@bash tests/pins/run.sh $(FLOW_ROOT)/eq_lane/final.def flow/pins/eq_lane.tsv
+	@bash tests/pins/run.sh $(FLOW_ROOT)/eq_lane/final.def flow/pins/eq_lane$(PIN_SUFFIX).tsv
 
 # Global-route usage in the lane's macro channels
 check-channels:

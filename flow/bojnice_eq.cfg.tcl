@@ -31,9 +31,14 @@ set core_margin 1.08
 set partition_halo 1.08
 
 # The strips hold the top's own logic: code input and alignment north,
-# soft output, statistics and AXI south.
-set strip_north 6.48
-set strip_south 17.28
+# soft output, statistics and AXI south. In the short derivative the die is
+# half as wide again and a slot 200 um high leaves the strips 18.36 um
+# together. The north strip keeps release 1.3's area at 4.32 um, and the
+# south strip takes the rest, because the statistics strung out along a
+# strip of 11.88 um missed setup by 54 ps after the clock tree.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
+set strip_north [dict get {released 6.48 short 4.32} $outline]
+set strip_south [dict get {released 17.28 short 14.04} $outline]
 
 # Fences keep registers beside their pins or in their strip. A fence takes
 # the registers behind the ports that its patterns match and the instances
@@ -54,6 +59,20 @@ set fence_boxes {
     north_west {north {0 24} 0}
     north_east {north {-24 0} 0}
     south      {south {0 0} 8.64}
+}
+
+
+# The short derivative's chains are stitched again along the clock tree,
+# because 249 of its 1,472 delay cells stood on scan hops stitched by
+# location. Its overlap input registers are clocked early as in the faster
+# grade: hold repair had put five delay cells (290 ps at SS) on each
+# ovl_in path, which then missed setup by up to 37 ps on the global routes.
+if {$outline eq "short"} {
+    dict set fence_boxes south {south {0 0} 4.32}
+    set scan_order tree
+    set early_registers {u_align.overlap_codes*}
+    set early_lead 25
+    set early_buffer BUFx12f_ASAP7_75t_L
 }
 
 # Pins

@@ -1,6 +1,7 @@
 # Lane partition layout settings
 
 # Floorplan
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
 set utilization 0.46
 set cell_growth 1.45
 set core_margin 1.08
@@ -178,4 +179,40 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set clock_buffers {BUFx12f_ASAP7_75t_SL}
     set eco_hold_margin 10
     set place_density 0.30
+}
+
+# Short derivative
+# The lane is 84.24 um high, so each position's eight SRAMs stand in one
+# row, position 0 along the north edge and position 1 along the south edge,
+# in pairs whose pins face a channel. The band between the rows holds the
+# read registers, adder trees and the window and output registers, and the
+# east strip the update register. Bank b of both positions stands at the
+# same x, below the part of the update word that writes it.
+if {$outline eq "short"} {
+    set core_height 82.08
+    set core_width 133.920
+    set strip_north 0
+    set strip_south 0
+    set macro_columns {}
+    foreach position {0 1} {
+        foreach bank {0 1 2 3 4 5 6 7} {
+            lappend macro_columns [list [expr {$bank % 2 ? "R0" : "MY"}] \
+                [list "g_position\[$position\].u_position.g_bank\[$bank\]"]]
+        }
+    }
+    set column_rows {
+        north {0 flex 0 flex 0 flex 0 flex 8.0}
+        south {0 flex 0 flex 0 flex 0 flex 8.0}
+    }
+    set register_strips {
+        right {upd_* samp_*}
+    }
+    set scan_order tree
+    set pin_regions {
+        right:* {upd_* samp_*}
+        bottom:26-40 {win_* clk rst_n}
+        bottom:58-72 {soft_*}
+        bottom:90-104 {err_*}
+        bottom:121-125 {scan_*}
+    }
 }

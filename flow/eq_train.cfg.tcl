@@ -2,11 +2,12 @@
 
 # Floorplan
 # eq_train spans the height of two lane dies and the 8.64 um channel
-# between them.
+# between them. The short derivative's lanes are 84.24 um high.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
 set utilization 0.50
 set cell_growth 1.40
 set core_margin 1.08
-set core_height 265.68
+set core_height [dict get {released 265.68 short 174.96} $outline]
 set strip_north 2.16
 set strip_south 2.16
 set sram_gap 0.072
@@ -28,6 +29,17 @@ set macro_columns {
 set column_rows {
     north {0 flex 0}
     south {0 flex 0}
+}
+
+# The short derivative's core is 62.64 um wide, half as wide again, and
+# its columns stand 10 um inside the west and east edges, so that the
+# strips of the lanes' sample and update registers pass beside them.
+if {$outline eq "short"} {
+    set core_width 62.640
+    set column_rows {
+        north {10.0 flex 10.0}
+        south {10.0 flex 10.0}
+    }
 }
 
 # Pins
@@ -93,7 +105,7 @@ set scan_order tree
 # accept register's path within a cycle (Bojnice-EQ specification, section
 # Spare cells).
 set spare_grid {2 8}
-set spare_area {0.0 90.0 43.632 182.0}
+set spare_area [dict get {released {0.0 90.0 43.632 182.0} short {0.0 58.0 64.8 119.0}} $outline]
 set spare_cluster {
     SDFHx1 1 AO22x1 9 AO222x2 1 AO21x2 1 XOR2x2 3 XNOR2x2 1 MAJx2 2 NOR3x1 1 NOR2x1 2
     NAND2x1 2 NAND3x1 1 AND2x2 1 AND3x1 1 OR2x2 1 AOI21x1 1 OA21x2 1 INVx1 1 INVx3 1 BUFx2 1

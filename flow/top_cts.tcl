@@ -287,6 +287,13 @@ if {[info exists early_registers]} {
 report_cts -out_file $build/cts.tree.rpt
 report_clock_tree cts.built
 report_partition_clocks cts.built
+
+# Stitch the chains along the tree where the settings ask for it
+if {[info exists scan_order] && $scan_order eq "tree"} {
+    source flow/scan_order.tcl
+    estimate_parasitics -placement
+}
+
 report_stage cts.built
 
 # Repair at both corners

@@ -139,6 +139,8 @@ ECO_SCAN = SCAN_SIM_DIR=$(OUT)/scan_sim/bojnice_eq_eco \
 	--partition eq_train:$(ECO_TRAIN)/scan_chains.txt:16'
 # The top's own layout is the same in both revisions (the frozen check), so
 # revision 2's budgets read it with eq_train's revision 2 views.
+# The short derivative has one revision, with revision 2's function built in.
+ifneq ($(OUTLINE),short)
 SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sources signoff-eco-top" \
 	"worst-paths WORST_PATH_RUNS='eq_train_eco bojnice_eq_eco'" \
 	"budgets BUDGET_VIEWS_eq_train=$(ECO_TRAIN)/views $(ECO_TIMING)" \
@@ -149,4 +151,5 @@ SIGNOFF_STEPS += "signoff-eco-lane" "eco-lec" "signoff-eco-train" "eco-bump-sour
 	"LEVEL=eq_train check-spares SPARE_LAYOUT=$(ECO_TRAIN)/final.def SPARE_SETTINGS=$(ECO_TRAIN_CONFIG)" \
 	"eco-wire-changes" \
 	"LEVEL=bojnice_eq scan-sim $(ECO_SCAN)"
+endif
 endif

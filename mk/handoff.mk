@@ -1,7 +1,7 @@
 # Hand-off views of both revisions
 
 HANDOFF_DIR = $(OUT)/handoff
-HANDOFF_REVISIONS ?= rev1 rev2
+HANDOFF_REVISIONS ?= rev1 $(if $(filter short,$(OUTLINE)),,rev2)
 HANDOFF_LEVELS = eq_lane eq_train bojnice_eq
 HANDOFF_PARTITIONS = eq_lane eq_train
 
@@ -176,8 +176,10 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # The pin order is measured on revision 1, and every other revision is held
 # to it above. The scan table has a column for each revision built.
 # The faster grade writes its tables beside its views and must match the
-# nominal grade's, which the integration notes give for both.
+# nominal grade's, which the integration notes give for both. The short
+# derivative's tables stand in the notes apart, with _short in their names.
 HANDOFF_DOC_DIR = $(if $(GRADE_SUFFIX),$(HANDOFF_DIR)/doc,doc)
+HANDOFF_DOC_SUFFIX = $(if $(filter short,$(OUTLINE)),_short)
 handoff-docs: SHELL = /bin/bash
 handoff-docs: $(HANDOFF_REVISIONS:%=handoff-%)
 	@mkdir -p $(HANDOFF_DOC_DIR)
@@ -188,9 +190,9 @@ handoff-docs: $(HANDOFF_REVISIONS:%=handoff-%)
 		$(foreach level,$(HANDOFF_LEVELS),$(layout.$(revision).$(level))/scan_chains.txt))
 ifneq ($(GRADE_SUFFIX),)
 	@for table in pin_order scan_chains; do \
-		tail -n +2 $(HANDOFF_DOC_DIR)/$$table.rst | cmp -s - <(tail -n +2 doc/$$table.rst) \
-		|| { echo "FAIL handoff: the $(GRADE) grade's $$table table differs from doc/$$table.rst"; exit 1; }; \
-		echo "handoff: the $(GRADE) grade's $$table table equals doc/$$table.rst"; \
+		tail -n +2 $(HANDOFF_DOC_DIR)/$$table.rst | cmp -s - <(tail -n +2 doc/$$table$(HANDOFF_DOC_SUFFIX).rst) \
+		|| { echo "FAIL handoff: the $(PENDING_GRADE) build's $$table table differs from doc/$$table$(HANDOFF_DOC_SUFFIX).rst"; exit 1; }; \
+		echo "handoff: the $(PENDING_GRADE) build's $$table table equals doc/$$table$(HANDOFF_DOC_SUFFIX).rst"; \
 	done
 endif
 

@@ -1,0 +1,5 @@
+# Bojnice-EQ top, short derivative, functional mode
+
+set sdc_mode func
+set sdc_grade nominal
+source [file join [file dirname [info script]] bojnice_eq.sdc]
