@@ -422,13 +422,15 @@ TOP_PARTITIONS = eq_lane eq_train
 
 # Pins of every level at the places of release 1.1
 # Both grades keep them, so that either drops in where the chip's floorplan
-# expects the slice. The short derivative has pin places of its own.
+# expects the slice. The short derivative has pin places of its own. ovl_in
+# and ovl_out must stand at one height, so that abutted slices join straight.
 PIN_LEVELS = eq_lane eq_train bojnice_eq
 PIN_SUFFIX = $(if $(filter short,$(OUTLINE)),_short)
 .PHONY: check-pins check-pins-test
 check-pins:
 	@for level in $(PIN_LEVELS); do \
-		python3 scripts/pin_places.py $(FLOW_ROOT)/$$level/final.def --check flow/pins/$${level}$(PIN_SUFFIX).tsv || exit 1; \
+		python3 scripts/pin_places.py $(FLOW_ROOT)/$$level/final.def --check flow/pins/$${level}$(PIN_SUFFIX).tsv \
+			$$([ $$level = bojnice_eq ] && echo --level ovl_in:ovl_out) || exit 1; \
 	done
 
 check-pins-test:

@@ -65,14 +65,19 @@ set fence_boxes {
 # The short derivative's chains are stitched again along the clock tree,
 # because 249 of its 1,472 delay cells stood on scan hops stitched by
 # location. Its overlap input registers are clocked early as in the faster
-# grade: hold repair had put five delay cells (290 ps at SS) on each
-# ovl_in path, which then missed setup by up to 37 ps on the global routes.
+# grade, by about 12 ps at SS at the tree stage, which comes to about 50 ps
+# on the routed layout: hold repair had put five delay cells (290 ps at SS)
+# on each ovl_in path, which then missed setup by up to 37 ps on the global
+# routes.
+# ovl_out is moved to the heights of ovl_in, where the pin placer had put
+# it 0.96 um higher. The south fence is 4.32 um deep.
 if {$outline eq "short"} {
-    dict set fence_boxes south {south {0 0} 4.32}
     set scan_order tree
     set early_registers {u_align.overlap_codes*}
-    set early_lead 25
+    set early_lead 5
     set early_buffer BUFx12f_ASAP7_75t_L
+    set pin_pairs {ovl_in ovl_out}
+    dict set fence_boxes south {south {0 0} 4.32}
 }
 
 # Pins
@@ -210,4 +215,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set early_buffer BUFx12f_ASAP7_75t_SL
     set place_density 0.55
     set eco_reserve {u_regs.resp_data* 48}
+}
+
+# Short derivative's repair on the global routes
+# The statistics and overlap paths read up to 61 ps short of setup and
+# hold up to 5 ps short on the global routes. There the repair put about
+# 21,000 buffers on long wires and global routing overflowed, so such
+# misses are left to the ECO stage on the extracted wires.
+# The overlap input registers' branch comes about 70 ps earlier on the
+# routed layout than the tree stage estimated, so the ECO stage takes off
+# the delay cells that their paths no longer need for hold.
+if {$outline eq "short"} {
+    set route_repair_slack -70
+    set route_repair_hold -10
+    set eco_drop_delay_cells 1
 }

@@ -88,6 +88,62 @@ proc trade_delay_cells {setup_margin hold_margin} {
     puts "flow: eco swapped $swapped HB2 delay cells for HB1 on paths under the setup margin"
 }
 
+# Take delay cells off paths that setup misses where hold has room
+# A register whose clock comes much earlier on the routed layout than the
+# tree stage estimated keeps the delay cells that hold needed there. With
+# eco_drop_delay_cells set, each delay cell on a path under the setup
+# margin is removed where the hold slack through it exceeds the margin by
+# half as much again as the cell's delay on that hold path.
+proc drop_delay_cells {setup_margin hold_margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set targets {}
+    foreach end $ends {
+        set cells {}
+        foreach point [get_property $end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne "" && [string match HB*xp67* [get_property $cell ref_name]]} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+        lappend targets [get_full_name [get_property $end endpoint]] [lsort -unique $cells]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set dropped 0
+    foreach {endpoint cells} $targets {
+        foreach name $cells {
+            if {[get_cells -quiet $name] eq ""} {
+                continue
+            }
+            set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y]] 0]
+            set delay 0.0
+            set previous {}
+            foreach point [get_property $path points] {
+                if {[get_full_name [get_property $point pin]] eq "$name/Y" && $previous ne ""} {
+                    set delay [expr {[get_property $point arrival] - $previous}]
+                }
+                set previous [get_property $point arrival]
+            }
+            if {$delay <= 0 || [get_property $path slack] - 1.5 * $delay < $hold_margin} {
+                continue
+            }
+            remove_buffers $name
+            if {[get_cells -quiet $name] ne ""} {
+                error "eco: delay cell $name was not removed"
+            }
+            incr dropped
+            set_case_analysis 0 [get_ports scan_en]
+            set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+            unset_case_analysis [get_ports scan_en]
+            if {$slack >= $setup_margin} {
+                break
+            }
+        }
+    }
+    puts "flow: eco removed $dropped delay cells from paths under the setup margin"
+}
+
 # Repair what is left, if anything
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     puts "flow: eco has nothing to repair"
@@ -102,14 +158,20 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend unchanged $inst
+            lappend unchanged [$inst getName]
         }
     }
     repair_setup_hold $eco_setup_margin $eco_hold_margin
     trade_delay_cells $eco_setup_margin $eco_hold_margin
+    if {[info exists eco_drop_delay_cells] && $eco_drop_delay_cells} {
+        drop_delay_cells $eco_setup_margin $eco_hold_margin
+    }
     detailed_placement
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
+    foreach name $unchanged {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 
     # Reroute the nets whose pins changed or moved

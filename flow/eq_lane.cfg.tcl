@@ -187,7 +187,11 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
 # in pairs whose pins face a channel. The band between the rows holds the
 # read registers, adder trees and the window and output registers, and the
 # east strip the update register. Bank b of both positions stands at the
-# same x, below the part of the update word that writes it.
+# same x, below the part of the update word that writes it. The spare
+# clusters stand in four columns and three rows over the wide core, twelve
+# against eight, because on the SRAM rows their grid points move into the
+# channels, and with eight the east corners lay 55 um (2 x 4) or 41 um
+# (4 x 2) from the nearest cluster.
 if {$outline eq "short"} {
     set core_height 82.08
     set core_width 133.920
@@ -208,6 +212,7 @@ if {$outline eq "short"} {
         right {upd_* samp_*}
     }
     set scan_order tree
+    set spare_grid {4 3}
     set pin_regions {
         right:* {upd_* samp_*}
         bottom:26-40 {win_* clk rst_n}

@@ -61,6 +61,33 @@ if {[info exists pin_places]} {
 
     # Place pins
     place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2
+
+    # Level the second bus of each pair with the first, bit by bit
+    # The placer may put two buses of equal stretches on different tracks,
+    # while abutted slices need them at one height.
+    if {[info exists pin_pairs]} {
+        foreach {first second} $pin_pairs {
+            set moved 0
+            foreach group [bus_bits $second] {
+                foreach port $group {
+                    set name [get_full_name $port]
+                    set partner [$block findBTerm [string map [list $second $first] $name]]
+                    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+                    set box [lindex [$bpin getBoxes] 0]
+                    set partner_box [lindex [[lindex [$partner getBPins] 0] getBoxes] 0]
+                    set y [expr {([$partner_box yMin] + [$partner_box yMax]) / 2.0 / $dbu}]
+                    if {abs($y - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) < 1e-6} {
+                        continue
+                    }
+                    place_pin -pin_name $name -layer [[$box getTechLayer] getName] \
+                        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $y] \
+                        -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+                    incr moved
+                }
+            }
+            puts "flow: $moved pins of $second moved to the heights of $first"
+        }
+    }
 }
 
 save_stage pins

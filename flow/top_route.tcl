@@ -27,7 +27,8 @@ set setup_slack [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 set hold_slack [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack < $route_repair_slack || $hold_slack < 0 || $limits} {
+set hold_limit [expr {[info exists route_repair_hold] ? $route_repair_hold : 0}]
+if {$setup_slack < $route_repair_slack || $hold_slack < $hold_limit || $limits} {
     repair_design
     repair_setup_hold $setup_margin $route_hold_margin
     detailed_placement

@@ -52,6 +52,25 @@ done
 step early-lane signoff_partial build/ci/early-eq_lane signoff/eq_lane.toml --early build/flow/eq_lane/place.def
 step early-train signoff_partial build/ci/early-eq_train signoff/eq_train.toml --early build/flow/eq_train/synth.v
 step early-top signoff_partial build/ci/early-bojnice_eq signoff/bojnice_eq.toml --early build/flow/bojnice_eq/synth.v
+
+# Short derivative: files, locked limits, design descriptions and early checks
+step short-files python3 scripts/short_files.py --check
+for level in eq_lane eq_train bojnice_eq; do
+  step "validate-${level}_short" signoff validate "signoff/${level}_short.toml"
+  step "function-${level}-short" signoff_partial "build/ci/function-${level}-short" \
+    "signoff/${level}_short.toml" -j 4 --only lock,design
+done
+step flow-lane-short make OUTLINE=short LEVEL=eq_lane place
+for level in eq_train bojnice_eq; do
+  step "synth-${level}-short" make OUTLINE=short LEVEL="${level}" synth
+done
+step early-lane-short signoff_partial build/ci/early-eq_lane_short signoff/eq_lane_short.toml \
+  --early build/short/flow/eq_lane/place.def
+step early-train-short signoff_partial build/ci/early-eq_train_short signoff/eq_train_short.toml \
+  --early build/short/flow/eq_train/synth.v
+step early-top-short signoff_partial build/ci/early-bojnice_eq_short signoff/bojnice_eq_short.toml \
+  --early build/short/flow/bojnice_eq/synth.v
+
 step xcheck make xcheck
 step agreement-test bash tests/agreement/run.sh
 step scan-sim make scan-sim LEVEL=eq_lane

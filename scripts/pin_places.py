@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--out", help="write the list here")
     parser.add_argument("--source", help="run or release that built the layout, for the list's header")
     parser.add_argument("--check", help="compare the layout's pins with this list instead")
+    parser.add_argument("--level", action="append", default=[], metavar="FIRST:SECOND",
+                        help="also require each bit of bus SECOND at the height of the same bit of FIRST")
     args = parser.parse_args()
     if bool(args.out) == bool(args.check) or (args.out and not args.source):
         parser.error("give --out with --source, or --check")
@@ -53,6 +55,8 @@ def main():
 
     # Compare with a list
     if args.check:
+        for pair in args.level:
+            level(design, rows, pair)
         check(design, rows, args.check)
         return
 
@@ -61,6 +65,30 @@ def main():
               "# pin\tlayer\tx_um\ty_um\twidth_um\theight_um\n")
     Path(args.out).write_text(header + "\n".join(rows) + "\n")
     print(f"pin-places: {len(rows)} pins of {design} in {args.out}")
+
+
+def level(design, rows, pair):
+    """Fail unless every bit of the second bus stands at the height of the first's."""
+    first, _, second = pair.partition(":")
+    heights = {row.split("\t")[0]: float(row.split("\t")[3]) for row in rows}
+    bits = [name for name in heights if re.fullmatch(rf"{re.escape(second)}\[\d+\]", name)]
+    if not bits:
+        print(f"FAIL pin-places: {design} has no pin of {second}")
+        sys.exit(1)
+    apart = 0
+    for name in sorted(bits):
+        partner = first + name[len(second):]
+        if partner not in heights:
+            print(f"FAIL pin-places: {design} has {name} but no {partner}")
+            sys.exit(1)
+        if abs(heights[name] - heights[partner]) > 0.0005:
+            apart += 1
+            if apart <= 5:
+                print(f"pin-places: {name} at {heights[name]:.3f} um, {partner} at {heights[partner]:.3f} um")
+    if apart:
+        print(f"FAIL pin-places: {apart} of {len(bits)} pins of {second} stand apart from {first}")
+        sys.exit(1)
+    print(f"pin-places: the {len(bits)} pins of {second} stand at the heights of {first}")
 
 
 def check(design, rows, path):
