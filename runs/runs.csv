@@ -172,3 +172,32 @@ ci_25,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 7eea27b with an empty
 release_11,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 7eea27b with an empty HOME 02:44:31 to 05:02:11 (2 h 17 min); every level of both revisions SIGNOFF PASS; every own check PASS; handoff and handoff-agreement PASS; PASS signoff: every level signed off and every check passed; release 1.3
 release_11_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 7eea27b with an empty HOME 02:44:16 to 05:01:02 (2 h 16 min); every level of both revisions SIGNOFF PASS (eq_train_fast_eco setup +22.1 ps); every own check PASS; handoff and handoff-agreement PASS; PASS signoff; release 1.3
 ci_26,2026-12-25,all,ci,,,,,,,,make ci on a clean clone of 891140d with an empty HOME; 24 passed 0 failed; 1774 s (29.6 min) with the machine otherwise idle
+short_lane_1,2026-12-25,eq_lane_short,route,+33.6,0,+10.1,0,0,,9573,first short lane with its south-edge pins spread over the whole edge: SRAM rows of pin-facing pairs; check-channels FAIL 27 edges at 90% or more (M3 100% beside R0 pin edges)
+short_lane_2,2026-12-25,eq_lane_short,route,+37.9,0,+8.6,0,0,,,soft blockages over the pin channels: logic in the band; check-channels FAIL 124 edges
+short_lane_3,2026-12-25,eq_lane_short,route,+25.1,0,+9.3,0,0,,,no blockages; south-edge pins over SRAM bodies (win 26-40 soft 58-72 err 90-104 um); check-channels FAIL 29 edges; adopted
+short_lane_4,2026-12-25,eq_lane_short,route,+32.3,0,+9.8,0,0,,,short_lane_3 with M3 derated 0.3 in global routing; check-channels FAIL 743 edges
+short_lane_5,2026-12-25,eq_lane_short,route,+24.2,0,+9.8,0,0,,,short_lane_3 with M2 0.2 and M3 0.4 derated; check-channels FAIL 724 edges
+short_lane_6,2026-12-25,eq_lane_short,route,+25.5,0,+10.0,0,0,,,blockages with M3 derated 0.3; check-channels FAIL 1062 edges
+short_lane_7,2026-12-25,eq_lane_short,route,+39.7,0,+8.8,0,0,,,each tap's 68 pair registers fenced into its pair's channel; check-channels FAIL 359 edges on M2 to M6
+short_lane_8,2026-12-25,eq_lane_short,route,,,,,,,,south row turned over (R180 and MX): SRAM pins off the M4 tracks; routing stopped on pins without access
+short_lane_9,2026-12-25,eq_lane_short,route,+37.2,0,+14.7,0,0,,,short_lane_3 with a 6.0 um east strip (channels 0.5 um wider); check-channels FAIL 36 edges
+short_lane_10,2026-12-25,eq_lane_short,route,+60.8,0,+12.1,0,0,,,short_lane_3 with chains along the tree and scan pins at 121-125 um; scan hops 0 of 908 delay cells; check-channels FAIL 19 edges (3f290f6)
+short_train_1,2026-12-25,eq_train_short,route,+35.8,0,+9.9,0,0,,22421,first short eq_train 64.8 x 177.12 um; SRAM columns 10 um inside the edges; clean (3f290f6)
+short_top_1,2026-12-25,bojnice_eq_short,place,-431.1,-24720,,,,,,south strip 11.88 um with its fence 6.48 um deep: statistics logic placed in the north strip
+short_top_2,2026-12-25,bojnice_eq_short,place,-552.6,-68492,,,,,,fence 8.64 um deep: worse
+short_top_3,2026-12-25,bojnice_eq_short,route,-52.8,-1337,+0.7,18573,,,,fence 4.32 um: cts -54.2 ps; repair on the global routes inserted 23674 buffers and global routing overflowed
+short_top_4,2026-12-25,bojnice_eq_short,cts,-62.9,,,,,,,north strip 4.32 and south strip 14.04 um with a 6.48 um fence: statistics sums -62.9 ps
+short_top_5,2026-12-25,bojnice_eq_short,cts,-72.8,,,,,,,statistics unfenced: half of their registers went to the north strip
+short_top_6,2026-12-25,bojnice_eq_short,cts,-56.9,,,,,,,statistics unfenced with a 4.32 um fence
+short_top_7,2026-12-25,bojnice_eq_short,cts,-498.6,,,,,,,statistics in a fence of their own (210 x 8.64 um): their logic spilled to the north strip
+short_top_8,2026-12-25,bojnice_eq_short,cts,-195.6,,,,,,,statistics fence 286 x 10.8 um above a 2.16 um fence: worse
+short_top_9,2026-12-25,bojnice_eq_short,cts,-292.2,,,,,,,statistics fence 210 x 10.8 um above a 2.16 um fence: worse
+short_top_10,2026-12-25,bojnice_eq_short,route,+10.4,0,+7.9,0,0,,16001,south strip 14.04 um with one 4.32 um fence: only scan paths under the clock after the tree; routed clean
+short_top_11,2026-12-25,bojnice_eq_short,route,-36.9,,,,,,,chains along the tree with the lane's scan pins at its west end: lane 0 scan_out -127.1 ps after the tree; with the pins at the east end ovl_in paths -36.9 ps on the global routes (five hold delay cells each) and the repair overflowed
+short_top_12,2026-12-25,bojnice_eq_short,route,+2.0,0,+5.5,0,0,,16597,overlap registers clocked 21.0 ps early: ECO setup +2.0 hold +5.5 ps; scan hops 7 of 1687 delay cells (3f290f6)
+short_lane_11,2026-12-25,eq_lane_short,route,+34.8,0,+10.1,0,0,,,spares on a 4 x 3 grid (12 clusters): core within 34.55 um of a cluster; 648 delay cells, 0 on scan hops; check-channels FAIL 20 edges (4c939b3)
+short_top_13,2026-12-25,bojnice_eq_short,route,,,,,,,,AXI slave and register map fenced at the west end and ovl_out levelled: statistics -47.3 ps after the tree; the repair on the global routes overflowed again
+short_top_14,2026-12-25,bojnice_eq_short,eco,-48.1,-911,+4.7,0,0,,16501,misses on the global routes left to the ECO (route_repair_slack -70 and route_repair_hold -10): statistics 106 ps of clock skew between two leaves of their gated branch; ECO -48.1 ps
+short_top_15,2026-12-25,bojnice_eq_short,eco,-5.2,-23.7,+9.3,0,0,,17403,AXI fence dropped: ovl_in paths -5.2 ps after the ECO with five HB1 cells each; overlap registers 99 ps ahead of the reference register on the routed layout against 27 ps at the tree stage
+short_top_15b,2026-12-25,bojnice_eq_short,eco,-9.0,-15.6,+8.4,0,0,,,early lead 5 ps (11.6 ps at the tree stage, 85 ps routed): ovl_in -9.0 ps after the ECO
+short_top_16,2026-12-25,bojnice_eq_short,eco,+7.5,0,+5.5,0,0,,15879,ECO takes delay cells off setup misses where hold has room (16 cells on short_top_15b: +5.1 ps); with short_lane_11's views no ECO was needed; 1164 delay cells, 5 on scan hops (4c939b3)

@@ -60,12 +60,10 @@ for level in eq_lane eq_train bojnice_eq; do
   step "function-${level}-short" signoff_partial "build/ci/function-${level}-short" \
     "signoff/${level}_short.toml" -j 4 --only lock,design
 done
-step flow-lane-short make OUTLINE=short LEVEL=eq_lane place
+step flow-lane-short make OUTLINE=short ci-flow
 for level in eq_train bojnice_eq; do
   step "synth-${level}-short" make OUTLINE=short LEVEL="${level}" synth
 done
-step early-lane-short signoff_partial build/ci/early-eq_lane_short signoff/eq_lane_short.toml \
-  --early build/short/flow/eq_lane/place.def
 step early-train-short signoff_partial build/ci/early-eq_train_short signoff/eq_train_short.toml \
   --early build/short/flow/eq_train/synth.v
 step early-top-short signoff_partial build/ci/early-bojnice_eq_short signoff/bojnice_eq_short.toml \
