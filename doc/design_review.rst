@@ -378,3 +378,144 @@ faults that would break hold in the chip or in the drop-in, and ran no build.
 The reader did not check how much common-path credit the driving partition's own hold check
 takes off its promise, so the promised figure leaves out both the 8 ps hold uncertainty that
 the driving partition adds and that credit.
+
+Short derivative
+----------------
+
+The section Short derivative of the specification was read against the requirements, the
+layouts and sign-off reports of release 1.3 (run ``release_11``) and the derivative's trial
+layouts (runs ``short_lane_10``, ``short_train_1`` and ``short_top_12``), before the derivative's
+first full sign-off layout. Rows D1 and D2 were found on the first outline estimate, and the
+trial layouts carry their fixes. The fixes of rows D3 to D12 were taken after the reading. The
+layout changes are in the layouts of commit 4c939b3 (runs ``short_lane_11``, ``short_train_1``
+and ``short_top_16``), and the derivative's release run ``release_13_short`` covers every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first estimate missed the 200 um height. Release 1.3's die has 4.32 um beyond its
+       lanes, row gap and strips, so lanes of 85 um with the 8.64 um gap and strips of 6.48 and
+       13 um stack to 202.44 um.
+     - high
+     - Lane dies of about 83.7 um and u_train of about 176 um were proposed. As built, the lane
+       die is 84.24 um high (core 82.08 um, a multiple of 2.16 um), u_train 177.12 um, the north
+       strip 4.32 um and the south strip 14.04 um, which makes the die 368.064 x 198.720 um.
+     - the floorplan stage's outline at every level and the top's ``die_height_um`` goal in the
+       derivative's release sign-off (``release_13_short``)
+   * - D2
+     - A top area goal of 74,530 um2 failed inside the allowed utilization window.
+     - medium
+     - Each partition keeps its released die area as its goal, and the top's goal is a slot of
+       375.0 x 200.0 um.
+     - the ``die_area_um2`` goals of the partitions and the ``die_width_um`` and
+       ``die_height_um`` goals of the top in every derivative sign-off (``release_13_short``)
+   * - D3
+     - The lane's new 4 x 2 spare grid still misses the 40 um reach. Replayed on the trial
+       floorplan, the flow finds the fourth column's grid point (x 118.26 um) on bank 7 and
+       moves both of its clusters into the pin channel of tap 3 (x 112.48 um), so the core's
+       east corners lie about 41 um from a cluster. The section still says that every level
+       keeps the grids of section Spare cells, where the lane has 2 x 4.
+     - medium
+     - The lane's clusters stand on a 4 x 3 grid, 12 clusters of 24 spares (288), about 0.1
+       point of utilization more. ``make check-spares`` reads the core within 34.55 um of a
+       cluster (run ``short_lane_11``). The section gives the lane's grid and spare count.
+     - ``make check-spares`` (spread) on the lane in ``release_13_short``
+   * - D4
+     - The section says that the paths between partitions get shorter, and lists lane 0 only.
+       In the trial top the single ``u_align.window_valid`` register stands at
+       (319.8, 193.9) um, 370 um from the ``win_valid`` pin of ``u_lane1`` and 361 um from that
+       of ``u_lane0``, and ``u_align.own_codes[12]`` reaches ``win_codes[0]`` of ``u_lane2`` over
+       367 um. Release 1.3's longest such path was 279 um. Each has 252.5 ps of wire, and
+       ``make budgets`` was not run on the trial.
+     - medium
+     - The layout is not changed. The section lists the longest path of each class over all
+       four lanes (``window_valid`` to lane 1 over 365 um on ``short_top_16``), and the budgets
+       of these paths are measured in ``release_13_short``.
+     - ``make budgets`` and ``make crossings``, measured in ``release_13_short``
+   * - D5
+     - The top's pin list (``flow/pins/bojnice_eq_short.tsv``) and the derivative's pin order
+       tables were written from the trial layout and hold ``ovl_out`` at 192.876 to
+       196.236 um, 0.96 um above ``ovl_in``. ``make check-pins`` compares the final layout with
+       that list, so the levelled layout fails on all 36 ``ovl_out`` pins, and nothing else
+       checks that the two buses stand at the same height.
+     - medium
+     - Taken as proposed. The top's pin stage levels each ``ovl_out`` bit with its ``ovl_in``
+       bit, the list and the order tables are written again from the levelled layout, and
+       ``make check-pins`` holds the two buses at one height (``--level``). The check was seen
+       to fail on the trial layout with 36 of 36 pins apart.
+     - ``short_top_16``, and ``make check-pins`` in ``release_13_short``
+   * - D6
+     - On the trial lane, ``make check-channels`` reads 36 gcell edges at 90% or more: 100% on
+       M2 and M3, 90.0% on M4 and 91.7% on M5. The section names M3 alone, the table of runs
+       gives 19 edges for ``short_lane_10`` and ``tb/pending`` gives 29.
+     - low
+     - The figures are made consistent. The section gives the check's figure by layer for
+       ``short_lane_11``, 20 edges at 90% or more (M3 19 and M4 1, worst 100.0% on M3), and
+       the run record, the table of runs and ``tb/pending`` give the same 20 edges.
+     - ``check-channels`` in ``release_13_short`` (open in ``tb/pending``)
+   * - D7
+     - The section keeps the arrangement of section Floorplan, whose south strip holds the AXI
+       slave at its west end. The trial top spreads the slave's registers from x 65 to 165 um,
+       and ``axi_rdata[5]`` stands 146 um from its pin.
+     - low
+     - A fence at the west end of the south strip was tried (run ``short_top_13``), and the
+       statistics missed setup by 47.3 ps after the tree, so it was dropped. The section
+       states where the AXI registers stand, along the south fence from x 12.5 to 166.6 um.
+     - the top's timing of the ``axi_*`` ports in ``release_13_short``
+   * - D8
+     - The table of targets leaves out the port-register skew limit of 5% of the period
+       (47.4 ps), which every level must keep. The section names it only for the early overlap
+       registers.
+     - low
+     - Done. The table of targets gives the limit.
+     - ``make port-skew`` at every level in ``release_13_short``
+   * - D9
+     - The section says the core must hold the cells and SRAMs at the target, but both widths
+       are rounded down. The lane's core has 10,992 um2 for the 10,996 um2 needed (133.920 um
+       against 133.97 um), and eq_train's 10,959 um2 for 11,028 um2 (62.640 um against
+       63.03 um), which plans eq_train at 50.3%.
+     - low
+     - Done. The section states the rounding and gives the planned utilization (46.0% and
+       50.3%) beside the measured 46.08% and 49.67% (``short_lane_11``, ``short_train_1``).
+     - partition utilization in ``check-top-floorplan`` in ``release_13_short``
+   * - D10
+     - The section puts the derivative's pin order tables in the integration notes, section Pin
+       order, but that section includes only release 1.3's tables. The derivative's pin order
+       and scan chain tables are included in no document.
+     - low
+     - Done. The integration notes include both tables in a section of their own, Short
+       derivative, with the derivative's bumps and budgets.
+     - the derivative's hand-off (``make handoff OUTLINE=short``)
+   * - D11
+     - The requirements ship both revisions, and the derivative has one, with revision 2's
+       function. The section does not say what stands for revision 1. With ``ERR_LIMIT`` at its
+       reset value 0x3F the discard is off, but a read of 0x12C answers OKAY, where revision 1
+       answers DECERR.
+     - low
+     - Done. The section states that the derivative behaves as revision 1 until
+       ``ERR_LIMIT`` is written, apart from address 0x12C, and names the bench runs that show
+       it (``axi_corners``, ``reset_clk`` and every run's revision 1 case).
+     - the bench runs of ``release_13_short``, which runs revision 2's testbench
+   * - D12
+     - In CI the derivative's lane runs to placement only, without ``make check-floorplan`` and
+       without the equivalence proof of its placed netlist, which the released lane gets from
+       ``make ci-flow``.
+     - low
+     - Done. CI step ``flow-lane-short`` runs ``make OUTLINE=short ci-flow``, and the section
+       states what CI runs for the derivative.
+     - CI on every landing
+
+Remarks that needed no fault row: the outlines, die areas and their changes against release
+1.3, the height and width sums, the utilization on the final layouts, the strip areas, the SRAM
+places and channel widths, the pin spans and edges, the bump counts (50 per net), the power
+density and the distances that the section quotes were recomputed from the layouts and agree
+with it. The reader ran no build. The figures of row D3 come from a replay of the flow's
+cluster placement on the trial lane's floorplan, which gives the trial's own eight cluster
+places exactly.

@@ -394,3 +394,81 @@ Power grid).
 The top's static IR drop is analysed with the supply fed on the M9 straps under these pads. In
 the top's sign-off run ``top_signoff_2`` it was 1.34% on VDD and 1.46% on VSS, at a power of
 279.2 mW.
+
+Short derivative
+----------------
+
+The short derivative is the slice in an outline for a slice row at most 200 um high, with a die
+of 368.064 x 198.720 um. It runs at the nominal grade, with the clocks, resets, port budgets and
+pin edges given above, and has one revision, which carries revision 2's function at full layers.
+The reset value of ``ERR_LIMIT`` turns the discard off, so the derivative behaves as revision 1
+until you write that register. An access to 0x12C is answered with OKAY, where revision 1
+answers DECERR (see Register map change in revision 2). The outlines and the floorplan are
+derived in Bojnice-EQ specification, section Short derivative.
+
+You build the derivative's views with::
+
+   make signoff OUTLINE=short
+   make handoff OUTLINE=short
+
+The views go to ``build/short/handoff/rev1/`` in the layout of section Hand-off views, and
+``make handoff`` fails unless the derivative's pin order and scan tables equal those given here.
+
+Every chip pin keeps its edge, layer and bit order, at the offsets of the tables below, which are
+measured as in section Pin order. Each ``ovl_out`` bit stands at the height of its ``ovl_in``
+bit, so abutted derivatives connect with straight overlap wires. The derivative does not drop in
+where the chip's floorplan expects release 1.3's slice, because its outline and pins differ.
+
+.. include:: pin_order_short.rst
+
+Bump positions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bumps follow the rules of section Bump positions, from the same origins, on the derivative's
+die. A bump counts where its 16 um pad lies wholly on the die.
+
+======  ======================  ======================  =====
+Rail    x (um), i = 0 to 9      y (um), j = 0 to 4      Bumps
+======  ======================  ======================  =====
+VDD     12.2 + 35 i             16.7 + 35 j             50
+VSS     29.7 + 35 i             34.2 + 35 j             50
+======  ======================  ======================  =====
+
+The derivative's power density is about 3.8 W/mm2, within the 5 W/mm2 for which the pitch was
+chosen, and each bump carries about 12% more current than in release 1.3.
+
+Partition budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions of the derivative are signed off with the nominal grade's budgets. Each pin has
+600 ps of the cycle outside in the functional mode, counted from the mean clock arrival at the
+partition's registers, and 40% of the period in the shift mode. The minimum-delay budgets are the
+nominal grade's as well:
+
+=============================================  ===============  ==================================
+Pins                                           ``-min`` delay   Kept by
+=============================================  ===============  ==================================
+lane ``upd_*``                                 30               eq_train's update registers
+lane ``win_*``, lane and eq_train ``rst_n``    50               the top's registers
+eq_train ``samp*`` (samples and errors)        35               the lanes' sample registers
+eq_train ``cfg_req``, ``cfg_write``,           40               the top's register window
+``cfg_addr*``, ``cfg_wdata*``
+every other partition pin, scan pins           0
+=============================================  ===============  ==================================
+
+The derivative's wires and clock trees differ from release 1.3's, so ``make budgets
+OUTLINE=short`` and ``make crossings OUTLINE=short`` measure both budgets again on its layouts.
+The worst path of each partition instance and direction, and the crossings' figures, are given in
+the run record of the short derivative (run ``release_13_short``). Note that the window paths are
+longer than in release 1.3. The single ``window_valid`` register in the north strip reaches
+``win_valid`` of lane 1 over 365 um (Bojnice-EQ specification, section Short derivative).
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 26 chains and the top's scan bits of section Scan, with the chain
+lengths below. The lanes' scan pins stand at the east end of their south edge, and every level's
+chains are stitched along its clock tree. The table has one column of flops, headed revision 1,
+because the derivative has one revision. Spare flops are counted with the rest.
+
+.. include:: scan_chains_short.rst

@@ -585,6 +585,486 @@ grid): 1.0% inside each partition and 2.0% at the top. In release 1.1 the worst 
 the lane and 1.46% at the top (run release_6). The drop follows the current, so 5% more power
 puts the top near 1.55%, within its share. The run record gives the drop per rail and grade.
 
+Short derivative
+----------------
+
+The short derivative is the same slice in another outline, for a chip whose slice row is at most
+200 um high. It runs at the nominal grade, and every target of the nominal grade stays unchanged:
+
+===========================  ===================================================================
+Target                       Value
+===========================  ===================================================================
+Clocks                       ``clk`` 0.9475 ns, ``aclk`` 1.895 ns
+Uncertainty                  28 ps for setup, 8 ps for hold
+Corners and modes            SS and FF, functional and shift
+Port delays                  as in section Timing budgets, Top-level ports
+Port-register skew           5% of the period from the mean clock arrival, 47.4 ps on ``clk``
+Latency                      8 cycles from code input to soft output, 4 cycles from master read
+                             to write
+Throughput                   8 symbols a cycle
+SLVT cells                   at most 35%
+Utilization                  46% in the lane and 50% in eq_train, within one point
+Channels between partitions  at most 12 um
+Routing layers               M6 in the partitions, M7 at the top
+Static IR drop               3% per rail, 1.0% in each partition and 2.0% at the top
+Lane macro channels          global-route usage under 90% on every layer
+===========================  ===================================================================
+
+The derivative is a tape-out of its own. It carries revision 2's function (the error limit
+register), built at full layers from the RTL with the patches in ``eco/`` applied, and it has one
+revision. The released RTL and both revisions of both grades are built beside it unchanged.
+
+Because the reset value of ``ERR_LIMIT`` (0x3F) turns the discard off, the derivative behaves as
+revision 1 until you write that register. The one difference is the register's own address,
+0x12C, which revision 1 answers with DECERR and read data 0 and the derivative with OKAY and the
+limit (Bojnice-EQ interface, section Revision 2). The derivative's sign-off runs revision 2's
+testbench. In each of its twelve runs the revision 1 case runs first with ``ERR_LIMIT`` at its
+reset value, ``axi_corners`` reads 0x3F from 0x12C after reset, and ``reset_clk`` checks that no
+sample is discarded after ``rst_n``.
+
+The levels have names of their own and their own locked limits, which are the nominal grade's
+with the outline added as a goal:
+
+====================  ==============  ========================================================
+Level                 Module          Outline goal
+====================  ==============  ========================================================
+``eq_lane_short``     ``eq_lane``     die area at most release 1.3's 88.560 x 129.600 um
+                                      (11,477.4 um2)
+``eq_train_short``    ``eq_train``    die area at most release 1.3's 43.632 x 267.840 um
+                                      (11,686.4 um2)
+``bojnice_eq_short``  ``bojnice_eq``  die at most 375.0 um wide and 200.0 um high
+====================  ==============  ========================================================
+
+You build the derivative by adding ``OUTLINE=short`` to the make targets. It is built at the
+nominal grade only, its results go to ``build/short/``, and the flow's settings of each level
+read the outline where the shapes differ.
+
+In CI, ``make OUTLINE=short ci-flow`` takes the derivative's lane through placement with its
+floorplan check, the equivalence proof of the placed netlist and the early sign-off check. CI
+also runs the lock and design checks of all three levels, and the early checks of eq_train and
+the top on their synthesized netlists.
+
+Unless a run is named, the figures below were measured on the layouts of commit 4c939b3 (runs
+short_lane_11, short_train_1 and short_top_16).
+
+Outlines
+~~~~~~~~
+
+Every height of the derivative is a multiple of 2.16 um, the least common multiple of the
+0.27 um row and the 0.048 um M4 track, so that a partition that the top turns over keeps its pins
+on the top's M4 tracks. Widths are multiples of 0.432 um, whole sites and M5 tracks. The core
+margin is 1.08 um at every level.
+
+The height is fixed first. A die of at most 200 um leaves a core of at most 197.84 um, which on
+the 2.16 um grid is 196.56 um (a die of 198.72 um). The strips take 18.36 um of it (south
+14.04 um, north 4.32 um), and the top's rounding of its core height adds 1.08 um at the north.
+u_train spans two lanes and the 8.64 um row gap, so each lane gets
+(196.56 - 14.04 - 4.32 - 1.08 - 8.64) / 2 = 84.24 um, a core of 82.08 um (304 rows), and
+u_train is 177.12 um high (core 174.96 um). One more step of 2.16 um in the lane would make the
+top's die 203.04 um high.
+
+The partitions' widths follow from the utilization as in section Floorplan. The core must hold
+the synthesized cell area times its growth factor, and the SRAMs, at the target. From the
+floorplan logs:
+
+==================  ==============  ===========  ===========  ===========  ===========  ==========
+Level               Cells (um2)     SRAMs (um2)  Core needed  Core height  Width        Core width
+                    x growth                     (um2)        (um)         needed (um)  set (um)
+==================  ==============  ===========  ===========  ===========  ===========  ==========
+``eq_lane_short``   905.4 x 1.45    3,745.3      10,996       82.08        133.97       133.920
+``eq_train_short``  2,600.9 x 1.40  1,872.6      11,028       174.96       63.03        62.640
+==================  ==============  ===========  ===========  ===========  ===========  ==========
+
+Both core widths are rounded down to a whole 0.432 um step. For the lane one step more would make
+the die 136.512 um wide, 11,499.8 um2, over release 1.3's area. The cores therefore hold
+10,992 um2 against the 10,996 um2 needed and 10,959 um2 against 11,028 um2, which plans the lane at
+46.0% and eq_train at 50.3%, both within one point of the target.
+
+The top's width is the sum of its columns and gaps. The two core margins of 1.08 um, the west
+margin of 4.32 um, a lane (136.08 um), a channel of 10.08 um, u_train (64.80 um), a second channel
+of 10.08 um, a lane and the east margin of 4.32 um make 367.92 um. The west column moves
+0.024 um east to put its M5 pins on the top's tracks, and the mirrored east column another
+0.024 um, so the east channel is 10.104 um wide. The core is then rounded up to 365.904 um
+(847 x 0.432 um), which leaves an east margin of 4.416 um, and the die is 368.064 um wide.
+
+The resulting outlines follow. The utilization is counted as in section Floorplan (standard cells
+with taps, fill and decap excluded, and SRAMs, over the core) on the final layouts, as
+``check-top-floorplan`` counts it.
+
+====================  ===================  ===================  =========  =========  ======  ===========  ===========
+Level                 Core (um)            Die (um)             Die area   Release    Change  Utilization  Utilization
+                                                                (um2)      1.3 (um2)          planned      measured
+====================  ===================  ===================  =========  =========  ======  ===========  ===========
+``eq_lane_short``     133.920 x 82.080     136.080 x 84.240     11,463.4   11,477.4   -0.1%   46.0%        46.08%
+``eq_train_short``    62.640 x 174.960     64.800 x 177.120     11,477.4   11,686.4   -1.8%   50.3%        49.67%
+``bojnice_eq_short``  365.904 x 196.560    368.064 x 198.720    73,141.7   74,529.2   -1.9%   not set      not set
+====================  ===================  ===================  =========  =========  ======  ===========  ===========
+
+Every level meets its goal. The top takes 97.5% of the 375.0 x 200.0 um slot (75,000 um2). The
+derivative's sign-off measures the utilization again on its own layouts.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The arrangement of section Floorplan stays. Four lanes stand in two rows on either side of
+u_train, each facing u_train across one vertical channel, with the code input and the overlap
+registers in a north strip and the soft output, statistics and AXI slave in a south strip. The
+partitions stand at these places:
+
+============  ===========  =========================  ========================
+Instance      Orientation  Lower-left corner (um)     Upper-right corner (um)
+============  ===========  =========================  ========================
+``u_lane0``   R0           5.424, 108.000             141.504, 192.240
+``u_lane1``   MX           5.424, 15.144              141.504, 99.384
+``u_train``   R0           151.584, 15.120            216.384, 192.240
+``u_lane2``   MY           226.488, 108.000           362.568, 192.240
+``u_lane3``   R180         226.488, 15.144            362.568, 99.384
+============  ===========  =========================  ========================
+
+The south lanes stand 0.024 um above u_train's south edge, where their pins meet u_train's row on
+an M4 track, so the row channel is 8.616 um high, as in release 1.3.
+
+The strip depths below are those of the settings, from the core edge to the partitions. The
+partitions' 1.08 um halo comes off the south strip, while at the north the rounding of the core
+height gives it back, so only the north strip keeps its setting as free depth. In release 1.3
+the rounding gave it back at both ends.
+
+=============  ===============  ===============  ======================================
+Strip          Release 1.3      Derivative       Free area over the core width (um2),
+                                                 release 1.3 / derivative
+=============  ===============  ===============  ======================================
+north          6.48 um          4.32 um          1,618 / 1,581
+south          17.28 um         14.04 um         4,315 / 4,742 (free depth 12.96 um)
+south fence    8.64 um deep     4.32 um deep
+=============  ===============  ===============  ======================================
+
+The north strip keeps release 1.3's area over a die 1.46 times as wide. 6.48 / 1.46 is 4.43 um,
+which the 2.16 um grid makes 4.32 um, 2.3% less area. The south strip takes the rest. With the
+north strip at release 1.3's depth the south strip would be 11.88 um deep, and the statistics,
+stretched along it, missed setup by 54 ps after the clock tree (run short_top_3, -54.2 ps).
+
+The AXI slave does not stand at the west end of the south strip as in release 1.3. A fence for
+the slave and the register map there was tried (run short_top_13), and the statistics then
+missed setup by 47 ps after the clock tree (-47.3 ps), so the fence was dropped. The slave's 111
+registers stand in the south fence along the strip instead, at y 2.2 to 5.1 um, and the register
+map's at y 1.4 to 5.1 um:
+
+=================================================  =====  ==================================
+Registers                                          Count  x (um)
+=================================================  =====  ==================================
+AXI address (``read_addr``, ``write_addr``,        30     12.5 to 17.7
+``req_addr``)
+AXI handshake and response                         17     21.2 to 120.9, 15 of them at 65.0
+                                                          to 70.0
+AXI data (``req_wdata``, ``axi_rdata``)            64     87.0 to 166.6
+register map (``u_regs``)                          83     68.4 to 192.0, 82 of them at 167.3
+                                                          to 192.0
+=================================================  =====  ==================================
+
+The data registers stand between the AXI pins and the register map below u_train. The farthest,
+the register of ``axi_rdata[2]``, stands 146 um from its pin, which leaves 1,042 ps of the
+1,895 ps ``aclk`` period inside (see Stage and port budgets).
+
+Lane arrangement
+~~~~~~~~~~~~~~~~
+
+Each position's eight SRAMs (``fakeregfile_64x64``, 8.36 x 28.0 um, all pins on one long edge on
+M4) stand in one row, position 0 along the north edge and position 1 along the south edge. The
+SRAMs stand in pairs, MY, channel, R0, so that banks 2t and 2t + 1, the two banks that the pair
+register of tap t adds, face one channel with their pins. Bank b of both positions stands at the
+same x, under its part of the update word, which runs west through the band and splits there to
+the two rows. The pairs stand back to back, 0.28 um apart.
+
+==========  ===========  ==========  ==========================================
+Bank        Orientation  x (um)      East of the SRAM
+==========  ===========  ==========  ==========================================
+0           MY           1.296       pin channel of tap 0, 14.97 um
+1           R0           24.624      bank 2
+2           MY           33.264      pin channel of tap 1, 14.97 um
+3           R0           56.592      bank 4
+4           MY           65.232      pin channel of tap 2, 14.97 um
+5           R0           88.560      bank 6
+6           MY           97.200      pin channel of tap 3, 12.81 um
+7           R0           118.368     east strip, 8.27 um
+==========  ===========  ==========  ==========================================
+
+Position 0's row stands at y 55.152 um and position 1's at 1.104 um. The floorplan shares the
+width left by the SRAMs and the 8.0 um east strip equally, 14.76 um to each pin channel (the
+floorplan log), and rounding the columns to 0.432 um makes three channels 14.97 um wide and the
+easternmost 12.81 um. The east strip holds the update and sample registers (649 registers,
+fenced in the 7.19 um beside bank 7's halo) beside their 657 pins.
+
+The band between the rows is 82.08 - 2 x 28.0 = 26.08 um high (26.048 um as placed, with both
+rows on M4 tracks), and 25.0 um between the 0.54 um halos, which is about 520 M4 tracks. It holds
+the read and pair registers, the adder trees and the window, soft and error registers of both
+positions, and the update word crosses it from the east strip.
+
+Global-route usage in the pin channels misses the limit of under 90%. ``make check-channels``
+reads 20 gcell edges at 90% or more on short_lane_11, the worst at 100.0% on M3 beside the SRAM
+pins:
+
+=====  ===========  ====================
+Layer  Worst usage  Edges at 90% or more
+=====  ===========  ====================
+M2     87.5%        0
+M3     100.0%       19
+M4     100.0%       1
+M5     83.3%        0
+M6     88.9%        0
+=====  ===========  ====================
+
+That target is open and is listed with its figure among the open sign-off items (the run record
+of the short derivative, section Lane channels).
+
+Spare cells
+~~~~~~~~~~~
+
+Every level keeps the cluster mix and reach of section Spare cells. eq_train and the top keep
+their grids, and eq_train's grid covers y 58 to 119 um, the middle of its band. The lane's
+clusters stand on a 4 x 3 grid instead of 2 x 4. On the SRAM rows the grid points move into the
+pin channels, and with eight clusters the east corners of the wide core lay 55 um (2 x 4) or
+41 um (4 x 2) from the nearest cluster, beyond the lane's reach of 40 um. The lane has more
+clusters than in release 1.3 (12 against 8), so a change of the metal masks has more room there,
+and its spares take about 0.1 point more of the core. ``make check-spares`` reads:
+
+====================  ==============  ========  ======  ==============================  ======
+Level                 Grid            Clusters  Spares  Core within (um) of a cluster   Reach
+====================  ==============  ========  ======  ==============================  ======
+``eq_lane_short``     4 x 3           12        288     34.55                           40 um
+``eq_train_short``    2 x 8, y 58     16        560     76.98                           110 um
+                      to 119 um
+``bojnice_eq_short``  6 x 2           12        300     122.61                          165 um
+====================  ==============  ========  ======  ==============================  ======
+
+Pins
+~~~~
+
+The lane's east edge carries the rows of section Floorplan as in release 1.3, in the same order and
+pitch on M4, its first pin (``samp_valid``) 2.172 um above the south edge and the others 0.096 um
+apart. The south edge (M5) carries the other signal pins in four spans, each over the backs of
+SRAMs, so that their wires cross the SRAMs on M5 into the band and stay out of the pin channels:
+
+=========================  ===================  =====================
+Pins                       Span (um from the    Over the SRAMs of
+                           west end)            banks
+=========================  ===================  =====================
+``win_*``, clk, rst_n      26 to 40             1 and 2
+``soft_*``                 58 to 72             3 and 4
+``err_*``                  90 to 104            5 and 6
+``scan_*``                 121 to 125           7
+=========================  ===================  =====================
+
+The scan pins stand at the east end because the chip's scan pins stand on the top's east edge. At
+the lane's west end, lane 0's ``scan_out`` missed setup by 127 ps after the clock tree (run
+short_top_11, -127.1 ps).
+
+eq_train's rows are mirrored about the middle of its die, 88.56 um above its south edge. The rows
+of lanes 0 and 2 (west and east) run upward from 95.052 um, 4.32 + 2.172 um above the middle, and
+those of lanes 1 and 3 downward from 82.092 um, the M4 track next to the same distance below it.
+The ``cfg_*`` pins, ``tables_ready``, clock, reset and scan pins stand on its south edge, from
+2.0 to 51.7 um.
+
+The top's chip pins keep their edges and bit order. ``code_data`` is on the north edge with
+position 0 at the west end, ``soft_data`` on the south edge with position 0 at the west end, AXI
+at the west end of the south edge, ``ovl_in`` on the west edge, ``ovl_out`` on the east edge and
+scan on the east edge. The settings give each group a span along its edge in um, counted from the
+west or south end, or from the other end for values below zero, and spread the code and soft
+buses in eight equal pieces, one for each position:
+
+==================================  =====  ===========  ======  ============================
+Ports                               Edge   Span         Pieces  Pins placed (um)
+==================================  =====  ===========  ======  ============================
+``code_data``                       north  4 to -4      8       40.140 to 347.340
+``code_valid``                      north  -3 to -2.2   1       365.100
+``ovl_in``                          west   -7.2 to -2   1       191.916 to 195.276
+``ovl_out``                         east   -7.2 to -2   1       191.916 to 195.276
+``axi_*``                           south  2 to 26      1       15.852 to 25.932
+``aclk``, ``aresetn``, ``clk``,     south  27 to 33     1       27.084 to 32.940
+``rst_n``
+``soft_data``                       south  36 to -12    8       70.092 to 319.116
+``soft_valid``                      south  -11 to -10   1       357.132
+``scan_*``                          east   2 to 16      1       10.956 to 15.948
+==================================  =====  ===========  ======  ============================
+
+The north and south pins are on M5 and the east and west pins on M4. Each ``ovl_out`` bit stands
+at the height of its ``ovl_in`` bit, so abutted slices get straight overlap wires. The pin placer
+had put ``ovl_out`` 0.96 um higher, and the top's pin stage now levels the second bus of each
+pair with the first, bit by bit. ``make check-pins`` holds ``ovl_in`` and ``ovl_out`` at one
+height, and on the earlier layout it failed with 36 of 36 pins apart.
+
+The position of every pin is listed in ``flow/pins/LEVEL_short.tsv``, and the order tables of
+the three levels are part of the integration notes (Bojnice-EQ integration notes, section Short
+derivative).
+
+Scan chains
+~~~~~~~~~~~
+
+Every level stitches its chains again along the clock tree, which keeps hold repair off the scan
+hops. ``make scan-hops`` counts the delay cells on them:
+
+====================  =================================
+Level                 Delay cells on scan hops, of all
+====================  =================================
+``eq_lane_short``     0 of 648
+``eq_train_short``    24 of 198
+``bojnice_eq_short``  5 of 1,164
+====================  =================================
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid follows the rules of section Power grid at every level. The partitions carry M1 and M2
+rails, M5 and M6 straps 5.4 um apart and their supply pins on M6, with M5 straps 2.4 um apart over
+each SRAM. The top adds M7 straps 5.4 um apart and the M8 and M9 mesh at 7.2 um.
+
+The bumps stand on the same 35 um grid with 16 um pads, the two nets offset by half a pitch, from
+the same origins. A pad counts when it lies wholly on the die, as the feed points of sign-off are
+written:
+
+======  ======================  ======================  ======  ===========
+Rail    x (um), i = 0 to 9      y (um), j = 0 to 4      Bumps   Release 1.3
+======  ======================  ======================  ======  ===========
+VDD     12.2 + 35 i             16.7 + 35 j             50      56
+VSS     29.7 + 35 i             34.2 + 35 j             50      56
+======  ======================  ======================  ======  ===========
+
+The slice's power of about 0.278 W (release 1.3) over the derivative's 0.0731 mm2 gives
+3.80 W/mm2, against 3.73 W/mm2 in release 1.3 and the 5 W/mm2 for which the 35 um pitch was
+chosen, so the pitch holds. Each bump carries 12% more current. The last VDD bumps stand 40.9 um
+from the east edge and 42.0 um from the north edge (29.7 and 34.2 um in release 1.3), so the
+north-east corner is fed from farther away. The IR drop of the derivative was not analysed on
+these layouts.
+
+Stage and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks and every budget of section Timing budgets stay. The distances change with the
+outline. The table gives the longest wires that change, as the distance along x plus the distance
+along y from pin to register, on the final layouts of release 1.3 (run release_11) and the
+derivative. Paths to and from the lanes are the longest over all four lanes.
+
+=============================================  ================  ================  ==================
+Path                                           Release 1.3       Derivative        Left inside
+=============================================  ================  ================  ==================
+``code_data`` pin to its code register         48 um             80 um             521 ps
+soft output register to ``soft_data`` pin      97 um             132 um            568 ps
+AXI slave's ``axi_rdata`` register to pin      29 um             146 um            1042 ps of 1895 ps
+``ovl_in`` pin to overlap register             25 um             26 um             331 ps
+overlap output register to ``ovl_out`` pin     30 um             29 um             331 ps
+lane 0 scan pins to the chip's scan pins       389 um            339 um            568.5 ps (60%)
+lane 1 scan pins to the chip's scan pins       380 um            329 um            568.5 ps (60%)
+lane ``err_data`` to its statistics register   200 um (lane 0)   182 um (lane 2)   252.5 ps of wire
+lane ``soft_data`` to the soft output          214 um (lane 0)   195 um (lane 0)   252.5 ps of wire
+register
+alignment register to lane ``win_codes``       279 um (lane 2)   347 um (lane 2)   252.5 ps of wire
+``window_valid`` register to lane              221 um (lane 0)   365 um (lane 1)   252.5 ps of wire
+``win_valid``
+=============================================  ================  ================  ==================
+
+The south strip is 366 um long, and its statistics registers stand from 16.6 to 346.6 um along
+it (26.1 to 229.1 um in release 1.3). The paths from the lanes to the south strip become shorter,
+because each crosses a lane of 84.24 um rather than 129.6 um. The window paths become longer,
+because the strips are 1.46 times as long. The single ``u_align.window_valid`` register stands in
+the north strip at x 315 um and feeds all four lanes, and ``u_align.own_codes[12]`` reaches
+``win_codes[0]`` of lane 2 over 347 um. ``make budgets`` and ``make crossings``
+measure these paths against the partition budgets in the derivative's release run. The update
+word crosses the 10.08 um channels on one M4 track each, as before.
+
+The 36 overlap input registers are clocked early by a clock buffer of their own, as in the faster
+grade. At the tree stage they come 7.6 ps ahead of the mean clock arrival of 570.5 ps at SS
+(from 578.5 to 562.9 ps), and on the routed layout their branch comes about 50 ps ahead. Without
+it, hold repair put five delay cells (290 ps at SS) on each ``ovl_in`` path, which then missed
+setup by up to 37 ps on the global routes.
+
+In short_top_3 the repair on the global routes put 23,674 buffers on long wires, and global routing
+overflowed there and again in short_top_13. Misses on the global routes down to -70 ps of setup and -10 ps of
+hold are therefore left to the ECO stage, which repairs them on the extracted wires. The ECO stage
+also takes delay cells off paths under the setup margin where hold has room, because the overlap
+registers' branch comes earlier on the routed layout than the tree stage estimated. On
+short_top_16 the global routes read +4.9 ps of setup at SS and -1.4 ps of hold at FF, and the routed
+layout +7.5 ps of setup and +5.5 ps of hold, so the ECO stage had nothing to repair and the top's
+flow closed with +7.5 ps of setup and +5.5 ps of hold. Sign-off timing was not run on these
+layouts.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition budgets are the nominal grade's:
+
+====================================  ========
+Part                                  Budget
+====================================  ========
+inside the launching partition        347.5 ps
+wire in the top, between pins         252.5 ps
+inside the capturing partition        347.5 ps
+====================================  ========
+
+So are the minimum-delay budgets of section Partition hold budgets, in ps:
+
+=================================  ==========  =======
+Crossing class                     From        Budget
+=================================  ==========  =======
+lane ``upd_data``, ``upd_addr``    eq_train    30
+lane ``upd_we``                    eq_train    30
+lane ``win_*``                     top         50
+lane and eq_train ``rst_n``        top         50
+eq_train ``samp*`` (samples)       lanes       35
+eq_train ``samp*_err``             lanes       35
+eq_train ``cfg_*`` in              top         40
+``scan_in``                        chip pins   0
+lane outputs to the top            top         0
+lane ``samp_*`` outputs            eq_train    0
+eq_train ``upd*`` outputs          lanes       0
+eq_train answer (``cfg_rdata``)    top         0
+``scan_out``                       chip pins   0
+=================================  ==========  =======
+
+Because the derivative's wires and clock trees differ, the budgets and crossings checks
+(``make budgets`` and ``make crossings``) measure the outside minimum delays and the promises
+again on the derivative's own layouts, and every input must keep its budget there.
+
+Measured on the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures of the derivative's release run (release_13_short) are given in the run record of the
+short derivative.
+
+Differences from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  =========================================  =========================================
+Item                      Release 1.3                                Short derivative
+========================  =========================================  =========================================
+Outlines                  lane 88.560 x 129.600 um, eq_train         lane 136.080 x 84.240 um, eq_train
+                          43.632 x 267.840 um, top                   64.800 x 177.120 um, top
+                          251.856 x 295.920 um                       368.064 x 198.720 um
+Lane arrangement          each position's SRAMs in two columns of    each position's SRAMs in one row, north
+                          four, side by side                         and south, in pin-facing pairs
+eq_train SRAM columns     on the core's west and east edges          10 um inside those edges
+Top strips                north 6.48 um, south 17.28 um, south       north 4.32 um, south 14.04 um, south
+                          fence 8.64 um deep                         fence 4.32 um deep
+AXI slave                 west end of the south strip                along the south fence, x 12.5 to
+                                                                     166.6 um
+Lane south pins           one order along the edge, scan at the      four spans over SRAM backs, scan at
+                          west end                                   121 to 125 um
+Lane east and eq_train    rows from 2.172 um, 0.096 um pitch         the same rows, placed for the new heights
+rows
+Chip pins                 edges and bit order                        the same, at the spans above
+Scan chains               along the tree in eq_train, by place in    along the tree at every level
+                          the lane and the top
+Overlap input registers   clocked with the top's tree                clocked early, 7.6 ps at the tree stage
+Function                  revision 1, revision 2 as a metal-only     revision 2's function at full layers
+                          ECO
+Revisions                 two                                        one
+Spare plan                clusters and grids of section Spare cells  the lane on a 4 x 3 grid (12 clusters,
+                                                                     288 spares), eq_train's grid at y 58
+                                                                     to 119 um
+Power grid                section Power grid                         the same
+Bumps                     35 um grid, 56 per net                     the same grid and origins, 50 per net
+Clocks and budgets        nominal and faster grades                  nominal grade only, the same budgets
+Limits                    nominal grade's                            the same, with the outline goals
+========================  =========================================  =========================================
+
 Partition hold budgets
 ----------------------
 

@@ -1,0 +1,102 @@
+Short derivative
+================
+
+The short derivative fits the slice into a row 200 um high. It is built by ``make OUTLINE=short``
+from revision 2's RTL at full layers, under ``build/short``, and signed off as ``eq_lane_short``,
+``eq_train_short`` and ``bojnice_eq_short``. The outlines and their derivation are in the
+Bojnice-EQ specification, section Short derivative. This record gives the trials that led to the
+settings, each with the cause it found and the fix that followed. The runs are listed in
+``runs/runs.csv`` as ``short_lane_*``, ``short_train_*`` and ``short_top_*``. Every trial ran the
+flow from synthesis to the routed layout with the settings named.
+
+Outlines
+--------
+
+================  ======================  ======================  ===========================
+Level             Release 1.3 die (um)    Derivative die (um)     Derivative core (um)
+================  ======================  ======================  ===========================
+``eq_lane``       88.560 x 129.600        136.080 x 84.240        133.920 x 82.080
+``eq_train``      43.632 x 267.840        64.800 x 177.120        62.640 x 174.960
+``bojnice_eq``    251.856 x 295.920       368.064 x 198.720       365.904 x 196.560
+================  ======================  ======================  ===========================
+
+Both partitions take less die area than their released outlines (11,463.4 against 11,477.4 um2
+and 11,477.4 against 11,686.4 um2). Every core height is a multiple of 2.16 um, so that the
+mirrored lanes keep their pins on the top's M4 tracks. The lanes' height of 84.24 um is the
+tallest that leaves the top under 200 um with the strips below.
+
+Lane channels
+-------------
+
+Each position's eight SRAMs stand in a row, position 0 along the north edge and position 1 along
+the south edge. Banks 2t and 2t + 1, whose read words the pair register of tap t adds, face one
+channel between them (MY and R0). The channels are 14.76 um wide (12.80 um for the last pair),
+against 23.5 um in release 1.3, where each channel served four SRAMs on each side. The routes of
+every SRAM pin leave the channel at its mouth into the band between the rows, and the global
+router runs them up the column of gcells next to the R0 SRAM's pin edge. There, 12 routes fill
+the 12 tracks that pin access leaves of 16, so ``check-channels`` reads 100% on M3.
+
+=============  =========================================================  ======================
+Run            Change                                                     Edges at 90% or more
+=============  =========================================================  ======================
+short_lane_1   pins spread over the whole south edge                      27
+short_lane_2   soft blockages over the pin channels                       124
+short_lane_3   no blockages, south pins over the SRAM bodies               29
+short_lane_4   short_lane_3 with M3 derated by 0.3 in global routing      743
+short_lane_5   M2 derated by 0.2 and M3 by 0.4                            724
+short_lane_6   blockages and M3 derated by 0.3                            1,062
+short_lane_7   each tap's 68 pair registers fenced into its channel       359
+short_lane_8   south row turned over (R180, MX)                           routing stopped
+short_lane_9   east strip 6.0 um, channels 0.5 um wider                   36
+short_lane_10  short_lane_3 with chains along the tree, scan pins east    19
+short_lane_11  short_lane_10 with spares on a 4 x 3 grid                 20
+=============  =========================================================  ======================
+
+Keeping logic out of the channels (short_lane_2) sent every pin route through the mouths, and
+fencing the pair registers into them (short_lane_7) filled every layer with the adders' own wires.
+A derated M3 (short_lane_4 to short_lane_6) lowers the tracks that the check counts as free as
+much as it moves routes away. Turned over, the south row's pins fall off the M4 tracks
+(short_lane_8). The lane routes clean in every trial with no global-route overflow, but the
+target of under 90% in the macro channels is missed, and it stays open in ``tb/pending``.
+
+Top strips and statistics
+-------------------------
+
+The top's strips share 18.36 um of the slot's height, against 23.76 um in release 1.3 over a die
+1.46 times as wide. The error statistics hold 1,490 of the south fence's 1,943 registers, and
+the logic between them needs room beside the fence, since no other cell is placed inside it.
+
+=============  ============================================================  ==========================
+Run            Strips and fences                                             Worst setup (ps)
+=============  ============================================================  ==========================
+short_top_1    north 6.48, south 11.88, fence 6.48 deep                      -431.1 at placement
+short_top_2    fence 8.64 deep                                               -552.6 at placement
+short_top_3    fence 4.32 deep                                               -54.2 after the tree
+short_top_4    north 4.32, south 14.04, fence 6.48 deep                      -62.9 after the tree
+short_top_5    statistics unfenced                                           -72.8 after the tree
+short_top_7    statistics fenced apart, 210 x 8.64 um                        -498.6 after the tree
+short_top_10   north 4.32, south 14.04, fence 4.32 deep                      scan paths only
+=============  ============================================================  ==========================
+
+With a deep fence, the squarers and adders between the statistics registers found no room in the
+south strip and were placed in the north strip, 185 um away (short_top_1, short_top_2). Without
+a fence, half of the statistics went north as well, because both strips lie as far from the
+lanes' error pins (short_top_5). In short_top_3 the repair on the global routes, called for by
+-52.8 ps, inserted 23,674 buffers and left 18,573 tracks of overflow. The north strip now keeps
+release 1.3's area at 4.32 um, and the south strip takes the rest with a fence 4.32 um deep.
+
+Scan chains, pins and overlap registers
+---------------------------------------
+
+Stitched by location, the top carried 249 of its 1,472 delay cells on scan hops and the lane 31 of
+967. Every level's chains are now stitched again along the clock tree, which left 0 delay cells
+on the lane's hops, 24 on eq_train's and 7 on the top's (short_lane_10, short_train_1,
+short_top_12).
+
+With the chains along the tree, lane 0's last flop stood at the lane's west end, and its
+``scan_out`` missed setup by 127.1 ps on the way to the chip's scan pins at the east end of the
+die (short_top_11). The lane's scan pins moved to 121 to 125 um along its south edge, the end
+that faces eq_train. Then five hold delay cells (290 ps at SS) on each ``ovl_in`` path left
+them 36.9 ps short on the global routes. As in the faster grade, the overlap input registers are
+clocked 21.0 ps ahead of the mean at SS, and the top's ECO stage closed setup at +2.0 ps and hold at
++5.5 ps (short_top_12).
