@@ -41,7 +41,7 @@ Run            Change                                                     Edges 
 =============  =========================================================  ======================
 short_lane_1   pins spread over the whole south edge                      27
 short_lane_2   soft blockages over the pin channels                       124
-short_lane_3   no blockages, south pins over the SRAM bodies               29
+short_lane_3   no blockages, south pins over the SRAM bodies              29
 short_lane_4   short_lane_3 with M3 derated by 0.3 in global routing      743
 short_lane_5   M2 derated by 0.2 and M3 by 0.4                            724
 short_lane_6   blockages and M3 derated by 0.3                            1,062
@@ -49,7 +49,7 @@ short_lane_7   each tap's 68 pair registers fenced into its channel       359
 short_lane_8   south row turned over (R180, MX)                           routing stopped
 short_lane_9   east strip 6.0 um, channels 0.5 um wider                   36
 short_lane_10  short_lane_3 with chains along the tree, scan pins east    19
-short_lane_11  short_lane_10 with spares on a 4 x 3 grid                 20
+short_lane_11  short_lane_10 with spares on a 4 x 3 grid                  20
 =============  =========================================================  ======================
 
 Keeping logic out of the channels (short_lane_2) sent every pin route through the mouths, and
