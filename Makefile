@@ -467,11 +467,18 @@ check-top-floorplan:
 # Each net's bumps stand on a 35 um grid, the two nets offset by half a
 # pitch in x and y, with 16 um pads on the M9 straps (Bojnice-EQ
 # integration notes, section Bump positions). The points go into the top's
-# sign-off configuration.
+# sign-off configuration. The short derivative's grid is shifted so that a
+# pad of each net stands about 13 um from the centre of every lane, where
+# sign-off draws the lane's current: with release 1.3's origins the VSS pads
+# stood up to 19.4 um away and VSS dropped 2.36% at u_lane3.
 .PHONY: bump-sources
+BUMP_ORIGINS = VDD=12.2,16.7 VSS=29.7,34.2
+ifeq ($(OUTLINE),short)
+BUMP_ORIGINS = VDD=26.5,16.1 VSS=9.0,33.6
+endif
 bump-sources: $(TOP_FLOW)/final.odb
 	python3 scripts/bump_sources.py $(TOP_FLOW)/final.def signoff/bojnice_eq$(GRADE_SUFFIX).toml --layer M9 \
-		--pitch 35 --pad 16 --origin VDD=12.2,16.7 --origin VSS=29.7,34.2
+		--pitch 35 --pad 16 $(BUMP_ORIGINS:%=--origin %)
 
 # SRAM power in the sign-off power analysis of each level
 SRAM_POWER_LEVELS ?= eq_lane eq_train bojnice_eq

@@ -424,18 +424,20 @@ where the chip's floorplan expects release 1.3's slice, because its outline and 
 Bump positions of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bumps follow the rules of section Bump positions, from the same origins, on the derivative's
-die. A bump counts where its 16 um pad lies wholly on the die.
+The bumps follow the rules of section Bump positions, on the same 35 um pitch with 16 um pads and
+the two grids offset by 17.5 um, but from origins of their own, which put a pad of each rail about
+13 um from the centre of every lane (Bojnice-EQ specification, section Short derivative, Power
+grid and bumps). A bump counts where its pad lies wholly on the die.
 
 ======  ======================  ======================  =====
-Rail    x (um), i = 0 to 9      y (um), j = 0 to 4      Bumps
+Rail    x (um)                  y (um), j = 0 to 4      Bumps
 ======  ======================  ======================  =====
-VDD     12.2 + 35 i             16.7 + 35 j             50
-VSS     29.7 + 35 i             34.2 + 35 j             50
+VDD     26.5 + 35 i, i = 0..9   16.1 + 35 j             50
+VSS     9.0 + 35 i, i = 0..10   33.6 + 35 j             55
 ======  ======================  ======================  =====
 
 The derivative's power density is about 3.8 W/mm2, within the 5 W/mm2 for which the pitch was
-chosen, and each bump carries about 12% more current than in release 1.3.
+chosen.
 
 Partition budgets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

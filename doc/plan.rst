@@ -907,7 +907,7 @@ Level                 Delay cells on scan hops, of all
 ====================  =================================
 ``eq_lane_short``     0 of 648
 ``eq_train_short``    24 of 198
-``bojnice_eq_short``  5 of 1,164
+``bojnice_eq_short``  6 of 2,587
 ====================  =================================
 
 Power grid and bumps
@@ -915,25 +915,31 @@ Power grid and bumps
 
 The grid follows the rules of section Power grid at every level. The partitions carry M1 and M2
 rails, M5 and M6 straps 5.4 um apart and their supply pins on M6, with M5 straps 2.4 um apart over
-each SRAM. The top adds M7 straps 5.4 um apart and the M8 and M9 mesh at 7.2 um.
+each SRAM. The top adds M7 straps 5.4 um apart and the M8 and M9 mesh at 6.4 um, their least pitch
+with 1.6 um straps, where release 1.3 has 7.2 um.
 
-The bumps stand on the same 35 um grid with 16 um pads, the two nets offset by half a pitch, from
-the same origins. A pad counts when it lies wholly on the die, as the feed points of sign-off are
-written:
+The bumps stand on the same 35 um grid with 16 um pads, the two nets offset by half a pitch. A pad
+counts when it lies wholly on the die, as the feed points of sign-off are written:
 
 ======  ======================  ======================  ======  ===========
-Rail    x (um), i = 0 to 9      y (um), j = 0 to 4      Bumps   Release 1.3
+Rail    x (um)                  y (um), j = 0 to 4      Bumps   Release 1.3
 ======  ======================  ======================  ======  ===========
-VDD     12.2 + 35 i             16.7 + 35 j             50      56
-VSS     29.7 + 35 i             34.2 + 35 j             50      56
+VDD     26.5 + 35 i, i = 0..9   16.1 + 35 j             50      56
+VSS     9.0 + 35 i, i = 0..10   33.6 + 35 j             55      56
 ======  ======================  ======================  ======  ===========
+
+Sign-off draws each lane's current at the lane's centre (73.464 or 294.528 um across, 57.1 or
+150.3 um up), so the drop at the top follows the distance from those points to the nearest pad
+of each net. With release 1.3's origins (VDD 12.2, 16.7 and VSS 29.7, 34.2 um) the VSS pads stood
+up to 19.4 um from a lane's centre, and VSS dropped 2.36% at ``u_lane3`` against the 2.0%
+allowed (top of commit ``f1202ab``, run ``short_top_16``). The origins above put a pad of each net
+12.8 to 13.4 um from every lane's centre, and with the denser mesh the drop was 1.53% on VDD and
+1.64% on VSS at the lanes (run ``short_ir_1``). The chip's bump map for the derivative must follow
+these origins, which differ from release 1.3's.
 
 The slice's power of about 0.278 W (release 1.3) over the derivative's 0.0731 mm2 gives
 3.80 W/mm2, against 3.73 W/mm2 in release 1.3 and the 5 W/mm2 for which the 35 um pitch was
-chosen, so the pitch holds. Each bump carries 12% more current. The last VDD bumps stand 40.9 um
-from the east edge and 42.0 um from the north edge (29.7 and 34.2 um in release 1.3), so the
-north-east corner is fed from farther away. The IR drop of the derivative was not analysed on
-these layouts.
+chosen, so the pitch holds.
 
 Stage and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -977,14 +983,22 @@ it, hold repair put five delay cells (290 ps at SS) on each ``ovl_in`` path, whi
 setup by up to 37 ps on the global routes.
 
 In short_top_3 the repair on the global routes put 23,674 buffers on long wires, and global routing
-overflowed there and again in short_top_13. Misses on the global routes down to -70 ps of setup and -10 ps of
-hold are therefore left to the ECO stage, which repairs them on the extracted wires. The ECO stage
-also takes delay cells off paths under the setup margin where hold has room, because the overlap
-registers' branch comes earlier on the routed layout than the tree stage estimated. On
-short_top_16 the global routes read +4.9 ps of setup at SS and -1.4 ps of hold at FF, and the routed
-layout +7.5 ps of setup and +5.5 ps of hold, so the ECO stage had nothing to repair and the top's
-flow closed with +7.5 ps of setup and +5.5 ps of hold. Sign-off timing was not run on these
-layouts.
+overflowed there and again in short_top_13. Misses on the global routes down to -70 ps of setup and
+-10 ps of hold are therefore left to the ECO stage, which repairs them on the extracted wires. The
+ECO stage also takes delay cells off paths under the setup margin where hold has room, because the
+overlap registers' branch comes earlier on the routed layout than the tree stage estimated. The
+overlap input paths keep a window of only a few ps between setup at SS and hold at FF, and the
+flow read their hold 3.6 ps better than sign-off (run ``rec_short_top_2``, -1.4 ps at
+``u_align.overlap_codes[3]``), so the top's ECO stage repairs hold to 8 ps and may spend setup
+down to 0 ps. On the final layout (run ``short_top_18``) sign-off read +3.2 ps of setup and
++0.2 ps of hold (run ``short_slack_1``).
+
+The top carries 2,587 delay cells, against 796 in release 1.3, almost all put in by the repair
+after the tree on the update word from u_train to the lanes. The top's tree delays its own
+registers to the partitions' mean, but not the partitions against each other, and in the
+derivative the lanes' registers end 9 to 18 ps after u_train's at FF after the tree (lanes 0 and
+1 the latest), where in release 1.3 they ended within 1.8 ps of u_train's (run ``release_11``).
+Each of the 2,272 update bits then needs hold delay at the top. This is listed as a weakness of the derivative.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -1060,7 +1074,7 @@ Spare plan                clusters and grids of section Spare cells  the lane on
                                                                      288 spares), eq_train's grid at y 58
                                                                      to 119 um
 Power grid                section Power grid                         the same
-Bumps                     35 um grid, 56 per net                     the same grid and origins, 50 per net
+Bumps                     35 um grid, 56 per net                     the same grid, origins moved, 50 and 55
 Clocks and budgets        nominal and faster grades                  nominal grade only, the same budgets
 Limits                    nominal grade's                            the same, with the outline goals
 ========================  =========================================  =========================================

@@ -222,10 +222,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
 # hold up to 5 ps short on the global routes. There the repair put about
 # 21,000 buffers on long wires and global routing overflowed, so such
 # misses are left to the ECO stage on the extracted wires.
+# The M8 and M9 mesh stands at its least pitch, 6.4 um, which takes about
+# a tenth off the drop between the bumps and the lanes' centres.
+# The overlap input paths keep a window of only a few ps between setup at
+# SS and hold at FF, where the flow read hold 3.6 ps better than sign-off,
+# so the ECO stage repairs hold to 8 ps and may spend setup down to 0 ps.
 # The overlap input registers' branch comes about 70 ps earlier on the
 # routed layout than the tree stage estimated, so the ECO stage takes off
 # the delay cells that their paths no longer need for hold.
 if {$outline eq "short"} {
+    set mesh_pitch 6.4
+    set eco_setup_margin 0
+    set eco_hold_margin 8
     set route_repair_slack -70
     set route_repair_hold -10
     set eco_drop_delay_cells 1

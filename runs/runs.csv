@@ -201,3 +201,13 @@ short_top_14,2026-12-25,bojnice_eq_short,eco,-48.1,-911,+4.7,0,0,,16501,misses o
 short_top_15,2026-12-25,bojnice_eq_short,eco,-5.2,-23.7,+9.3,0,0,,17403,AXI fence dropped: ovl_in paths -5.2 ps after the ECO with five HB1 cells each; overlap registers 99 ps ahead of the reference register on the routed layout against 27 ps at the tree stage
 short_top_15b,2026-12-25,bojnice_eq_short,eco,-9.0,-15.6,+8.4,0,0,,,early lead 5 ps (11.6 ps at the tree stage, 85 ps routed): ovl_in -9.0 ps after the ECO
 short_top_16,2026-12-25,bojnice_eq_short,eco,+7.5,0,+5.5,0,0,,15879,ECO takes delay cells off setup misses where hold has room (16 cells on short_top_15b: +5.1 ps); with short_lane_11's views no ECO was needed; 1164 delay cells, 5 on scan hops (4c939b3)
+rec_short_top_1,2026-12-25,bojnice_eq_short,signoff,,,,,,,,signoff run --record on short_top_16 (f1202ab): ir FAIL drop/VSS 2.3551% at u_lane3 (294.528 57.291) against 2.0%; VDD 1.48%; every other check that had run passed
+short_top_17,2026-12-25,bojnice_eq_short,eco,+5.2,0,+2.2,0,0,,,M8 and M9 mesh at 6.4 um and bump origins VDD 26.5 16.1 / VSS 9.0 33.6: flow ECO setup +5.2 hold +2.2 ps
+short_ir_1,2026-12-25,bojnice_eq_short,signoff,,,,,,,,signoff run --only ir on short_top_17 with its bump feeds: PASS drop/VDD 1.5306% at u_lane2 and drop/VSS 1.6431% at u_lane0
+rec_short_top_2,2026-12-25,bojnice_eq_short,signoff,,,-1.4,,,,,signoff run --only placement routing slack power --record on short_top_17: slack FAIL hold/func/FF -1.4 ps ovl_in[3] to u_align.overlap_codes[3] (8 endpoints)
+short_top_18,2026-12-25,bojnice_eq_short,eco,-2.8,-4.6,+4.3,0,0,,,short_top_17's routed layout with the ECO repairing hold to 8 ps and setup to 0 ps; 2587 delay cells (6 on scan hops)
+short_slack_1,2026-12-25,bojnice_eq_short,signoff,+3.2,0,+0.2,,,,,signoff run --only slack on short_top_18: PASS setup +3.2 ps hold +0.19 ps
+rec_short_lane_1,2026-12-25,eq_lane_short,signoff,,,,,0,,,signoff run --record on short_lane_10 (3f290f6): SIGNOFF PASS; superseded by rec_short_lane_2
+rec_short_lane_2,2026-12-25,eq_lane_short,signoff,+38.3,0,+9.6,,0,1246.1,8692,signoff run --record on short_lane_11 (4c939b3): SIGNOFF PASS, 27 checks; its figures are runs/signoff.csv's eq_lane_short rows
+rec_short_train_1,2026-12-25,eq_train_short,signoff,+42.6,0,+8.7,,0,3477.1,22421,signoff run --record on short_train_1 (3f290f6): SIGNOFF PASS, 27 checks; its figures are runs/signoff.csv's eq_train_short rows
+rec_short_top_3,2026-12-25,bojnice_eq_short,signoff,+3.2,0,+0.2,,,2353.8,,signoff run --only placement routing slack power --record on short_top_18: all four PASS; its figures are runs/signoff.csv's bojnice_eq_short rows

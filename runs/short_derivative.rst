@@ -98,5 +98,53 @@ With the chains along the tree, lane 0's last flop stood at the lane's west end,
 die (short_top_11). The lane's scan pins moved to 121 to 125 um along its south edge, the end
 that faces eq_train. Then five hold delay cells (290 ps at SS) on each ``ovl_in`` path left
 them 36.9 ps short on the global routes. As in the faster grade, the overlap input registers are
-clocked 21.0 ps ahead of the mean at SS, and the top's ECO stage closed setup at +2.0 ps and hold at
-+5.5 ps (short_top_12).
+clocked ahead of the mean, and the top's ECO stage closed setup at +2.0 ps and hold at +5.5 ps
+(short_top_12). The overlap registers' branch then came 70 ps earlier on the routed layout than
+at the tree stage, so the ECO stage was given a step that takes delay cells off paths under the
+setup margin where hold has room (16 cells on short_top_15b, -9.0 to +5.1 ps).
+
+Supply drop at the top
+----------------------
+
+The first sign-off of the derivative's top (``rec_short_top_1``, on ``short_top_16``) failed the
+static IR drop on VSS, 2.36% at ``u_lane3`` against the 2.0% that the top may take:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 1110 s
+            fail drop/VSS: 2.3551 % (at most 2), 16.5 mV at u_lane3 (294.528, 57.291)
+
+Sign-off draws each lane's current at the lane's centre, and the worst nodes were those four
+centres, ordered by their distance to the nearest pad of the net. With release 1.3's bump origins
+the derivative's wider die left the VSS pads 14.1 to 19.4 um from the lanes' centres (drops of
+14.5 to 16.5 mV) and the VDD pads 5.9 to 10.8 um (5.7 to 10.4 mV). New origins for the
+derivative (VDD 26.5, 16.1 um, VSS 9.0, 33.6 um, still 35 um apart and offset by half a pitch)
+put a pad of each net 12.8 to 13.4 um from every centre, and the M8 and M9 mesh went from 7.2 to
+its least pitch of 6.4 um.
+
+=========  ==============================  ==============================
+Rail       ``rec_short_top_1``             ``short_ir_1``
+=========  ==============================  ==============================
+VDD        1.48% (10.4 mV at ``u_lane1``)  1.53% (10.7 mV at ``u_lane2``)
+VSS        2.36% (16.5 mV at ``u_lane3``)  1.64% (11.5 mV at ``u_lane0``)
+=========  ==============================  ==============================
+
+``short_ir_1`` ran only the IR check, on the layout of ``short_top_17``, whose flow ended with
++5.2 ps of setup and +2.2 ps of hold. The whole sign-off of that layout is the derivative's
+release run.
+
+Overlap inputs at sign-off
+--------------------------
+
+Sign-off of ``short_top_17`` (``rec_short_top_2``, checks placement, routing, slack and power)
+failed hold on eight ``ovl_in`` paths, by up to 1.4 ps, where the flow had read +2.2 ps. Their
+window between setup at SS and hold at FF is a few ps wide, and the ECO stage, holding 5 ps of
+setup, had stopped at +2.2 ps of hold. It now repairs hold to 8 ps and may spend setup down to
+0 ps (``short_top_18``): the flow read -2.8 ps of setup and +4.3 ps of hold, and sign-off's slack
+check +3.2 ps of setup and +0.2 ps of hold (``short_slack_1``).
+
+The top of ``short_top_18`` carries 2,587 delay cells (6 on scan hops). The repair after the tree
+found 1,665 hold misses, most of them on the update word into the lanes: the top's tree brings the
+partitions to the mean of its own registers but leaves the lanes 9 to 18 ps after u_train at FF
+(within 1.8 ps in ``release_11``), and every update bit then needs delay at the top. Balancing the partitions against each other
+in the top's tree stage was not tried, so this stays a weakness of the derivative.

@@ -57,6 +57,20 @@ bojnice_eq_fast_eco,setup_slack_ns,0.027674
 bojnice_eq_fast_eco,synth_cells,9152
 bojnice_eq_fast_eco,timed_endpoints,15304
 bojnice_eq_fast_eco,wire_length_um,310894
+bojnice_eq_short,bench_latency_cycles,8
+bojnice_eq_short,bench_symbols_per_cycle,8
+bojnice_eq_short,cell_area_um2,2353.82
+bojnice_eq_short,core_area_um2,71922.1
+bojnice_eq_short,die_area_um2,73141.7
+bojnice_eq_short,excepted_endpoints,0
+bojnice_eq_short,exceptions,2
+bojnice_eq_short,hold_slack_ns,0.000191
+bojnice_eq_short,period_ns,0.9475
+bojnice_eq_short,power_mw,279.994
+bojnice_eq_short,setup_slack_ns,0.003192
+bojnice_eq_short,synth_cells,9017
+bojnice_eq_short,timed_endpoints,15304
+bojnice_eq_short,wire_length_um,307218
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1220.19
@@ -115,6 +129,20 @@ eq_lane_fast_eco,setup_slack_ns,0.033413
 eq_lane_fast_eco,synth_cells,5690
 eq_lane_fast_eco,timed_endpoints,9752
 eq_lane_fast_eco,wire_length_um,132958
+eq_lane_short,bench_latency_cycles,8
+eq_lane_short,bench_symbols_per_cycle,8
+eq_lane_short,cell_area_um2,1246.07
+eq_lane_short,core_area_um2,10992.2
+eq_lane_short,die_area_um2,11463.4
+eq_lane_short,excepted_endpoints,0
+eq_lane_short,exceptions,2
+eq_lane_short,hold_slack_ns,0.009589
+eq_lane_short,period_ns,0.9475
+eq_lane_short,power_mw,58.7762
+eq_lane_short,setup_slack_ns,0.038322
+eq_lane_short,synth_cells,5876
+eq_lane_short,timed_endpoints,9760
+eq_lane_short,wire_length_um,148046
 eq_train,bench_latency_cycles,8
 eq_train,bench_symbols_per_cycle,8
 eq_train,cell_area_um2,3525.17
@@ -173,3 +201,17 @@ eq_train_fast_eco,setup_slack_ns,0.022135
 eq_train_fast_eco,synth_cells,16721
 eq_train_fast_eco,timed_endpoints,26548
 eq_train_fast_eco,wire_length_um,301657
+eq_train_short,bench_latency_cycles,8
+eq_train_short,bench_symbols_per_cycle,8
+eq_train_short,cell_area_um2,3477.14
+eq_train_short,core_area_um2,10959.5
+eq_train_short,die_area_um2,11477.4
+eq_train_short,excepted_endpoints,0
+eq_train_short,exceptions,2
+eq_train_short,hold_slack_ns,0.008674
+eq_train_short,period_ns,0.9475
+eq_train_short,power_mw,31.2563
+eq_train_short,setup_slack_ns,0.042593
+eq_train_short,synth_cells,16632
+eq_train_short,timed_endpoints,26560
+eq_train_short,wire_length_um,265165

@@ -70,8 +70,8 @@ reason = "the register map decodes word addresses, so the byte-offset bits are n
 # from the final layout's M9 straps by make bump-sources
 # begin bump feeds, written by scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 20.680, 9.700], ["M9", 20.680, 16.700], ["M9", 20.680, 23.700], ["M9", 13.480, 9.700], ["M9", 13.480, 16.700], ["M9", 13.480, 23.700], ["M9", 6.280, 9.700], ["M9", 6.280, 16.700], ["M9", 6.280, 23.700], ["M9", 20.680, 44.700], ["M9", 20.680, 51.700], ["M9", 20.680, 58.700], ["M9", 13.480, 44.700], ["M9", 13.480, 51.700], ["M9", 13.480, 58.700], ["M9", 6.280, 44.700], ["M9", 6.280, 51.700], ["M9", 6.280, 58.700], ["M9", 20.680, 79.700], ["M9", 20.680, 86.700], ["M9", 20.680, 93.700], ["M9", 13.480, 79.700], ["M9", 13.480, 86.700], ["M9", 13.480, 93.700], ["M9", 6.280, 79.700], ["M9", 6.280, 86.700], ["M9", 6.280, 93.700], ["M9", 20.680, 114.700], ["M9", 20.680, 121.700], ["M9", 20.680, 128.700], ["M9", 13.480, 114.700], ["M9", 13.480, 121.700], ["M9", 13.480, 128.700], ["M9", 6.280, 114.700], ["M9", 6.280, 121.700], ["M9", 6.280, 128.700], ["M9", 20.680, 149.700], ["M9", 20.680, 156.700], ["M9", 20.680, 163.700], ["M9", 13.480, 149.700], ["M9", 13.480, 156.700], ["M9", 13.480, 163.700], ["M9", 6.280, 149.700], ["M9", 6.280, 156.700], ["M9", 6.280, 163.700], ["M9", 49.480, 9.700], ["M9", 49.480, 16.700], ["M9", 49.480, 23.700], ["M9", 42.280, 9.700], ["M9", 42.280, 16.700], ["M9", 42.280, 23.700], ["M9", 49.480, 44.700], ["M9", 49.480, 51.700], ["M9", 49.480, 58.700], ["M9", 42.280, 44.700], ["M9", 42.280, 51.700], ["M9", 42.280, 58.700], ["M9", 49.480, 79.700], ["M9", 49.480, 86.700], ["M9", 49.480, 93.700], ["M9", 42.280, 79.700], ["M9", 42.280, 86.700], ["M9", 42.280, 93.700], ["M9", 49.480, 114.700], ["M9", 49.480, 121.700], ["M9", 49.480, 128.700], ["M9", 42.280, 114.700], ["M9", 42.280, 121.700], ["M9", 42.280, 128.700], ["M9", 49.480, 149.700], ["M9", 49.480, 156.700], ["M9", 49.480, 163.700], ["M9", 42.280, 149.700], ["M9", 42.280, 156.700], ["M9", 42.280, 163.700], ["M9", 85.480, 9.700], ["M9", 85.480, 16.700], ["M9", 85.480, 23.700], ["M9", 78.280, 9.700], ["M9", 78.280, 16.700], ["M9", 78.280, 23.700], ["M9", 85.480, 44.700], ["M9", 85.480, 51.700], ["M9", 85.480, 58.700], ["M9", 78.280, 44.700], ["M9", 78.280, 51.700], ["M9", 78.280, 58.700], ["M9", 85.480, 79.700], ["M9", 85.480, 86.700], ["M9", 85.480, 93.700], ["M9", 78.280, 79.700], ["M9", 78.280, 86.700], ["M9", 78.280, 93.700], ["M9", 85.480, 114.700], ["M9", 85.480, 121.700], ["M9", 85.480, 128.700], ["M9", 78.280, 114.700], ["M9", 78.280, 121.700], ["M9", 78.280, 128.700], ["M9", 85.480, 149.700], ["M9", 85.480, 156.700], ["M9", 85.480, 163.700], ["M9", 78.280, 149.700], ["M9", 78.280, 156.700], ["M9", 78.280, 163.700], ["M9", 121.480, 9.700], ["M9", 121.480, 16.700], ["M9", 121.480, 23.700], ["M9", 114.280, 9.700], ["M9", 114.280, 16.700], ["M9", 114.280, 23.700], ["M9", 121.480, 44.700], ["M9", 121.480, 51.700], ["M9", 121.480, 58.700], ["M9", 114.280, 44.700], ["M9", 114.280, 51.700], ["M9", 114.280, 58.700], ["M9", 121.480, 79.700], ["M9", 121.480, 86.700], ["M9", 121.480, 93.700], ["M9", 114.280, 79.700], ["M9", 114.280, 86.700], ["M9", 114.280, 93.700], ["M9", 121.480, 114.700], ["M9", 121.480, 121.700], ["M9", 121.480, 128.700], ["M9", 114.280, 114.700], ["M9", 114.280, 121.700], ["M9", 114.280, 128.700], ["M9", 121.480, 149.700], ["M9", 121.480, 156.700], ["M9", 121.480, 163.700], ["M9", 114.280, 149.700], ["M9", 114.280, 156.700], ["M9", 114.280, 163.700], ["M9", 157.480, 9.700], ["M9", 157.480, 16.700], ["M9", 157.480, 23.700], ["M9", 150.280, 9.700], ["M9", 150.280, 16.700], ["M9", 150.280, 23.700], ["M9", 157.480, 44.700], ["M9", 157.480, 51.700], ["M9", 157.480, 58.700], ["M9", 150.280, 44.700], ["M9", 150.280, 51.700], ["M9", 150.280, 58.700], ["M9", 157.480, 79.700], ["M9", 157.480, 86.700], ["M9", 157.480, 93.700], ["M9", 150.280, 79.700], ["M9", 150.280, 86.700], ["M9", 150.280, 93.700], ["M9", 157.480, 114.700], ["M9", 157.480, 121.700], ["M9", 157.480, 128.700], ["M9", 150.280, 114.700], ["M9", 150.280, 121.700], ["M9", 150.280, 128.700], ["M9", 157.480, 149.700], ["M9", 157.480, 156.700], ["M9", 157.480, 163.700], ["M9", 150.280, 149.700], ["M9", 150.280, 156.700], ["M9", 150.280, 163.700], ["M9", 193.480, 9.700], ["M9", 193.480, 16.700], ["M9", 193.480, 23.700], ["M9", 186.280, 9.700], ["M9", 186.280, 16.700], ["M9", 186.280, 23.700], ["M9", 179.080, 9.700], ["M9", 179.080, 16.700], ["M9", 179.080, 23.700], ["M9", 193.480, 44.700], ["M9", 193.480, 51.700], ["M9", 193.480, 58.700], ["M9", 186.280, 44.700], ["M9", 186.280, 51.700], ["M9", 186.280, 58.700], ["M9", 179.080, 44.700], ["M9", 179.080, 51.700], ["M9", 179.080, 58.700], ["M9", 193.480, 79.700], ["M9", 193.480, 86.700], ["M9", 193.480, 93.700], ["M9", 186.280, 79.700], ["M9", 186.280, 86.700], ["M9", 186.280, 93.700], ["M9", 179.080, 79.700], ["M9", 179.080, 86.700], ["M9", 179.080, 93.700], ["M9", 193.480, 114.700], ["M9", 193.480, 121.700], ["M9", 193.480, 128.700], ["M9", 186.280, 114.700], ["M9", 186.280, 121.700], ["M9", 186.280, 128.700], ["M9", 179.080, 114.700], ["M9", 179.080, 121.700], ["M9", 179.080, 128.700], ["M9", 193.480, 149.700], ["M9", 193.480, 156.700], ["M9", 193.480, 163.700], ["M9", 186.280, 149.700], ["M9", 186.280, 156.700], ["M9", 186.280, 163.700], ["M9", 179.080, 149.700], ["M9", 179.080, 156.700], ["M9", 179.080, 163.700], ["M9", 229.480, 9.700], ["M9", 229.480, 16.700], ["M9", 229.480, 23.700], ["M9", 222.280, 9.700], ["M9", 222.280, 16.700], ["M9", 222.280, 23.700], ["M9", 215.080, 9.700], ["M9", 215.080, 16.700], ["M9", 215.080, 23.700], ["M9", 229.480, 44.700], ["M9", 229.480, 51.700], ["M9", 229.480, 58.700], ["M9", 222.280, 44.700], ["M9", 222.280, 51.700], ["M9", 222.280, 58.700], ["M9", 215.080, 44.700], ["M9", 215.080, 51.700], ["M9", 215.080, 58.700], ["M9", 229.480, 79.700], ["M9", 229.480, 86.700], ["M9", 229.480, 93.700], ["M9", 222.280, 79.700], ["M9", 222.280, 86.700], ["M9", 222.280, 93.700], ["M9", 215.080, 79.700], ["M9", 215.080, 86.700], ["M9", 215.080, 93.700], ["M9", 229.480, 114.700], ["M9", 229.480, 121.700], ["M9", 229.480, 128.700], ["M9", 222.280, 114.700], ["M9", 222.280, 121.700], ["M9", 222.280, 128.700], ["M9", 215.080, 114.700], ["M9", 215.080, 121.700], ["M9", 215.080, 128.700], ["M9", 229.480, 149.700], ["M9", 229.480, 156.700], ["M9", 229.480, 163.700], ["M9", 222.280, 149.700], ["M9", 222.280, 156.700], ["M9", 222.280, 163.700], ["M9", 215.080, 149.700], ["M9", 215.080, 156.700], ["M9", 215.080, 163.700], ["M9", 265.480, 9.700], ["M9", 265.480, 16.700], ["M9", 265.480, 23.700], ["M9", 258.280, 9.700], ["M9", 258.280, 16.700], ["M9", 258.280, 23.700], ["M9", 251.080, 9.700], ["M9", 251.080, 16.700], ["M9", 251.080, 23.700], ["M9", 265.480, 44.700], ["M9", 265.480, 51.700], ["M9", 265.480, 58.700], ["M9", 258.280, 44.700], ["M9", 258.280, 51.700], ["M9", 258.280, 58.700], ["M9", 251.080, 44.700], ["M9", 251.080, 51.700], ["M9", 251.080, 58.700], ["M9", 265.480, 79.700], ["M9", 265.480, 86.700], ["M9", 265.480, 93.700], ["M9", 258.280, 79.700], ["M9", 258.280, 86.700], ["M9", 258.280, 93.700], ["M9", 251.080, 79.700], ["M9", 251.080, 86.700], ["M9", 251.080, 93.700], ["M9", 265.480, 114.700], ["M9", 265.480, 121.700], ["M9", 265.480, 128.700], ["M9", 258.280, 114.700], ["M9", 258.280, 121.700], ["M9", 258.280, 128.700], ["M9", 251.080, 114.700], ["M9", 251.080, 121.700], ["M9", 251.080, 128.700], ["M9", 265.480, 149.700], ["M9", 265.480, 156.700], ["M9", 265.480, 163.700], ["M9", 258.280, 149.700], ["M9", 258.280, 156.700], ["M9", 258.280, 163.700], ["M9", 251.080, 149.700], ["M9", 251.080, 156.700], ["M9", 251.080, 163.700], ["M9", 294.280, 9.700], ["M9", 294.280, 16.700], ["M9", 294.280, 23.700], ["M9", 287.080, 9.700], ["M9", 287.080, 16.700], ["M9", 287.080, 23.700], ["M9", 294.280, 44.700], ["M9", 294.280, 51.700], ["M9", 294.280, 58.700], ["M9", 287.080, 44.700], ["M9", 287.080, 51.700], ["M9", 287.080, 58.700], ["M9", 294.280, 79.700], ["M9", 294.280, 86.700], ["M9", 294.280, 93.700], ["M9", 287.080, 79.700], ["M9", 287.080, 86.700], ["M9", 287.080, 93.700], ["M9", 294.280, 114.700], ["M9", 294.280, 121.700], ["M9", 294.280, 128.700], ["M9", 287.080, 114.700], ["M9", 287.080, 121.700], ["M9", 287.080, 128.700], ["M9", 294.280, 149.700], ["M9", 294.280, 156.700], ["M9", 294.280, 163.700], ["M9", 287.080, 149.700], ["M9", 287.080, 156.700], ["M9", 287.080, 163.700], ["M9", 330.280, 9.700], ["M9", 330.280, 16.700], ["M9", 330.280, 23.700], ["M9", 323.080, 9.700], ["M9", 323.080, 16.700], ["M9", 323.080, 23.700], ["M9", 330.280, 44.700], ["M9", 330.280, 51.700], ["M9", 330.280, 58.700], ["M9", 323.080, 44.700], ["M9", 323.080, 51.700], ["M9", 323.080, 58.700], ["M9", 330.280, 79.700], ["M9", 330.280, 86.700], ["M9", 330.280, 93.700], ["M9", 323.080, 79.700], ["M9", 323.080, 86.700], ["M9", 323.080, 93.700], ["M9", 330.280, 114.700], ["M9", 330.280, 121.700], ["M9", 330.280, 128.700], ["M9", 323.080, 114.700], ["M9", 323.080, 121.700], ["M9", 323.080, 128.700], ["M9", 330.280, 149.700], ["M9", 330.280, 156.700], ["M9", 330.280, 163.700], ["M9", 323.080, 149.700], ["M9", 323.080, 156.700], ["M9", 323.080, 163.700]]
-sources.VSS = [["M9", 31.880, 27.200], ["M9", 31.880, 34.200], ["M9", 31.880, 41.200], ["M9", 24.680, 27.200], ["M9", 24.680, 34.200], ["M9", 24.680, 41.200], ["M9", 31.880, 62.200], ["M9", 31.880, 69.200], ["M9", 31.880, 76.200], ["M9", 24.680, 62.200], ["M9", 24.680, 69.200], ["M9", 24.680, 76.200], ["M9", 31.880, 97.200], ["M9", 31.880, 104.200], ["M9", 31.880, 111.200], ["M9", 24.680, 97.200], ["M9", 24.680, 104.200], ["M9", 24.680, 111.200], ["M9", 31.880, 132.200], ["M9", 31.880, 139.200], ["M9", 31.880, 146.200], ["M9", 24.680, 132.200], ["M9", 24.680, 139.200], ["M9", 24.680, 146.200], ["M9", 31.880, 167.200], ["M9", 31.880, 174.200], ["M9", 31.880, 181.200], ["M9", 24.680, 167.200], ["M9", 24.680, 174.200], ["M9", 24.680, 181.200], ["M9", 67.880, 27.200], ["M9", 67.880, 34.200], ["M9", 67.880, 41.200], ["M9", 60.680, 27.200], ["M9", 60.680, 34.200], ["M9", 60.680, 41.200], ["M9", 67.880, 62.200], ["M9", 67.880, 69.200], ["M9", 67.880, 76.200], ["M9", 60.680, 62.200], ["M9", 60.680, 69.200], ["M9", 60.680, 76.200], ["M9", 67.880, 97.200], ["M9", 67.880, 104.200], ["M9", 67.880, 111.200], ["M9", 60.680, 97.200], ["M9", 60.680, 104.200], ["M9", 60.680, 111.200], ["M9", 67.880, 132.200], ["M9", 67.880, 139.200], ["M9", 67.880, 146.200], ["M9", 60.680, 132.200], ["M9", 60.680, 139.200], ["M9", 60.680, 146.200], ["M9", 67.880, 167.200], ["M9", 67.880, 174.200], ["M9", 67.880, 181.200], ["M9", 60.680, 167.200], ["M9", 60.680, 174.200], ["M9", 60.680, 181.200], ["M9", 103.880, 27.200], ["M9", 103.880, 34.200], ["M9", 103.880, 41.200], ["M9", 96.680, 27.200], ["M9", 96.680, 34.200], ["M9", 96.680, 41.200], ["M9", 103.880, 62.200], ["M9", 103.880, 69.200], ["M9", 103.880, 76.200], ["M9", 96.680, 62.200], ["M9", 96.680, 69.200], ["M9", 96.680, 76.200], ["M9", 103.880, 97.200], ["M9", 103.880, 104.200], ["M9", 103.880, 111.200], ["M9", 96.680, 97.200], ["M9", 96.680, 104.200], ["M9", 96.680, 111.200], ["M9", 103.880, 132.200], ["M9", 103.880, 139.200], ["M9", 103.880, 146.200], ["M9", 96.680, 132.200], ["M9", 96.680, 139.200], ["M9", 96.680, 146.200], ["M9", 103.880, 167.200], ["M9", 103.880, 174.200], ["M9", 103.880, 181.200], ["M9", 96.680, 167.200], ["M9", 96.680, 174.200], ["M9", 96.680, 181.200], ["M9", 139.880, 27.200], ["M9", 139.880, 34.200], ["M9", 139.880, 41.200], ["M9", 132.680, 27.200], ["M9", 132.680, 34.200], ["M9", 132.680, 41.200], ["M9", 139.880, 62.200], ["M9", 139.880, 69.200], ["M9", 139.880, 76.200], ["M9", 132.680, 62.200], ["M9", 132.680, 69.200], ["M9", 132.680, 76.200], ["M9", 139.880, 97.200], ["M9", 139.880, 104.200], ["M9", 139.880, 111.200], ["M9", 132.680, 97.200], ["M9", 132.680, 104.200], ["M9", 132.680, 111.200], ["M9", 139.880, 132.200], ["M9", 139.880, 139.200], ["M9", 139.880, 146.200], ["M9", 132.680, 132.200], ["M9", 132.680, 139.200], ["M9", 132.680, 146.200], ["M9", 139.880, 167.200], ["M9", 139.880, 174.200], ["M9", 139.880, 181.200], ["M9", 132.680, 167.200], ["M9", 132.680, 174.200], ["M9", 132.680, 181.200], ["M9", 175.880, 27.200], ["M9", 175.880, 34.200], ["M9", 175.880, 41.200], ["M9", 168.680, 27.200], ["M9", 168.680, 34.200], ["M9", 168.680, 41.200], ["M9", 161.480, 27.200], ["M9", 161.480, 34.200], ["M9", 161.480, 41.200], ["M9", 175.880, 62.200], ["M9", 175.880, 69.200], ["M9", 175.880, 76.200], ["M9", 168.680, 62.200], ["M9", 168.680, 69.200], ["M9", 168.680, 76.200], ["M9", 161.480, 62.200], ["M9", 161.480, 69.200], ["M9", 161.480, 76.200], ["M9", 175.880, 97.200], ["M9", 175.880, 104.200], ["M9", 175.880, 111.200], ["M9", 168.680, 97.200], ["M9", 168.680, 104.200], ["M9", 168.680, 111.200], ["M9", 161.480, 97.200], ["M9", 161.480, 104.200], ["M9", 161.480, 111.200], ["M9", 175.880, 132.200], ["M9", 175.880, 139.200], ["M9", 175.880, 146.200], ["M9", 168.680, 132.200], ["M9", 168.680, 139.200], ["M9", 168.680, 146.200], ["M9", 161.480, 132.200], ["M9", 161.480, 139.200], ["M9", 161.480, 146.200], ["M9", 175.880, 167.200], ["M9", 175.880, 174.200], ["M9", 175.880, 181.200], ["M9", 168.680, 167.200], ["M9", 168.680, 174.200], ["M9", 168.680, 181.200], ["M9", 161.480, 167.200], ["M9", 161.480, 174.200], ["M9", 161.480, 181.200], ["M9", 211.880, 27.200], ["M9", 211.880, 34.200], ["M9", 211.880, 41.200], ["M9", 204.680, 27.200], ["M9", 204.680, 34.200], ["M9", 204.680, 41.200], ["M9", 197.480, 27.200], ["M9", 197.480, 34.200], ["M9", 197.480, 41.200], ["M9", 211.880, 62.200], ["M9", 211.880, 69.200], ["M9", 211.880, 76.200], ["M9", 204.680, 62.200], ["M9", 204.680, 69.200], ["M9", 204.680, 76.200], ["M9", 197.480, 62.200], ["M9", 197.480, 69.200], ["M9", 197.480, 76.200], ["M9", 211.880, 97.200], ["M9", 211.880, 104.200], ["M9", 211.880, 111.200], ["M9", 204.680, 97.200], ["M9", 204.680, 104.200], ["M9", 204.680, 111.200], ["M9", 197.480, 97.200], ["M9", 197.480, 104.200], ["M9", 197.480, 111.200], ["M9", 211.880, 132.200], ["M9", 211.880, 139.200], ["M9", 211.880, 146.200], ["M9", 204.680, 132.200], ["M9", 204.680, 139.200], ["M9", 204.680, 146.200], ["M9", 197.480, 132.200], ["M9", 197.480, 139.200], ["M9", 197.480, 146.200], ["M9", 211.880, 167.200], ["M9", 211.880, 174.200], ["M9", 211.880, 181.200], ["M9", 204.680, 167.200], ["M9", 204.680, 174.200], ["M9", 204.680, 181.200], ["M9", 197.480, 167.200], ["M9", 197.480, 174.200], ["M9", 197.480, 181.200], ["M9", 247.880, 27.200], ["M9", 247.880, 34.200], ["M9", 247.880, 41.200], ["M9", 240.680, 27.200], ["M9", 240.680, 34.200], ["M9", 240.680, 41.200], ["M9", 233.480, 27.200], ["M9", 233.480, 34.200], ["M9", 233.480, 41.200], ["M9", 247.880, 62.200], ["M9", 247.880, 69.200], ["M9", 247.880, 76.200], ["M9", 240.680, 62.200], ["M9", 240.680, 69.200], ["M9", 240.680, 76.200], ["M9", 233.480, 62.200], ["M9", 233.480, 69.200], ["M9", 233.480, 76.200], ["M9", 247.880, 97.200], ["M9", 247.880, 104.200], ["M9", 247.880, 111.200], ["M9", 240.680, 97.200], ["M9", 240.680, 104.200], ["M9", 240.680, 111.200], ["M9", 233.480, 97.200], ["M9", 233.480, 104.200], ["M9", 233.480, 111.200], ["M9", 247.880, 132.200], ["M9", 247.880, 139.200], ["M9", 247.880, 146.200], ["M9", 240.680, 132.200], ["M9", 240.680, 139.200], ["M9", 240.680, 146.200], ["M9", 233.480, 132.200], ["M9", 233.480, 139.200], ["M9", 233.480, 146.200], ["M9", 247.880, 167.200], ["M9", 247.880, 174.200], ["M9", 247.880, 181.200], ["M9", 240.680, 167.200], ["M9", 240.680, 174.200], ["M9", 240.680, 181.200], ["M9", 233.480, 167.200], ["M9", 233.480, 174.200], ["M9", 233.480, 181.200], ["M9", 276.680, 27.200], ["M9", 276.680, 34.200], ["M9", 276.680, 41.200], ["M9", 269.480, 27.200], ["M9", 269.480, 34.200], ["M9", 269.480, 41.200], ["M9", 276.680, 62.200], ["M9", 276.680, 69.200], ["M9", 276.680, 76.200], ["M9", 269.480, 62.200], ["M9", 269.480, 69.200], ["M9", 269.480, 76.200], ["M9", 276.680, 97.200], ["M9", 276.680, 104.200], ["M9", 276.680, 111.200], ["M9", 269.480, 97.200], ["M9", 269.480, 104.200], ["M9", 269.480, 111.200], ["M9", 276.680, 132.200], ["M9", 276.680, 139.200], ["M9", 276.680, 146.200], ["M9", 269.480, 132.200], ["M9", 269.480, 139.200], ["M9", 269.480, 146.200], ["M9", 276.680, 167.200], ["M9", 276.680, 174.200], ["M9", 276.680, 181.200], ["M9", 269.480, 167.200], ["M9", 269.480, 174.200], ["M9", 269.480, 181.200], ["M9", 312.680, 27.200], ["M9", 312.680, 34.200], ["M9", 312.680, 41.200], ["M9", 305.480, 27.200], ["M9", 305.480, 34.200], ["M9", 305.480, 41.200], ["M9", 312.680, 62.200], ["M9", 312.680, 69.200], ["M9", 312.680, 76.200], ["M9", 305.480, 62.200], ["M9", 305.480, 69.200], ["M9", 305.480, 76.200], ["M9", 312.680, 97.200], ["M9", 312.680, 104.200], ["M9", 312.680, 111.200], ["M9", 305.480, 97.200], ["M9", 305.480, 104.200], ["M9", 305.480, 111.200], ["M9", 312.680, 132.200], ["M9", 312.680, 139.200], ["M9", 312.680, 146.200], ["M9", 305.480, 132.200], ["M9", 305.480, 139.200], ["M9", 305.480, 146.200], ["M9", 312.680, 167.200], ["M9", 312.680, 174.200], ["M9", 312.680, 181.200], ["M9", 305.480, 167.200], ["M9", 305.480, 174.200], ["M9", 305.480, 181.200], ["M9", 348.680, 27.200], ["M9", 348.680, 34.200], ["M9", 348.680, 41.200], ["M9", 341.480, 27.200], ["M9", 341.480, 34.200], ["M9", 341.480, 41.200], ["M9", 348.680, 62.200], ["M9", 348.680, 69.200], ["M9", 348.680, 76.200], ["M9", 341.480, 62.200], ["M9", 341.480, 69.200], ["M9", 341.480, 76.200], ["M9", 348.680, 97.200], ["M9", 348.680, 104.200], ["M9", 348.680, 111.200], ["M9", 341.480, 97.200], ["M9", 341.480, 104.200], ["M9", 341.480, 111.200], ["M9", 348.680, 132.200], ["M9", 348.680, 139.200], ["M9", 348.680, 146.200], ["M9", 341.480, 132.200], ["M9", 341.480, 139.200], ["M9", 341.480, 146.200], ["M9", 348.680, 167.200], ["M9", 348.680, 174.200], ["M9", 348.680, 181.200], ["M9", 341.480, 167.200], ["M9", 341.480, 174.200], ["M9", 341.480, 181.200]]
+sources.VDD = [["M9", 31.880, 9.100], ["M9", 31.880, 16.100], ["M9", 31.880, 23.100], ["M9", 25.480, 9.100], ["M9", 25.480, 16.100], ["M9", 25.480, 23.100], ["M9", 19.080, 9.100], ["M9", 19.080, 16.100], ["M9", 19.080, 23.100], ["M9", 31.880, 44.100], ["M9", 31.880, 51.100], ["M9", 31.880, 58.100], ["M9", 25.480, 44.100], ["M9", 25.480, 51.100], ["M9", 25.480, 58.100], ["M9", 19.080, 44.100], ["M9", 19.080, 51.100], ["M9", 19.080, 58.100], ["M9", 31.880, 79.100], ["M9", 31.880, 86.100], ["M9", 31.880, 93.100], ["M9", 25.480, 79.100], ["M9", 25.480, 86.100], ["M9", 25.480, 93.100], ["M9", 19.080, 79.100], ["M9", 19.080, 86.100], ["M9", 19.080, 93.100], ["M9", 31.880, 114.100], ["M9", 31.880, 121.100], ["M9", 31.880, 128.100], ["M9", 25.480, 114.100], ["M9", 25.480, 121.100], ["M9", 25.480, 128.100], ["M9", 19.080, 114.100], ["M9", 19.080, 121.100], ["M9", 19.080, 128.100], ["M9", 31.880, 149.100], ["M9", 31.880, 156.100], ["M9", 31.880, 163.100], ["M9", 25.480, 149.100], ["M9", 25.480, 156.100], ["M9", 25.480, 163.100], ["M9", 19.080, 149.100], ["M9", 19.080, 156.100], ["M9", 19.080, 163.100], ["M9", 70.280, 9.100], ["M9", 70.280, 16.100], ["M9", 70.280, 23.100], ["M9", 63.880, 9.100], ["M9", 63.880, 16.100], ["M9", 63.880, 23.100], ["M9", 57.480, 9.100], ["M9", 57.480, 16.100], ["M9", 57.480, 23.100], ["M9", 70.280, 44.100], ["M9", 70.280, 51.100], ["M9", 70.280, 58.100], ["M9", 63.880, 44.100], ["M9", 63.880, 51.100], ["M9", 63.880, 58.100], ["M9", 57.480, 44.100], ["M9", 57.480, 51.100], ["M9", 57.480, 58.100], ["M9", 70.280, 79.100], ["M9", 70.280, 86.100], ["M9", 70.280, 93.100], ["M9", 63.880, 79.100], ["M9", 63.880, 86.100], ["M9", 63.880, 93.100], ["M9", 57.480, 79.100], ["M9", 57.480, 86.100], ["M9", 57.480, 93.100], ["M9", 70.280, 114.100], ["M9", 70.280, 121.100], ["M9", 70.280, 128.100], ["M9", 63.880, 114.100], ["M9", 63.880, 121.100], ["M9", 63.880, 128.100], ["M9", 57.480, 114.100], ["M9", 57.480, 121.100], ["M9", 57.480, 128.100], ["M9", 70.280, 149.100], ["M9", 70.280, 156.100], ["M9", 70.280, 163.100], ["M9", 63.880, 149.100], ["M9", 63.880, 156.100], ["M9", 63.880, 163.100], ["M9", 57.480, 149.100], ["M9", 57.480, 156.100], ["M9", 57.480, 163.100], ["M9", 102.280, 9.100], ["M9", 102.280, 16.100], ["M9", 102.280, 23.100], ["M9", 95.880, 9.100], ["M9", 95.880, 16.100], ["M9", 95.880, 23.100], ["M9", 89.480, 9.100], ["M9", 89.480, 16.100], ["M9", 89.480, 23.100], ["M9", 102.280, 44.100], ["M9", 102.280, 51.100], ["M9", 102.280, 58.100], ["M9", 95.880, 44.100], ["M9", 95.880, 51.100], ["M9", 95.880, 58.100], ["M9", 89.480, 44.100], ["M9", 89.480, 51.100], ["M9", 89.480, 58.100], ["M9", 102.280, 79.100], ["M9", 102.280, 86.100], ["M9", 102.280, 93.100], ["M9", 95.880, 79.100], ["M9", 95.880, 86.100], ["M9", 95.880, 93.100], ["M9", 89.480, 79.100], ["M9", 89.480, 86.100], ["M9", 89.480, 93.100], ["M9", 102.280, 114.100], ["M9", 102.280, 121.100], ["M9", 102.280, 128.100], ["M9", 95.880, 114.100], ["M9", 95.880, 121.100], ["M9", 95.880, 128.100], ["M9", 89.480, 114.100], ["M9", 89.480, 121.100], ["M9", 89.480, 128.100], ["M9", 102.280, 149.100], ["M9", 102.280, 156.100], ["M9", 102.280, 163.100], ["M9", 95.880, 149.100], ["M9", 95.880, 156.100], ["M9", 95.880, 163.100], ["M9", 89.480, 149.100], ["M9", 89.480, 156.100], ["M9", 89.480, 163.100], ["M9", 134.280, 9.100], ["M9", 134.280, 16.100], ["M9", 134.280, 23.100], ["M9", 127.880, 9.100], ["M9", 127.880, 16.100], ["M9", 127.880, 23.100], ["M9", 134.280, 44.100], ["M9", 134.280, 51.100], ["M9", 134.280, 58.100], ["M9", 127.880, 44.100], ["M9", 127.880, 51.100], ["M9", 127.880, 58.100], ["M9", 134.280, 79.100], ["M9", 134.280, 86.100], ["M9", 134.280, 93.100], ["M9", 127.880, 79.100], ["M9", 127.880, 86.100], ["M9", 127.880, 93.100], ["M9", 134.280, 114.100], ["M9", 134.280, 121.100], ["M9", 134.280, 128.100], ["M9", 127.880, 114.100], ["M9", 127.880, 121.100], ["M9", 127.880, 128.100], ["M9", 134.280, 149.100], ["M9", 134.280, 156.100], ["M9", 134.280, 163.100], ["M9", 127.880, 149.100], ["M9", 127.880, 156.100], ["M9", 127.880, 163.100], ["M9", 172.680, 9.100], ["M9", 172.680, 16.100], ["M9", 172.680, 23.100], ["M9", 166.280, 9.100], ["M9", 166.280, 16.100], ["M9", 166.280, 23.100], ["M9", 159.880, 9.100], ["M9", 159.880, 16.100], ["M9", 159.880, 23.100], ["M9", 172.680, 44.100], ["M9", 172.680, 51.100], ["M9", 172.680, 58.100], ["M9", 166.280, 44.100], ["M9", 166.280, 51.100], ["M9", 166.280, 58.100], ["M9", 159.880, 44.100], ["M9", 159.880, 51.100], ["M9", 159.880, 58.100], ["M9", 172.680, 79.100], ["M9", 172.680, 86.100], ["M9", 172.680, 93.100], ["M9", 166.280, 79.100], ["M9", 166.280, 86.100], ["M9", 166.280, 93.100], ["M9", 159.880, 79.100], ["M9", 159.880, 86.100], ["M9", 159.880, 93.100], ["M9", 172.680, 114.100], ["M9", 172.680, 121.100], ["M9", 172.680, 128.100], ["M9", 166.280, 114.100], ["M9", 166.280, 121.100], ["M9", 166.280, 128.100], ["M9", 159.880, 114.100], ["M9", 159.880, 121.100], ["M9", 159.880, 128.100], ["M9", 172.680, 149.100], ["M9", 172.680, 156.100], ["M9", 172.680, 163.100], ["M9", 166.280, 149.100], ["M9", 166.280, 156.100], ["M9", 166.280, 163.100], ["M9", 159.880, 149.100], ["M9", 159.880, 156.100], ["M9", 159.880, 163.100], ["M9", 204.680, 9.100], ["M9", 204.680, 16.100], ["M9", 204.680, 23.100], ["M9", 198.280, 9.100], ["M9", 198.280, 16.100], ["M9", 198.280, 23.100], ["M9", 204.680, 44.100], ["M9", 204.680, 51.100], ["M9", 204.680, 58.100], ["M9", 198.280, 44.100], ["M9", 198.280, 51.100], ["M9", 198.280, 58.100], ["M9", 204.680, 79.100], ["M9", 204.680, 86.100], ["M9", 204.680, 93.100], ["M9", 198.280, 79.100], ["M9", 198.280, 86.100], ["M9", 198.280, 93.100], ["M9", 204.680, 114.100], ["M9", 204.680, 121.100], ["M9", 204.680, 128.100], ["M9", 198.280, 114.100], ["M9", 198.280, 121.100], ["M9", 198.280, 128.100], ["M9", 204.680, 149.100], ["M9", 204.680, 156.100], ["M9", 204.680, 163.100], ["M9", 198.280, 149.100], ["M9", 198.280, 156.100], ["M9", 198.280, 163.100], ["M9", 243.080, 9.100], ["M9", 243.080, 16.100], ["M9", 243.080, 23.100], ["M9", 236.680, 9.100], ["M9", 236.680, 16.100], ["M9", 236.680, 23.100], ["M9", 230.280, 9.100], ["M9", 230.280, 16.100], ["M9", 230.280, 23.100], ["M9", 243.080, 44.100], ["M9", 243.080, 51.100], ["M9", 243.080, 58.100], ["M9", 236.680, 44.100], ["M9", 236.680, 51.100], ["M9", 236.680, 58.100], ["M9", 230.280, 44.100], ["M9", 230.280, 51.100], ["M9", 230.280, 58.100], ["M9", 243.080, 79.100], ["M9", 243.080, 86.100], ["M9", 243.080, 93.100], ["M9", 236.680, 79.100], ["M9", 236.680, 86.100], ["M9", 236.680, 93.100], ["M9", 230.280, 79.100], ["M9", 230.280, 86.100], ["M9", 230.280, 93.100], ["M9", 243.080, 114.100], ["M9", 243.080, 121.100], ["M9", 243.080, 128.100], ["M9", 236.680, 114.100], ["M9", 236.680, 121.100], ["M9", 236.680, 128.100], ["M9", 230.280, 114.100], ["M9", 230.280, 121.100], ["M9", 230.280, 128.100], ["M9", 243.080, 149.100], ["M9", 243.080, 156.100], ["M9", 243.080, 163.100], ["M9", 236.680, 149.100], ["M9", 236.680, 156.100], ["M9", 236.680, 163.100], ["M9", 230.280, 149.100], ["M9", 230.280, 156.100], ["M9", 230.280, 163.100], ["M9", 275.080, 9.100], ["M9", 275.080, 16.100], ["M9", 275.080, 23.100], ["M9", 268.680, 9.100], ["M9", 268.680, 16.100], ["M9", 268.680, 23.100], ["M9", 275.080, 44.100], ["M9", 275.080, 51.100], ["M9", 275.080, 58.100], ["M9", 268.680, 44.100], ["M9", 268.680, 51.100], ["M9", 268.680, 58.100], ["M9", 275.080, 79.100], ["M9", 275.080, 86.100], ["M9", 275.080, 93.100], ["M9", 268.680, 79.100], ["M9", 268.680, 86.100], ["M9", 268.680, 93.100], ["M9", 275.080, 114.100], ["M9", 275.080, 121.100], ["M9", 275.080, 128.100], ["M9", 268.680, 114.100], ["M9", 268.680, 121.100], ["M9", 268.680, 128.100], ["M9", 275.080, 149.100], ["M9", 275.080, 156.100], ["M9", 275.080, 163.100], ["M9", 268.680, 149.100], ["M9", 268.680, 156.100], ["M9", 268.680, 163.100], ["M9", 313.480, 9.100], ["M9", 313.480, 16.100], ["M9", 313.480, 23.100], ["M9", 307.080, 9.100], ["M9", 307.080, 16.100], ["M9", 307.080, 23.100], ["M9", 300.680, 9.100], ["M9", 300.680, 16.100], ["M9", 300.680, 23.100], ["M9", 313.480, 44.100], ["M9", 313.480, 51.100], ["M9", 313.480, 58.100], ["M9", 307.080, 44.100], ["M9", 307.080, 51.100], ["M9", 307.080, 58.100], ["M9", 300.680, 44.100], ["M9", 300.680, 51.100], ["M9", 300.680, 58.100], ["M9", 313.480, 79.100], ["M9", 313.480, 86.100], ["M9", 313.480, 93.100], ["M9", 307.080, 79.100], ["M9", 307.080, 86.100], ["M9", 307.080, 93.100], ["M9", 300.680, 79.100], ["M9", 300.680, 86.100], ["M9", 300.680, 93.100], ["M9", 313.480, 114.100], ["M9", 313.480, 121.100], ["M9", 313.480, 128.100], ["M9", 307.080, 114.100], ["M9", 307.080, 121.100], ["M9", 307.080, 128.100], ["M9", 300.680, 114.100], ["M9", 300.680, 121.100], ["M9", 300.680, 128.100], ["M9", 313.480, 149.100], ["M9", 313.480, 156.100], ["M9", 313.480, 163.100], ["M9", 307.080, 149.100], ["M9", 307.080, 156.100], ["M9", 307.080, 163.100], ["M9", 300.680, 149.100], ["M9", 300.680, 156.100], ["M9", 300.680, 163.100], ["M9", 345.480, 9.100], ["M9", 345.480, 16.100], ["M9", 345.480, 23.100], ["M9", 339.080, 9.100], ["M9", 339.080, 16.100], ["M9", 339.080, 23.100], ["M9", 345.480, 44.100], ["M9", 345.480, 51.100], ["M9", 345.480, 58.100], ["M9", 339.080, 44.100], ["M9", 339.080, 51.100], ["M9", 339.080, 58.100], ["M9", 345.480, 79.100], ["M9", 345.480, 86.100], ["M9", 345.480, 93.100], ["M9", 339.080, 79.100], ["M9", 339.080, 86.100], ["M9", 339.080, 93.100], ["M9", 345.480, 114.100], ["M9", 345.480, 121.100], ["M9", 345.480, 128.100], ["M9", 339.080, 114.100], ["M9", 339.080, 121.100], ["M9", 339.080, 128.100], ["M9", 345.480, 149.100], ["M9", 345.480, 156.100], ["M9", 345.480, 163.100], ["M9", 339.080, 149.100], ["M9", 339.080, 156.100], ["M9", 339.080, 163.100]]
+sources.VSS = [["M9", 15.880, 26.600], ["M9", 15.880, 33.600], ["M9", 15.880, 40.600], ["M9", 9.480, 26.600], ["M9", 9.480, 33.600], ["M9", 9.480, 40.600], ["M9", 3.080, 26.600], ["M9", 3.080, 33.600], ["M9", 3.080, 40.600], ["M9", 15.880, 61.600], ["M9", 15.880, 68.600], ["M9", 15.880, 75.600], ["M9", 9.480, 61.600], ["M9", 9.480, 68.600], ["M9", 9.480, 75.600], ["M9", 3.080, 61.600], ["M9", 3.080, 68.600], ["M9", 3.080, 75.600], ["M9", 15.880, 96.600], ["M9", 15.880, 103.600], ["M9", 15.880, 110.600], ["M9", 9.480, 96.600], ["M9", 9.480, 103.600], ["M9", 9.480, 110.600], ["M9", 3.080, 96.600], ["M9", 3.080, 103.600], ["M9", 3.080, 110.600], ["M9", 15.880, 131.600], ["M9", 15.880, 138.600], ["M9", 15.880, 145.600], ["M9", 9.480, 131.600], ["M9", 9.480, 138.600], ["M9", 9.480, 145.600], ["M9", 3.080, 131.600], ["M9", 3.080, 138.600], ["M9", 3.080, 145.600], ["M9", 15.880, 166.600], ["M9", 15.880, 173.600], ["M9", 15.880, 180.600], ["M9", 9.480, 166.600], ["M9", 9.480, 173.600], ["M9", 9.480, 180.600], ["M9", 3.080, 166.600], ["M9", 3.080, 173.600], ["M9", 3.080, 180.600], ["M9", 47.880, 26.600], ["M9", 47.880, 33.600], ["M9", 47.880, 40.600], ["M9", 41.480, 26.600], ["M9", 41.480, 33.600], ["M9", 41.480, 40.600], ["M9", 47.880, 61.600], ["M9", 47.880, 68.600], ["M9", 47.880, 75.600], ["M9", 41.480, 61.600], ["M9", 41.480, 68.600], ["M9", 41.480, 75.600], ["M9", 47.880, 96.600], ["M9", 47.880, 103.600], ["M9", 47.880, 110.600], ["M9", 41.480, 96.600], ["M9", 41.480, 103.600], ["M9", 41.480, 110.600], ["M9", 47.880, 131.600], ["M9", 47.880, 138.600], ["M9", 47.880, 145.600], ["M9", 41.480, 131.600], ["M9", 41.480, 138.600], ["M9", 41.480, 145.600], ["M9", 47.880, 166.600], ["M9", 47.880, 173.600], ["M9", 47.880, 180.600], ["M9", 41.480, 166.600], ["M9", 41.480, 173.600], ["M9", 41.480, 180.600], ["M9", 86.280, 26.600], ["M9", 86.280, 33.600], ["M9", 86.280, 40.600], ["M9", 79.880, 26.600], ["M9", 79.880, 33.600], ["M9", 79.880, 40.600], ["M9", 73.480, 26.600], ["M9", 73.480, 33.600], ["M9", 73.480, 40.600], ["M9", 86.280, 61.600], ["M9", 86.280, 68.600], ["M9", 86.280, 75.600], ["M9", 79.880, 61.600], ["M9", 79.880, 68.600], ["M9", 79.880, 75.600], ["M9", 73.480, 61.600], ["M9", 73.480, 68.600], ["M9", 73.480, 75.600], ["M9", 86.280, 96.600], ["M9", 86.280, 103.600], ["M9", 86.280, 110.600], ["M9", 79.880, 96.600], ["M9", 79.880, 103.600], ["M9", 79.880, 110.600], ["M9", 73.480, 96.600], ["M9", 73.480, 103.600], ["M9", 73.480, 110.600], ["M9", 86.280, 131.600], ["M9", 86.280, 138.600], ["M9", 86.280, 145.600], ["M9", 79.880, 131.600], ["M9", 79.880, 138.600], ["M9", 79.880, 145.600], ["M9", 73.480, 131.600], ["M9", 73.480, 138.600], ["M9", 73.480, 145.600], ["M9", 86.280, 166.600], ["M9", 86.280, 173.600], ["M9", 86.280, 180.600], ["M9", 79.880, 166.600], ["M9", 79.880, 173.600], ["M9", 79.880, 180.600], ["M9", 73.480, 166.600], ["M9", 73.480, 173.600], ["M9", 73.480, 180.600], ["M9", 118.280, 26.600], ["M9", 118.280, 33.600], ["M9", 118.280, 40.600], ["M9", 111.880, 26.600], ["M9", 111.880, 33.600], ["M9", 111.880, 40.600], ["M9", 105.480, 26.600], ["M9", 105.480, 33.600], ["M9", 105.480, 40.600], ["M9", 118.280, 61.600], ["M9", 118.280, 68.600], ["M9", 118.280, 75.600], ["M9", 111.880, 61.600], ["M9", 111.880, 68.600], ["M9", 111.880, 75.600], ["M9", 105.480, 61.600], ["M9", 105.480, 68.600], ["M9", 105.480, 75.600], ["M9", 118.280, 96.600], ["M9", 118.280, 103.600], ["M9", 118.280, 110.600], ["M9", 111.880, 96.600], ["M9", 111.880, 103.600], ["M9", 111.880, 110.600], ["M9", 105.480, 96.600], ["M9", 105.480, 103.600], ["M9", 105.480, 110.600], ["M9", 118.280, 131.600], ["M9", 118.280, 138.600], ["M9", 118.280, 145.600], ["M9", 111.880, 131.600], ["M9", 111.880, 138.600], ["M9", 111.880, 145.600], ["M9", 105.480, 131.600], ["M9", 105.480, 138.600], ["M9", 105.480, 145.600], ["M9", 118.280, 166.600], ["M9", 118.280, 173.600], ["M9", 118.280, 180.600], ["M9", 111.880, 166.600], ["M9", 111.880, 173.600], ["M9", 111.880, 180.600], ["M9", 105.480, 166.600], ["M9", 105.480, 173.600], ["M9", 105.480, 180.600], ["M9", 156.680, 26.600], ["M9", 156.680, 33.600], ["M9", 156.680, 40.600], ["M9", 150.280, 26.600], ["M9", 150.280, 33.600], ["M9", 150.280, 40.600], ["M9", 143.880, 26.600], ["M9", 143.880, 33.600], ["M9", 143.880, 40.600], ["M9", 156.680, 61.600], ["M9", 156.680, 68.600], ["M9", 156.680, 75.600], ["M9", 150.280, 61.600], ["M9", 150.280, 68.600], ["M9", 150.280, 75.600], ["M9", 143.880, 61.600], ["M9", 143.880, 68.600], ["M9", 143.880, 75.600], ["M9", 156.680, 96.600], ["M9", 156.680, 103.600], ["M9", 156.680, 110.600], ["M9", 150.280, 96.600], ["M9", 150.280, 103.600], ["M9", 150.280, 110.600], ["M9", 143.880, 96.600], ["M9", 143.880, 103.600], ["M9", 143.880, 110.600], ["M9", 156.680, 131.600], ["M9", 156.680, 138.600], ["M9", 156.680, 145.600], ["M9", 150.280, 131.600], ["M9", 150.280, 138.600], ["M9", 150.280, 145.600], ["M9", 143.880, 131.600], ["M9", 143.880, 138.600], ["M9", 143.880, 145.600], ["M9", 156.680, 166.600], ["M9", 156.680, 173.600], ["M9", 156.680, 180.600], ["M9", 150.280, 166.600], ["M9", 150.280, 173.600], ["M9", 150.280, 180.600], ["M9", 143.880, 166.600], ["M9", 143.880, 173.600], ["M9", 143.880, 180.600], ["M9", 188.680, 26.600], ["M9", 188.680, 33.600], ["M9", 188.680, 40.600], ["M9", 182.280, 26.600], ["M9", 182.280, 33.600], ["M9", 182.280, 40.600], ["M9", 175.880, 26.600], ["M9", 175.880, 33.600], ["M9", 175.880, 40.600], ["M9", 188.680, 61.600], ["M9", 188.680, 68.600], ["M9", 188.680, 75.600], ["M9", 182.280, 61.600], ["M9", 182.280, 68.600], ["M9", 182.280, 75.600], ["M9", 175.880, 61.600], ["M9", 175.880, 68.600], ["M9", 175.880, 75.600], ["M9", 188.680, 96.600], ["M9", 188.680, 103.600], ["M9", 188.680, 110.600], ["M9", 182.280, 96.600], ["M9", 182.280, 103.600], ["M9", 182.280, 110.600], ["M9", 175.880, 96.600], ["M9", 175.880, 103.600], ["M9", 175.880, 110.600], ["M9", 188.680, 131.600], ["M9", 188.680, 138.600], ["M9", 188.680, 145.600], ["M9", 182.280, 131.600], ["M9", 182.280, 138.600], ["M9", 182.280, 145.600], ["M9", 175.880, 131.600], ["M9", 175.880, 138.600], ["M9", 175.880, 145.600], ["M9", 188.680, 166.600], ["M9", 188.680, 173.600], ["M9", 188.680, 180.600], ["M9", 182.280, 166.600], ["M9", 182.280, 173.600], ["M9", 182.280, 180.600], ["M9", 175.880, 166.600], ["M9", 175.880, 173.600], ["M9", 175.880, 180.600], ["M9", 227.080, 26.600], ["M9", 227.080, 33.600], ["M9", 227.080, 40.600], ["M9", 220.680, 26.600], ["M9", 220.680, 33.600], ["M9", 220.680, 40.600], ["M9", 214.280, 26.600], ["M9", 214.280, 33.600], ["M9", 214.280, 40.600], ["M9", 227.080, 61.600], ["M9", 227.080, 68.600], ["M9", 227.080, 75.600], ["M9", 220.680, 61.600], ["M9", 220.680, 68.600], ["M9", 220.680, 75.600], ["M9", 214.280, 61.600], ["M9", 214.280, 68.600], ["M9", 214.280, 75.600], ["M9", 227.080, 96.600], ["M9", 227.080, 103.600], ["M9", 227.080, 110.600], ["M9", 220.680, 96.600], ["M9", 220.680, 103.600], ["M9", 220.680, 110.600], ["M9", 214.280, 96.600], ["M9", 214.280, 103.600], ["M9", 214.280, 110.600], ["M9", 227.080, 131.600], ["M9", 227.080, 138.600], ["M9", 227.080, 145.600], ["M9", 220.680, 131.600], ["M9", 220.680, 138.600], ["M9", 220.680, 145.600], ["M9", 214.280, 131.600], ["M9", 214.280, 138.600], ["M9", 214.280, 145.600], ["M9", 227.080, 166.600], ["M9", 227.080, 173.600], ["M9", 227.080, 180.600], ["M9", 220.680, 166.600], ["M9", 220.680, 173.600], ["M9", 220.680, 180.600], ["M9", 214.280, 166.600], ["M9", 214.280, 173.600], ["M9", 214.280, 180.600], ["M9", 259.080, 26.600], ["M9", 259.080, 33.600], ["M9", 259.080, 40.600], ["M9", 252.680, 26.600], ["M9", 252.680, 33.600], ["M9", 252.680, 40.600], ["M9", 246.280, 26.600], ["M9", 246.280, 33.600], ["M9", 246.280, 40.600], ["M9", 259.080, 61.600], ["M9", 259.080, 68.600], ["M9", 259.080, 75.600], ["M9", 252.680, 61.600], ["M9", 252.680, 68.600], ["M9", 252.680, 75.600], ["M9", 246.280, 61.600], ["M9", 246.280, 68.600], ["M9", 246.280, 75.600], ["M9", 259.080, 96.600], ["M9", 259.080, 103.600], ["M9", 259.080, 110.600], ["M9", 252.680, 96.600], ["M9", 252.680, 103.600], ["M9", 252.680, 110.600], ["M9", 246.280, 96.600], ["M9", 246.280, 103.600], ["M9", 246.280, 110.600], ["M9", 259.080, 131.600], ["M9", 259.080, 138.600], ["M9", 259.080, 145.600], ["M9", 252.680, 131.600], ["M9", 252.680, 138.600], ["M9", 252.680, 145.600], ["M9", 246.280, 131.600], ["M9", 246.280, 138.600], ["M9", 246.280, 145.600], ["M9", 259.080, 166.600], ["M9", 259.080, 173.600], ["M9", 259.080, 180.600], ["M9", 252.680, 166.600], ["M9", 252.680, 173.600], ["M9", 252.680, 180.600], ["M9", 246.280, 166.600], ["M9", 246.280, 173.600], ["M9", 246.280, 180.600], ["M9", 297.480, 26.600], ["M9", 297.480, 33.600], ["M9", 297.480, 40.600], ["M9", 291.080, 26.600], ["M9", 291.080, 33.600], ["M9", 291.080, 40.600], ["M9", 284.680, 26.600], ["M9", 284.680, 33.600], ["M9", 284.680, 40.600], ["M9", 297.480, 61.600], ["M9", 297.480, 68.600], ["M9", 297.480, 75.600], ["M9", 291.080, 61.600], ["M9", 291.080, 68.600], ["M9", 291.080, 75.600], ["M9", 284.680, 61.600], ["M9", 284.680, 68.600], ["M9", 284.680, 75.600], ["M9", 297.480, 96.600], ["M9", 297.480, 103.600], ["M9", 297.480, 110.600], ["M9", 291.080, 96.600], ["M9", 291.080, 103.600], ["M9", 291.080, 110.600], ["M9", 284.680, 96.600], ["M9", 284.680, 103.600], ["M9", 284.680, 110.600], ["M9", 297.480, 131.600], ["M9", 297.480, 138.600], ["M9", 297.480, 145.600], ["M9", 291.080, 131.600], ["M9", 291.080, 138.600], ["M9", 291.080, 145.600], ["M9", 284.680, 131.600], ["M9", 284.680, 138.600], ["M9", 284.680, 145.600], ["M9", 297.480, 166.600], ["M9", 297.480, 173.600], ["M9", 297.480, 180.600], ["M9", 291.080, 166.600], ["M9", 291.080, 173.600], ["M9", 291.080, 180.600], ["M9", 284.680, 166.600], ["M9", 284.680, 173.600], ["M9", 284.680, 180.600], ["M9", 329.480, 26.600], ["M9", 329.480, 33.600], ["M9", 329.480, 40.600], ["M9", 323.080, 26.600], ["M9", 323.080, 33.600], ["M9", 323.080, 40.600], ["M9", 316.680, 26.600], ["M9", 316.680, 33.600], ["M9", 316.680, 40.600], ["M9", 329.480, 61.600], ["M9", 329.480, 68.600], ["M9", 329.480, 75.600], ["M9", 323.080, 61.600], ["M9", 323.080, 68.600], ["M9", 323.080, 75.600], ["M9", 316.680, 61.600], ["M9", 316.680, 68.600], ["M9", 316.680, 75.600], ["M9", 329.480, 96.600], ["M9", 329.480, 103.600], ["M9", 329.480, 110.600], ["M9", 323.080, 96.600], ["M9", 323.080, 103.600], ["M9", 323.080, 110.600], ["M9", 316.680, 96.600], ["M9", 316.680, 103.600], ["M9", 316.680, 110.600], ["M9", 329.480, 131.600], ["M9", 329.480, 138.600], ["M9", 329.480, 145.600], ["M9", 323.080, 131.600], ["M9", 323.080, 138.600], ["M9", 323.080, 145.600], ["M9", 316.680, 131.600], ["M9", 316.680, 138.600], ["M9", 316.680, 145.600], ["M9", 329.480, 166.600], ["M9", 329.480, 173.600], ["M9", 329.480, 180.600], ["M9", 323.080, 166.600], ["M9", 323.080, 173.600], ["M9", 323.080, 180.600], ["M9", 316.680, 166.600], ["M9", 316.680, 173.600], ["M9", 316.680, 180.600], ["M9", 361.480, 26.600], ["M9", 361.480, 33.600], ["M9", 361.480, 40.600], ["M9", 355.080, 26.600], ["M9", 355.080, 33.600], ["M9", 355.080, 40.600], ["M9", 361.480, 61.600], ["M9", 361.480, 68.600], ["M9", 361.480, 75.600], ["M9", 355.080, 61.600], ["M9", 355.080, 68.600], ["M9", 355.080, 75.600], ["M9", 361.480, 96.600], ["M9", 361.480, 103.600], ["M9", 361.480, 110.600], ["M9", 355.080, 96.600], ["M9", 355.080, 103.600], ["M9", 355.080, 110.600], ["M9", 361.480, 131.600], ["M9", 361.480, 138.600], ["M9", 361.480, 145.600], ["M9", 355.080, 131.600], ["M9", 355.080, 138.600], ["M9", 355.080, 145.600], ["M9", 361.480, 166.600], ["M9", 361.480, 173.600], ["M9", 361.480, 180.600], ["M9", 355.080, 166.600], ["M9", 355.080, 173.600], ["M9", 355.080, 180.600]]
 # end bump feeds
 
 # SRAM macro checker, which binds into the design and so cannot join the main bench
