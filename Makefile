@@ -43,10 +43,11 @@ BUILD := $(FLOW_ROOT)/$(LEVEL)
 include flow/$(LEVEL).mk
 include tools/tools.mk
 
-# Revision 2's RTL for the short derivative, from the patched copy
+# Revision 2's RTL and bench for the short derivative, from the patched copies
 ifeq ($(OUTLINE),short)
 RTL_FILES := $(patsubst rtl/%,build/eco/rtl/%,$(RTL_FILES))
 $(BUILD)/synth.sum: build/eco/rtl.done
+signoff-level: build/eco/rtl.done build/eco/tb.done
 endif
 include mk/eco_bench.mk
 include tb/bench.mk
