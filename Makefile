@@ -181,6 +181,10 @@ $(CELL_FLAVOURS): scripts/cell_flavours.py
 XCHECK_DIR = build/xcheck
 XCHECK_FILES ?= rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(wildcard rtl/*.sv)) $(SRAM_MODEL) \
 	$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ifeq ($(OUTLINE),short)
+XCHECK_FILES := $(patsubst rtl/%,build/eco/rtl/%,$(XCHECK_FILES))
+xcheck: build/eco/rtl.done
+endif
 xcheck: $(filter $(CELL_FLAVOURS),$(XCHECK_FILES))
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
