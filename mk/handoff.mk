@@ -190,9 +190,9 @@ handoff-docs: $(HANDOFF_REVISIONS:%=handoff-%)
 		$(foreach level,$(HANDOFF_LEVELS),$(layout.$(revision).$(level))/scan_chains.txt))
 ifneq ($(GRADE_SUFFIX),)
 	@for table in pin_order scan_chains; do \
-		tail -n +2 $(HANDOFF_DOC_DIR)/$$table.rst | cmp -s - <(tail -n +2 doc/$$table$(HANDOFF_DOC_SUFFIX).rst) \
-		|| { echo "FAIL handoff: the $(PENDING_GRADE) build's $$table table differs from doc/$$table$(HANDOFF_DOC_SUFFIX).rst"; exit 1; }; \
-		echo "handoff: the $(PENDING_GRADE) build's $$table table equals doc/$$table$(HANDOFF_DOC_SUFFIX).rst"; \
+		tail -n +2 $(HANDOFF_DOC_DIR)/$$table.rst | cmp -s - <(tail -n +2 doc/$${table}$(HANDOFF_DOC_SUFFIX).rst) \
+		|| { echo "FAIL handoff: the $(PENDING_GRADE) build's $$table table differs from doc/$${table}$(HANDOFF_DOC_SUFFIX).rst"; exit 1; }; \
+		echo "handoff: the $(PENDING_GRADE) build's $$table table equals doc/$${table}$(HANDOFF_DOC_SUFFIX).rst"; \
 	done
 endif
 
