@@ -45,8 +45,8 @@ def main():
     lowest = None
     below = []
     for folder in map(Path, sys.argv[1:]):
-        # A run of the faster grade carries the grade's suffix
-        level = folder.name.removesuffix("_fast")
+        # A run of the faster grade or the short derivative carries its suffix
+        level = folder.name.removesuffix("_fast").removesuffix("_short")
         if level not in OWN_SRAMS:
             fail(f"{folder} is no level of the design ({', '.join(OWN_SRAMS)})")
         rows = read_table(folder / "power" / "instances.tsv")
