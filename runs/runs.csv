@@ -211,3 +211,12 @@ rec_short_lane_1,2026-12-25,eq_lane_short,signoff,,,,,0,,,signoff run --record o
 rec_short_lane_2,2026-12-25,eq_lane_short,signoff,+38.3,0,+9.6,,0,1246.1,8692,signoff run --record on short_lane_11 (4c939b3): SIGNOFF PASS, 27 checks; its figures are runs/signoff.csv's eq_lane_short rows
 rec_short_train_1,2026-12-25,eq_train_short,signoff,+42.6,0,+8.7,,0,3477.1,22421,signoff run --record on short_train_1 (3f290f6): SIGNOFF PASS, 27 checks; its figures are runs/signoff.csv's eq_train_short rows
 rec_short_top_3,2026-12-25,bojnice_eq_short,signoff,+3.2,0,+0.2,,,2353.8,,signoff run --only placement routing slack power --record on short_top_18: all four PASS; its figures are runs/signoff.csv's bojnice_eq_short rows
+release_12,2026-12-25,all,signoff,+14.3,0,+6.9,,0,,,make signoff on a clean clone of 2ae9ff2 with an empty HOME 08:58:30 to 11:55:04 (2 h 57 min beside release_12_fast and the derivative's work); PASS signoff: every level signed off and every check passed; every check line as release_11 plus PASS crossings-test; final DEFs of every level and revision equal release_11's
+release_12_fast,2026-12-25,all,signoff,+27.7,0,+6.9,,0,,,make signoff GRADE=fast on a clean clone of 2ae9ff2 with an empty HOME 08:58:15 to 11:53:15 (2 h 55 min); PASS signoff; every check line as release_11_fast plus PASS crossings-test; final DEFs equal release_11_fast's
+release_13,2026-12-25,all,signoff,,,,,,,,make signoff on a clean clone of 51ea1c9 from 11:17: eq_lane SIGNOFF PASS; stopped when the disk filled (No space left on device) at about 11:55; not repeated
+release_13_fast,2026-12-25,all,signoff,,,,,,,,make signoff GRADE=fast on a clean clone of 51ea1c9 from 11:17: eq_lane_fast SIGNOFF PASS; stopped when the disk filled; not repeated
+release_13_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on 51ea1c9: eq_lane_short FAIL design (the patched bench copy build/eco/tb was not made in a clean clone); stopped; fixed in ace3e64
+release_14_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on ace3e64: stopped after a minute to make the reset X check read revision 2's RTL (0edcf63)
+release_15_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on 0edcf63 from 11:37: stopped when the disk filled
+verify_0edcf63,2026-12-25,all,layout,,,,,,,,make LEVEL=eq_lane / eq_train / bojnice_eq finish views at both grades on a worktree of 0edcf63 with its own empty build folder and the default 8 threads: nominal final DEFs equal release_12's level by level; check-pins with ovl_in and ovl_out held at one height PASS
+release_16_short,2026-12-25,all,signoff,+3.2,0,+0.2,,0,,,make signoff OUTLINE=short on a clean clone of 0edcf63 with an empty HOME from 12:13:32; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; own checks FAIL crossings (update word at FF 23.3-27.2 ps vs 30.0) crossings-test flat-timing (hold FF -2.1 ps) check-channels (open) check-sram-power (folder name; fixed 8214779) handoff table compare (quoting; fixed ca475ff); every other own check PASS

@@ -148,3 +148,38 @@ found 1,665 hold misses, most of them on the update word into the lanes: the top
 partitions to the mean of its own registers but leaves the lanes 9 to 18 ps after u_train at FF
 (within 1.8 ps in ``release_11``), and every update bit then needs delay at the top. Balancing the partitions against each other
 in the top's tree stage was not tried, so this stays a weakness of the derivative.
+
+Release run against release 1.3
+-------------------------------
+
+Run ``release_16_short`` (``make signoff OUTLINE=short`` on ``0edcf63``) against release 1.3's
+nominal revision 2 (run ``release_11``); the lane's channel figures are ``make check-channels``
+on the same layout.
+
+==========================  ==================================  ==================================
+Figure                      Short derivative                    Release 1.3, nominal, revision 2
+==========================  ==================================  ==================================
+Lane die, utilization       136.080 x 84.240 um, 46.08%         88.560 x 129.600 um, 45.81%
+eq_train die, utilization   64.800 x 177.120 um, 49.67%         43.632 x 267.840 um, 49.59%
+Top die                     368.064 x 198.720 um                251.856 x 295.920 um
+Cells (lane, eq_train,      8,692, 22,421, 17,969               8,489, 23,198, 13,985
+top own)
+Cell area (um2)             1,246.1, 3,477.1, 2,353.8           1,220.2, 3,525.2, 2,023.9
+Setup SS / FF (ps)          lane +38.3 / +159.5, eq_train       lane +36.1 / +151.1, eq_train
+                            +42.6 / +184.2, top +3.2 / +154.2   +49.9 / +168.7, top +14.3 / +167.6
+Hold FF / SS (ps)           lane +9.6 / +10.8, eq_train         lane +9.7 / +19.7, eq_train
+                            +8.7 / +10.9, top +0.2 / +27.2      +6.8 / +12.5, top +6.9 / +27.9
+Flat, func                  hold at FF -2.1 ps, FAIL            setup +27.8, hold +3.3 ps
+Delay cells                 lane 636, eq_train 182, top 2,575   574, 547, 796
+Wire length (um)            148,046, 265,165, 307,218           130,245, 297,582, 294,441
+Leakage / total (mW)        lane 2.07 / 58.78, eq_train         lane 2.08 / 58.55, eq_train
+                            1.07 / 31.26, slice 280.0           1.07 / 31.58, slice 277.9
+IR drop VDD / VSS           lane 0.52 / 0.40%, eq_train 0.47 /  lane 0.68 / 0.50%, eq_train 0.38 /
+                            0.49%, top 1.53 / 1.64%             0.40%, top 1.34 / 1.46%
+Lane channels M2 to M6      87.5, 100.0, 100.0, 83.3, 88.9%     85.7, 83.3, 77.8, 83.3, 66.7%
+==========================  ==================================  ==================================
+
+The crossings at FF missed on the update word into the lanes (23.3 to 27.2 ps against 30.0 ps),
+and flat hold at FF missed by 2.1 ps. Both follow from the top's tree, which leaves the lanes'
+registers 9 to 18 ps after u_train's. The worst path of flat hold and the worst crossing are in
+the run's ``build/checks`` reports. These were found in the release run and are not repaired.

@@ -560,6 +560,69 @@ The lanes' final DEFs of both runs equal the trial builds' byte for byte, and ev
 project's own checks on each run's sign-off outputs.
 
 
+Release 1.4
+-----------
+
+Run release_16_short
+~~~~~~~~~~~~~~~~~~~~
+
+Commit ``0edcf63``, ``make signoff OUTLINE=short`` on a new clone into an empty folder with an
+empty ``HOME`` and ``PNR_THREADS=8``, from 12:13:32. Three earlier starts stopped:
+``release_13_short`` on ``51ea1c9`` failed eq_lane_short's design check because a clean clone
+had no patched bench copy (fixed in ``ace3e64``), ``release_14_short`` was stopped after a minute
+to make the reset X check read revision 2's RTL (``0edcf63``), and ``release_15_short`` stopped
+when the disk filled.
+
+==============================  ===========================================================
+Step                            Result
+==============================  ===========================================================
+eq_lane_short                   SIGNOFF PASS, 28 checks
+eq_train_short                  SIGNOFF PASS, 28 checks
+bojnice_eq_short                SIGNOFF PASS, 29 checks (record, levels and goals among
+                                them; die 368.064 x 198.720 um)
+the top's proof                 EQUIVALENT
+budgets                         PASS: worst 599.6 ps (u_lane2 in), u_train in 316.0 out
+                                547.5 ps
+crossings                       FAIL at fast in func: update word into the lanes 23.3 to
+                                27.2 ps against 30.0 ps (6 classes); func at slow PASS
+crossings-test                  FAIL: the unedited inputs do not pass
+port-skew                       PASS: lane 5.6, eq_train 14.4, top 24.0 ps
+hold-buffers                    lane 636, eq_train 182, top 2,575
+flat-timing                     FAIL: func hold at fast -2.1 ps (TNS -8.3 ps)
+check-channels                  FAIL, open in tb/pending: 20 edges at 90% or more
+check-pins and its test         PASS, ovl_in and ovl_out at one height
+check-top-floorplan             PASS
+check-sram-power                FAIL on the folder name ``eq_lane_short``; fixed in
+                                ``8214779``, which passes on this run's reports (lowest
+                                3.221 mW)
+check-vt                        PASS: 7.9%, 8.0%, 6.5%
+check-spares and its test       PASS: lane 12 clusters within 34.55 um, eq_train 16, top 12
+xcheck, scan-sim                PASS, PASS (26 chains, 9,935 bits)
+handoff                         views written; the table compare FAILED on a quoting error
+                                (``doc/.rst``), fixed in ``ca475ff``
+handoff-agreement               see below
+==============================  ===========================================================
+
+Runs release_12 and release_12_fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``2ae9ff2``, ``make signoff`` and ``make signoff GRADE=fast`` on new clones with an empty
+``HOME``, side by side with the derivative's work: ``release_12_fast`` from 08:58:15 to 11:53:15
+and ``release_12`` from 08:58:30 to 11:55:04. Both ended "PASS signoff: every level signed off
+and every check passed" with exit code 0. Every check line equals ``release_11``'s and
+``release_11_fast``'s but for the new ``PASS crossings-test`` and the names of temporary files, and
+the final DEF of every level and revision equals release 1.3's.
+
+The runs on the release commits themselves, ``release_13`` and ``release_13_fast`` on
+``51ea1c9``, signed off their lanes and then stopped when the disk filled at about 11:55, and were
+not repeated. Between ``2ae9ff2`` and ``0edcf63`` the released grades' builds read these changed
+files: the top's pin, routing and ECO scripts (each change acts only where a level's settings
+ask for it, which only the derivative's do), the ECO's list of locked cells (kept by name in
+place of by object), and ``make check-pins``, which now also holds ``ovl_in`` and ``ovl_out`` at one
+height. A worktree of ``0edcf63`` with an empty build folder rebuilt every level of both grades
+level by level at the default 8 threads (run ``verify_0edcf63``), and every final DEF equals
+``release_12``'s and release 1.3's; ``make check-pins`` passes on them.
+
 Not run
 -------
 

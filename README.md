@@ -9,9 +9,41 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.3 (commit `7eea27b`) is the current release.**
-Release 1.3 takes back the hold repair that the partitions' budgets and eq_train's scan order
-caused, at both grades and both revisions, and changes nothing at the slice's own pins. Commit
+**Release 1.3 (commit `7eea27b`) stays the current release; release 1.4 is not complete.**
+Release 1.4 adds the short derivative, the slice in a slot 375 um wide and 200 um high for a
+chip whose slice row is at most 200 um high, built by `make signoff OUTLINE=short` at the
+nominal grade with revision 2's function at full layers and one revision (specification,
+section Short derivative; run record `runs/short_derivative.rst`). Its levels are
+`eq_lane_short`, `eq_train_short` and `bojnice_eq_short`. In its whole sign-off on `0edcf63`
+(run `release_16_short`, from a clean clone with an empty `HOME`) all three levels gave SIGNOFF
+PASS, but four own checks failed: the crossings at FF on the update word into the lanes (23.3 to
+27.2 ps against 30.0 ps) and with them the crossings test, flat hold at FF (-2.1 ps), and the
+lane's macro channels (open since the trials); two more failed on errors of the project's own
+make rules and scripts (the hand-off table compare and the SRAM power check), fixed in `ca475ff`
+and `8214779` (see Open items and
+`runs/whole_signoff.rst`, section Release 1.4). The released grades are unchanged: their layouts
+at `0edcf63` are release 1.3's (final DEFs compared level by level), and their whole sign-off on
+`2ae9ff2`, an earlier commit of this work (runs `release_12` and `release_12_fast`), gave every
+check line of release 1.3 again, with the new crossings test added. Their whole sign-off on
+`0edcf63` itself did not complete: the runs stopped when the disk filled, and they were not
+repeated.
+
+Release 1.4 differs from 1.3 in these points:
+
+- `OUTLINE=short` builds the derivative under `build/short` with per-outline settings in each
+  level's layout settings, its own pin lists (`flow/pins/*_short.tsv`), sign-off files written by
+  `scripts/short_files.py` and its own hand-off tables in the integration notes.
+- `make crossings-test` shows the crossings check failing on a raised minimum-delay budget and on
+  a weakened promise, each FAIL line naming the pin and its class, and runs in every sign-off.
+- `make check-pins` also holds `ovl_in` and `ovl_out` at one height at the top.
+- The ECO stage can take delay cells off setup misses where hold has room, and the top's repair
+  on the global routes can leave misses to it; both only where a level's settings ask for it
+  (the derivative's top).
+- The run record of hold repair gives the cause of the faster lane's 499 inside delay cells.
+
+Release 1.3 (commit `7eea27b`) took back the hold repair that the partitions' budgets and
+eq_train's scan order caused, at both grades and both revisions, and changed nothing at the
+slice's own pins. Commit
 `7eea27b` was built by one `make signoff` and one `make signoff GRADE=fast`, each from a clean
 clone with an empty `HOME`, side by side (runs `release_11` and `release_11_fast`,
 `runs/whole_signoff.rst`, section Release 1.3): every level of both revisions of both grades gave
@@ -45,8 +77,8 @@ Release 1.3 differs from 1.2.1 in these points:
   (`make check-pins`, the locked die areas), and so do the hand-off constraints' budgets at the
   slice's own pins.
 
-Releases 1.2.1 (`5d7e036`), 1.2 (`0afe55a`), 1.1 (`b5269fa`) and 1.0 (`e61904a`) remain at
-their commits. A first candidate of 1.3, `6eca0ed` (runs `release_10` and `release_10_fast`),
+Releases 1.3 (`7eea27b`), 1.2.1 (`5d7e036`), 1.2 (`0afe55a`), 1.1 (`b5269fa`) and 1.0
+(`e61904a`) remain at their commits. A first candidate of 1.3, `6eca0ed` (runs `release_10` and `release_10_fast`),
 failed the faster top's revision 2 slack by 0.57 ps and the `crossings` step on two unread pins;
 both are fixed in `7eea27b`.
 Release 1.2.1 is release 1.2 with the faster grade's hand-off views delivered (runs `release_8`
@@ -158,7 +190,67 @@ grade and names the means that closed each class of path.
 | Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 14,629: 73,581 <- 82,190 | the same cells |
 | Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
+### Short derivative, 1.0554 GHz in a 375 x 200 um slot
+
+Figures from run `release_16_short` (`make signoff OUTLINE=short` on `0edcf63`), against release
+1.3's nominal revision 2 (run `release_11`). The run record `runs/short_derivative.rst` holds the
+trials and the comparison.
+
+| Target | Required | Short derivative | Release 1.3, nominal, revision 2 |
+|---|---|---|---|
+| Die | lane and eq_train at most their released area; top at most 375.0 x 200.0 um | lane 136.080 x 84.240 um, eq_train 64.800 x 177.120 um, top 368.064 x 198.720 um | 88.560 x 129.600, 43.632 x 267.840, 251.856 x 295.920 um |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.1%, eq_train 49.7% | 45.8%, 49.6% |
+| Cells, cell area | reported | lane 8,692 / 1,246.1 um2, eq_train 22,421 / 3,477.1 um2, top own 17,969 / 2,353.8 um2 | 8,489 / 1,220.2, 23,198 / 3,525.2, 13,985 / 2,023.9 |
+| Setup SS / setup FF | WNS >= 0 | lane +38.3 / +159.5 ps, eq_train +42.6 / +184.2 ps, top +3.2 / +154.2 ps | lane +36.1 / +151.1, eq_train +49.9 / +168.7, top +14.3 / +167.6 ps |
+| Hold FF / hold SS | WNS >= 0 | lane +9.6 / +10.8 ps, eq_train +8.7 / +10.9 ps, top +0.2 / +27.2 ps | lane +9.7 / +19.7, eq_train +6.8 / +12.5, top +6.9 / +27.9 ps |
+| Flat timing, func | setup and hold >= 0 | **hold at FF -2.1 ps (TNS -8.3 ps): FAIL** | setup +27.8, hold +3.3 ps |
+| Crossings | every class at or above its minimum-delay budget | **update word into the lanes at FF 23.3 to 27.2 ps against 30.0 ps: FAIL**; func at SS PASS | every class PASS |
+| Partition budgets at the top | 600 ps outside each partition | worst 599.6 ps (u_lane2 in), u_train in 316.0 / out 547.5 ps | worst 549.0 ps |
+| Delay cells of hold repair | reported; scan hops stitched along the tree | lane 636, eq_train 182, top 2,575 (`make hold-buffers`); 0, 24 and 6 on scan hops | 574, 547, 796 |
+| Port-register skew | 5% of the period, 47.4 ps | lane 5.6, eq_train 14.4, top 24.0 ps | 6.2, 9.9, 18.9 ps |
+| SLVT share | at most 35% | lane 7.9%, eq_train 8.0%, top 6.5% | 11.1%, 8.1%, 6.5% |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.52 / 0.40%, eq_train 0.47 / 0.49%, top 1.53 / 1.64% | 0.68 / 0.50, 0.38 / 0.40, 1.34 / 1.46% |
+| Lane macro channels | under 90% on every layer | **M3 and M4 100% at 20 edges: open** (M2 87.5, M5 83.3, M6 88.9%) | worst 85.7% |
+| Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same |
+| Power (leakage / total) | reported | lane 2.07 / 58.78 mW, eq_train 1.07 / 31.26 mW, the slice 280.0 mW | 2.08 / 58.55, 1.07 / 31.58, 277.9 mW |
+| Wire length | reported | lane 148,046 um, eq_train 265,165 um, top 307,218 um | 130,245, 297,582, 294,441 um |
+| Spares | the plan at every level | lane 12 clusters (288), eq_train 16 (560), top 12 (300), none used | 8 (192), 16 (560), 12 (300) |
+| Pins | chip pins keep edges and bit order; ovl_in and ovl_out at one height | PASS (`make check-pins` with the lists in `flow/pins/*_short.tsv`) | PASS |
+| Scan | at most 1,000 flops a chain | 26 chains shift clean, 9,935 bits | 26 chains |
+| Latency, throughput, coverage, mutants | 8 cycles, 8.000, 90% | 8, 8.000; lines 100%; top 96.7 / 90% | the same |
+
 ### Open items
+
+The short derivative (release 1.4) is not complete. These checks of `release_16_short` fail or
+are open, and are listed in `tb/pending` with their figures:
+
+- Crossings at FF on the update word into the lanes: the outside minimum delay is 23.3 to
+  27.2 ps against the 30.0 ps budget. The top's clock tree brings the partitions to the mean of
+  its own registers but leaves the lanes 9 to 18 ps after u_train, so the lanes' update inputs
+  see less hold from outside. The crossings test then fails too, since its unedited case does not
+  pass. Not yet repaired.
+- Flat hold at FF in the functional mode: -2.1 ps (TNS -8.3 ps). Not yet repaired.
+- Global-route usage in the lane's pin channels: 100% on M3 and M4 at 20 edges against under
+  90%; five different fixes were each worse (run record of the derivative, section Lane
+  channels).
+- The top of the derivative carries 2,575 delay cells of hold repair against 796 in release 1.3,
+  for the same clock imbalance as the crossings.
+- The hand-off table compare and the SRAM power check failed in `release_16_short` on errors in
+  the project's own make rule and script; both are fixed (`ca475ff`, `8214779`), and the SRAM
+  power check passes on that run's reports (24 SRAMs at 3.221 mW or more). The corrected
+  hand-off step was not re-run by a whole sign-off.
+- The released grades' whole sign-off ran on `2ae9ff2`, not on the release 1.4 commits; the
+  runs on `51ea1c9` stopped when the disk filled. Their layouts at `0edcf63` were rebuilt level by
+  level and equal release 1.3's.
+- A partition built from the top's make (its views rule) inherits the top's `BLACKBOXES`, which
+  gave eq_train another netlist in a check build; sign-off builds each level on its own and is
+  not affected.
+- `duplicates` lists three pairs: `scripts/short_files.py` repeats the write-and-compare loop of
+  `scripts/grade_files.py`, the ECO's two delay-cell passes collect their paths alike, and the
+  crossings test builds its two edited cases alike.
+
+Release 1.3's open items follow.
+
 
 No target of either grade is open in runs `release_11` and `release_11_fast`, and no check was
 skipped or waived there; `tb/pending` holds only its locked line. The weaknesses below stay.
