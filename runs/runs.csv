@@ -219,4 +219,5 @@ release_13_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on 51e
 release_14_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on ace3e64: stopped after a minute to make the reset X check read revision 2's RTL (0edcf63)
 release_15_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on 0edcf63 from 11:37: stopped when the disk filled
 verify_0edcf63,2026-12-25,all,layout,,,,,,,,make LEVEL=eq_lane / eq_train / bojnice_eq finish views at both grades on a worktree of 0edcf63 with its own empty build folder and the default 8 threads: nominal final DEFs equal release_12's level by level; check-pins with ovl_in and ovl_out held at one height PASS
-release_16_short,2026-12-25,all,signoff,+3.2,0,+0.2,,0,,,make signoff OUTLINE=short on a clean clone of 0edcf63 with an empty HOME from 12:13:32; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; own checks FAIL crossings (update word at FF 23.3-27.2 ps vs 30.0) crossings-test flat-timing (hold FF -2.1 ps) check-channels (open) check-sram-power (folder name; fixed 8214779) handoff table compare (quoting; fixed ca475ff); every other own check PASS
+release_16_short,2026-12-25,all,signoff,+3.2,0,+0.2,,0,,,make signoff OUTLINE=short on a clean clone of 0edcf63 with an empty HOME from 12:13:32; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; own checks FAIL crossings (update word at FF 23.3-27.2 ps vs 30.0) crossings-test flat-timing (hold FF -2.1 ps) check-channels (open) check-sram-power (folder name; fixed 8214779) handoff table compare (quoting; fixed ca475ff); handoff-agreement PASS; every other own check PASS; exit code 2
+handoff_short_rerun,2026-12-25,all,handoff,,,,,,,,make handoff OUTLINE=short of ca475ff on release_16_short's build: PASS handoff: rev1; pin_order and scan_chains tables equal doc/pin_order_short.rst and doc/scan_chains_short.rst

@@ -567,7 +567,8 @@ Run release_16_short
 ~~~~~~~~~~~~~~~~~~~~
 
 Commit ``0edcf63``, ``make signoff OUTLINE=short`` on a new clone into an empty folder with an
-empty ``HOME`` and ``PNR_THREADS=8``, from 12:13:32. Three earlier starts stopped:
+empty ``HOME`` and ``PNR_THREADS=8``, from 12:13:32 to about 13:15, exit code 2 ("FAIL signoff:
+budgets, crossings-test, flat-timing, check-sram-power, handoff"; check-channels open as listed). Three earlier starts stopped:
 ``release_13_short`` on ``51ea1c9`` failed eq_lane_short's design check because a clean clone
 had no patched bench copy (fixed in ``ace3e64``), ``release_14_short`` was stopped after a minute
 to make the reset X check read revision 2's RTL (``0edcf63``), and ``release_15_short`` stopped
@@ -599,8 +600,10 @@ check-vt                        PASS: 7.9%, 8.0%, 6.5%
 check-spares and its test       PASS: lane 12 clusters within 34.55 um, eq_train 16, top 12
 xcheck, scan-sim                PASS, PASS (26 chains, 9,935 bits)
 handoff                         views written; the table compare FAILED on a quoting error
-                                (``doc/.rst``), fixed in ``ca475ff``
-handoff-agreement               see below
+                                (``doc/.rst``), fixed in ``ca475ff``; ``make handoff
+                                OUTLINE=short`` of ``ca475ff`` on this run's build then
+                                passed, both tables equal to the integration notes'
+handoff-agreement               PASS: revision 1, every level at slow and fast
 ==============================  ===========================================================
 
 Runs release_12 and release_12_fast

@@ -237,8 +237,10 @@ are open, and are listed in `tb/pending` with their figures:
   for the same clock imbalance as the crossings.
 - The hand-off table compare and the SRAM power check failed in `release_16_short` on errors in
   the project's own make rule and script; both are fixed (`ca475ff`, `8214779`), and the SRAM
-  power check passes on that run's reports (24 SRAMs at 3.221 mW or more). The corrected
-  hand-off step was not re-run by a whole sign-off.
+  power check passes on that run's reports (24 SRAMs at 3.221 mW or more), as does the corrected
+  hand-off step on that run's build (`make handoff OUTLINE=short` of `ca475ff`: both tables equal
+  the integration notes'). Neither was re-run by a whole sign-off. `make handoff-agreement`
+  passed in the run.
 - The released grades' whole sign-off ran on `2ae9ff2`, not on the release 1.4 commits; the
   runs on `51ea1c9` stopped when the disk filled. Their layouts at `0edcf63` were rebuilt level by
   level and equal release 1.3's.
