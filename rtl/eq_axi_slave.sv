@@ -4,6 +4,7 @@ module eq_axi_slave
   import eq_pkg::*;
 (
   input  logic                  aclk,
+  input  logic                  rst_n_early,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
@@ -41,6 +42,8 @@ module eq_axi_slave
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic                  reset;
+  logic                  bvalid;
+  logic                  rvalid;
   logic                  gclk;
   logic                  hold_enable;
   logic                  clk_up_seen;
@@ -82,8 +85,8 @@ module eq_axi_slave
 
   // Readies
   assign accepting = up && clk_up_seen;
-  assign write_busy = (active && req_write) || axi_bvalid;
-  assign read_busy = (active && !req_write) || axi_rvalid;
+  assign write_busy = (active && req_write) || bvalid;
+  assign read_busy = (active && !req_write) || rvalid;
   assign axi_awready = accepting && !aw_held && !write_busy;
   assign axi_wready = accepting && !w_held && !write_busy;
   assign axi_arready = accepting && !ar_held && !read_busy;
@@ -172,21 +175,28 @@ module eq_axi_slave
   // Responses
   always_ff @(posedge aclk) begin
     if (reset) begin
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
     end else begin
       if (refuse_write || ((complete || cancel) && req_write)) begin
-        axi_bvalid <= 1'b1;
+        bvalid <= 1'b1;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
       if (refuse_read || ((complete || cancel) && !req_write)) begin
-        axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end
+
+  // A slave drives BVALID and RVALID low during reset. rst_n clears the
+  // registers only at the third aclk edge after aresetn falls, so the
+  // synchronizer's early output, which falls with aresetn, holds the two
+  // outputs low from the moment it falls.
+  assign axi_bvalid = bvalid && rst_n_early;
+  assign axi_rvalid = rvalid && rst_n_early;
 
   // Gate the holding and response registers
   assign hold_enable = aw_take || w_take || ar_take || issue_write || issue_read

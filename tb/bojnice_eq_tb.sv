@@ -303,6 +303,10 @@ module bojnice_eq_tb;
         fail("AXI ready high while the clk domain is in reset");
       if (aclk_side_in_reset(at_edge) && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
         fail("AXI channel active while the aclk domain is in reset");
+
+      // A slave drives BVALID and RVALID low during reset (AMBA AXI and ACE Protocol Specification, section Reset).
+      if (!aresetn && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
+        fail("axi_bvalid or axi_rvalid high at an aclk edge while aresetn is low");
       if (aresetn && !aclk_side_in_reset(at_edge) && areset_last_low_edge < at_edge - 2) begin
         if (held_bvalid && (axi_bvalid !== 1'b1 || axi_bresp !== held_bresp))
           fail("axi_bvalid or axi_bresp changed before the response was taken");
@@ -951,6 +955,30 @@ module bojnice_eq_tb;
     aresetn = 1;
   endtask
 
+  // pulse aresetn while a write response and then a read response wait for their ready
+  task automatic reset_axi_held_responses();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit aborted;
+    $display("[%0d] aresetn while a write response is held", cycle);
+    fork
+      axi_write_response(REG_TBL_WDATA_LO, 32'h0000_5A5A, 4'hF, ORDER_TOGETHER, 40, resp, aborted);
+      begin
+        wait_cycles(30);
+        pulse_aresetn(8);
+      end
+    join
+    $display("[%0d] aresetn while a read response is held", cycle);
+    fork
+      axi_read_response(REG_ID, 40, 1, data, resp, aborted);
+      begin
+        wait_cycles(30);
+        pulse_aresetn(8);
+      end
+    join
+    axi_check_read(REG_TBL_WDATA_LO);
+  endtask
+
   task automatic power_on_reset();
     rst_n = 0;
     aresetn = 0;
@@ -1490,6 +1518,7 @@ module bojnice_eq_tb;
     bit [31:0] data;
     bit [1:0] resp;
     bit aborted;
+    reset_axi_held_responses();
     set_train_ctrl(1, 4, 3, 0);
     traffic_mode = TRAFFIC_RANDOM;
     valid_percent = 80;

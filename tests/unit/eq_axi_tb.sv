@@ -67,6 +67,7 @@ module eq_axi_tb;
   // Links between the units
   logic                     clk_rst_n;
   logic                     aclk_rst_n;
+  logic                     aclk_rst_n_early;
   logic                     aclk_up;
   logic                     req_toggle;
   logic                     req_write;
@@ -95,19 +96,22 @@ module eq_axi_tb;
   logic [STAT_SUM_W-1:0]    stat_y;
 
   eq_reset_sync u_clk_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_n_sync (clk_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_n_early (),
+    .rst_n_sync  (clk_rst_n)
   );
 
   eq_reset_sync u_aclk_reset (
-    .clk        (aclk),
-    .rst_n      (aresetn),
-    .rst_n_sync (aclk_rst_n)
+    .clk         (aclk),
+    .rst_n       (aresetn),
+    .rst_n_early (aclk_rst_n_early),
+    .rst_n_sync  (aclk_rst_n)
   );
 
   eq_axi_slave u_axi (
     .aclk        (aclk),
+    .rst_n_early (aclk_rst_n_early),
     .rst_n       (aclk_rst_n),
     .scan_en     (1'b0),
     .axi_awaddr  (awaddr),
@@ -280,6 +284,10 @@ module eq_axi_tb;
           $error("ready during or right after the clk reset at %0t", $time);
           errors++;
         end
+      end
+      if (!aresetn && (bvalid || rvalid)) begin
+        $error("response valid while aresetn is low at %0t", $time);
+        errors++;
       end
       if ((!aresetn && aclk_low_edges >= 3) || (aresetn && aclk_high_edges < 2)) begin
         if (awready || wready || arready || bvalid || rvalid) begin
@@ -491,6 +499,7 @@ module eq_axi_tb;
     logic [1:0]  read_resp;
     logic [31:0] data;
     int          count;
+    bit          taken;
 
     errors = 0;
     train_delay = 2;
@@ -656,6 +665,51 @@ module eq_axi_tb;
     end
     train_delay = 2;
     check_read("write finished after the aclk reset", TBL_ADDR_ADDR, OKAY, 32'h0000_0444);
+
+    $display("eq_axi_tb: aclk reset while a response waits for its ready");
+    train_delay = 2;
+    for (int trial = 0; trial < 2; trial++) begin
+      // trial 0 holds a write response, trial 1 a read response
+      if (trial == 0) begin
+        awaddr = TBL_ADDR_ADDR;
+        wdata = 32'h0000_0555;
+        wstrb = 4'hF;
+        awvalid = 1'b1;
+        wvalid = 1'b1;
+        fork
+          begin
+            bit aw_taken;
+            wait_ready(0, aw_taken);
+            awvalid = 1'b0;
+          end
+          begin
+            bit w_taken;
+            wait_ready(1, w_taken);
+            wvalid = 1'b0;
+          end
+        join
+      end else begin
+        araddr = TBL_ADDR_ADDR;
+        arvalid = 1'b1;
+        wait_ready(2, taken);
+        arvalid = 1'b0;
+      end
+      for (int cycle = 0; cycle < 40 && !(trial == 0 ? bvalid : rvalid); cycle++) begin
+        step();
+      end
+      if (!(trial == 0 ? bvalid : rvalid)) begin
+        $error("no held response in trial %0d", trial);
+        errors++;
+      end
+      repeat (3) step();
+      pulse_aclk_reset(8);
+      repeat (4) step();
+      if (bvalid || rvalid) begin
+        $error("response still offered after the aclk reset in trial %0d", trial);
+        errors++;
+      end
+    end
+    check_read("after a held response and the aclk reset", TBL_ADDR_ADDR, OKAY, 32'h0000_0555);
 
     $display("eq_axi_tb: aclk reset while idle");
     for (int trial = 0; trial < 2; trial++) begin
