@@ -235,7 +235,8 @@ sweep word      nothing        all 8 banks, identity entry  all 8
 When the accept register is free, or issues in the same cycle, it takes the first of:
 
 #. the next sweep word, while a sweep runs,
-#. the pending host table operation, while ``tables_ready`` is 1,
+#. the pending host table operation, once the last sweep word is in every replica and no
+   resweep waits to start, so that it can enter at the edge at which ``tables_ready`` rises,
 #. the sample of lane ``rr``, if it is valid, training is enabled (``TRAIN_CTRL.enable``) and
    ``tables_ready`` is 1.
 
@@ -292,9 +293,9 @@ Term            Definition
 ``new``         ``old - leak_term + delta``, saturated to -32767 .. 32767
 ==============  ==========================================================================
 
-Both the leak and the step round the magnitude and restore the sign, so a positive and a negative
-entry with opposite errors give mirrored results, and the leak drives neither sign toward zero
-faster than the other.
+The leak truncates the magnitude and the step rounds it half away from zero; both restore the
+sign, so a positive and a negative entry with opposite errors give mirrored results, and the leak
+drives neither sign toward zero faster than the other.
 
 Reset sweep and tables-ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,8 +310,11 @@ in every field otherwise, with ``level(code) = 512 * (2 * code - 7)``.
 ``tables_ready`` is 0 from reset and rises at ``W + 3`` of the last sweep word, one edge after
 that word is in every replica. The resweep command (``TRAIN_CMD.resweep``) stops taking samples
 and host operations, lets the accept register and the pipeline empty, lowers ``tables_ready``,
-latches the tap and sweeps. A symbol that read the replicas after ``tables_ready`` fell is not
-valid, so no output or sample comes from a half-swept table.
+latches the tap and sweeps. A resweep command that lands during a sweep starts another sweep at
+the edge at which the running one would raise ``tables_ready``, with the tap latched then;
+``tables_ready`` stays 0 and ``TRAIN_STATUS`` bit 1 stays 1 in between. A symbol that read the
+replicas after ``tables_ready`` fell is not valid, so no output or sample comes from a half-swept
+table.
 
 Registers
 ---------
@@ -336,7 +340,8 @@ table operation refused (``TBL_OP`` not 1 or 2)    SLVERR
 =================================================  ======================================
 
 Address bits 1 and 0 are ignored. Registers not listed below read 0 with DECERR. A write with any
-strobe low is refused at every address and never reaches a register. Writes to read-only
+strobe low is refused with SLVERR at every address, also outside the map, and never reaches a
+register. Writes to read-only
 registers are ignored and answer OKAY. eq_train answers its reserved words with ``cfg_err``,
 which the top turns into DECERR, and a refused ``TBL_OP`` with ``cfg_err``, which the top turns
 into SLVERR. An access whose address or data was taken before or during a ``clk`` reset ends with
@@ -366,8 +371,11 @@ edges after its last cycle. During it, every valid symbol adds
 ``err[0]^2 + err[1]^2`` to the X sum and ``err[2]^2 + err[3]^2`` to the Y sum, and counts once.
 At its end the sums and the count move to the result registers together, ``STAT_SEQ``
 increments and a new window starts with the sums at 0. A write to ``STAT_WINDOW`` restarts the
-window. The results hold for a whole window, so a reader that needs all words of one window
-reads ``STAT_SEQ`` before and after them.
+window. A window that has ended is published, and counted in ``STAT_SEQ``, even when a
+``STAT_WINDOW`` write lands before its results appear. Writing 0 stops the statistics and leaves
+the results and ``STAT_SEQ`` as they are; no write clears ``STAT_SEQ``. The results hold for a
+whole window, so a reader that needs all words of one window reads ``STAT_SEQ`` before and after
+them.
 
 Training registers (0x100 to 0x1FF, in eq_train)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +460,10 @@ Resets
 Both resets are asserted asynchronously. Each passes through a reset synchronizer of its own
 domain in the top, whose output then goes through two more registers of that domain, so that
 every register, clock-gate enable and partition sees its reset assert and release on a clock
-edge. Partitions take ``rst_n`` as a synchronous input and register it once more.
+edge. Partitions take ``rst_n`` as a synchronous input and register it once more. The one
+exception is the pair ``axi_bvalid`` and ``axi_rvalid``: the ``aclk`` synchronizer's second
+stage, which ``aresetn`` clears at once, holds both low from the moment ``aresetn`` falls, as the
+AXI standard asks of a slave during reset.
 
 =========================  =====================================================================
 Event                      Outcome
@@ -461,13 +472,24 @@ Event                      Outcome
                            ``soft_valid`` 0, ``tables_ready`` 0, statistics and training
                            registers at their reset values. ``ovl_out`` keeps carrying
                            ``code_data``, one cycle late, because the code register is not
-                           reset. The AXI slave takes no new access, and an access in progress
-                           ends with SLVERR.
+                           reset. The AXI slave runs on ``aclk`` and sees the ``clk`` reset one
+                           register later than the ``clk`` registers: it takes no new access
+                           from the sixth ``clk`` edge after ``rst_n`` falls, and an access
+                           taken before then and not yet answered ends with SLVERR.
 ``rst_n`` released         the sweep starts; ``tables_ready`` rises about 72 cycles later;
                            ``soft_valid`` follows ``code_valid`` from symbols read after it
-``aresetn`` asserted       the AXI slave drops all channels and answers nothing; the ``clk``
-                           side drops a register access that it has not started, finishes one
-                           that has started, and discards its response
+``aresetn`` asserted       ``axi_bvalid`` and ``axi_rvalid`` are 0 at every ``aclk`` edge while
+                           ``aresetn`` is low; ``axi_awready``, ``axi_wready`` and
+                           ``axi_arready`` are 0 from the fourth ``aclk`` edge that samples
+                           ``aresetn`` low (before that they may be 1, which the standard
+                           allows, since the master's valids are low). The slave drops all
+                           channels, and with them every access that it has not passed on,
+                           and answers nothing. The ``clk`` side has started an access
+                           once the AXI slave has passed it on, which the slave does at the
+                           ``aclk`` edge after the access's last handshake or after the access
+                           ahead of it completes; it passes on nothing from the third ``aclk``
+                           edge after ``aresetn`` falls. The ``clk`` side drops nothing that it
+                           has started: it finishes such an access and discards its response
 ``aresetn`` released       the slave takes accesses once both domains are out of reset and the
                            ``clk`` side has finished an access that it had started
 minimum length             ``rst_n`` 8 ``clk`` cycles; ``aresetn`` 8 ``aclk`` cycles
