@@ -8,6 +8,10 @@ command -v make >/dev/null || needed+=(make)
 command -v python3 >/dev/null || needed+=(python3)
 command -v git >/dev/null || needed+=(git)
 command -v klayout >/dev/null || needed+=(klayout)
+# The layout checks read Tcl settings through Python's tkinter
+if command -v python3 >/dev/null && ! python3 -c 'import tkinter' 2>/dev/null; then
+  needed+=(python3-tk)
+fi
 if [ "${#needed[@]}" -gt 0 ]; then
   echo "install: ${needed[*]}"
   apt-get update -qq
