@@ -43,7 +43,6 @@ module bojnice_eq
 
   logic                               clk_rst_n;
   logic                               aclk_rst_n;
-  logic                               aclk_rst_n_early;
 
   logic [OVERLAP_W+CODE_DATA_W-1:0]   window;
   logic                               window_valid;
@@ -91,17 +90,15 @@ module bojnice_eq
 
   // Resets
   eq_reset_sync u_clk_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .rst_n_early (),
-    .rst_n_sync  (clk_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (clk_rst_n)
   );
 
   eq_reset_sync u_aclk_reset (
-    .clk         (aclk),
-    .rst_n       (aresetn),
-    .rst_n_early (aclk_rst_n_early),
-    .rst_n_sync  (aclk_rst_n)
+    .clk        (aclk),
+    .rst_n      (aresetn),
+    .rst_n_sync (aclk_rst_n)
   );
 
   // Stages 1 and 2
@@ -272,7 +269,7 @@ module bojnice_eq
   // Registers
   eq_axi_slave u_axi (
     .aclk        (aclk),
-    .rst_n_early (aclk_rst_n_early),
+    .aresetn     (aresetn),
     .rst_n       (aclk_rst_n),
     .scan_en     (scan_en),
     .axi_awaddr  (axi_awaddr),

@@ -4,7 +4,7 @@ module eq_axi_slave
   import eq_pkg::*;
 (
   input  logic                  aclk,
-  input  logic                  rst_n_early,
+  input  logic                  aresetn,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
@@ -192,11 +192,10 @@ module eq_axi_slave
   end
 
   // A slave drives BVALID and RVALID low during reset. rst_n clears the
-  // registers only at the third aclk edge after aresetn falls, so the
-  // synchronizer's early output, which falls with aresetn, holds the two
-  // outputs low from the moment it falls.
-  assign axi_bvalid = bvalid && rst_n_early;
-  assign axi_rvalid = rvalid && rst_n_early;
+  // registers only at the third aclk edge after aresetn falls, so aresetn
+  // itself holds the two outputs low from the moment it falls.
+  assign axi_bvalid = bvalid && aresetn;
+  assign axi_rvalid = rvalid && aresetn;
 
   // Gate the holding and response registers
   assign hold_enable = aw_take || w_take || ar_take || issue_write || issue_read

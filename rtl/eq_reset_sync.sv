@@ -3,7 +3,6 @@
 module eq_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_n_early,
   output logic rst_n_sync
 );
 
@@ -24,8 +23,6 @@ module eq_reset_sync (
     delay_stage <= {delay_stage[0], sync_stage[1]};
   end
 
-  // rst_n_early falls with rst_n and rises two edges before rst_n_sync
-  assign rst_n_early = sync_stage[1];
   assign rst_n_sync = delay_stage[1];
 
 endmodule

@@ -67,7 +67,6 @@ module eq_axi_tb;
   // Links between the units
   logic                     clk_rst_n;
   logic                     aclk_rst_n;
-  logic                     aclk_rst_n_early;
   logic                     aclk_up;
   logic                     req_toggle;
   logic                     req_write;
@@ -96,22 +95,20 @@ module eq_axi_tb;
   logic [STAT_SUM_W-1:0]    stat_y;
 
   eq_reset_sync u_clk_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .rst_n_early (),
-    .rst_n_sync  (clk_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (clk_rst_n)
   );
 
   eq_reset_sync u_aclk_reset (
-    .clk         (aclk),
-    .rst_n       (aresetn),
-    .rst_n_early (aclk_rst_n_early),
-    .rst_n_sync  (aclk_rst_n)
+    .clk        (aclk),
+    .rst_n      (aresetn),
+    .rst_n_sync (aclk_rst_n)
   );
 
   eq_axi_slave u_axi (
     .aclk        (aclk),
-    .rst_n_early (aclk_rst_n_early),
+    .aresetn     (aresetn),
     .rst_n       (aclk_rst_n),
     .scan_en     (1'b0),
     .axi_awaddr  (awaddr),
