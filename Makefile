@@ -388,7 +388,7 @@ SIGNOFF_STEPS = "LEVEL=eq_lane signoff-level" \
 	"LEVEL=eq_lane port-skew" "LEVEL=eq_train port-skew" "LEVEL=bojnice_eq port-skew" \
 	"LEVEL=eq_lane hold-buffers" "LEVEL=eq_train hold-buffers" "LEVEL=bojnice_eq hold-buffers" \
 	"worst-paths" \
-	"flat-timing" \
+	"flat-timing" "reset-valids" "reset-valids-test" \
 	"check-channels" \
 	"check-pins" "check-pins-test" \
 	"check-top-floorplan TOP_PARTITION_VIEWS='$(foreach name,$(TOP_PARTITIONS),$(FLOW_ROOT)/$(name)/views/$(name).lef)'" \
@@ -560,6 +560,35 @@ flat-timing:
 		export TIMING_MODE=$$mode TIMING_REPORT=$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.rpt; \
 		$(call run_timing,flat-timing,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing.$(FLAT_DESIGN).$$mode.log); \
 	done
+
+# Fall of aresetn to axi_bvalid and axi_rvalid through the aclk
+# synchronizer's clear, timed with the clear arcs, at SS and FF: the AXI
+# standard has a slave hold both low at every edge while aresetn is low
+.PHONY: reset-valids
+reset-valids: export TIMING_DESIGN = bojnice_eq
+reset-valids: export TIMING_PARTITIONS = $(TOP_PARTITIONS)
+reset-valids: export TIMING_MODE = func
+reset-valids:
+	@$(call run_timing,reset-valids,scripts/reset_valids.tcl,$(CHECK_DIR)/reset_valids.log)
+
+# The same check on constraints that leave the two outputs 1.5 ns of the
+# aclk period outside, where it must name the miss
+.PHONY: reset-valids-test
+reset-valids-test: export TIMING_DESIGN = bojnice_eq
+reset-valids-test: export TIMING_PARTITIONS = $(TOP_PARTITIONS)
+reset-valids-test: export TIMING_MODE = func
+reset-valids-test: export TIMING_SDC = $(abspath $(CHECK_DIR))/reset_valids_test.sdc
+reset-valids-test:
+	@mkdir -p $(CHECK_DIR)
+	@printf 'source %s\nset_output_delay {*}$$aclk_outside -max 1500 [get_ports {axi_bvalid axi_rvalid}]\n' \
+		$(abspath constraints/bojnice_eq$(GRADE_SUFFIX).func.sdc) > $$TIMING_SDC
+	@$(run_pnr) scripts/reset_valids.tcl > $(CHECK_DIR)/reset_valids_test.log 2>&1; \
+	line=$$(tail -n 1 $(CHECK_DIR)/reset_valids_test.log); \
+	if echo "$$line" | grep -q '^FAIL reset-valids: slow max aresetn to axi_.valid misses by'; then \
+		echo "PASS reset-valids-test: $${line#FAIL reset-valids: }"; \
+	else \
+		echo "FAIL reset-valids-test: the check did not name the miss: $$line"; exit 1; \
+	fi
 
 # Included parts
 include mk/eco_sources.mk

@@ -132,7 +132,11 @@ if {![llength $unextracted]} {
 }
 
 # Read the constraints of the mode with the clock tree built
+# TIMING_SDC names other constraints, for a check's own test.
 set sdc constraints/$design$::env(GRADE_SUFFIX).$mode.sdc
+if {[info exists ::env(TIMING_SDC)]} {
+    set sdc $::env(TIMING_SDC)
+}
 if {![file exists $sdc]} {
     fail "no constraints $sdc"
 }
