@@ -98,7 +98,10 @@ revision 2 contain the new training partition. For revision 1 they are identical
 that the top's own flow writes.
 
 The SRAM (``fakeregfile_64x64``) has no layout in the PDK, so it stays an empty cell in every GDS
-and is checked as a black box at its LEF pins.
+and is checked as a black box at its LEF pins. Its only timing view is typical, which sign-off
+and the views take 10% slower at SS and 10% faster at FF, with its setup and hold times 10%
+longer at both. Every arc of a lane's or eq_train's timing model that passes through an SRAM is
+therefore an estimate, as is every timing figure of such a path in the README.
 
 The project's own constraints count every port delay from the mean clock arrival at the level's
 registers, which a helper of the sign-off command measures while the file is read. The hand-off
@@ -147,9 +150,13 @@ both clocks run at 10 ns.
 Both resets can be asserted asynchronously and released at any time. Each is released through a
 synchronizer of its own domain inside the top, so you need not synchronize them. The minimum
 lengths cover the synchronizer, the registers behind it and the handshake between the domains.
-Either reset can be applied alone (Bojnice-EQ interface, section Resets). During ``rst_n`` the
-code input register is not reset, so ``ovl_out`` keeps carrying the codes and a slice in reset
-does not disturb the window of the next slice.
+Either reset can be applied alone (Bojnice-EQ interface, section Resets). While ``aresetn`` is
+low, ``axi_bvalid`` and ``axi_rvalid`` are 0 at every ``aclk`` edge, from the first edge that
+samples it low, because ``aresetn`` masks both in front of the ports. This makes a path from
+``aresetn`` to the two outputs, timed with the port budgets below. The readies may stay 1 for
+three edges, which the AXI standard allows while your master's valids are low. During ``rst_n``
+the code input register is not reset, so ``ovl_out`` keeps carrying the codes and a slice in
+reset does not disturb the window of the next slice.
 
 Port budgets
 ------------

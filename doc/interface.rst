@@ -461,9 +461,8 @@ Both resets are asserted asynchronously. Each passes through a reset synchronize
 domain in the top, whose output then goes through two more registers of that domain, so that
 every register, clock-gate enable and partition sees its reset assert and release on a clock
 edge. Partitions take ``rst_n`` as a synchronous input and register it once more. The one
-exception is the pair ``axi_bvalid`` and ``axi_rvalid``: the ``aclk`` synchronizer's second
-stage, which ``aresetn`` clears at once, holds both low from the moment ``aresetn`` falls, as the
-AXI standard asks of a slave during reset.
+exception is the pair ``axi_bvalid`` and ``axi_rvalid``: ``aresetn`` itself masks both, so they
+are low from the moment ``aresetn`` falls, as the AXI standard asks of a slave during reset.
 
 =========================  =====================================================================
 Event                      Outcome

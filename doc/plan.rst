@@ -74,6 +74,13 @@ cannot shorten a gated clock pulse. Partitions take this synchronous reset on ``
 register it once. The clock-gate wrapper ORs its domain's reset into the enable, so that a
 synchronous reset reaches registers behind a closed gate.
 
+Two outputs do not wait for the synchronous reset. The AXI standard has a slave drive
+``axi_bvalid`` and ``axi_rvalid`` low during reset, which the response registers, cleared three
+``aclk`` edges after ``aresetn`` falls, would not do at the first three edges. The AXI slave
+therefore masks both valids with ``aresetn`` itself, in front of the ports. The path from
+``aresetn`` to the two outputs is timed like any port path, with the 40% input share of
+``aresetn`` and the outputs' AXI budget; ``make reset-valids`` reports it by name.
+
 The minimum reset length covers the synchronizer (2 edges), the two registers behind it, the
 partition's own reset register and one more edge for the registers that it drives, which makes
 5 edges of ``clk``. The toggle handshake needs the other domain to see the reset for one of its
@@ -166,8 +173,9 @@ The models fixed these rules, which the interface page states in full:
   lane's window register give two edges.
 * A lane's delay from replica read to the accept register must stay shorter than the 64-cycle
   sweep, so that no sample of a symbol read before a resweep can arrive after it.
-* A discarded sample frees the accept register whether it waited or not; the discard never
-  applies to host operations or sweep words.
+* A sample is checked for discard only as it would enter the accept register, so a sample that
+  waits there is never discarded (Bojnice-EQ interface, section Discarded samples); the discard
+  never applies to host operations or sweep words.
 
 Each counterexample that a seeded fault produced is a directed case of the testbench. The message
 model keeps two operations in flight instead of three, because three took 97 s to check, and

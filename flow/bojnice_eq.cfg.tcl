@@ -205,12 +205,12 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # register window's response took 559.2 of its 560 ps outside eq_train, and
 # 560.4 ps with revision 2's views, so the response registers keep 20 ps
 # in hand (a setup uncertainty of 48 ps in the layout's repair only).
-# With the AXI reset mask of release 1.4 the faster top read the clk
-# reset's paths into the statistics sums 37.5 ps short of setup on the
-# global routes, and hold 0.6 ps short at FF. The repair there put 14,498
-# buffers on the nets and 6,484 hold cells after them, and the global
-# route overflowed by 8,138 tracks, so such misses are left to the ECO
-# stage on the extracted wires, as in the short derivative below.
+# The faster top has read the clk reset's paths into the statistics sums
+# 37.5 ps short of setup on the global routes, and hold 0.6 ps short at
+# FF. The repair there put 14,498 buffers on the nets and 6,484 hold cells
+# after them, and the global route overflowed by 8,138 tracks, so such
+# misses are left to the ECO stage on the extracted wires, as in the short
+# derivative below.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set pin_places flow/pins/bojnice_eq.tsv
     set clock_root_buffer BUFx16f_ASAP7_75t_SL
