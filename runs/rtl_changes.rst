@@ -34,11 +34,16 @@ Commit       File                       Change                                  
                                                                                     1 ns
 ``591b8f8``  ``rtl/eq_reset_sync.sv``,  the synchronizer gives its second stage     the AXI standard (AMBA AXI and ACE
              ``rtl/eq_axi_slave.sv``,   as ``rst_n_early``; the AXI slave masks     Protocol Specification, section
-             ``rtl/bojnice_eq.sv``      ``axi_bvalid`` and ``axi_rvalid`` with it   Reset) has a slave drive both valids
-                                        (two AND gates); the response registers     low during reset; the top bench of
-                                        become ``bvalid`` and ``rvalid``            the lock failed ``reset_axi`` and
+             ``rtl/bojnice_eq.sv``      ``axi_bvalid`` and ``axi_rvalid`` with it;  Reset) has a slave drive both valids
+                                        the response registers become ``bvalid``    low during reset; the top bench of
+                                        and ``rvalid``                              the lock failed ``reset_axi`` and
                                                                                     ``reset_min`` with both high at the
                                                                                     first three aclk edges of aresetn
+``0b6abbf``  ``rtl/eq_reset_sync.sv``,  ``aresetn`` itself masks the two valids;    on the top of run ``release_20`` the
+             ``rtl/eq_axi_slave.sv``,   the synchronizer is as before ``591b8f8``   mask's path through the stage's
+             ``rtl/bojnice_eq.sv``                                                  clear missed the port budgets by
+                                                                                    202 ps at SS (``make
+                                                                                    reset-valids``)
 ===========  =========================  ==========================================  =====================================
 
 The changes that the design reviews called for (symmetric leak and step rounding, resets asserted
@@ -50,14 +55,14 @@ RTL freeze
 
 The RTL was frozen at commit ``36f5659``: ``rtl/`` and ``sim/`` changed after it in the
 assertion of ``067d008`` above, which synthesis does not read, and in the top's AXI reset mend
-of ``591b8f8``, which changes the top's logic; every sign-off run in the table of runs before
-``591b8f8`` was made from the frozen logic (the assertion that ``36f5659`` removed is not
+of ``591b8f8`` and ``0b6abbf``, which changes the top's logic; every sign-off run in the table of
+runs before ``591b8f8`` was made from the frozen logic (the assertion that ``36f5659`` removed is not
 synthesized either, so the layouts before it have the same logic). A later
 change to ``rtl/`` or ``sim/`` needs a reason from a report, a review or a failing test, and a row
 in the table above.
 
 The sign-off runs on the frozen RTL found nothing that calls for an RTL change: the open items
-(the top's static IR drop, and the records) are layout and configuration items. The change of
-``591b8f8`` came from the top bench, which now checks the AXI standard's reset rule for a slave
-at every ``aclk`` edge; it changes the top's netlist in both revisions, both grades and the short
-derivative, and every level that holds the top was laid out again from it.
+(the top's static IR drop, and the records) are layout and configuration items. The changes of
+``591b8f8`` and ``0b6abbf`` came from the top bench, which now checks the AXI standard's reset
+rule for a slave at every ``aclk`` edge; they change the top's netlist in both revisions, both
+grades and the short derivative, and every level that holds the top was laid out again.
