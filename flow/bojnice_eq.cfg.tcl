@@ -40,6 +40,12 @@ set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
 set strip_north [dict get {released 6.48 short 4.32} $outline]
 set strip_south [dict get {released 17.28 short 14.04} $outline]
 
+# Pins stand at the places of the lists in flow/pins, which the first
+# layouts of each outline fixed. The placer's own choice follows the
+# netlist: with the AXI reset mask it moved 146 of the 589 pins (run
+# release_22).
+set pin_places [dict get {released flow/pins/bojnice_eq.tsv short flow/pins/bojnice_eq_short.tsv} $outline]
+
 # Fences keep registers beside their pins or in their strip. A fence takes
 # the registers behind the ports that its patterns match and the instances
 # that they name, and the ports' buffers join it at placement. A register
@@ -171,6 +177,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2x
 # route_repair_slack ps on the global routes is left to the ECO stage.
 set channel_usage_limit 90
 set route_repair_slack -20
+# A net over a slew or capacitance limit on the global routes gets this
+# buffer halfway along.
+set limit_buffer BUFx4_ASAP7_75t_R
 
 # Hold that the repair on the global routes keeps in hand, in ps. On the
 # global routes the long branches of the tree to the lanes read about 16 ps
@@ -212,7 +221,6 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # misses are left to the ECO stage on the extracted wires, as in the short
 # derivative below.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
-    set pin_places flow/pins/bojnice_eq.tsv
     set clock_root_buffer BUFx16f_ASAP7_75t_SL
     set clock_buffers {BUFx12f_ASAP7_75t_SL}
     set eco_hold_margin 10

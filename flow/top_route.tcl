@@ -16,6 +16,52 @@ global_route -congestion_report_file $build/route.overflow.rpt -verbose
 estimate_parasitics -global_routing
 report_stage route.global
 
+# Buffer each net that breaks a slew or capacitance limit halfway
+# A buffer at the midpoint between the driver and the loads' centre halves
+# the wire that each side drives. repair_design on the global routes puts
+# buffers on thousands of nets that meet their limits (14,000 to 18,000 on
+# the tops of runs release_20_fast and release_22, for one to three nets
+# over the limit) and global routing then overflowed.
+proc buffer_limit_nets {buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 1}
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            puts "flow: limit violation at port $name left as it is"
+            continue
+        }
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    foreach name [dict keys $nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $driver] != 1 || ![llength $loads]} {
+            puts "flow: net $name has no single driver and loads, left as it is"
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            lassign [[$block findITerm [get_full_name $load]] getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+        set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $buffer -net $name -load_pins $loads -location [list $x $y] \
+            -buffer_name limit_buf -net_name limit_net
+        puts [format "flow: buffered %s (%d loads) at %.2f %.2f um" $name [llength $loads] $x $y]
+    }
+}
+
 # Repair on the global routes if far off
 # The lanes meet u_train straight across the channels on one M4 track for
 # each pin. Repair cells there broke that, and the incremental route that
@@ -29,8 +75,12 @@ set hold_slack [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_limit [expr {[info exists route_repair_hold] ? $route_repair_hold : 0}]
 if {$setup_slack < $route_repair_slack || $hold_slack < $hold_limit || $limits} {
-    repair_design
-    repair_setup_hold $setup_margin $route_hold_margin
+    if {$limits} {
+        buffer_limit_nets $limit_buffer
+    }
+    if {$setup_slack < $route_repair_slack || $hold_slack < $hold_limit} {
+        repair_setup_hold $setup_margin $route_hold_margin
+    }
     detailed_placement
     global_route -congestion_report_file $build/route.overflow.rpt -verbose
     estimate_parasitics -global_routing
