@@ -591,6 +591,18 @@ the cells that it moved and how far. The earlier attempts at these edges
 capacity for the global router) are in the run record of the lane's
 channels.
 
+The top repairs on its global routes only where setup misses by more than
+``route_repair_slack`` (-20 ps; -70 ps in the faster grade and the short
+derivative, where the ECO stage takes the rest on the extracted wires),
+hold misses ``route_repair_hold`` (0 ps; -10 ps there), or a net breaks a
+slew or capacitance limit. Such a net gets one ``limit_buffer``
+(``BUFx4``) halfway between its driver and the centre of its loads, and
+misses of setup and hold go to repair_timing alone. repair_design on the
+top's global routes buffered 14,000 to 18,000 nets that met their limits,
+for one to three nets over a limit or a setup miss in the statistics, and
+global routing then overflowed (runs ``release_20_fast`` and
+``release_22``).
+
 The top repairs hold on its global routes to ``route_hold_margin`` (0 ps),
 not to ``hold_margin``: the global routes read the lanes' long clock
 branches about 16 ps later than extraction does, and a margin of 10 ps put
@@ -872,7 +884,10 @@ its own pin order, and the top's router then left 48 M6 spacing
 violations against two lanes. ``make check-pins`` compares the pins of
 every final layout with the lists, and ``make check-pins-test`` shows it
 failing on a list with two pins swapped, one moved by a track and one left
-out. ``make signoff`` runs both in each grade.
+out. ``make signoff`` runs both in each grade. The top reads its list at
+every grade and outline (``flow/pins/bojnice_eq_short.tsv`` in the short
+derivative): with the placer's own choice, the AXI reset mask moved 146 of
+its 589 pins (run ``release_22``).
 
 Clock arrival at the top's overlap inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

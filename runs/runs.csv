@@ -221,3 +221,20 @@ release_15_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short on 0ed
 verify_0edcf63,2026-12-25,all,layout,,,,,,,,make LEVEL=eq_lane / eq_train / bojnice_eq finish views at both grades on a worktree of 0edcf63 with its own empty build folder and the default 8 threads: nominal final DEFs equal release_12's level by level; check-pins with ovl_in and ovl_out held at one height PASS
 release_16_short,2026-12-25,all,signoff,+3.2,0,+0.2,,0,,,make signoff OUTLINE=short on a clean clone of 0edcf63 with an empty HOME from 12:13:32; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; own checks FAIL crossings (update word at FF 23.3-27.2 ps vs 30.0) crossings-test flat-timing (hold FF -2.1 ps) check-channels (open) check-sram-power (folder name; fixed 8214779) handoff table compare (quoting; fixed ca475ff); handoff-agreement PASS; every other own check PASS; exit code 2
 handoff_short_rerun,2026-12-25,all,handoff,,,,,,,,make handoff OUTLINE=short of ca475ff on release_16_short's build: PASS handoff: rev1; pin_order and scan_chains tables equal doc/pin_order_short.rst and doc/scan_chains_short.rst
+release_20,2026-12-25,all,signoff,,,,,,,,make signoff on a clean clone of 591b8f8 (valids masked by the aclk synchronizer's second stage) with the system's paths and an empty HOME from 19:39; eq_lane and eq_train SIGNOFF PASS (figures as release 1.3's records); top laid out and in its sign-off when stopped at 20:16 for 0b6abbf
+release_20_fast,2026-12-25,all,signoff,,,,,,,,make signoff GRADE=fast on a clean clone of 591b8f8 from 19:39; eq_lane_fast and eq_train_fast SIGNOFF PASS; top route FAIL GRT-0116 (global-route setup -37.5 ps on the clk reset into the statistics started repair_design: 14498 buffers and 6484 hold cells; 8138 tracks of overflow); check-channels check-top-floorplan check-spares failed on a missing tkinter (fixed f8953f7); stopped
+reset_valids_20,2026-12-25,bojnice_eq,check,-201.9,,,,,,,make reset-valids of 72d1fe5's first form (clear arcs timed) on release_20's top: aresetn through three HB2 hold cells and the synchronizer stage's clear to axi_bvalid -201.9 ps at SS; with clear arcs untimed (72d1fe5) FAIL no max path from aresetn to axi_bvalid
+crossings_raw_20,2026-12-25,bojnice_eq,crossings,,,,,,,,signoff --only crossings on release_20's top DEF with aresetn wired by hand to the mask gate in place of the synchronizer stage: PASS 3 of 3 (the raw reset at a gate that feeds only outputs is no crossing)
+release_21_fast,2026-12-25,all,signoff,,,,,,,,make signoff GRADE=fast on a clean clone of 93fcecf from 20:06; stopped in eq_lane_fast for 0b6abbf; its clone serves release_22_fast and release_23_fast
+release_22,2026-12-25,all,signoff,,,,,,,,make signoff in release_20's clone at 9a3933e (partitions reused by content); eq_lane eq_train SIGNOFF PASS; top route FAIL GRT-0116: three nets over the slew limit on the global routes started repair_design (18456 buffers); check-pins 146 of 589 top pins off the list; stopped
+release_22_fast,2026-12-25,all,signoff,+13.7,,+8.7,,0,2150.6,,make signoff GRADE=fast in release_21_fast's clone at 9a3933e; eq_lane_fast eq_train_fast SIGNOFF PASS; bojnice_eq_fast SIGNOFF FAIL on record alone (cell area 2150.6 against 2060.6 within 41.2); stopped for 6a22123
+release_22_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short in release_20_short's clone at 9a3933e; lanes and eq_train SIGNOFF PASS; top route FAIL GRT-0116 (global-route setup -116.2 ps on the statistics started repair_design: 14788 buffers); stopped
+top_trial_22,2026-12-25,bojnice_eq,layout,+9.6,0,+6.7,0,,,14335,make LEVEL=bojnice_eq finish in release_20's clone with 6a22123's top settings and route script: ECO stage slow setup +9.6 ps and fast hold +6.7 ps; no limit violation; the same in release_20_short's clone with OUTLINE=short: +3.6 / +10.0 ps
+limit_buffer_test,2026-12-25,bojnice_eq,route,,,,,,,,buffer_limit_nets of 6a22123 on the nominal top's global routes with the slew limit cut to 110 ps: 1078 slew violations before; 408 nets buffered halfway; 195 after
+release_23,2026-12-25,all,signoff,,,,,,,,make signoff in release_20's clone at 6a22123 from 21:01; eq_lane eq_train SIGNOFF PASS; the top's sign-off was killed for memory (three top sign-offs and three record runs side by side); stopped
+release_23_fast,2026-12-25,all,signoff,,,,,,,,make signoff GRADE=fast in release_21_fast's clone at 6a22123; eq_lane_fast eq_train_fast SIGNOFF PASS; the top laid out again (ECO stage setup +10.7 hold +9.1 ps); its sign-off killed for memory; stopped
+release_23_short,2026-12-25,all,signoff,,,,,,,,make signoff OUTLINE=short in release_20_short's clone at 6a22123; eq_lane_short eq_train_short SIGNOFF PASS; the top's sign-off killed for memory; stopped
+record_top_23,2026-12-25,bojnice_eq,record,+16.7,0,+4.0,,,2026.5,,signoff --only bench size placement routing slack power exceptions constrained --record on the top of 6a22123 in release_20's clone (routing again alone after its first try was killed for memory): cell area 2026.5 um2 wire 295028 um power 277.73 mW synth cells 9085; bojnice_eq_eco the same but power 278.11 mW
+record_top_23_fast,2026-12-25,bojnice_eq,record,+13.7,0,+8.7,,,2150.6,,the same on the faster top: cell area 2150.6 um2 wire 313661 um power 292.97 mW synth cells 9132; bojnice_eq_fast_eco 13 figures (power failed: no sign-off report of eq_train_fast_eco yet; its recorded power stays)
+record_top_23_short,2026-12-25,bojnice_eq,record,+6.1,0,+9.8,,,2178.1,,the same on the derivative's top: cell area 2178.1 um2 wire 294254 um power 278.90 mW synth cells 9085
+ci_28,2026-12-25,all,ci,,,,,,,,.ci/run on a clean clone of 6a22123 with an empty HOME; 36 passed 0 failed; 39 min beside release_23 and the record runs

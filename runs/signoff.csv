@@ -1,76 +1,76 @@
 name,figure,value
 bojnice_eq,bench_latency_cycles,8
 bojnice_eq,bench_symbols_per_cycle,8
-bojnice_eq,cell_area_um2,2023.86
+bojnice_eq,cell_area_um2,2026.52
 bojnice_eq,core_area_um2,73350.7
 bojnice_eq,die_area_um2,74529.2
 bojnice_eq,excepted_endpoints,0
 bojnice_eq,exceptions,2
-bojnice_eq,hold_slack_ns,0.006889
+bojnice_eq,hold_slack_ns,0.003992
 bojnice_eq,period_ns,0.9475
-bojnice_eq,power_mw,277.799
-bojnice_eq,setup_slack_ns,0.014333
-bojnice_eq,synth_cells,9017
+bojnice_eq,power_mw,277.727
+bojnice_eq,setup_slack_ns,0.016684
+bojnice_eq,synth_cells,9085
 bojnice_eq,timed_endpoints,15304
-bojnice_eq,wire_length_um,294441
+bojnice_eq,wire_length_um,295028
 bojnice_eq_eco,bench_latency_cycles,8
 bojnice_eq_eco,bench_symbols_per_cycle,8
-bojnice_eq_eco,cell_area_um2,2023.86
+bojnice_eq_eco,cell_area_um2,2026.52
 bojnice_eq_eco,core_area_um2,73350.7
 bojnice_eq_eco,die_area_um2,74529.2
 bojnice_eq_eco,eco_cells,0
 bojnice_eq_eco,excepted_endpoints,0
 bojnice_eq_eco,exceptions,2
-bojnice_eq_eco,hold_slack_ns,0.006889
+bojnice_eq_eco,hold_slack_ns,0.003992
 bojnice_eq_eco,period_ns,0.9475
-bojnice_eq_eco,power_mw,278.189
-bojnice_eq_eco,setup_slack_ns,0.014333
-bojnice_eq_eco,synth_cells,9017
+bojnice_eq_eco,power_mw,278.111
+bojnice_eq_eco,setup_slack_ns,0.016684
+bojnice_eq_eco,synth_cells,9085
 bojnice_eq_eco,timed_endpoints,15304
-bojnice_eq_eco,wire_length_um,294441
+bojnice_eq_eco,wire_length_um,295028
 bojnice_eq_fast,bench_latency_cycles,8
 bojnice_eq_fast,bench_symbols_per_cycle,8
-bojnice_eq_fast,cell_area_um2,2060.55
+bojnice_eq_fast,cell_area_um2,2150.55
 bojnice_eq_fast,core_area_um2,73350.7
 bojnice_eq_fast,die_area_um2,74529.2
 bojnice_eq_fast,excepted_endpoints,0
 bojnice_eq_fast,exceptions,2
-bojnice_eq_fast,hold_slack_ns,0.006929
+bojnice_eq_fast,hold_slack_ns,0.008716
 bojnice_eq_fast,period_ns,0.9024
-bojnice_eq_fast,power_mw,293.534
-bojnice_eq_fast,setup_slack_ns,0.027674
-bojnice_eq_fast,synth_cells,9152
+bojnice_eq_fast,power_mw,292.966
+bojnice_eq_fast,setup_slack_ns,0.013714
+bojnice_eq_fast,synth_cells,9132
 bojnice_eq_fast,timed_endpoints,15304
-bojnice_eq_fast,wire_length_um,310894
+bojnice_eq_fast,wire_length_um,313661
 bojnice_eq_fast_eco,bench_latency_cycles,8
 bojnice_eq_fast_eco,bench_symbols_per_cycle,8
-bojnice_eq_fast_eco,cell_area_um2,2060.55
+bojnice_eq_fast_eco,cell_area_um2,2150.55
 bojnice_eq_fast_eco,core_area_um2,73350.7
 bojnice_eq_fast_eco,die_area_um2,74529.2
 bojnice_eq_fast_eco,eco_cells,0
 bojnice_eq_fast_eco,excepted_endpoints,0
 bojnice_eq_fast_eco,exceptions,2
-bojnice_eq_fast_eco,hold_slack_ns,0.006929
+bojnice_eq_fast_eco,hold_slack_ns,0.008716
 bojnice_eq_fast_eco,period_ns,0.9024
 bojnice_eq_fast_eco,power_mw,293.943
-bojnice_eq_fast_eco,setup_slack_ns,0.027674
-bojnice_eq_fast_eco,synth_cells,9152
+bojnice_eq_fast_eco,setup_slack_ns,0.013714
+bojnice_eq_fast_eco,synth_cells,9132
 bojnice_eq_fast_eco,timed_endpoints,15304
-bojnice_eq_fast_eco,wire_length_um,310894
+bojnice_eq_fast_eco,wire_length_um,313661
 bojnice_eq_short,bench_latency_cycles,8
 bojnice_eq_short,bench_symbols_per_cycle,8
-bojnice_eq_short,cell_area_um2,2353.82
+bojnice_eq_short,cell_area_um2,2178.14
 bojnice_eq_short,core_area_um2,71922.1
 bojnice_eq_short,die_area_um2,73141.7
 bojnice_eq_short,excepted_endpoints,0
 bojnice_eq_short,exceptions,2
-bojnice_eq_short,hold_slack_ns,0.000191
+bojnice_eq_short,hold_slack_ns,0.009838
 bojnice_eq_short,period_ns,0.9475
-bojnice_eq_short,power_mw,279.994
-bojnice_eq_short,setup_slack_ns,0.003192
-bojnice_eq_short,synth_cells,9017
+bojnice_eq_short,power_mw,278.898
+bojnice_eq_short,setup_slack_ns,0.006143
+bojnice_eq_short,synth_cells,9085
 bojnice_eq_short,timed_endpoints,15304
-bojnice_eq_short,wire_length_um,307218
+bojnice_eq_short,wire_length_um,294254
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1220.19
