@@ -344,6 +344,22 @@ module eq_axi_tb;
     errors++;
   endtask
 
+  // Hand over the write address and data offered together
+  task automatic take_together();
+    fork
+      begin
+        bit aw_taken;
+        wait_ready(0, aw_taken);
+        awvalid = 1'b0;
+      end
+      begin
+        bit w_taken;
+        wait_ready(1, w_taken);
+        wvalid = 1'b0;
+      end
+    join
+  endtask
+
   task automatic write_access(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobes,
                               input int order, output bit answered, output logic [1:0] resp);
     bit taken;
@@ -359,18 +375,7 @@ module eq_axi_tb;
       wvalid = 1'b1;
     end
     if (order == TOGETHER) begin
-      fork
-        begin
-          bit aw_taken;
-          wait_ready(0, aw_taken);
-          awvalid = 1'b0;
-        end
-        begin
-          bit w_taken;
-          wait_ready(1, w_taken);
-          wvalid = 1'b0;
-        end
-      join
+      take_together();
     end else begin
       wait_ready(order == AW_FIRST ? 0 : 1, taken);
       awvalid = 1'b0;
@@ -673,18 +678,7 @@ module eq_axi_tb;
         wstrb = 4'hF;
         awvalid = 1'b1;
         wvalid = 1'b1;
-        fork
-          begin
-            bit aw_taken;
-            wait_ready(0, aw_taken);
-            awvalid = 1'b0;
-          end
-          begin
-            bit w_taken;
-            wait_ready(1, w_taken);
-            wvalid = 1'b0;
-          end
-        join
+        take_together();
       end else begin
         araddr = TBL_ADDR_ADDR;
         arvalid = 1'b1;
