@@ -238,3 +238,8 @@ record_top_23,2026-12-25,bojnice_eq,record,+16.7,0,+4.0,,,2026.5,,signoff --only
 record_top_23_fast,2026-12-25,bojnice_eq,record,+13.7,0,+8.7,,,2150.6,,the same on the faster top: cell area 2150.6 um2 wire 313661 um power 292.97 mW synth cells 9132; bojnice_eq_fast_eco 13 figures (power failed: no sign-off report of eq_train_fast_eco yet; its recorded power stays)
 record_top_23_short,2026-12-25,bojnice_eq,record,+6.1,0,+9.8,,,2178.1,,the same on the derivative's top: cell area 2178.1 um2 wire 294254 um power 278.90 mW synth cells 9085
 ci_28,2026-12-25,all,ci,,,,,,,,.ci/run on a clean clone of 6a22123 with an empty HOME; 36 passed 0 failed; 39 min beside release_23 and the record runs
+release_24,2026-12-25,all,signoff,+16.7,0,+4.0,,0,2026.5,,make signoff at de1ff5a in release_20's clone with an empty HOME and the system's paths (layouts taken over where inputs matched) 22:28:22 to 23:41:27; every level of both revisions SIGNOFF PASS; every own check PASS (flat func +29.8 / +0.1 ps; reset-valids +30.7 / +11.9 ps; budgets worst 584.5 ps); handoff and handoff-agreement PASS; PASS signoff; release 1.4
+release_24_fast,2026-12-25,all,signoff,+13.7,0,+8.7,,0,2150.6,,make signoff GRADE=fast at de1ff5a in release_21_fast's clone 22:28:22 to 23:41:35 (eq_train's ECO stage run again there first); every level of both revisions SIGNOFF PASS; every own check PASS (flat func +22.0 / +5.8 ps; reset-valids +27.7 / +8.6 ps); handoff and handoff-agreement PASS; PASS signoff; release 1.4
+release_24_short,2026-12-25,all,signoff,+6.1,0,+9.8,,0,2178.1,,make signoff OUTLINE=short at de1ff5a in release_20_short's clone 22:37:47 to 23:19:24; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; open in tb/pending: budgets (u_train cfg_ack 714.1 ps of 600) crossings-test flat-timing (hold FF -2.8 ps) check-channels; every other own check PASS (reset-valids +32.5 / +12.6 ps); handoff and handoff-agreement PASS; OPEN signoff, exit 0
+crossings_short_24,2026-12-25,all,crossings,,,,,,,,make OUTLINE=short crossings on release_24_short's build: FAIL at fast func: update input 16.9 ps and promise 9.8 ps against 30.0, update enables 22.9 and 10.0 ps, eq_train update outputs -14.5 ps against 0; func at slow PASS
+pictures_24,2026-12-25,bojnice_eq,picture,,,,,,,,make LEVEL=bojnice_eq doc/img/bojnice_eq.png (and GRADE=fast, OUTLINE=short) on the builds of release_24, release_24_fast and release_24_short

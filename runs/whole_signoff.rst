@@ -563,6 +563,76 @@ project's own checks on each run's sign-off outputs.
 Release 1.4
 -----------
 
+Runs release_24, release_24_fast and release_24_short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``de1ff5a``: ``make signoff``, ``make signoff GRADE=fast`` and ``make signoff
+OUTLINE=short``, with the system's paths, an empty ``HOME`` and ``PNR_THREADS=8``, side by side
+from 22:28 (the derivative from 22:37). Each ran in the clone of an earlier run of this release
+(``release_20``, ``release_21_fast``, ``release_20_short``), checked out at ``de1ff5a``, and
+took over the layouts that the clone held where their inputs had the same content: the
+partitions from ``release_20`` to ``release_23``, the nominal and derivative tops from the trial
+builds of ``top_trial_22`` with ``6a22123``'s files, the faster top from ``release_23_fast``. In
+the faster clone, a stopped run had left eq_train's ECO stage without its parasitics; that stage
+and the views after it were run again in the clone before ``release_24_fast``.
+
+==============================  ==========================  ==========================  ==========================
+Step                            release_24                  release_24_fast             release_24_short
+==============================  ==========================  ==========================  ==========================
+time                            22:28:22 to 23:41:27        22:28:22 to 23:41:35        22:37:47 to 23:19:24
+eq_lane, eq_train               SIGNOFF PASS, figures as    SIGNOFF PASS, figures as    SIGNOFF PASS
+                                release 1.3's records       release 1.3's records
+top                             SIGNOFF PASS, 29 checks:    SIGNOFF PASS: setup +13.7,  SIGNOFF PASS: setup +6.1,
+                                setup +16.7, hold +4.0 ps   hold +8.7 ps                hold +9.8 ps
+top's proof                     EQUIVALENT                  EQUIVALENT                  EQUIVALENT
+budgets                         PASS, worst 584.5 ps        PASS, worst 530.8 ps        FAIL, open: u_train
+                                (u_lane1 out)               (u_lane2 in)                cfg_ack 714.1 ps
+crossings                       PASS, both modes, SS, FF    PASS, both modes, SS, FF    FAIL at FF, open (update
+                                                                                        word 9.8 to 22.9 ps
+                                                                                        against 30.0)
+crossings-test                  PASS                        PASS                        FAIL, open (no clean case)
+port-skew (lane/train/top)      6.2 / 10.1 / 22.0 ps        4.3 / 4.4 / 28.1 ps         5.6 / 14.4 / 32.3 ps
+hold-buffers (lane/train/top)   574 / 547 / 886             1,124 / 144 / 800           636 / 182 / 1,331
+flat-timing func setup / hold   +29.8 / +0.1 ps             +22.0 / +5.8 ps             +11.7 / -2.8 ps: FAIL,
+                                                                                        open
+reset-valids (SS max, FF min)   +30.7 / +11.9 ps            +27.7 / +8.6 ps             +32.5 / +12.6 ps
+reset-valids-test               PASS                        PASS                        PASS
+check-channels                  PASS, worst 85.7%           PASS, worst 81.8%           FAIL, open: 20 edges at
+                                                                                        90% or more
+check-pins and its test         PASS                        PASS                        PASS
+check-top-floorplan             PASS                        PASS                        PASS
+check-sram-power                PASS, lowest 3.221 mW       PASS, lowest 3.379 mW       PASS, lowest 3.221 mW
+check-vt (lane/train/top)       11.1 / 8.1 / 4.7%           7.7 / 8.1 / 19.1%           7.9 / 8.0 / 7.4%
+check-spares and its test       PASS                        PASS                        PASS
+xcheck, scan-sim                PASS, PASS                  PASS, PASS                  PASS, PASS
+revision 2 levels               SIGNOFF PASS (lane, train,  SIGNOFF PASS (lane, train,  one revision
+                                top); eco-lec EQUIVALENT    top); eco-lec EQUIVALENT
+revision 2 budgets, crossings,  PASS; flat +29.8 / +0.3 ps  PASS; flat +21.8 / +5.8 ps
+flat timing
+handoff, handoff-agreement      PASS, PASS (rev1 and rev2)  PASS, PASS (rev1 and rev2)  PASS, PASS (rev1)
+end                             PASS signoff, exit 0        PASS signoff, exit 0        OPEN signoff, exit 0
+==============================  ==========================  ==========================  ==========================
+
+How the release got here, with the runs in ``runs/runs.csv``:
+
+- ``release_20`` and ``release_20_fast`` (clean clones of ``591b8f8``, where the synchronizer's
+  second stage masked the valids): the partitions signed off with release 1.3's figures; the
+  faster top's global routes missed setup by 37.5 ps on the clk reset into the statistics, the
+  repair there inserted 14,498 buffers and 6,484 hold cells, and global routing failed with 8,138
+  tracks of overflow. On the nominal top, ``make reset-valids`` found the mask's path through the
+  stage's clear 201.9 ps past the port budgets at SS (run ``reset_valids_20``), and sign-off's
+  crossings check passed on that layout with ``aresetn`` wired to the mask gate by hand (run
+  ``crossings_raw_20``); ``0b6abbf`` masks with ``aresetn`` itself.
+- ``release_22`` (``9a3933e``): three nets over the slew limit on the nominal top's global routes
+  started repair_design, which buffered 18,456 nets, and routing failed; the placer had also
+  moved 146 of the top's 589 pins off the list. The derivative's top failed the same way on a
+  setup miss of 116.2 ps in the statistics. ``6a22123`` gives the top its pin list at every
+  outline and a midpoint buffer on each net over a limit in place of repair_design.
+- ``release_22_fast``: the faster top signed off but for its record (cell area 2150.6 against
+  2060.6 um2); the tops' figures were recorded on the layouts of ``6a22123`` (``de1ff5a``).
+- ``release_23``: every top sign-off was killed when three top sign-offs and three record runs
+  side by side ran out of memory.
+
 Run release_16_short
 ~~~~~~~~~~~~~~~~~~~~
 

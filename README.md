@@ -9,37 +9,55 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
-**Release 1.3 (commit `7eea27b`) stays the current release; release 1.4 is not complete.**
-Release 1.4 adds the short derivative, the slice in a slot 375 um wide and 200 um high for a
-chip whose slice row is at most 200 um high, built by `make signoff OUTLINE=short` at the
-nominal grade with revision 2's function at full layers and one revision (specification,
-section Short derivative; run record `runs/short_derivative.rst`). Its levels are
-`eq_lane_short`, `eq_train_short` and `bojnice_eq_short`. In its whole sign-off on `0edcf63`
-(run `release_16_short`, from a clean clone with an empty `HOME`) all three levels gave SIGNOFF
-PASS, but four own checks failed: the crossings at FF on the update word into the lanes (23.3 to
-27.2 ps against 30.0 ps) and with them the crossings test, flat hold at FF (-2.1 ps), and the
-lane's macro channels (open since the trials); two more failed on errors of the project's own
-make rules and scripts (the hand-off table compare and the SRAM power check), fixed in `ca475ff`
-and `8214779` (see Open items and
-`runs/whole_signoff.rst`, section Release 1.4). The released grades are unchanged: their layouts
-at `0edcf63` are release 1.3's (final DEFs compared level by level), and their whole sign-off on
-`2ae9ff2`, an earlier commit of this work (runs `release_12` and `release_12_fast`), gave every
-check line of release 1.3 again, with the new crossings test added. Their whole sign-off on
-`0edcf63` itself did not complete: the runs stopped when the disk filled, and they were not
-repeated.
+**Release 1.4 (commit `de1ff5a`)** adds the AXI reset mend and the short derivative to release
+1.3. While `aresetn` is low, the AXI slave now holds `axi_bvalid` and `axi_rvalid` low at every
+`aclk` edge, as the AXI standard asks of a slave during reset. This changes the top's netlist, so
+the top of every grade, revision and outline was laid out again; the lanes and eq_train keep
+release 1.3's layouts, and their sign-off figures are release 1.3's records. The short
+derivative is the slice in a slot 375 um wide and 200 um high, built by `make signoff
+OUTLINE=short` at the nominal grade with revision 2's function at full layers and one revision
+(specification, section Short derivative; run record `runs/short_derivative.rst`); its levels
+are `eq_lane_short`, `eq_train_short` and `bojnice_eq_short`.
+
+Commit `de1ff5a` was built by `make signoff`, `make signoff GRADE=fast` and `make signoff
+OUTLINE=short` side by side, each with an empty `HOME` in the clone of an earlier run of this
+release, whose layouts it took over where their inputs had the same content, since make redoes a
+stage only when its inputs' content changes (runs `release_24`, `release_24_fast` and
+`release_24_short`; `runs/whole_signoff.rst`, section Release 1.4). In both released grades every level of both revisions gave SIGNOFF PASS, every own check passed,
+both hand-off views were written and agreed with sign-off, and each run ended "PASS signoff: every
+level signed off and every check passed" (1 hour 13 minutes each). The derivative's run ended
+"OPEN signoff: every level signed off, and the checks above are open": its three levels gave
+SIGNOFF PASS, and four of its own checks stay open as listed in `tb/pending` (see Open items).
+Later commits hold only records and these documents.
 
 Release 1.4 differs from 1.3 in these points:
 
-- `OUTLINE=short` builds the derivative under `build/short` with per-outline settings in each
-  level's layout settings, its own pin lists (`flow/pins/*_short.tsv`), sign-off files written by
-  `scripts/short_files.py` and its own hand-off tables in the integration notes.
+- The AXI slave holds `axi_bvalid` and `axi_rvalid` low at every `aclk` edge while `aresetn` is
+  low, as the AXI standard asks of a slave during reset: `aresetn` masks both in front of the
+  ports (Bojnice-EQ interface, section Resets). This changes the top's netlist, so the top of every grade,
+  revision and outline is laid out again; the lanes and eq_train are unchanged. The path from
+  `aresetn` to the two outputs is timed with the port budgets like any other port path, and
+  `make reset-valids` reports it by name at SS and FF (`make reset-valids-test` sees it fail on a
+  raised budget).
+- The top reads its pins from the lists in `flow/pins` at every outline, where the nominal grade
+  let the placer choose within each interface's stretch, and on the global routes it buffers a
+  net that breaks a slew or capacitance limit halfway, where it ran repair_design over the whole
+  top; the faster top leaves setup misses down to -70 ps and hold down to -10 ps on the global
+  routes to the ECO stage, as the derivative does (flow guide, section Routing).
+- `OUTLINE=short` builds the short derivative under `build/short` with per-outline settings in
+  each level's layout settings, its own pin lists (`flow/pins/*_short.tsv`), sign-off files written
+  by `scripts/short_files.py` and its own hand-off tables in the integration notes.
 - `make crossings-test` shows the crossings check failing on a raised minimum-delay budget and on
   a weakened promise, each FAIL line naming the pin and its class, and runs in every sign-off.
 - `make check-pins` also holds `ovl_in` and `ovl_out` at one height at the top.
-- The ECO stage can take delay cells off setup misses where hold has room, and the top's repair
-  on the global routes can leave misses to it; both only where a level's settings ask for it
-  (the derivative's top).
+- The ECO stage can take delay cells off setup misses where hold has room; only where a level's
+  settings ask for it (the derivative's top).
+- `scripts/install.sh` installs python3-tk where python3 lacks tkinter, which the channel,
+  floorplan and spare checks use.
 - The run record of hold repair gives the cause of the faster lane's 499 inside delay cells.
+- Documents: the interface's request rule 2, resweep during a sweep, strobes outside the map,
+  statistics writes, the leak's truncation and the resets table; the specification's rule on
+  discarded samples; every timing figure of a path through an SRAM is marked as an estimate.
 
 Release 1.3 (commit `7eea27b`) took back the hold repair that the partitions' budgets and
 eq_train's scan order caused, at both grades and both revisions, and changed nothing at the
@@ -107,8 +125,9 @@ Release 1.2 differs from 1.1 in these points:
   of every run and the hold buffers of every level.
 
 The release holds two revisions. Revision 1 is the design frozen at RTL freeze (commit
-`36f5659`, see the specification, section RTL freeze; one assertion, which synthesis does not
-read, changed after it, as the table of RTL changes in `runs/` says). Revision 2 is its
+`36f5659`, see the specification, section RTL freeze) with the AXI reset mend of release 1.4
+(`0b6abbf`); one assertion, which synthesis does not read, also changed after the freeze, as the
+table of RTL changes in `runs/` says. Revision 2 is its
 functional ECO: eq_train discards a sample whose error is over a programmable limit (register
 `ERR_LIMIT`, see the interface specification, section Revision 2), made of spare cells on
 revision 1's routed eq_train database, with the RTL and bench changes as patches in `eco/`.
@@ -121,99 +140,109 @@ The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 
 ### Nominal grade, 1.0554 GHz
 
-Every figure is from run `release_11` (`runs/whole_signoff.rst`, section Release 1.3; table of
+Every figure is from run `release_24` (`runs/whole_signoff.rst`, section Release 1.4; table of
 runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
-skew, budgets, crossings, delay cells and the SLVT share, which the project's own scripts take
-from that run. A figure that is the same in both revisions is given once. Release 1.2's figure
-(run `release_7`, and `release_8` of 1.2.1, which gave the same) stands after the arrow where
-release 1.3 changed it. `runs/hold_repair.rst` sets each level against 1.2 in full.
+skew, budgets, crossings, the AXI valids in reset, delay cells and the SLVT share, which the
+project's own scripts take from that run. A figure that is the same in both revisions is given
+once. The lanes and eq_train have release 1.3's layouts and give release 1.3's figures; where a
+figure of the top or of the whole slice changed, release 1.3's (run `release_11`) stands after
+the arrow. `runs/hold_repair.rst` sets each level of 1.3 against 1.2.
+
+A figure marked * is an estimate: its paths include SRAM reads or writes, which are timed with
+the SRAM's only view, a typical one, taken 10% slower at SS and 10% faster at FF. The top's own
+figures time the partitions by their timing models, whose pins are registered, and the worst
+path of every crossing class runs from register to register, so neither passes an SRAM.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps, eq_train +50.6 ps, top +14.3 ps; flat +28.1 ps <- +21.5 | eq_train +49.9 ps, top +14.3 ps; flat +27.8 ps |
-| Hold at FF | WNS >= 0 | lane +9.7 ps, eq_train +6.8 ps, top +6.9 ps; flat +3.2 ps <- +8.3 | eq_train +6.8 ps, top +6.9 ps; flat +3.3 ps |
-| Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps, eq_train +168.5 / +13.5 ps, top +167.6 / +27.9 ps | eq_train +168.7 / +12.5 ps |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +22.5 ps, update enables +30.6, samples +37.8, sample errors +34.2, register bus +44.8, windows +87.6, errors to the top +76.8, soft values +87.6 ps | every class at or above its budget; update word +22.8 ps, update enables +31.5, samples +36.7, sample errors +33.1, register bus +44.2 ps, the rest as revision 1 |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122) <- 1,576; eq_train 547 (412 / 0 / 15 / 120) <- 2,494; top 796 (493 / 0 / 187 / 116) <- 839 | eq_train 547, as revision 1 (no cell added) |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.71 ns, top +5.31 ns; flat +5,276.2 ps | eq_train +5.71 ns |
+| Setup at SS, main clock 0.9475 ns | WNS >= 0, TNS 0 | lane +36.1 ps*, eq_train +50.6 ps*, top +16.7 ps <- +14.3; flat +29.8 ps* <- +28.1 | eq_train +49.9 ps*, top +16.7 ps; flat +29.8 ps* |
+| Hold at FF | WNS >= 0 | lane +9.7 ps*, eq_train +6.8 ps*, top +4.0 ps <- +6.9; flat +0.1 ps* <- +3.2 | eq_train +6.8 ps*, top +4.0 ps; flat +0.3 ps* |
+| Setup at FF, hold at SS | WNS >= 0 | lane +151.1 / +19.7 ps*, eq_train +168.5 / +13.5 ps*, top +162.6 / +26.3 ps <- +167.6 / +27.9 | eq_train +168.7 / +12.5 ps* |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +22.4 ps, update enables +29.8, samples +27.2, sample errors +25.9, register bus +30.7, windows +88.3, errors to the top +67.9, soft values +71.6 ps | every class at or above its budget; update word +22.7 ps, update enables +30.7, samples +25.8, sample errors +24.9, register bus +31.3 ps, the rest as revision 1 |
+| AXI valids while `aresetn` is low | 0 at every `aclk` edge: `aresetn` (40% of the period outside) to `axi_bvalid` and `axi_rvalid` (0.853 ns outside) | setup at SS +30.7 ps, hold at FF +11.9 ps (`make reset-valids`); the bench checks the valids at every edge | the same top |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 574 (383 / 0 / 69 / 122), eq_train 547 (412 / 0 / 15 / 120), top 886 (601 / 3 / 160 / 122) <- 796 | eq_train 547, as revision 1 (no cell added) |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns*, eq_train +5.71 ns*, top +1.82 ns <- +5.31; flat +1,746.7 ps* <- +5,276.2 (in shift `aresetn` and the AXI outputs take 40% of the period each, and the new path from one to the other sets the worst slack) | eq_train +5.71 ns* |
 | Throughput, latency | 8 symbols a cycle, at most 8 cycles | 8.000, 8 | 8.000, 8 |
 | Master read to write | at most 4 cycles | 3 edges, held by an assertion | 3 edges |
-| SLVT share | at most 35% | lane 11.1%, eq_train 8.1%, top 6.5% | the same cells as revision 1 |
-| Utilization | lane 46%, eq_train 50%, within 1 point | lane 45.8% <- 46.4%, eq_train 49.6% <- 50.6% | eq_train 49.6% |
-| Cell area (no SRAMs) | reported | lane 1,220.2 um2 <- 1,287.2, eq_train 3,525.2 <- 3,637.9, top own 2,023.9 <- 2,005.7 | the same cells |
+| SLVT share | at most 35% | lane 11.1%, eq_train 8.1%, top 4.7% <- 6.5% | the same cells as revision 1 |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 45.8%, eq_train 49.6% | eq_train 49.6% |
+| Cell area (no SRAMs) | reported | lane 1,220.2 um2, eq_train 3,525.2, top own 2,026.5 <- 2,023.9 | the same cells |
 | Spare cells | a planned mix on a grid; revision 2 uses at most half of eq_train's | lane 192, eq_train 560, top 300, none used | eq_train 256 of 560 used (45.7%) |
 | Die | outline at RTL freeze | lane 11,477 um2, eq_train 11,686 um2, top 74,529 um2 | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
-| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7% <- 80.0%, M3 83.3%, M4 77.8%, M5 83.3% <- 75.0%, M6 66.7% <- 75.0% | the same layout |
-| Partition budgets at the top | 600 ps outside each partition | worst 549.0 ps (u_lane1 output); u_train in 315.2 / out 450.1 ps | u_train in 314.6 / out 450.6 ps; the lanes as revision 1 |
+| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 85.7%, M3 83.3%, M4 77.8%, M5 83.3%, M6 66.7% | the same layout |
+| Partition budgets at the top | 600 ps outside each partition | worst 584.5 ps (u_lane1 output) <- 549.0; u_train in 275.3 / out 476.6 ps | u_train in 274.8 / out 477.0 ps; the lanes as revision 1 |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.68 / 0.50%, eq_train 0.38 / 0.40%, top 1.34 / 1.46% at the bumps | eq_train 0.38 / 0.40%, top 1.34 / 1.46% |
 | SRAM power in the IR analysis | at least 3 mW each | 3.221 mW and more | the same SRAMs |
-| Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 18.9 ps | eq_train 9.9 ps (sign-off's figure) |
+| Port-register skew | 5% of the period | lane 6.2 ps, eq_train 10.1 ps, top 22.0 ps <- 18.9 | eq_train 9.9 ps (sign-off's figure) |
 | DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
 | ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,478 nets rerouted; frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW <- 1.08 / 5.55 / 31.37; the slice 277.5 mW <- 277.8 | eq_train 1.07 / 5.76 / 31.58 mW; the slice 277.9 mW |
-| Wire length | reported | lane 130,245 um <- 131,136, eq_train 286,177 <- 285,438, top 294,441 <- 291,936 | eq_train 297,582 um |
-| Cells as placed | about 115,000 | lanes 4 x 8,489, eq_train 23,198, top own 13,985: 71,139 <- 77,110 | the same cells |
-| Scan chains | at most 1,000 flops | 26 chains shift clean, 14,171 flops; eq_train's along its clock tree | the same chains |
+| Power (leakage / logic / total) | reported | lane 2.07 / 6.50 / 58.55 mW, eq_train 1.07 / 5.38 / 31.19 mW; the slice 277.7 mW <- 277.5 | eq_train 1.07 / 5.76 / 31.58 mW; the slice 278.1 mW |
+| Wire length | reported | lane 130,245 um, eq_train 286,177, top 295,028 <- 294,441 | eq_train 297,582 um |
+| Cells as placed | about 115,000 | lanes 4 x 8,489, eq_train 23,198, top own 14,335 <- 13,985: 71,489 | the same cells |
+| Scan chains | at most 1,000 flops | 26 chains shift clean; eq_train's along its clock tree | the same chains |
 | Coverage, mutants (all / control) | 90%; 26 of 30 and 14 of 20 | 100%; top 96.7 / 90%, lane 96.7 / 90%, eq_train 90 / 95% | 100%; eq_train 93.3 / 95% |
 | Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes (EQUIVALENT) | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
 ### Faster grade, 1.1082 GHz
 
-Every figure is from run `release_11_fast` (`make signoff GRADE=fast`), on the same terms as the
-table above; release 1.2's figure (runs `release_7_fast` and `release_8_fast`) stands after the
-arrow. The run record of the faster grade in `runs/` sets each level of 1.2 against the nominal
-grade and names the means that closed each class of path.
+Every figure is from run `release_24_fast` (`make signoff GRADE=fast`), on the same terms as the
+table above, with the same marking of estimates; release 1.3's figure (run `release_11_fast`)
+stands after the arrow where the top or the slice changed. The run record of the faster grade in
+`runs/` sets each level of 1.2 against the nominal grade and names the means that closed each
+class of path.
 
 | Target | Required | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps, eq_train +22.4 ps, top +27.7 ps; flat +22.0 ps <- +14.1 | eq_train +22.1 ps <- +15.4 in `release_10_fast`, top +27.7 ps; flat +21.8 ps |
-| Hold at FF | WNS >= 0 | lane +10.9 ps, eq_train +8.9 ps, top +6.9 ps; flat +3.3 ps <- +9.1 | eq_train +9.6 ps, top +6.9 ps; flat +3.6 ps |
-| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps, eq_train +170.5 / +16.4 ps, top +141.1 / +32.3 ps | eq_train +164.2 / +14.8 ps |
-| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +18.6 ps, update enables +25.3, samples +46.0, sample errors +45.7, register bus +39.1, windows +76.7, errors to the top +81.2, soft values +93.4 ps | every class at or above its budget; update word +18.9 ps, update enables +26.1, samples +45.2, sample errors +44.8, register bus +38.6 ps, the rest as revision 1 |
-| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499) <- 2,455; eq_train 144 (1 / 0 / 12 / 131) <- 2,517; top 746 (391 / 0 / 242 / 113) <- 984 | eq_train 144, as revision 1 (no cell added) |
-| Hold margin after routing | 10 ps at every level (design review, row F4) | lane, eq_train and top repaired to 10 ps <- eq_train 5 ps | |
-| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns, eq_train +5.72 ns, top +5.49 ns; flat +5,482.7 ps | eq_train +5.72 ns |
-| SLVT share | at most 35% | lane 7.7%, eq_train 8.1%, top 16.5% | the same cells as revision 1 |
-| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.0% <- 46.6%, eq_train 49.7% <- 50.8% | eq_train 49.7% |
-| Cell area (no SRAMs) | reported | lane 1,236.7 um2 <- 1,309.6, eq_train 3,532.4 <- 3,659.0, top own 2,060.5 <- 2,247.9 | the same cells |
+| Setup at SS, main clock 0.9024 ns | WNS >= 0, TNS 0 | lane +33.4 ps*, eq_train +22.4 ps*, top +13.7 ps <- +27.7; flat +22.0 ps* | eq_train +22.1 ps*, top +13.7 ps; flat +21.8 ps* |
+| Hold at FF | WNS >= 0 | lane +10.9 ps*, eq_train +8.9 ps*, top +8.7 ps <- +6.9; flat +5.8 ps* <- +3.3 | eq_train +9.6 ps*, top +8.7 ps; flat +5.8 ps* |
+| Setup at FF, hold at SS | WNS >= 0 | lane +141.3 / +30.3 ps*, eq_train +170.5 / +16.4 ps*, top +132.5 / +31.1 ps <- +141.1 / +32.3 | eq_train +164.2 / +14.8 ps* |
+| Hold at every partition crossing, flat | at least each pin's minimum-delay budget at FF and SS | every class at or above its budget in both modes at FF and SS; worst hold slack at FF: update word +23.2 ps, update enables +33.0, samples +41.9, sample errors +41.3, register bus +37.0, windows +114.9, errors to the top +82.8, soft values +93.9 ps | every class at or above its budget; update word +23.4 ps, update enables +33.7, samples +41.1, sample errors +40.4, register bus +37.4 ps, the rest as revision 1 |
+| AXI valids while `aresetn` is low | as the nominal grade, at the faster grade's periods | setup at SS +27.7 ps, hold at FF +8.6 ps (`make reset-valids`) | the same top |
+| Delay cells of hold repair (inputs / outputs / scan hops / inside) | each partition at most half of 1.2's; eq_train at most 100 on scan hops | lane 1,124 (530 / 0 / 95 / 499), eq_train 144 (1 / 0 / 12 / 131), top 800 (496 / 2 / 203 / 99) <- 746 | eq_train 144, as revision 1 (no cell added) |
+| Hold margin after routing | 10 ps at every level (design review, row F4) | lane, eq_train and top repaired to 10 ps | |
+| Scan shift at 100 MHz, setup at SS | WNS >= 0 | lane +5.69 ns*, eq_train +5.72 ns*, top +1.85 ns <- +5.49; flat +1,797.8 ps* <- +5,482.7 (the path from `aresetn` to the AXI outputs, as in the nominal grade) | eq_train +5.72 ns* |
+| SLVT share | at most 35% | lane 7.7%, eq_train 8.1%, top 19.1% <- 16.5% | the same cells as revision 1 |
+| Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.0%, eq_train 49.7% | eq_train 49.7% |
+| Cell area (no SRAMs) | reported | lane 1,236.7 um2, eq_train 3,532.4, top own 2,150.6 <- 2,060.5 | the same cells |
 | Outlines, pins, pin order | the nominal grade's | equal (locked die areas; `make check-pins` on every level) | the same |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same layout |
-| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 62.5% <- 100.0%, M3 81.8%, M4 75.0% <- 71.4%, M5 75.0%, M6 77.8% <- 66.7% | the same layout |
-| Partition budgets at the top | 560 ps outside each partition | worst 545.2 ps (u_lane2 output); u_train in 210.7 / out 525.1 ps | u_train in 208.7 / out 527.1 ps; the lanes as revision 1 |
-| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.53% at the bumps | eq_train 0.50 / 0.53%, top 1.41 / 1.53% |
-| Port-register skew | 5% of the period, 45.1 ps | lane 4.3 ps, eq_train 4.4 ps, top 21.7 ps (the overlap registers, clocked early on purpose) | eq_train 4.5 ps (sign-off's figure) |
+| Lane macro channels, global-route usage | under 90% on every layer | worst edge M2 62.5%, M3 81.8%, M4 75.0%, M5 75.0%, M6 77.8% | the same layout |
+| Partition budgets at the top | 560 ps outside each partition | worst 530.8 ps (u_lane2 input) <- 545.2; u_train in 258.0 / out 441.3 ps | u_train in 256.0 / out 443.3 ps; the lanes as revision 1 |
+| Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.67 / 0.52%, eq_train 0.50 / 0.53%, top 1.41 / 1.54% at the bumps <- 1.41 / 1.53% | eq_train 0.50 / 0.53%, top 1.41 / 1.54% |
+| Port-register skew | 5% of the period, 45.1 ps | lane 4.3 ps, eq_train 4.4 ps, top 28.1 ps <- 21.7 (the overlap registers, clocked early on purpose) | eq_train 4.5 ps (sign-off's figure) |
 | DRC, LVS, router violations | none | 0, pass, 0 at every level | 0, pass, 0 at every level |
 | ECO size, frozen | metal only, at most half of the spares | | eq_train: 256 of 560 spares; 0 cells added, moved, removed or resized; 1,496 nets rerouted (limit register's reset from a buffered copy); frozen base_layers, pins, pin_order, outline and clock_tree with 0 changes and no exception; eco-lec EQUIVALENT |
-| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW <- 2.08 / 6.78 / 61.37, eq_train 1.08 / 5.76 / 32.84 mW <- 1.09 / 5.93 / 33.01; the slice 292.3 mW <- 293.5 | eq_train 1.08 / 6.17 / 33.25 mW; the slice 292.7 mW |
-| Wire length | reported | lane 132,958 um <- 133,977, eq_train 289,393 <- 288,535, top 310,894 <- 321,497 | eq_train 301,657 um |
-| Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 14,629: 73,581 <- 82,190 | the same cells |
+| Power (leakage / logic / total) | reported | lane 2.08 / 6.82 / 61.45 mW, eq_train 1.08 / 5.76 / 32.84 mW; the slice 293.0 mW <- 292.3 | eq_train 1.08 / 6.17 / 33.25 mW; the slice 293.4 mW |
+| Wire length | reported | lane 132,958 um, eq_train 289,393, top 313,661 <- 310,894 | eq_train 301,657 um |
+| Cells as placed | | lanes 4 x 8,888, eq_train 23,400, top own 15,728 <- 14,629: 74,680 | the same cells |
 | Logic | equal to the RTL | sign-off equiv and rtl pass; equivalence proof of the top passes | ECO netlist proved equal to the patched RTL (`make eco-lec`, EQUIVALENT) |
 
 ### Short derivative, 1.0554 GHz in a 375 x 200 um slot
 
-Figures from run `release_16_short` (`make signoff OUTLINE=short` on `0edcf63`), against release
-1.3's nominal revision 2 (run `release_11`). The run record `runs/short_derivative.rst` holds the
-trials and the comparison.
+Figures from run `release_24_short` (`make signoff OUTLINE=short`), against the nominal grade's
+revision 2 in run `release_24`, with estimates marked as above. The run record
+`runs/short_derivative.rst` holds the trials and the comparison.
 
-| Target | Required | Short derivative | Release 1.3, nominal, revision 2 |
+| Target | Required | Short derivative | Nominal grade, revision 2 |
 |---|---|---|---|
 | Die | lane and eq_train at most their released area; top at most 375.0 x 200.0 um | lane 136.080 x 84.240 um, eq_train 64.800 x 177.120 um, top 368.064 x 198.720 um | 88.560 x 129.600, 43.632 x 267.840, 251.856 x 295.920 um |
 | Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.1%, eq_train 49.7% | 45.8%, 49.6% |
-| Cells, cell area | reported | lane 8,692 / 1,246.1 um2, eq_train 22,421 / 3,477.1 um2, top own 17,969 / 2,353.8 um2 | 8,489 / 1,220.2, 23,198 / 3,525.2, 13,985 / 2,023.9 |
-| Setup SS / setup FF | WNS >= 0 | lane +38.3 / +159.5 ps, eq_train +42.6 / +184.2 ps, top +3.2 / +154.2 ps | lane +36.1 / +151.1, eq_train +49.9 / +168.7, top +14.3 / +167.6 ps |
-| Hold FF / hold SS | WNS >= 0 | lane +9.6 / +10.8 ps, eq_train +8.7 / +10.9 ps, top +0.2 / +27.2 ps | lane +9.7 / +19.7, eq_train +6.8 / +12.5, top +6.9 / +27.9 ps |
-| Flat timing, func | setup and hold >= 0 | **hold at FF -2.1 ps (TNS -8.3 ps): FAIL** | setup +27.8, hold +3.3 ps |
-| Crossings | every class at or above its minimum-delay budget | **update word into the lanes at FF 23.3 to 27.2 ps against 30.0 ps: FAIL**; func at SS PASS | every class PASS |
-| Partition budgets at the top | 600 ps outside each partition | worst 599.6 ps (u_lane2 in), u_train in 316.0 / out 547.5 ps | worst 549.0 ps |
-| Delay cells of hold repair | reported; scan hops stitched along the tree | lane 636, eq_train 182, top 2,575 (`make hold-buffers`); 0, 24 and 6 on scan hops | 574, 547, 796 |
-| Port-register skew | 5% of the period, 47.4 ps | lane 5.6, eq_train 14.4, top 24.0 ps | 6.2, 9.9, 18.9 ps |
-| SLVT share | at most 35% | lane 7.9%, eq_train 8.0%, top 6.5% | 11.1%, 8.1%, 6.5% |
+| Cells, cell area | reported | lane 8,692 / 1,246.1 um2, eq_train 22,421 / 3,477.1 um2, top own 16,128 / 2,178.1 um2 | 8,489 / 1,220.2, 23,198 / 3,525.2, 14,335 / 2,026.5 |
+| Setup SS / setup FF | WNS >= 0 | lane +38.3 / +159.5 ps*, eq_train +42.6 / +184.2 ps*, top +6.1 / +161.0 ps | lane +36.1 / +151.1*, eq_train +49.9 / +168.7*, top +16.7 / +162.6 ps |
+| Hold FF / hold SS | WNS >= 0 | lane +9.6 / +10.8 ps*, eq_train +8.7 / +10.9 ps*, top +9.8 / +30.7 ps | lane +9.7 / +19.7*, eq_train +6.8 / +12.5*, top +4.0 / +26.3 ps |
+| Flat timing, func | setup and hold >= 0 | setup +11.7 ps*; **hold at FF -2.8 ps* (TNS -2.8 ps, one end): FAIL** | setup +29.8, hold +0.3 ps* |
+| Crossings | every class at or above its minimum-delay budget | **at FF: update input 16.9 ps and promise 9.8 ps against 30.0 ps, update enables 22.9 and 10.0 ps against 30.0 ps, eq_train's update outputs -14.5 ps against 0: FAIL**; func at SS PASS | every class PASS |
+| Partition budgets at the top | 600 ps outside each partition | **u_train's `cfg_ack` 714.1 ps: FAIL**; the rest up to 578.4 ps (u_train `cfg_err`), lanes up to 490.9 ps | worst 584.5 ps |
+| AXI valids while `aresetn` is low | as the released grades | setup at SS +32.5 ps, hold at FF +12.6 ps | +30.7 / +11.9 ps |
+| Delay cells of hold repair | reported; scan hops stitched along the tree | lane 636, eq_train 182, top 1,331 (`make hold-buffers`); 0, 24 and 6 on scan hops | 574, 547, 886 |
+| Port-register skew | 5% of the period, 47.4 ps | lane 5.6, eq_train 14.4, top 32.3 ps | 6.2, 9.9, 22.0 ps |
+| SLVT share | at most 35% | lane 7.9%, eq_train 8.0%, top 7.4% | 11.1%, 8.1%, 4.7% |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.52 / 0.40%, eq_train 0.47 / 0.49%, top 1.53 / 1.64% | 0.68 / 0.50, 0.38 / 0.40, 1.34 / 1.46% |
-| Lane macro channels | under 90% on every layer | **M3 and M4 100% at 20 edges: open** (M2 87.5, M5 83.3, M6 88.9%) | worst 85.7% |
+| Lane macro channels | under 90% on every layer | **M3 and M4 100% at 20 edges: open** | worst 85.7% |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same |
-| Power (leakage / total) | reported | lane 2.07 / 58.78 mW, eq_train 1.07 / 31.26 mW, the slice 280.0 mW | 2.08 / 58.55, 1.07 / 31.58, 277.9 mW |
-| Wire length | reported | lane 148,046 um, eq_train 265,165 um, top 307,218 um | 130,245, 297,582, 294,441 um |
+| Power (leakage / total) | reported | lane 2.07 / 58.78 mW, eq_train 1.07 / 31.26 mW, the slice 278.9 mW | 2.07 / 58.55, 1.07 / 31.58, 278.1 mW |
+| Wire length | reported | lane 148,046 um, eq_train 265,165 um, top 294,254 um | 130,245, 297,582, 295,028 um |
 | Spares | the plan at every level | lane 12 clusters (288), eq_train 16 (560), top 12 (300), none used | 8 (192), 16 (560), 12 (300) |
 | Pins | chip pins keep edges and bit order; ovl_in and ovl_out at one height | PASS (`make check-pins` with the lists in `flow/pins/*_short.tsv`) | PASS |
 | Scan | at most 1,000 flops a chain | 26 chains shift clean, 9,935 bits | 26 chains |
@@ -221,29 +250,39 @@ trials and the comparison.
 
 ### Open items
 
-The short derivative (release 1.4) is not complete. These checks of `release_16_short` fail or
-are open, and are listed in `tb/pending` with their figures:
+No target of either released grade is open in runs `release_24` and `release_24_fast`, and no
+check was skipped or waived there. Four of the short derivative's own checks fail in
+`release_24_short` and are open in `tb/pending` with their figures:
 
-- Crossings at FF on the update word into the lanes: the outside minimum delay is 23.3 to
-  27.2 ps against the 30.0 ps budget. The top's clock tree brings the partitions to the mean of
-  its own registers but leaves the lanes 9 to 18 ps after u_train, so the lanes' update inputs
-  see less hold from outside. The crossings test then fails too, since its unedited case does not
-  pass. Not yet repaired.
-- Flat hold at FF in the functional mode: -2.1 ps (TNS -8.3 ps). Not yet repaired.
+- Partition budgets at the derivative's top: u_train's `cfg_ack` takes 714.1 ps of the 600 ps
+  outside u_train (547.5 ps on the derivative's top of `release_16_short`). Not yet repaired.
+- Crossings at FF on the update word into the lanes: update input 16.9 ps and promise 9.8 ps
+  against 30.0 ps, update enables 22.9 and 10.0 ps, eq_train's update outputs -14.5 ps against 0.
+  On the layout of `release_16_short` the top's tree left the lanes' registers 9 to 18 ps after
+  u_train's; on this layout the cause was not analysed. The crossings test fails with them, since
+  its unedited case does not pass. Not yet repaired.
+- Flat hold at FF in the functional mode: -2.8 ps (TNS -2.8 ps, one end). Not yet repaired.
 - Global-route usage in the lane's pin channels: 100% on M3 and M4 at 20 edges against under
   90%; five different fixes were each worse (run record of the derivative, section Lane
   channels).
-- The top of the derivative carries 2,575 delay cells of hold repair against 796 in release 1.3,
-  for the same clock imbalance as the crossings.
-- The hand-off table compare and the SRAM power check failed in `release_16_short` on errors in
-  the project's own make rule and script; both are fixed (`ca475ff`, `8214779`), and the SRAM
-  power check passes on that run's reports (24 SRAMs at 3.221 mW or more), as does the corrected
-  hand-off step on that run's build (`make handoff OUTLINE=short` of `ca475ff`: both tables equal
-  the integration notes'). Neither was re-run by a whole sign-off. `make handoff-agreement`
-  passed in the run.
-- The released grades' whole sign-off ran on `2ae9ff2`, not on the release 1.4 commits; the
-  runs on `51ea1c9` stopped when the disk filled. Their layouts at `0edcf63` were rebuilt level by
-  level and equal release 1.3's.
+
+Weaknesses of release 1.4:
+
+- The nominal grade's flat hold at FF is +0.1 ps in revision 1 and +0.3 ps in revision 2
+  (release 1.3: +3.2 and +3.3), and the top's own hold at FF +4.0 ps (+6.9): both pass with
+  almost no margin on the new top layout.
+- The derivative's top carries 1,331 delay cells of hold repair, 912 of them inside the top,
+  against 886 in the nominal top.
+- The three whole sign-offs ran in clones that earlier runs of this release had built, and took
+  over their layouts where the inputs had the same content; no clean clone of `de1ff5a` was
+  built from empty. In the faster clone a stopped run had left eq_train's ECO stage without its
+  parasitics, and that stage was run again before `release_24_fast`.
+- The faster revision 2 top's recorded power in `runs/signoff.csv` is still release 1.3's
+  293.9 mW: the record run could not read eq_train's revision 2 report yet. `release_24_fast`
+  gave 293.4 mW, within the 2% of the record check.
+- With `aresetn` low for fewer than three `aclk` edges, below the specified 8 cycles, a held
+  response would show again after `aresetn` rises, because the response registers clear only on
+  the synchronized reset.
 - A partition built from the top's make (its views rule) inherits the top's `BLACKBOXES`, which
   gave eq_train another netlist in a check build; sign-off builds each level on its own and is
   not affected.
@@ -251,11 +290,7 @@ are open, and are listed in `tb/pending` with their figures:
   `scripts/grade_files.py`, the ECO's two delay-cell passes collect their paths alike, and the
   crossings test builds its two edited cases alike.
 
-Release 1.3's open items follow.
-
-
-No target of either grade is open in runs `release_11` and `release_11_fast`, and no check was
-skipped or waived there; `tb/pending` holds only its locked line. The weaknesses below stay.
+The weaknesses of release 1.3 below stay.
 
 The cell count is below the requirement's figure because the lane needs about a quarter of the
 logic that was planned for it (see the trial synthesis record in `runs/`); no logic was added to
@@ -301,14 +336,14 @@ command, which is the project's sign-off. The test command, which CI runs, is:
 
     make ci
 
-It checks the lock, checks that the faster grade's design files and sign-off configurations
-still follow the nominal grade's and validates them, runs `signoff run --only
-lock,design,bench,mutants,coverage` on every level of both revisions, the lane partition's flow
-through placement with its equivalence proof, `signoff run --early` on every level, the
-four-state reset run and the scan shift simulation. On a clean clone of `7eea27b`, the release 1.3
-commit, with an empty `HOME` it took 42 minutes and passed 24 of 24 steps (run `ci_25`, beside
-both grades' release runs). Run `ci_26`, on `891140d` (the last commit but the record of this
-run), passed 24 of 24 steps in 29.6 minutes with the machine otherwise idle.
+It checks the lock, checks that the faster grade's and the short derivative's design files and
+sign-off configurations still follow the nominal grade's and validates them, runs `signoff run
+--only lock,design,bench,mutants,coverage` on every level of both revisions (lock and design for
+the derivative), the lane partition's flow through placement with its equivalence proof in both
+outlines, synthesis and `signoff run --early` on every level, the four-state reset run, the
+hand-off agreement's own test and the scan shift simulation. On a clean clone of `6a22123`, whose
+build files are those of release 1.4, with an empty `HOME` it took 39 minutes and passed 36 of 36
+steps (run `ci_28`, beside the release runs and the record runs).
 
 Other targets:
 
@@ -320,6 +355,7 @@ Other targets:
 | `make flat-timing`, `make port-skew` | flat timing of the whole design, skew at the port registers |
 | `make model` | the two Murphi models of the table update protocol (outside CI) |
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
+| `make reset-valids` | the path from `aresetn` to `axi_bvalid` and `axi_rvalid` at SS and FF on sign-off's netlists; `make reset-valids-test` sees it fail on a raised output budget |
 | `make scan-sim LEVEL=...` | shift through every scan chain of a stitched netlist |
 | `make scan-hops LEVEL=...` | delay cells of hold repair on the hops of every scan chain of a final netlist |
 | `make check-vt` | SLVT share of a placed level |
