@@ -116,16 +116,16 @@ measured, when it differs from sign-off's record by more than 0.25 ps, or when a
 still reads the helper.
 
 The mean arrivals below, in ps, were measured by ``make handoff`` on the layouts and sign-off runs
-of run ``release_6`` (release 1.1).
+of run ``release_24`` (release 1.4, nominal grade).
 
 ==============  ========  =====  =====  =======  =====
 Level           Revision  Clock  Slow   Typical  Fast
 ==============  ========  =====  =====  =======  =====
-``eq_lane``     1 and 2   clk    204.2  154.7    127.5
-``eq_train``    1         clk    287.3  214.8    175.8
-``eq_train``    2         clk    288.3  215.5    176.3
-``bojnice_eq``  1 and 2   clk    460.8  346.0    281.6
-``bojnice_eq``  1 and 2   aclk   470.5  356.0    291.3
+``eq_lane``     1 and 2   clk    204.0  154.5    127.5
+``eq_train``    1         clk    289.4  216.4    177.1
+``eq_train``    2         clk    290.4  217.1    177.7
+``bojnice_eq``  1 and 2   clk    487.2  366.4    298.6
+``bojnice_eq``  1 and 2   aclk   498.4  376.4    307.6
 ==============  ========  =====  =====  =======  =====
 
 Clocks and resets
@@ -209,27 +209,26 @@ The top's clock tree puts the partitions' registers within 10 ps of its own mean
 budgets`` measures every path at a partition pin on the top's final timing at SS and fails when
 one uses more than 600 ps. If you replace a partition, you must hold the top's side of each
 boundary path to the same share. The worst path of each partition instance and direction on
-revision 1's routed top (runs ``top_release_3`` and ``top_release_4``, the same figures) is
-given below, in ps.
+revision 1's routed top of release 1.4 (run ``release_24``) is given below, in ps.
 
 ===========  ========  =========  =========================================================
 Instance     Input     Output     Worst path
 ===========  ========  =========  =========================================================
-u_lane0      504.7     425.3      ``win_valid`` in, ``soft_data[43]`` out
-u_lane1      505.1     487.0      ``win_valid`` in, ``soft_data[48]`` out
-u_lane2      457.2     558.6      ``win_valid`` in, ``err_data[4]`` out to the statistics
-u_lane3      458.1     512.2      ``win_valid`` in, ``soft_data[61]`` out
-u_train      290.3     473.4      ``cfg_wdata[7]`` in, ``cfg_ack`` out
+u_lane0      378.2     409.7      ``win_codes[30]`` in, ``soft_valid`` out
+u_lane1      378.9     584.5      ``win_codes[6]`` in, ``soft_data[30]`` out
+u_lane2      411.3     452.3      ``win_codes[2]`` in, ``soft_valid`` out
+u_lane3      397.6     568.5      ``win_codes[47]`` in, ``soft_data[47]`` out
+u_train      275.3     476.6      ``cfg_wdata[7]`` in, ``cfg_ack`` out
 ===========  ========  =========  =========================================================
 
-Every path stays within its budget on this layout. The earlier top of ``top_signoff_2`` had
-``u_lane2/soft_data[58]`` at 645.6 ps, and the top's flow does not hold the budgets itself (see
-the run record of the top's partition budgets), so ``make budgets`` must be run again on every
-new layout of the top. On revision 2, whose top layout is revision 1's, only ``u_train``
-changes: 288.3 ps in (``cfg_wdata[7]``) and 475.5 ps out (``cfg_ack``), run ``budgets_eco_1``;
-``make signoff`` measures both revisions. The scan pins of the partitions are wired straight to the top's scan ports and are
-held by the top's own 379 ps port budget instead. They use up to 649.3 ps of the partitions'
-func budget, which is of no consequence because scan data moves only in the shift mode.
+Every path stays within its budget on this layout. The top's flow does not hold the budgets
+itself (see the run record of the top's partition budgets), so ``make budgets`` must be run again
+on every new layout of the top. On revision 2, whose top layout is revision 1's, only ``u_train``
+changes: 274.8 ps in and 477.0 ps out. ``make signoff`` measures both revisions.
+
+The scan pins of the partitions are wired straight to the top's scan ports and are held by the
+top's own 379 ps port budget instead. They use up to 641.1 ps of the partitions' func budget
+(``release_24``), which is of no consequence because scan data moves only in the shift mode.
 
 Partition minimum-delay budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
