@@ -28,7 +28,8 @@ both hand-off views were written and agreed with sign-off, and each run ended "P
 level signed off and every check passed" (1 hour 13 minutes each). The derivative's run ended
 "OPEN signoff: every level signed off, and the checks above are open": its three levels gave
 SIGNOFF PASS, and four of its own checks stay open as listed in `tb/pending` (see Open items).
-Later commits hold only records and these documents.
+Later commits hold only records, these documents and a change of the AXI unit bench, which no
+build or check of the release reads.
 
 Release 1.4 differs from 1.3 in these points:
 
@@ -67,7 +68,7 @@ clone with an empty `HOME`, side by side (runs `release_11` and `release_11_fast
 `runs/whole_signoff.rst`, section Release 1.3): every level of both revisions of both grades gave
 SIGNOFF PASS, every own check passed, both grades' hand-off views were written and agreed with
 sign-off, and each run ended "PASS signoff: every level signed off and every check passed", in
-2 hours 17 and 2 hours 16 minutes. Later commits hold only records and these documents. The
+2 hours 17 and 2 hours 16 minutes. The
 comparison with 1.2 is in `runs/hold_repair.rst`.
 
 Release 1.3 differs from 1.2.1 in these points:
