@@ -183,3 +183,38 @@ The crossings at FF missed on the update word into the lanes (23.3 to 27.2 ps ag
 and flat hold at FF missed by 2.1 ps. Both follow from the top's tree, which leaves the lanes'
 registers 9 to 18 ps after u_train's. The worst path of flat hold and the worst crossing are in
 the run's ``build/checks`` reports. These were found in the release run and are not repaired.
+
+Release run with the AXI reset mask
+-----------------------------------
+
+Run ``release_24_short`` (``make signoff OUTLINE=short`` on ``de1ff5a``, release 1.4) laid the
+derivative's top out again with the AXI reset mask, its pins from ``flow/pins/bojnice_eq_short.tsv``
+and the top's repair on the global routes of ``6a22123``; the lanes and eq_train are those of
+``release_16_short``. Against the nominal grade's revision 2 in ``release_24``:
+
+==========================  ==================================  ==================================
+Figure                      Short derivative                    Nominal, revision 2
+==========================  ==================================  ==================================
+Top cells, cell area        16,128, 2,178.1 um2                 14,335, 2,026.5 um2
+Top setup SS / FF (ps)      +6.1 / +161.0                       +16.7 / +162.6
+Top hold FF / SS (ps)       +9.8 / +30.7                        +4.0 / +26.3
+Flat, func                  setup +11.7 ps, hold at FF -2.8     setup +29.8, hold +0.3 ps
+                            ps (one end), FAIL
+Delay cells                 lane 636, eq_train 182, top 1,331   574, 547, 886
+Budgets                     u_train ``cfg_ack`` 714.1 ps of     worst 584.5 ps
+                            600, FAIL
+Crossings at FF             update input 16.9, promise 9.8,     every class PASS
+                            update enables 22.9 / 10.0 ps
+                            against 30.0; eq_train update
+                            outputs -14.5 ps against 0: FAIL
+AXI valids in reset         setup SS +32.5, hold FF +12.6 ps    +30.7 / +11.9 ps
+Top wire length (um)        294,254                             295,028
+Slice power (mW)            278.9                               278.1
+IR drop top VDD / VSS       1.53 / 1.64%                        1.34 / 1.46%
+==========================  ==================================  ==================================
+
+The crossings come from ``make crossings OUTLINE=short`` on the run's build (run
+``crossings_short_24``), since the run's budgets step stopped on ``cfg_ack`` before it. The three
+levels signed off; budgets, the crossings test, flat timing and the lane channels stay open in
+``tb/pending``. The cause of the new ``cfg_ack`` path and of the crossings on this layout was
+not analysed.
