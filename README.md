@@ -12,8 +12,9 @@ has 72 `fakeregfile_64x64` SRAMs.
 **Release 1.4 (commit `de1ff5a`)** adds the AXI reset mend and the short derivative to release
 1.3. While `aresetn` is low, the AXI slave now holds `axi_bvalid` and `axi_rvalid` low at every
 `aclk` edge, as the AXI standard asks of a slave during reset. This changes the top's netlist, so
-the top of every grade, revision and outline was laid out again; the lanes and eq_train keep
-release 1.3's layouts, and their sign-off figures are release 1.3's records. The short
+the top of every grade, revision and outline was laid out again. The lanes and eq_train are
+built from the inputs that gave release 1.3's layouts and gave release 1.3's sign-off figures
+exactly; their files were not compared with 1.3's, which this machine no longer holds. The short
 derivative is the slice in a slot 375 um wide and 200 um high, built by `make signoff
 OUTLINE=short` at the nominal grade with revision 2's function at full layers and one revision
 (specification, section Short derivative; run record `runs/short_derivative.rst`); its levels
@@ -23,9 +24,10 @@ Commit `de1ff5a` was built by `make signoff`, `make signoff GRADE=fast` and `mak
 OUTLINE=short` side by side, each with an empty `HOME` in the clone of an earlier run of this
 release, whose layouts it took over where their inputs had the same content, since make redoes a
 stage only when its inputs' content changes (runs `release_24`, `release_24_fast` and
-`release_24_short`; `runs/whole_signoff.rst`, section Release 1.4). In both released grades every level of both revisions gave SIGNOFF PASS, every own check passed,
-both hand-off views were written and agreed with sign-off, and each run ended "PASS signoff: every
-level signed off and every check passed" (1 hour 13 minutes each). The derivative's run ended
+`release_24_short`; `runs/whole_signoff.rst`, section Release 1.4). In both released grades
+every level of both revisions gave SIGNOFF PASS, every own check passed, both hand-off views were
+written and agreed with sign-off, and each run ended "PASS signoff: every level signed off and
+every check passed" (1 hour 13 minutes each). The derivative's run ended
 "OPEN signoff: every level signed off, and the checks above are open": its three levels gave
 SIGNOFF PASS, and four of its own checks stay open as listed in `tb/pending` (see Open items).
 Later commits hold only records, these documents and a change of the AXI unit bench, which no
@@ -35,8 +37,8 @@ Release 1.4 differs from 1.3 in these points:
 
 - The AXI slave holds `axi_bvalid` and `axi_rvalid` low at every `aclk` edge while `aresetn` is
   low, as the AXI standard asks of a slave during reset: `aresetn` masks both in front of the
-  ports (Bojnice-EQ interface, section Resets). This changes the top's netlist, so the top of every grade,
-  revision and outline is laid out again; the lanes and eq_train are unchanged. The path from
+  ports (Bojnice-EQ interface, section Resets). This changes the top's netlist, so the top of
+  every grade, revision and outline is laid out again; the lanes and eq_train are unchanged. The path from
   `aresetn` to the two outputs is timed with the port budgets like any other port path, and
   `make reset-valids` reports it by name at SS and FF (`make reset-valids-test` sees it fail on a
   raised budget).
@@ -145,7 +147,7 @@ Every figure is from run `release_24` (`runs/whole_signoff.rst`, section Release
 runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
 skew, budgets, crossings, the AXI valids in reset, delay cells and the SLVT share, which the
 project's own scripts take from that run. A figure that is the same in both revisions is given
-once. The lanes and eq_train have release 1.3's layouts and give release 1.3's figures; where a
+once. The lanes and eq_train give release 1.3's figures; where a
 figure of the top or of the whole slice changed, release 1.3's (run `release_11`) stands after
 the arrow. `runs/hold_repair.rst` sets each level of 1.3 against 1.2.
 
