@@ -243,3 +243,4 @@ release_24_fast,2026-12-25,all,signoff,+13.7,0,+8.7,,0,2150.6,,make signoff GRAD
 release_24_short,2026-12-25,all,signoff,+6.1,0,+9.8,,0,2178.1,,make signoff OUTLINE=short at de1ff5a in release_20_short's clone 22:37:47 to 23:19:24; eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; open in tb/pending: budgets (u_train cfg_ack 714.1 ps of 600) crossings-test flat-timing (hold FF -2.8 ps) check-channels; every other own check PASS (reset-valids +32.5 / +12.6 ps); handoff and handoff-agreement PASS; OPEN signoff, exit 0
 crossings_short_24,2026-12-25,all,crossings,,,,,,,,make OUTLINE=short crossings on release_24_short's build: FAIL at fast func: update input 16.9 ps and promise 9.8 ps against 30.0, update enables 22.9 and 10.0 ps, eq_train update outputs -14.5 ps against 0; func at slow PASS
 pictures_24,2026-12-25,bojnice_eq,picture,,,,,,,,make LEVEL=bojnice_eq doc/img/bojnice_eq.png (and GRADE=fast, OUTLINE=short) on the builds of release_24, release_24_fast and release_24_short
+ci_29,2026-12-25,all,ci,,,,,,,,.ci/run on a clean clone of 89d3f6e with an empty HOME from 23:44:40 to 00:04:03; 36 passed, 0 failed; the machine otherwise idle

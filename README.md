@@ -346,7 +346,9 @@ the derivative), the lane partition's flow through placement with its equivalenc
 outlines, synthesis and `signoff run --early` on every level, the four-state reset run, the
 hand-off agreement's own test and the scan shift simulation. On a clean clone of `6a22123`, whose
 build files are those of release 1.4, with an empty `HOME` it took 39 minutes and passed 36 of 36
-steps (run `ci_28`, beside the release runs and the record runs).
+steps (run `ci_28`, beside the release runs and the record runs). On `89d3f6e`, whose later
+commits change only records and documents, it passed 36 of 36 steps in 19 minutes with the
+machine otherwise idle (run `ci_29`).
 
 Other targets:
 
