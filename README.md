@@ -30,8 +30,8 @@ written and agreed with sign-off, and each run ended "PASS signoff: every level 
 every check passed" (1 hour 13 minutes each). The derivative's run ended
 "OPEN signoff: every level signed off, and the checks above are open": its three levels gave
 SIGNOFF PASS, and four of its own checks stay open as listed in `tb/pending` (see Open items).
-Later commits hold only records, these documents and a change of the AXI unit bench, which no
-build or check of the release reads.
+Later commits change only records, documents, the tops' pictures, the reasons (not the keys) of
+the pending rows and the AXI unit bench, which no build or check of the release reads.
 
 Release 1.4 differs from 1.3 in these points:
 
