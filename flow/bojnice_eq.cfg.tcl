@@ -162,6 +162,28 @@ set aclk_delay_limit 40
 # Branches off the way to the partitions are delayed with this cell.
 set clock_delay_cell BUFx12f_ASAP7_75t_L
 
+# The short derivative's partition clocks and budgets
+# Its tree builder ended the lanes' registers 3 to 14 ps after u_train's at
+# FF, and setup repair then moved the clock buffers on the way to the west
+# lanes about 21 um off their clock pins, which made those pins 16 ps
+# later at SS (release_24_short, tree stage). On the routed layout the
+# lanes' registers came 12 to 23 ps after u_train's at FF, and the update
+# word into the lanes lost that much hold. So the clock tree stays where
+# the tree stage leaves it, and the partitions' registers are aligned with
+# delay cells at FF, where that hold is judged. u_train then ends later at
+# SS, and its cfg_ack already took 714.1 ps of the 600 ps that u_train
+# allows outside it, while its model left the top's setup check 60.9 ps of
+# slack: the layout's repair holds every partition port to 580 ps, 20 ps
+# inside the budget. In the nominal and faster tops, the repair left the
+# partitions' registers within 1.1 ps of the tree stage, and u_train ends
+# after the lanes (release_24, release_24_fast).
+if {$outline eq "short"} {
+    set keep_clock_tree 1
+    set partition_align_corner fast
+    set partition_align_gap 5
+    set partition_budget 580
+}
+
 # Repair after the tree
 set setup_margin 10
 set hold_margin 10

@@ -49,3 +49,87 @@ proc report_partition_clocks {name} {
         }
     }
 }
+
+# Give a partition instance's register arrival at one corner, in ps
+# The arrival at its clock pin plus the view's inner latency at that pin.
+proc partition_registers {inst corner} {
+    set pin [get_pins [$inst getName]/clk]
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    expr {[clock_arrival $pin $corner] + [inner_latency [[$inst getMaster] getName] $corner $slew]}
+}
+
+# Hold the clock tree where it stands
+# Setup repair moves cells towards shorter wires, clock buffers and gates
+# among them, which moves the clock arrivals that the tree stage set. With
+# keep_clock_tree set, every cell that drives a clock net is locked during
+# the repair and placed again after it.
+proc lock_clock_tree {locked} {
+    if {![info exists ::keep_clock_tree] || !$::keep_clock_tree} {
+        return
+    }
+    lassign [expr {$locked ? {PLACED LOCKED} : {LOCKED PLACED}}] from to
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq $from} {
+                $inst setPlacementStatus $to
+                incr count
+            }
+        }
+    }
+    puts "flow: $count clock tree cells [expr {$locked ? {locked} : {released}}]"
+}
+
+# Hold the partitions' port budgets in the layout's repair
+# The top's own checks see the slack left in a partition's timing model,
+# not the time that the partition allows outside it, so a partition that
+# leaves its registers early, or captures late, gives the top slack that
+# its budget does not. With partition_budget set, every input and output
+# pin of each partition gets a path delay limit that allows that many ps
+# from or to the partition's registers, as sign-off's port budgets count
+# them (see make budgets), at the slow corner where they are judged:
+#   input:  from every start, with clock latency, to the pin:
+#           limit = partition registers + budget
+#   output: from the pin, without clock latency, to each register that it
+#           reaches: limit = budget - partition registers + capture arrival
+# The fast corner's delays are shorter, so a limit binds there only if it
+# binds at the slow one. The limits add to the pins' own paths, which stay
+# timed.
+proc constrain_budgets {} {
+    if {![info exists ::partition_budget]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} {
+            continue
+        }
+        set name [$inst getName]
+        set registers [partition_registers $inst slow]
+        foreach pin [get_pins -filter "direction == input" $name/*] {
+            if {[get_full_name $pin] ne "$name/clk"} {
+                set_max_delay -probe -to $pin [expr {$::partition_budget + $registers}]
+                incr count
+            }
+        }
+        foreach pin [get_pins -filter "direction == output" $name/*] {
+            foreach path [find_timing_paths -through $pin -scenes slow -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+                set end [get_property $path endpoint]
+                set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+                if {![llength $clock_pin]} {
+                    continue
+                }
+                set limit [expr {$::partition_budget - $registers + [clock_arrival $clock_pin slow]}]
+                set_max_delay -ignore_clock_latency -probe -from $pin -to $end $limit
+                incr count
+            }
+        }
+    }
+    puts "flow: $count path delay limits hold the partitions' port budgets"
+}

@@ -51,6 +51,59 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Align the partitions with each other
+# The tree builder ends the partitions' registers apart by the coarse steps
+# of its branches. With partition_align_corner set, a delay cell goes in
+# front of the clock pin of each partition whose registers end more than
+# partition_align_gap ps, or half the last cell's delay, before the latest
+# partition's registers as the tree left them, one stage at a time.
+if {[info exists partition_align_corner]} {
+    set db [ord::get_db]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+            lappend partitions $inst
+        }
+    }
+    set steps {}
+    set target [tcl::mathfunc::max {*}[lmap inst $partitions {partition_registers $inst $partition_align_corner}]]
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set arrivals [lmap inst $partitions {partition_registers $inst $partition_align_corner}]
+        set delayed {}
+        foreach inst $partitions arrival $arrivals {
+            set name [$inst getName]
+            set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0.0}]
+            if {$target - $arrival <= max($partition_align_gap, $step / 2)} {
+                continue
+            }
+            set iterm [$inst findITerm clk]
+            set net [$iterm getNet]
+            set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_cell] partition_delay_${stage}_$name]
+            set box [$iterm getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block partition_delay_net_${stage}_$name]
+            $branch setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $branch
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            lappend delayed $inst $arrival
+        }
+        if {![llength $delayed]} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        foreach {inst arrival} $delayed {
+            set now [partition_registers $inst $partition_align_corner]
+            dict set steps [$inst getName] [expr {$now - $arrival}]
+            puts [format "flow: stage %d delays %s's registers from %.1f to %.1f ps at %s, towards %.1f" \
+                [expr {$stage + 1}] [$inst getName] $arrival $now $partition_align_corner $target]
+        }
+    }
+}
+
 # Delay the top's registers to the partitions'
 # The tree builder sets the partitions' clock pins ahead by their inner
 # latency, but their registers still end about 20 ps after the top's own,
@@ -297,9 +350,12 @@ if {[info exists scan_order] && $scan_order eq "tree"} {
 report_stage cts.built
 
 # Repair at both corners
+constrain_budgets
+lock_clock_tree 1
 repair_design
 repair_setup_hold $setup_margin $hold_margin
 detailed_placement
+lock_clock_tree 0
 check_placement -verbose
 estimate_parasitics -placement
 

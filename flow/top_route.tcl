@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 # Route globally
 global_route -congestion_report_file $build/route.overflow.rpt -verbose
 estimate_parasitics -global_routing
+constrain_budgets
 report_stage route.global
 
 # Buffer each net that breaks a slew or capacitance limit halfway
@@ -78,10 +79,12 @@ if {$setup_slack < $route_repair_slack || $hold_slack < $hold_limit || $limits} 
     if {$limits} {
         buffer_limit_nets $limit_buffer
     }
+    lock_clock_tree 1
     if {$setup_slack < $route_repair_slack || $hold_slack < $hold_limit} {
         repair_setup_hold $setup_margin $route_hold_margin
     }
     detailed_placement
+    lock_clock_tree 0
     global_route -congestion_report_file $build/route.overflow.rpt -verbose
     estimate_parasitics -global_routing
     report_stage route.repaired
