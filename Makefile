@@ -322,8 +322,8 @@ $(BUILD)/pins.sum: private CONFIG += flow/top_pins.tcl
 $(BUILD)/pdn.sum: private CONFIG += flow/top_pdn.tcl
 $(BUILD)/place.sum: private CONFIG += $(PARTITION_VIEW_FILES)
 
-$(BUILD)/cts.sum: private CONFIG += flow/top_cts.tcl flow/top_clock.tcl
-$(BUILD)/route.sum: private CONFIG += flow/top_route.tcl flow/top_clock.tcl
+$(BUILD)/cts.sum: private CONFIG += flow/top_cts.tcl flow/top_clock.tcl $(wildcard $(PNR_HOOKS)/top/*.tcl)
+$(BUILD)/route.sum: private CONFIG += flow/top_route.tcl flow/top_clock.tcl $(wildcard $(PNR_HOOKS)/top/*.tcl)
 
 $(BUILD)/floorplan.odb $(BUILD)/pins.odb $(BUILD)/pdn.odb $(BUILD)/cts.odb $(BUILD)/route.odb: \
 		$(BUILD)/%.odb: $(BUILD)/%.sum

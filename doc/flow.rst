@@ -425,13 +425,28 @@ routes only when far off, and reports the channels between partitions.
 
 The top's layout stages read the top's own constraints, in which the partitions' timing models
 stand for the partitions, so repair sees the slack left in a partition's model rather than the
-600 ps that the partition allows outside it. Two attempts held the budgets in the flow. The
-first repaired on them after global routing, which moved the partitions' clock pins by up to
-88 ps and left shorts that stopped the extraction of the ECO stage. The second held them in
-placement and the clock tree only, and its repair buffers on the broadcast nets filled the
-channel between ``u_lane1`` and ``u_train`` until global routing overflowed. Both are in the
-run record of the top's partition budgets. ``make budgets`` measures every boundary path of the
-routed top (see Checks).
+600 ps that the partition allows outside it. Two attempts held the budgets in the flow of the
+released tops. The first repaired on them after global routing, which moved the partitions'
+clock pins by up to 88 ps and left shorts that stopped the extraction of the ECO stage. The
+second held them in placement and the clock tree only, and its repair buffers on the broadcast
+nets filled the channel between ``u_lane1`` and ``u_train`` until global routing overflowed.
+Both are in the run record of the top's partition budgets. The released tops meet their budgets
+without it, the faster grade with 20 ps in hand at the response registers (``eco_reserve``). The short derivative's top does not: u_train's model left
+its setup check 60.9 ps of slack on ``cfg_ack`` while the path took 714.1 ps outside u_train
+(run ``release_24_short``). There ``partition_budget`` (580 ps) gives every partition pin a path
+delay limit before the repairs of the tree and global-route stages (``constrain_budgets`` in
+``flow/top_clock.tcl``): an input may arrive at most that long after the partition's registers,
+timed with clock latency, and an output gets a limit to each register that it reaches, timed
+from the pin without clock latency and raised by that register's clock arrival. The limits
+count at SS, as ``make budgets`` does, and add to the pins' own paths, which stay timed; a hook
+of the layout tool sets them (``top/budget_limit.tcl``, see ``tools/README.rst``). Two more settings of the derivative serve its clock. ``keep_clock_tree`` locks the cells
+that drive clock nets during those repairs, since setup repair's cell moves took the buffers on
+the way to the west lanes about 21 um off their clock pins, 16 ps later at SS.
+``partition_align_corner`` and ``partition_align_gap`` put delay cells in front of partition
+clock pins, one stage at a time, until each partition's registers end within 5 ps (or half the
+last cell's delay) of the latest partition's at FF, as the tree left them: the tree builder had
+ended the lanes' registers 3 to 14 ps after u_train's, and the update word into the lanes pays
+that in hold. ``make budgets`` measures every boundary path of the routed top (see Checks).
 
 Checks
 ------

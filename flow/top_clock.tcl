@@ -97,12 +97,18 @@ proc lock_clock_tree {locked} {
 #   output: from the pin, without clock latency, to each register that it
 #           reaches: limit = budget - partition registers + capture arrival
 # The fast corner's delays are shorter, so a limit binds there only if it
-# binds at the slow one. The limits add to the pins' own paths, which stay
-# timed.
+# binds at the slow one. The limits must add to the pins' own paths, which
+# stay timed, and a hook of the layout tool sets them (budget_limit.tcl in
+# the top's hooks).
 proc constrain_budgets {} {
     if {![info exists ::partition_budget]} {
         return
     }
+    set hook [expr {[info exists ::env(PNR_HOOKS)] ? "$::env(PNR_HOOKS)/top/budget_limit.tcl" : ""}]
+    if {$hook eq "" || ![file exists $hook]} {
+        error "partition_budget needs a hook that sets a path delay limit beside a pin's own paths (top/budget_limit.tcl)"
+    }
+    source $hook
     set block [ord::get_db_block]
     set count 0
     foreach inst [$block getInsts] {
@@ -113,7 +119,7 @@ proc constrain_budgets {} {
         set registers [partition_registers $inst slow]
         foreach pin [get_pins -filter "direction == input" $name/*] {
             if {[get_full_name $pin] ne "$name/clk"} {
-                set_max_delay -probe -to $pin [expr {$::partition_budget + $registers}]
+                budget_limit [expr {$::partition_budget + $registers}] {} $pin 1
                 incr count
             }
         }
@@ -126,7 +132,7 @@ proc constrain_budgets {} {
                     continue
                 }
                 set limit [expr {$::partition_budget - $registers + [clock_arrival $clock_pin slow]}]
-                set_max_delay -ignore_clock_latency -probe -from $pin -to $end $limit
+                budget_limit $limit $pin $end 0
                 incr count
             }
         }
