@@ -96,10 +96,13 @@ proc lock_clock_tree {locked} {
 #           limit = partition registers + budget
 #   output: from the pin, without clock latency, to each register that it
 #           reaches: limit = budget - partition registers + capture arrival
-# The fast corner's delays are shorter, so a limit binds there only if it
-# binds at the slow one. The limits must add to the pins' own paths, which
-# stay timed, and a hook of the layout tool sets them (budget_limit.tcl in
-# the top's hooks).
+# A pin wired to one of the top's ports (the scan pins) gets none: make
+# budgets does not judge such paths, since the port's own budget holds
+# them, and a limit there asked the repair for about 100 ps that it could
+# not give (run release_25_short). The fast corner's delays are shorter,
+# so a limit binds there only if it binds at the slow one. The limits must
+# add to the pins' own paths, which stay timed, and a hook of the layout
+# tool sets them (budget_limit.tcl in the top's hooks).
 proc constrain_budgets {} {
     if {![info exists ::partition_budget]} {
         return
@@ -118,10 +121,15 @@ proc constrain_budgets {} {
         set name [$inst getName]
         set registers [partition_registers $inst slow]
         foreach pin [get_pins -filter "direction == input" $name/*] {
-            if {[get_full_name $pin] ne "$name/clk"} {
-                budget_limit [expr {$::partition_budget + $registers}] {} $pin 1
-                incr count
+            if {[get_full_name $pin] eq "$name/clk"} {
+                continue
             }
+            set path [find_timing_paths -to $pin -scenes slow -path_delay max -group_path_count 1]
+            if {[llength $path] && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+                continue
+            }
+            budget_limit [expr {$::partition_budget + $registers}] {} $pin 1
+            incr count
         }
         foreach pin [get_pins -filter "direction == output" $name/*] {
             foreach path [find_timing_paths -through $pin -scenes slow -path_delay max \

@@ -244,3 +244,11 @@ release_24_short,2026-12-25,all,signoff,+6.1,0,+9.8,,0,2178.1,,make signoff OUTL
 crossings_short_24,2026-12-25,all,crossings,,,,,,,,make OUTLINE=short crossings on release_24_short's build: FAIL at fast func: update input 16.9 ps and promise 9.8 ps against 30.0, update enables 22.9 and 10.0 ps, eq_train update outputs -14.5 ps against 0; func at slow PASS
 pictures_24,2026-12-25,bojnice_eq,picture,,,,,,,,make LEVEL=bojnice_eq doc/img/bojnice_eq.png (and GRADE=fast, OUTLINE=short) on the builds of release_24, release_24_fast and release_24_short
 ci_29,2026-12-25,all,ci,,,,,,,,.ci/run on a clean clone of 89d3f6e with an empty HOME from 23:44:40 to 00:04:03; 36 passed, 0 failed; the machine otherwise idle
+short_cts_19,2026-12-26,bojnice_eq,cts,+11.5,0,+1.6,,,,,flow/top_cts.tcl of de1ff5a on release_24_short's placed top with a partition clock report after each repair step: repair_design left the clocks as built; repair_timing's cell moves took clkbuf_leaf_1_clk and clkbuf_6_0__f_clk about 21 um west of the west lanes' clock pins (u_lane0 pin 315.3 -> 331.4 ps at SS; lanes 0 and 1 +8.4 -> +27.6 ps of the top's mean at SS); u_train unchanged; the same on release_24's nominal top changed the driver place or loads of 41 clock nets and moved the partitions' registers by at most 1.1 ps
+short_top_19,2026-12-26,bojnice_eq,eco,+9.0,0,+8.9,0,0,,,short top from the tree on (de1ff5a's cts script plus the clock tree locked during repair, partitions aligned at FF with gap 5 ps, path delay limits of 580 ps on u_train/cfg_* outputs); partitions' registers at FF lanes +8.2/+8.3/+17.7/+18.3 and u_train +12.0 ps of the top's mean; on the ECO-stage netlist and extraction: budgets FAIL u_lane2 output err_data[5] 616.9 ps (cfg_ack 513.6); crossings at FF update promise 28.6 ps; flat hold FF +1.7 ps
+short_top_20,2026-12-26,bojnice_eq,eco,+4.9,0,+10.3,0,0,,,as short_top_19 with the limits on every partition output: budgets FAIL u_lane2 input win_codes[12] 616.3 ps (was 480.9 before the output limits); flat hold FF +2.4 ps
+short_top_21,2026-12-26,bojnice_eq,eco,+0.1,0,+9.9,0,0,,,as short_top_20 with the limits on every partition input and output (partition_budget 580; 3644 limits) at 83131f4: on the ECO-stage netlist and extraction with the partitions' sign-off files of release_24_short: budgets PASS worst 509.3 ps (u_train cfg_ack); crossings at FF update input 32.1 promise 29.0 ps; update enable 40.0 / 29.3 ps; eq_train update output -3.0 and update enable +7.9 ps; flat func hold FF +1.4 ps setup SS +10.2 ps; global route 0 overflow; 0 router violations
+short_top_22,2026-12-26,bojnice_eq,eco,+0.1,0,+9.9,0,0,,,d277628 (the limits set through the tool hook): ECO-stage DEF byte-identical to short_top_21's
+top_same_25,2026-12-26,bojnice_eq,eco,,,,,,,,nominal and faster tops rebuilt from 83131f4 (settings of the short derivative not set): ECO-stage DEF and netlist byte-identical to release_24's and release_24_fast's
+release_25_short,2026-12-26,all,signoff,-10.0,,,,,,,make signoff OUTLINE=short at d277628 in release_20_short's clone 02:24:37 to 03:25:27; eq_lane_short and eq_train_short SIGNOFF PASS; bojnice_eq_short SIGNOFF FAIL on slack (setup func SS -10.0 ps scan_in[6] to u_lane1/scan_in[2]; the flow's ECO stage read +0.1 ps there; the path took 260 ps through 10 buffers against 147 ps through 4 on release_24_short's layout: the input limit on that scan pin had asked the repair for about 100 ps more than a port path can give) and record (new layout); stopped before the own checks
+short_top_23,2026-12-26,bojnice_eq,eco,+15.7,0,+8.3,0,0,,,short top with no budget limit on partition inputs whose worst path starts at a top port (3617 limits); 25 min beside two sign-offs; on the ECO-stage netlist and extraction: budgets PASS worst 500.4 ps (u_train out); crossings at FF update promise 29.8 ps and eq_train update output -2.2 ps MISS (every other class PASS); flat func setup +19.2 ps hold FF +4.1 ps
