@@ -252,3 +252,4 @@ short_top_22,2026-12-26,bojnice_eq,eco,+0.1,0,+9.9,0,0,,,d277628 (the limits set
 top_same_25,2026-12-26,bojnice_eq,eco,,,,,,,,nominal and faster tops rebuilt from 83131f4 (settings of the short derivative not set): ECO-stage DEF and netlist byte-identical to release_24's and release_24_fast's
 release_25_short,2026-12-26,all,signoff,-10.0,,,,,,,make signoff OUTLINE=short at d277628 in release_20_short's clone 02:24:37 to 03:25:27; eq_lane_short and eq_train_short SIGNOFF PASS; bojnice_eq_short SIGNOFF FAIL on slack (setup func SS -10.0 ps scan_in[6] to u_lane1/scan_in[2]; the flow's ECO stage read +0.1 ps there; the path took 260 ps through 10 buffers against 147 ps through 4 on release_24_short's layout: the input limit on that scan pin had asked the repair for about 100 ps more than a port path can give) and record (new layout); stopped before the own checks
 short_top_23,2026-12-26,bojnice_eq,eco,+15.7,0,+8.3,0,0,,,short top with no budget limit on partition inputs whose worst path starts at a top port (3617 limits); 25 min beside two sign-offs; on the ECO-stage netlist and extraction: budgets PASS worst 500.4 ps (u_train out); crossings at FF update promise 29.8 ps and eq_train update output -2.2 ps MISS (every other class PASS); flat func setup +19.2 ps hold FF +4.1 ps
+record_top_25_short,2026-12-26,bojnice_eq,record,+19.7,0,+9.0,,,2245.0,,signoff run signoff/bojnice_eq_short.toml --only bench size placement routing slack power exceptions constrained --record on the derivative's top of 162ed03 (built in release_20_short's clone, ECO-stage DEF byte-identical to short_top_23's): cell area 2245.0 um2 wire 307800 um power 280.1 mW synth cells 9085

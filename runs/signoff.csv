@@ -59,18 +59,18 @@ bojnice_eq_fast_eco,timed_endpoints,15304
 bojnice_eq_fast_eco,wire_length_um,313661
 bojnice_eq_short,bench_latency_cycles,8
 bojnice_eq_short,bench_symbols_per_cycle,8
-bojnice_eq_short,cell_area_um2,2178.14
+bojnice_eq_short,cell_area_um2,2245.04
 bojnice_eq_short,core_area_um2,71922.1
 bojnice_eq_short,die_area_um2,73141.7
 bojnice_eq_short,excepted_endpoints,0
 bojnice_eq_short,exceptions,2
-bojnice_eq_short,hold_slack_ns,0.009838
+bojnice_eq_short,hold_slack_ns,0.009037
 bojnice_eq_short,period_ns,0.9475
-bojnice_eq_short,power_mw,278.898
-bojnice_eq_short,setup_slack_ns,0.006143
+bojnice_eq_short,power_mw,280.095
+bojnice_eq_short,setup_slack_ns,0.01969
 bojnice_eq_short,synth_cells,9085
 bojnice_eq_short,timed_endpoints,15304
-bojnice_eq_short,wire_length_um,294254
+bojnice_eq_short,wire_length_um,307800
 eq_lane,bench_latency_cycles,8
 eq_lane,bench_symbols_per_cycle,8
 eq_lane,cell_area_um2,1220.19
