@@ -388,7 +388,7 @@ layouts (runs ``short_lane_10``, ``short_train_1`` and ``short_top_12``), before
 first full sign-off layout. Rows D1 and D2 were found on the first outline estimate, and the
 trial layouts carry their fixes. The fixes of rows D3 to D12 were taken after the reading. The
 layout changes are in the layouts of commit 4c939b3 (runs ``short_lane_11``, ``short_train_1``
-and ``short_top_16``), and the derivative's release run ``release_24_short`` covers every row.
+and ``short_top_16``), and the derivative's release run ``release_26_short`` covers every row.
 
 .. list-table::
    :header-rows: 1
@@ -408,14 +408,14 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
        die is 84.24 um high (core 82.08 um, a multiple of 2.16 um), u_train 177.12 um, the north
        strip 4.32 um and the south strip 14.04 um, which makes the die 368.064 x 198.720 um.
      - the floorplan stage's outline at every level and the top's ``die_height_um`` goal in the
-       derivative's release sign-off (``release_24_short``)
+       derivative's release sign-off (``release_26_short``)
    * - D2
      - A top area goal of 74,530 um2 failed inside the allowed utilization window.
      - medium
      - Each partition keeps its released die area as its goal, and the top's goal is a slot of
        375.0 x 200.0 um.
      - the ``die_area_um2`` goals of the partitions and the ``die_width_um`` and
-       ``die_height_um`` goals of the top in every derivative sign-off (``release_24_short``)
+       ``die_height_um`` goals of the top in every derivative sign-off (``release_26_short``)
    * - D3
      - The lane's new 4 x 2 spare grid still misses the 40 um reach. Replayed on the trial
        floorplan, the flow finds the fourth column's grid point (x 118.26 um) on bank 7 and
@@ -426,7 +426,7 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - The lane's clusters stand on a 4 x 3 grid, 12 clusters of 24 spares (288), about 0.1
        point of utilization more. ``make check-spares`` reads the core within 34.55 um of a
        cluster (run ``short_lane_11``). The section gives the lane's grid and spare count.
-     - ``make check-spares`` (spread) on the lane in ``release_24_short``
+     - ``make check-spares`` (spread) on the lane in ``release_26_short``
    * - D4
      - The section says that the paths between partitions get shorter, and lists lane 0 only.
        In the trial top the single ``u_align.window_valid`` register stands at
@@ -437,8 +437,8 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - medium
      - The layout is not changed. The section lists the longest path of each class over all
        four lanes (``window_valid`` to lane 1 over 365 um on ``short_top_16``), and the budgets
-       of these paths are measured in ``release_24_short``.
-     - ``make budgets`` in ``release_24_short`` and ``make crossings`` on its build (``crossings_short_24``)
+       of these paths are measured in ``release_26_short``.
+     - ``make budgets`` in ``release_26_short``, with the crossings that it runs after the budgets
    * - D5
      - The top's pin list (``flow/pins/bojnice_eq_short.tsv``) and the derivative's pin order
        tables were written from the trial layout and hold ``ovl_out`` at 192.876 to
@@ -450,7 +450,7 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
        bit, the list and the order tables are written again from the levelled layout, and
        ``make check-pins`` holds the two buses at one height (``--level``). The check was seen
        to fail on the trial layout with 36 of 36 pins apart.
-     - ``short_top_16``, and ``make check-pins`` in ``release_24_short``
+     - ``short_top_16``, and ``make check-pins`` in ``release_26_short``
    * - D6
      - On the trial lane, ``make check-channels`` reads 36 gcell edges at 90% or more: 100% on
        M2 and M3, 90.0% on M4 and 91.7% on M5. The section names M3 alone, the table of runs
@@ -459,7 +459,7 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - The figures are made consistent. The section gives the check's figure by layer for
        ``short_lane_11``, 20 edges at 90% or more (M3 19 and M4 1, worst 100.0% on M3), and
        the run record, the table of runs and ``tb/pending`` give the same 20 edges.
-     - ``check-channels`` in ``release_24_short`` (open in ``tb/pending``)
+     - ``check-channels`` in ``release_26_short`` (open in ``tb/pending``)
    * - D7
      - The section keeps the arrangement of section Floorplan, whose south strip holds the AXI
        slave at its west end. The trial top spreads the slave's registers from x 65 to 165 um,
@@ -468,14 +468,14 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - A fence at the west end of the south strip was tried (run ``short_top_13``), and the
        statistics missed setup by 47.3 ps after the tree, so it was dropped. The section
        states where the AXI registers stand, along the south fence from x 12.5 to 166.6 um.
-     - the top's timing of the ``axi_*`` ports in ``release_24_short``
+     - the top's timing of the ``axi_*`` ports in ``release_26_short``
    * - D8
      - The table of targets leaves out the port-register skew limit of 5% of the period
        (47.4 ps), which every level must keep. The section names it only for the early overlap
        registers.
      - low
      - Done. The table of targets gives the limit.
-     - ``make port-skew`` at every level in ``release_24_short``
+     - ``make port-skew`` at every level in ``release_26_short``
    * - D9
      - The section says the core must hold the cells and SRAMs at the target, but both widths
        are rounded down. The lane's core has 10,992 um2 for the 10,996 um2 needed (133.920 um
@@ -484,7 +484,7 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - low
      - Done. The section states the rounding and gives the planned utilization (46.0% and
        50.3%) beside the measured 46.08% and 49.67% (``short_lane_11``, ``short_train_1``).
-     - partition utilization in ``check-top-floorplan`` in ``release_24_short``
+     - partition utilization in ``check-top-floorplan`` in ``release_26_short``
    * - D10
      - The section puts the derivative's pin order tables in the integration notes, section Pin
        order, but that section includes only release 1.3's tables. The derivative's pin order
@@ -502,7 +502,7 @@ and ``short_top_16``), and the derivative's release run ``release_24_short`` cov
      - Done. The section states that the derivative behaves as revision 1 until
        ``ERR_LIMIT`` is written, apart from address 0x12C, and names the bench runs that show
        it (``axi_corners``, ``reset_clk`` and every run's revision 1 case).
-     - the bench runs of ``release_24_short``, which runs revision 2's testbench
+     - the bench runs of ``release_26_short``, which runs revision 2's testbench
    * - D12
      - In CI the derivative's lane runs to placement only, without ``make check-floorplan`` and
        without the equivalence proof of its placed netlist, which the released lane gets from

@@ -467,7 +467,7 @@ every other partition pin, scan pins           0
 The derivative's wires and clock trees differ from release 1.3's, so ``make budgets
 OUTLINE=short`` and ``make crossings OUTLINE=short`` measure both budgets again on its layouts.
 The worst path of each partition instance and direction, and the crossings' figures, are given in
-the run record of the short derivative (run ``release_24_short``). Note that the window paths are
+the run record of the short derivative (run ``release_26_short``). Note that the window paths are
 longer than in release 1.3. The single ``window_valid`` register in the north strip reaches
 ``win_valid`` of lane 1 over 365 um (Bojnice-EQ specification, section Short derivative).
 

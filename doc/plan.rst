@@ -1048,7 +1048,7 @@ again on the derivative's own layouts, and every input must keep its budget ther
 Measured on the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The figures of the derivative's release run (release_24_short) are given in the run record of the
+The figures of the derivative's release run (release_26_short) are given in the run record of the
 short derivative.
 
 Differences from release 1.3

@@ -253,3 +253,7 @@ top_same_25,2026-12-26,bojnice_eq,eco,,,,,,,,nominal and faster tops rebuilt fro
 release_25_short,2026-12-26,all,signoff,-10.0,,,,,,,make signoff OUTLINE=short at d277628 in release_20_short's clone 02:24:37 to 03:25:27; eq_lane_short and eq_train_short SIGNOFF PASS; bojnice_eq_short SIGNOFF FAIL on slack (setup func SS -10.0 ps scan_in[6] to u_lane1/scan_in[2]; the flow's ECO stage read +0.1 ps there; the path took 260 ps through 10 buffers against 147 ps through 4 on release_24_short's layout: the input limit on that scan pin had asked the repair for about 100 ps more than a port path can give) and record (new layout); stopped before the own checks
 short_top_23,2026-12-26,bojnice_eq,eco,+15.7,0,+8.3,0,0,,,short top with no budget limit on partition inputs whose worst path starts at a top port (3617 limits); 25 min beside two sign-offs; on the ECO-stage netlist and extraction: budgets PASS worst 500.4 ps (u_train out); crossings at FF update promise 29.8 ps and eq_train update output -2.2 ps MISS (every other class PASS); flat func setup +19.2 ps hold FF +4.1 ps
 record_top_25_short,2026-12-26,bojnice_eq,record,+19.7,0,+9.0,,,2245.0,,signoff run signoff/bojnice_eq_short.toml --only bench size placement routing slack power exceptions constrained --record on the derivative's top of 162ed03 (built in release_20_short's clone, ECO-stage DEF byte-identical to short_top_23's): cell area 2245.0 um2 wire 307800 um power 280.1 mW synth cells 9085
+release_25,2026-12-26,all,signoff,+16.7,0,+4.0,,0,2026.5,,make signoff at d277628 in release_20's clone 02:24:37 to 03:58:36 (tops laid out again from the changed top scripts; byte-identical to release_24's); every level of both revisions SIGNOFF PASS; every own check PASS with release_24's figures (flat func +29.8 / +0.1 ps; budgets worst 584.5 ps; reset-valids +11.9 ps); PASS signoff
+release_25_fast,2026-12-26,all,signoff,+13.7,0,+8.7,,0,2150.6,,make signoff GRADE=fast at d277628 in release_21_fast's clone 02:24:37 to 03:58:09; every level of both revisions SIGNOFF PASS; every own check PASS with release_24_fast's figures (flat func +22.0 / +5.8 ps; reset-valids +8.6 ps); PASS signoff
+release_26_short,2026-12-26,all,signoff,+19.7,0,+9.0,,0,2245.0,,make signoff OUTLINE=short at eae9f03 in release_20_short's clone 03:58:47 to 04:54:14 (partitions taken over; top laid out again); eq_lane_short eq_train_short bojnice_eq_short SIGNOFF PASS; budgets PASS worst 489.6 ps; flat func +21.3 / +2.6 ps PASS; open in tb/pending: budgets (its crossings at FF: update promise 29.1 and enable promise 29.3 ps against 30.0, eq_train update outputs -3.2 ps against 0; update inputs 31.6 and 39.4 ps) crossings-test check-channels; every other own check PASS (reset-valids +21.3 / +16.0 ps; top hold buffers 658); handoff and handoff-agreement PASS; OPEN signoff; release 1.5
+pictures_26,2026-12-26,bojnice_eq,picture,,,,,,,,doc/img/bojnice_eq_short.png by scripts/top_picture.py on release_26_short's final DEF (the nominal and faster pictures stand, their layouts unchanged)

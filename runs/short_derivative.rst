@@ -182,7 +182,8 @@ Lane channels M2 to M6      87.5, 100.0, 100.0, 83.3, 88.9%     85.7, 83.3, 77.8
 The crossings at FF missed on the update word into the lanes (23.3 to 27.2 ps against 30.0 ps),
 and flat hold at FF missed by 2.1 ps. Both follow from the top's tree, which leaves the lanes'
 registers 9 to 18 ps after u_train's. The worst path of flat hold and the worst crossing are in
-the run's ``build/checks`` reports. These were found in the release run and are not repaired.
+the run's ``build/checks`` reports. Section Partition clocks and budgets of the top gives their
+repair.
 
 Release run with the AXI reset mask
 -----------------------------------
@@ -216,5 +217,90 @@ IR drop top VDD / VSS       1.53 / 1.64%                        1.34 / 1.46%
 The crossings come from ``make crossings OUTLINE=short`` on the run's build (run
 ``crossings_short_24``), since the run's budgets step stopped on ``cfg_ack`` before it. The three
 levels signed off; budgets, the crossings test, flat timing and the lane channels stay open in
-``tb/pending``. The cause of the new ``cfg_ack`` path and of the crossings on this layout was
-not analysed.
+``tb/pending``. Section Partition clocks and budgets of the top gives the cause of the
+``cfg_ack`` path and of the crossings on this layout, and their repair.
+
+Partition clocks and budgets of the top
+---------------------------------------
+
+The top of ``release_24_short`` missed u_train's output budget on ``cfg_ack`` (714.1 ps of
+600), and the crossings and flat hold at FF were worse than on ``release_16_short``. Its tree
+stage was run again on that run's placed top with a partition clock report after each repair
+step (run ``short_cts_19``):
+
+- The tree builder ended the lanes' registers 3 to 14 ps after u_train's at FF (lanes 0 and 1
+  +15.0 ps, lanes 2 and 3 +4.3 and +4.7 ps, u_train +1.1 ps of the top's mean).
+- repair_design left the clocks as built. Setup repair's cell moves then took the clock buffers
+  on the way to the west lanes (``clkbuf_6_0__f_clk``, ``clkbuf_leaf_1_clk``) about 21 um west,
+  away from the lanes' clock pins at x = 39.3 um, and made those pins 16 ps later at SS. On the
+  routed layout the lanes' registers came 12 to 23 ps after u_train's at FF, and the update word
+  into the lanes lost that much hold. The same step on ``release_24``'s nominal top moved clock
+  buffers too, but no partition's registers by more than 1.1 ps.
+- The top's setup check on ``cfg_ack`` read +60.9 ps, because u_train's model leaves the pin
+  early, so no repair saw the budget. The path ran through the register block's finish and a
+  chain of three buffers (fanouts 19, 17 and 27) to the response bits, in cells of low drive
+  (an INVx1 of the L flavour drove five loads at 88 ps of slew).
+
+Trials, each the top from the tree on with the partitions of ``release_24_short`` and judged by
+``make budgets``, ``crossings`` and ``flat-timing`` on the ECO stage's netlist and extraction in
+place of sign-off's:
+
+=================  ==================================================  ================================
+Run                Settings                                            Result
+=================  ==================================================  ================================
+``short_top_19``   tree locked during repair; partitions aligned at    u_lane2's ``err_data[5]``
+                   FF; limits of 580 ps on u_train's ``cfg_*``         output 616.9 ps: FAIL;
+                   outputs                                             ``cfg_ack`` 513.6 ps
+``short_top_20``   the same with limits on every partition output      u_lane2's ``win_codes[12]``
+                                                                       input 616.3 ps (480.9 ps
+                                                                       before): FAIL
+``short_top_21``   limits on every partition input and output          budgets PASS (509.3 ps);
+                   (``partition_budget``, 3,644 limits)                update promise 29.0 ps; flat
+                                                                       hold +1.4 ps
+``short_top_23``   no limit on inputs whose worst path starts at a     budgets PASS (500.4 ps);
+                   top port (3,617 limits)                             update promise 29.8 ps; flat
+                                                                       hold +4.1 ps
+=================  ==================================================  ================================
+
+Aligning the partitions delays the others towards the latest one, and the top's own registers
+follow them, so the delay that u_train gains lands on its outputs at SS. The limits of one
+direction alone moved the misses to the other: the repair takes from unconstrained paths what it
+gives to constrained ones. ``release_25_short`` was built on ``short_top_21``'s settings and
+failed sign-off's setup at SS by 10.0 ps from ``scan_in[6]`` to ``u_lane1/scan_in[2]``: the
+limit on that scan pin asked the repair for about 100 ps that a port path cannot give, and the
+path ended with 10 buffers and 260 ps, against 4 buffers and 147 ps on ``release_24_short``.
+``make budgets`` does not judge such paths, so ``short_top_23`` leaves them out.
+
+Run ``release_26_short`` (``make signoff OUTLINE=short`` on ``eae9f03``, release 1.5, in the
+clone of ``release_25_short``, partitions taken over) laid the top out with ``short_top_23``'s
+settings, byte-identical to it at the ECO stage. Against ``release_24_short``:
+
+==========================  ==================================  ==================================
+Figure                      release_26_short                    release_24_short
+==========================  ==================================  ==================================
+Top cells, cell area        16,392, 2,245.0 um2                 16,128, 2,178.1 um2
+Top setup SS / FF (ps)      +19.7 / +159.4                      +6.1 / +161.0
+Top hold FF / SS (ps)       +9.0 / +29.3                        +9.8 / +30.7
+Partitions' registers at    lanes +8.7, +8.7, +16.6, +17.2;     lanes +24.2, +23.9, +13.4, +13.7;
+FF, of the top's mean (ps)  u_train +12.4 (route stage)         u_train +1.2
+Flat, func                  setup +21.3, hold at FF +2.6 ps:    setup +11.7, hold at FF -2.8 ps:
+                            PASS                                FAIL
+Budgets                     PASS, worst 489.6 ps (u_train       u_train ``cfg_ack`` 714.1 ps:
+                            ``cfg_ack``)                        FAIL
+Crossings at FF             update input 31.6, promise 29.1,    update input 16.9, promise 9.8,
+                            update enables 39.4 / 29.3 ps       update enables 22.9 / 10.0 ps
+                            against 30.0; eq_train update       against 30.0; eq_train update
+                            outputs -3.2 ps, update enables     outputs -14.5 ps, update enables
+                            +7.6 ps against 0                   -2.4 ps against 0
+AXI valids in reset         setup SS +21.3, hold FF +16.0 ps    +32.5 / +12.6 ps
+Delay cells, top            658 (278 inside the top)            1,331 (912 inside)
+Top port skew, SLVT share   31.8 ps, 13.6%                      32.3 ps, 7.4%
+Top wire length (um)        307,800                             294,254
+Slice power (mW)            280.1                               278.9
+IR drop top VDD / VSS       1.53 / 1.64%                        1.53 / 1.64%
+==========================  ==================================  ==================================
+
+The three levels signed off, and every own check passed except the crossings below 30 ps (two
+promises into lanes 2 and 3, and eq_train's update outputs), the crossings test that needs them,
+and the lane channels, which stay open in ``tb/pending``. Lanes 2 and 3 end after u_train because
+the alignment's third delay cell on them overshot the target by about 4 ps at the tree stage.
