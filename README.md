@@ -9,6 +9,17 @@ has 72 `fakeregfile_64x64` SRAMs.
 
 ![The top level with its four lanes and the training partition](doc/img/bojnice_eq.png)
 
+**Release 1.5 (commit `eae9f03`)** mends the short derivative's top and changes nothing else: the
+nominal and faster tops are laid out from the same settings as in release 1.4, their ECO-stage
+DEFs are byte-identical to 1.4's, and their sign-off figures equal 1.4's. On the derivative's top, the layout flow now keeps the clock tree where
+the tree stage leaves it, aligns the partitions' registers at FF with delay cells, and holds every
+partition port to 580 ps of its 600 ps budget in its repairs (flow guide, section Clock tree and
+routing of the top). There the partition budgets now hold (worst 489.6 ps, where u_train's
+`cfg_ack` took 714.1 ps in release 1.4), flat hold at FF passes at +2.6 ps (-2.8 ps in 1.4), and
+the crossings on the update word into the lanes come to 29.1 to 39.4 ps against 30 ps (9.8 to
+22.9 ps in 1.4). Two of those promises and eq_train's update outputs (-3.2 ps against 0) stay
+open with the lane channels (see Open items).
+
 **Release 1.4 (commit `de1ff5a`)** adds the AXI reset mend and the short derivative to release
 1.3. While `aresetn` is low, the AXI slave now holds `axi_bvalid` and `axi_rvalid` low at every
 `aclk` edge, as the AXI standard asks of a slave during reset. This changes the top's netlist, so
@@ -20,18 +31,19 @@ OUTLINE=short` at the nominal grade with revision 2's function at full layers an
 (specification, section Short derivative; run record `runs/short_derivative.rst`); its levels
 are `eq_lane_short`, `eq_train_short` and `bojnice_eq_short`.
 
-Commit `de1ff5a` was built by `make signoff`, `make signoff GRADE=fast` and `make signoff
-OUTLINE=short` side by side, each with an empty `HOME` in the clone of an earlier run of this
-release, whose layouts it took over where their inputs had the same content, since make redoes a
-stage only when its inputs' content changes (runs `release_24`, `release_24_fast` and
-`release_24_short`; `runs/whole_signoff.rst`, section Release 1.4). In both released grades
-every level of both revisions gave SIGNOFF PASS, every own check passed, both hand-off views were
-written and agreed with sign-off, and each run ended "PASS signoff: every level signed off and
-every check passed" (1 hour 13 minutes each). The derivative's run ended
-"OPEN signoff: every level signed off, and the checks above are open": its three levels gave
-SIGNOFF PASS, and four of its own checks stay open as listed in `tb/pending` (see Open items).
-Later commits change only records, documents, the tops' pictures, the reasons (not the keys) of
-the pending rows and the AXI unit bench, which no build or check of the release reads.
+Commit `eae9f03` was built by `make signoff`, `make signoff GRADE=fast` and `make signoff
+OUTLINE=short` side by side, each with an empty `HOME` in the clone of a run of release 1.4,
+whose layouts it took over where their inputs had the same content, since make redoes a stage
+only when its inputs' content changes; the three tops were laid out again (runs `release_26`,
+`release_26_fast` and `release_26_short`; `runs/whole_signoff.rst`, section Release 1.5). In both
+released grades every level of both revisions gave SIGNOFF PASS, every own check passed, both
+hand-off views were written and agreed with sign-off, and each run ended "PASS signoff: every
+level signed off and every check passed" (1 hour 38 minutes each). The derivative's run ended "OPEN signoff:
+every level signed off, and the checks above are open": its three levels gave SIGNOFF PASS, and
+three of its own checks stay open as listed in `tb/pending` (see Open items). Later commits
+change only records, documents, the derivative's picture and the reasons of the pending rows, and
+take out the row of the derivative's flat timing, which passed in its run; no build or check of
+the release reads them, and `make signoff` reads `tb/pending` only to call a failed step open.
 
 Release 1.4 differs from 1.3 in these points:
 
@@ -144,8 +156,8 @@ The tool-specific parts of the flow are in `tools/` (see `tools/README.rst`).
 ### Nominal grade, 1.0554 GHz
 
 Every figure is from run `release_24` (`runs/whole_signoff.rst`, section Release 1.4; table of
-runs `runs/runs.csv`), on the extracted final layout of its level, but for flat timing, port
-skew, budgets, crossings, the AXI valids in reset, delay cells and the SLVT share, which the
+runs `runs/runs.csv`), which `release_26` repeated on release 1.5's byte-identical layouts, on
+the extracted final layout of its level, but for flat timing, port skew, budgets, crossings, the AXI valids in reset, delay cells and the SLVT share, which the
 project's own scripts take from that run. A figure that is the same in both revisions is given
 once. The lanes and eq_train give release 1.3's figures; where a
 figure of the top or of the whole slice changed, release 1.3's (run `release_11`) stands after
@@ -189,7 +201,8 @@ path of every crossing class runs from register to register, so neither passes a
 
 ### Faster grade, 1.1082 GHz
 
-Every figure is from run `release_24_fast` (`make signoff GRADE=fast`), on the same terms as the
+Every figure is from run `release_24_fast` (`make signoff GRADE=fast`; `release_26_fast` gave the
+same on release 1.5), on the same terms as the
 table above, with the same marking of estimates; release 1.3's figure (run `release_11_fast`)
 stands after the arrow where the top or the slice changed. The run record of the faster grade in
 `runs/` sets each level of 1.2 against the nominal grade and names the means that closed each
@@ -223,29 +236,29 @@ class of path.
 
 ### Short derivative, 1.0554 GHz in a 375 x 200 um slot
 
-Figures from run `release_24_short` (`make signoff OUTLINE=short`), against the nominal grade's
-revision 2 in run `release_24`, with estimates marked as above. The run record
+Figures from run `release_26_short` (`make signoff OUTLINE=short`), against the nominal grade's
+revision 2 in run `release_26`, with estimates marked as above. The run record
 `runs/short_derivative.rst` holds the trials and the comparison.
 
 | Target | Required | Short derivative | Nominal grade, revision 2 |
 |---|---|---|---|
 | Die | lane and eq_train at most their released area; top at most 375.0 x 200.0 um | lane 136.080 x 84.240 um, eq_train 64.800 x 177.120 um, top 368.064 x 198.720 um | 88.560 x 129.600, 43.632 x 267.840, 251.856 x 295.920 um |
 | Utilization | lane 46%, eq_train 50%, within 1 point | lane 46.1%, eq_train 49.7% | 45.8%, 49.6% |
-| Cells, cell area | reported | lane 8,692 / 1,246.1 um2, eq_train 22,421 / 3,477.1 um2, top own 16,128 / 2,178.1 um2 | 8,489 / 1,220.2, 23,198 / 3,525.2, 14,335 / 2,026.5 |
-| Setup SS / setup FF | WNS >= 0 | lane +38.3 / +159.5 ps*, eq_train +42.6 / +184.2 ps*, top +6.1 / +161.0 ps | lane +36.1 / +151.1*, eq_train +49.9 / +168.7*, top +16.7 / +162.6 ps |
-| Hold FF / hold SS | WNS >= 0 | lane +9.6 / +10.8 ps*, eq_train +8.7 / +10.9 ps*, top +9.8 / +30.7 ps | lane +9.7 / +19.7*, eq_train +6.8 / +12.5*, top +4.0 / +26.3 ps |
-| Flat timing, func | setup and hold >= 0 | setup +11.7 ps*; **hold at FF -2.8 ps* (TNS -2.8 ps, one end): FAIL** | setup +29.8, hold +0.3 ps* |
-| Crossings | every class at or above its minimum-delay budget | **at FF: update input 16.9 ps and promise 9.8 ps against 30.0 ps, update enables 22.9 and 10.0 ps against 30.0 ps, eq_train's update outputs -14.5 ps against 0: FAIL**; func at SS PASS | every class PASS |
-| Partition budgets at the top | 600 ps outside each partition | **u_train's `cfg_ack` 714.1 ps: FAIL**; the rest up to 578.4 ps (u_train `cfg_err`), lanes up to 490.9 ps | worst 584.5 ps |
-| AXI valids while `aresetn` is low | as the released grades | setup at SS +32.5 ps, hold at FF +12.6 ps | +30.7 / +11.9 ps |
-| Delay cells of hold repair | reported; scan hops stitched along the tree | lane 636, eq_train 182, top 1,331 (`make hold-buffers`); 0, 24 and 6 on scan hops | 574, 547, 886 |
-| Port-register skew | 5% of the period, 47.4 ps | lane 5.6, eq_train 14.4, top 32.3 ps | 6.2, 9.9, 22.0 ps |
-| SLVT share | at most 35% | lane 7.9%, eq_train 8.0%, top 7.4% | 11.1%, 8.1%, 4.7% |
+| Cells, cell area | reported | lane 8,692 / 1,246.1 um2, eq_train 22,421 / 3,477.1 um2, top own 16,392 / 2,245.0 um2 | 8,489 / 1,220.2, 23,198 / 3,525.2, 14,335 / 2,026.5 |
+| Setup SS / setup FF | WNS >= 0 | lane +38.3 / +159.5 ps*, eq_train +42.6 / +184.2 ps*, top +19.7 / +159.4 ps | lane +36.1 / +151.1*, eq_train +49.9 / +168.7*, top +16.7 / +162.6 ps |
+| Hold FF / hold SS | WNS >= 0 | lane +9.6 / +10.8 ps*, eq_train +8.7 / +10.9 ps*, top +9.0 / +29.3 ps | lane +9.7 / +19.7*, eq_train +6.8 / +12.5*, top +4.0 / +26.3 ps |
+| Flat timing, func | setup and hold >= 0 | setup +21.3 ps*, hold at FF +2.6 ps* | setup +29.8, hold +0.3 ps* |
+| Crossings | every class at or above its minimum-delay budget | **at FF: update promise 29.1 ps and update-enable promise 29.3 ps against 30.0 ps, eq_train's update outputs -3.2 ps against 0: FAIL**; update inputs 31.6 and 39.4 ps; func at SS PASS | every class PASS |
+| Partition budgets at the top | 600 ps outside each partition | worst 489.6 ps (u_train's `cfg_ack`), lanes up to 491.1 ps | worst 584.5 ps |
+| AXI valids while `aresetn` is low | as the released grades | setup at SS +21.3 ps, hold at FF +16.0 ps | +30.7 / +11.9 ps |
+| Delay cells of hold repair | reported; scan hops stitched along the tree | lane 636, eq_train 182, top 658 (`make hold-buffers`); 0, 24 and 5 on scan hops | 574, 547, 886 |
+| Port-register skew | 5% of the period, 47.4 ps | lane 5.6, eq_train 14.4, top 31.8 ps | 6.2, 9.9, 22.0 ps |
+| SLVT share | at most 35% | lane 7.9%, eq_train 8.0%, top 13.6% | 11.1%, 8.1%, 4.7% |
 | Static IR drop, VDD / VSS | 1.0% a partition, 2.0% at the top | lane 0.52 / 0.40%, eq_train 0.47 / 0.49%, top 1.53 / 1.64% | 0.68 / 0.50, 0.38 / 0.40, 1.34 / 1.46% |
 | Lane macro channels | under 90% on every layer | **M3 and M4 100% at 20 edges: open** | worst 85.7% |
 | Channels between partitions | at most 12 um | 10.08 to 10.10 um and 8.62 um | the same |
-| Power (leakage / total) | reported | lane 2.07 / 58.78 mW, eq_train 1.07 / 31.26 mW, the slice 278.9 mW | 2.07 / 58.55, 1.07 / 31.58, 278.1 mW |
-| Wire length | reported | lane 148,046 um, eq_train 265,165 um, top 294,254 um | 130,245, 297,582, 295,028 um |
+| Power (leakage / total) | reported | lane 2.07 / 58.78 mW, eq_train 1.07 / 31.26 mW, the slice 280.1 mW | 2.07 / 58.55, 1.07 / 31.58, 278.1 mW |
+| Wire length | reported | lane 148,046 um, eq_train 265,165 um, top 307,800 um | 130,245, 297,582, 295,028 um |
 | Spares | the plan at every level | lane 12 clusters (288), eq_train 16 (560), top 12 (300), none used | 8 (192), 16 (560), 12 (300) |
 | Pins | chip pins keep edges and bit order; ovl_in and ovl_out at one height | PASS (`make check-pins` with the lists in `flow/pins/*_short.tsv`) | PASS |
 | Scan | at most 1,000 flops a chain | 26 chains shift clean, 9,935 bits | 26 chains |
@@ -253,29 +266,38 @@ revision 2 in run `release_24`, with estimates marked as above. The run record
 
 ### Open items
 
-No target of either released grade is open in runs `release_24` and `release_24_fast`, and no
-check was skipped or waived there. Four of the short derivative's own checks fail in
-`release_24_short` and are open in `tb/pending` with their figures:
+No target of either released grade is open in runs `release_26` and `release_26_fast`, and no
+check was skipped or waived there. Three of the short derivative's own checks fail in
+`release_26_short` and are open in `tb/pending` with their figures:
 
-- Partition budgets at the derivative's top: u_train's `cfg_ack` takes 714.1 ps of the 600 ps
-  outside u_train (547.5 ps on the derivative's top of `release_16_short`). Not yet repaired.
-- Crossings at FF on the update word into the lanes: update input 16.9 ps and promise 9.8 ps
-  against 30.0 ps, update enables 22.9 and 10.0 ps, eq_train's update outputs -14.5 ps against 0.
-  On the layout of `release_16_short` the top's tree left the lanes' registers 9 to 18 ps after
-  u_train's; on this layout the cause was not analysed. The crossings test fails with them, since
-  its unedited case does not pass. Not yet repaired.
-- Flat hold at FF in the functional mode: -2.8 ps (TNS -2.8 ps, one end). Not yet repaired.
+- Crossings at FF on the update word (run by `make budgets` after the budgets, which pass): the
+  update promise into the lanes 29.1 ps and the update-enable promise 29.3 ps against 30.0 ps,
+  both at u_lane3, and eq_train's update outputs -3.2 ps against 0. On the routed top, lanes 2 and
+  3 end 4.2 and 4.8 ps after u_train at FF, because the partition alignment's third delay cell
+  took them past the other lanes (run record of the derivative, section Partition clocks and
+  budgets of the top). The crossings test fails with them, since its unedited case does not pass.
 - Global-route usage in the lane's pin channels: 100% on M3 and M4 at 20 edges against under
   90%; five different fixes were each worse (run record of the derivative, section Lane
   channels).
+
+Weaknesses of release 1.5 (those of 1.4 below them stay):
+
+- The derivative's partition alignment steps one delay cell at a time and judges each step by
+  the last one's delay, which varied from 2.4 to 9.4 ps once placed; it left lanes 2 and 3 about
+  4 ps past its target at the tree stage, which the two open crossings at FF pay.
+- The derivative's limits that hold the partition budgets skip a partition input whose worst
+  path starts at a top port (the scan pins), as `make budgets` does; such a pin's other paths
+  then go without a limit.
+- `duplicates` lists one more pair: the partition alignment and the branch delay of the top's
+  tree stage insert a clock buffer in front of a pin alike (`flow/top_cts.tcl`).
+- The three whole sign-offs of release 1.5 ran in the clones of release 1.4's runs, as those did;
+  no clean clone of `eae9f03` was built from empty.
 
 Weaknesses of release 1.4:
 
 - The nominal grade's flat hold at FF is +0.1 ps in revision 1 and +0.3 ps in revision 2
   (release 1.3: +3.2 and +3.3), and the top's own hold at FF +4.0 ps (+6.9): both pass with
   almost no margin on the new top layout.
-- The derivative's top carries 1,331 delay cells of hold repair, 912 of them inside the top,
-  against 886 in the nominal top.
 - The three whole sign-offs ran in clones that earlier runs of this release had built, and took
   over their layouts where the inputs had the same content; no clean clone of `de1ff5a` was
   built from empty. In the faster clone a stopped run had left eq_train's ECO stage without its
@@ -320,8 +342,10 @@ Known weaknesses:
   a margin; ``make crossings`` holds them on every new layout, and a partition replaced alone must
   keep them (integration notes, section Partition minimum-delay budgets).
 - The faster top keeps 20 ps in hand at its response registers for eq_train's output budget, by
-  a setting of its flow: the top's own timing does not see the partition budgets, and only
-  `make budgets` does.
+  a setting of its flow, and the nominal top's flow does not see the partition budgets at all:
+  only `make budgets` does. The derivative's top holds every partition port to 580 ps in its
+  repairs (`partition_budget`), which the released tops do not use; its path delay limits need a
+  hook of the layout tool (`tools/hooks/top/budget_limit.tcl`), and the flow stops without one.
 - The hand-off constraints cannot credit an output with the clock path that it shares with
   sign-off's reference register, so outputs read up to 65.8 ps worse under them than in sign-off (the top at SS in
   `release_11`; 58.0 ps in `release_11_fast`)
