@@ -37,6 +37,10 @@ run_sim = set -o pipefail; \
 # the file list and the plusargs
 bench_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --top bojnice_eq_tb -f
 
+# Simulator command for one run of the bench whose top module is the argument;
+# the caller appends the file list and the plusargs
+top_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --top $(1) -f
+
 # One testbench run
 # $(call run_bench,FILE_LIST,PLUSARGS,LOG)
 run_bench = $(SIM) sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --top bojnice_eq_tb -f $(1) $(2) > $(3) 2>&1
