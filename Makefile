@@ -50,6 +50,7 @@ $(BUILD)/synth.sum: build/eco/rtl.done
 signoff-level: build/eco/rtl.done build/eco/tb.done
 endif
 include mk/eco_bench.mk
+include mk/stats_bench.mk
 include tb/bench.mk
 include mk/proof.mk
 include mk/lec.mk

@@ -69,6 +69,8 @@ step early-train-short signoff_partial build/ci/early-eq_train_short signoff/eq_
 step early-top-short signoff_partial build/ci/early-bojnice_eq_short signoff/bojnice_eq_short.toml \
   --early build/short/flow/bojnice_eq/synth.v
 
+step stats-bench make stats-bench
+step stats-mutants make stats-mutants
 step xcheck make xcheck
 step agreement-test bash tests/agreement/run.sh
 step scan-sim make scan-sim LEVEL=eq_lane

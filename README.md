@@ -292,6 +292,12 @@ Weaknesses of release 1.5 (those of 1.4 below them stay):
   tree stage insert a clock buffer in front of a pin alike (`flow/top_cts.tcl`).
 - The three whole sign-offs of release 1.5 ran in the clones of release 1.4's runs, as those did;
   no clean clone of `eae9f03` was built from empty.
+- The main bench, which is locked, passes a statistics read that finds `STAT_SEQ` at 0 or moving
+  during all four attempts without a check, and does not check that the window read is the
+  latest: with eq_stats' `active` held at 0 no window is published and all twelve runs pass. The
+  statistics bench (`make stats-bench`) checks this beside it in CI, but sign-off's bench and
+  mutant checks do not run it, and it cannot tell the components or polarizations apart (every
+  error is +64 or -64 with the identity table).
 
 Weaknesses of release 1.4:
 
@@ -367,8 +373,9 @@ It checks the lock, checks that the faster grade's and the short derivative's de
 sign-off configurations still follow the nominal grade's and validates them, runs `signoff run
 --only lock,design,bench,mutants,coverage` on every level of both revisions (lock and design for
 the derivative), the lane partition's flow through placement with its equivalence proof in both
-outlines, synthesis and `signoff run --early` on every level, the four-state reset run, the
-hand-off agreement's own test and the scan shift simulation. On a clean clone of `6a22123`, whose
+outlines, synthesis and `signoff run --early` on every level, the statistics bench and its six hand-made
+faults, the four-state reset run, the hand-off agreement's own test and the scan shift
+simulation. On a clean clone of `6a22123`, whose
 build files are those of release 1.4, with an empty `HOME` it took 39 minutes and passed 36 of 36
 steps (run `ci_28`, beside the release runs and the record runs). On `89d3f6e`, whose later
 commits change only records and documents, it passed 36 of 36 steps in 19 minutes with the
@@ -384,6 +391,7 @@ Other targets:
 | `make flat-timing`, `make port-skew` | flat timing of the whole design, skew at the port registers |
 | `make model` | the two Murphi models of the table update protocol (outside CI) |
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
+| `make stats-bench`, `make stats-mutants` | the error statistics at the top's ports: window count, symbol count and sums against the bench's own codes; six hand-made faults of eq_stats that it must catch (`tb/README.rst`, section Statistics bench) |
 | `make reset-valids` | the path from `aresetn` to `axi_bvalid` and `axi_rvalid` at SS and FF on sign-off's netlists; `make reset-valids-test` sees it fail on a raised output budget |
 | `make scan-sim LEVEL=...` | shift through every scan chain of a stitched netlist |
 | `make scan-hops LEVEL=...` | delay cells of hold repair on the hops of every scan chain of a final netlist |
