@@ -3,7 +3,7 @@
 STATS_BENCH_DIR = build/stats_bench
 STATS_MUTANT_DIR = build/stats_mutants
 STATS_BENCH_FILES = rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(wildcard rtl/*.sv)) $(SRAM_MODEL) \
-	$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/stats/stats_tb.sv
+	$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/eq_model_pkg.sv tests/stats/stats_tb.sv
 
 .PHONY: stats-bench stats-mutants
 stats-bench: SHELL = /bin/bash
@@ -14,6 +14,7 @@ stats-bench:
 
 # Each fault replaces a piece of eq_stats that must occur exactly once
 stats-mutants:
-	python3 scripts/hand_mutants.py --set stats --rtl rtl --bench tests/stats/stats_tb.sv --out $(STATS_MUTANT_DIR) \
+	python3 scripts/hand_mutants.py --set stats --rtl rtl --bench tb/eq_model_pkg.sv \
+		--bench tests/stats/stats_tb.sv --out $(STATS_MUTANT_DIR) \
 		--sim "$(call top_sim,stats_tb)" --model $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		--model $(SRAM_MODEL)

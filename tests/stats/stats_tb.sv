@@ -15,6 +15,9 @@
 
 module stats_tb;
 
+  // register addresses of the reference model
+  import eq_model_pkg::*;
+
   timeunit 1ps;
   timeprecision 10fs;
 
@@ -23,19 +26,10 @@ module stats_tb;
   localparam int AXI_STEPS = 2000;
   localparam int READY_CYCLES = 2000;
   localparam longint SQUARES_PER_SYMBOL = 8192;
-  // A window's results appear 5 edges after its last cycle; one edge more on each side covers
-  // the bench's own edge count at the handshakes.
+  // A window's results appear 5 edges after its last cycle; two edges on each side cover the
+  // bench's own edge count at the AXI handshakes.
   localparam int PUBLISH_EDGES = 5;
   localparam int EDGE_SLACK = 2;
-
-  localparam bit [11:0] REG_STATUS = 12'h004;
-  localparam bit [11:0] REG_STAT_WINDOW = 12'h008;
-  localparam bit [11:0] REG_STAT_SEQ = 12'h00C;
-  localparam bit [11:0] REG_STAT_COUNT = 12'h010;
-  localparam bit [11:0] REG_STAT_X_LO = 12'h014;
-  localparam bit [11:0] REG_STAT_X_HI = 12'h018;
-  localparam bit [11:0] REG_STAT_Y_LO = 12'h01C;
-  localparam bit [11:0] REG_STAT_Y_HI = 12'h020;
 
   logic         clk = 0;
   logic         aclk = 0;

@@ -298,6 +298,10 @@ Weaknesses of release 1.5 (those of 1.4 below them stay):
   statistics bench (`make stats-bench`) checks this beside it in CI, but sign-off's bench and
   mutant checks do not run it, and it cannot tell the components or polarizations apart (every
   error is +64 or -64 with the identity table).
+- `duplicates` lists the statistics bench's port declarations, clocks and DUT instance beside
+  those of the four-state bench and of the main bench (`tests/stats/stats_tb.sv`,
+  `tests/xcheck/xcheck_tb.sv`, `tb/bojnice_eq_tb.sv`), and its AXI write-response and read-data
+  loops as alike.
 
 Weaknesses of release 1.4:
 
