@@ -377,13 +377,10 @@ It checks the lock, checks that the faster grade's and the short derivative's de
 sign-off configurations still follow the nominal grade's and validates them, runs `signoff run
 --only lock,design,bench,mutants,coverage` on every level of both revisions (lock and design for
 the derivative), the lane partition's flow through placement with its equivalence proof in both
-outlines, synthesis and `signoff run --early` on every level, the statistics bench and its six hand-made
-faults, the four-state reset run, the hand-off agreement's own test and the scan shift
-simulation. On a clean clone of `6a22123`, whose
-build files are those of release 1.4, with an empty `HOME` it took 39 minutes and passed 36 of 36
-steps (run `ci_28`, beside the release runs and the record runs). On `89d3f6e`, whose later
-commits change only records and documents, it passed 36 of 36 steps in 19 minutes with the
-machine otherwise idle (run `ci_29`).
+outlines, synthesis and `signoff run --early` on every level, the statistics bench and its six
+hand-made faults, the four-state reset run, the hand-off agreement's own test and the scan shift
+simulation. On a clean clone of `982c415`, with an empty `HOME` and the machine otherwise idle,
+it passed 38 of 38 steps in 18 minutes (run `ci_33`).
 
 Other targets:
 
